@@ -1,0 +1,22 @@
+{
+  "top": "pdp_slice",
+  "files": ["rtl/pdp_pkg.sv", "rtl/lib/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "pdp_slice_tb",
+    "files": ["tb/pdp_slice_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": ["+test=basic"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pdp_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pdp_slice/config.mk", "sdc": ["constraints/pdp_slice_func.sdc"]},
+  "goal": {"figure": "bench_max_parse_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,119 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements by reviewers who had
+no part in writing it. They worked concrete cases through the plan (area and pin counts
+against the floorplan, budgets across boundaries and corners, clock and power plans, and the
+design's own hazards) and reported only faults that they could show with a failing case. The
+plan was then fixed. The table keeps each finding, the change it caused, and the test or run
+that covers it. Runs named ``slice:NAME`` are runs of the slice testbench, ``top:NAME`` runs
+of the top testbench (both listed in the testbench notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The descriptor macro has one write port and two writers. With 188-byte frames at line
+       rate the builder writes frame 0's header part while ingress writes frame 1's length, and
+       two vectors completing in one word need two builder writes.
+     - serious
+     - One descriptor write per frame, as its vector is taken on ``vec_tx``. Length, end,
+       cut-short and error marks go to a 64-entry flop array (frame status).
+     - ``slice:back_to_back_188``, with pairs of short frames completing in one word; every
+       output frame compared with the model
+   * - DR-2
+     - A full vector queue has no drop path. With 64-byte frames on all ports each slice builds
+       0.595 vectors a cycle against 0.25 grants, so about 37 vectors would wait, the queue
+       overflows and the deparser waits forever on the lost vector's descriptor.
+     - serious
+     - Ingress admits a frame only while fewer than 8 admitted frames wait to leave on
+       ``vec_tx``, and drops it whole otherwise.
+     - ``slice:short_64`` with ``vec_tx_ready`` high one cycle in four: drops counted, no
+       stall, every forwarded frame correct, then 188-byte traffic lossless
+   * - DR-3
+     - Returned vectors have no storage and ``vec_rx`` has no ready. A pipe whose latency varies
+       within 100 cycles can return 24 vectors of one port in 24 cycles while the deparser
+       needs 3 cycles a frame.
+     - serious
+     - The pipe is required to be a fixed-latency pipeline (at most 100 cycles, per-port order,
+       one vector per port per cycle). Only the written-back fields (151 bits) are returned to
+       the slice, which keeps them in an 8-entry return queue.
+     - ``slice:latency100`` with bursts of vectors returned after a fixed latency;
+       ``top:workload`` with the pipe model at 100 cycles
+   * - DR-4
+     - Long IPv4 and TCP headers start before the 80-byte window. Untagged IPv4 with IHL 15
+       from region 0 ends at byte 73, whose window starts at byte 16, so bytes 14 and 15 are
+       missed and DSCP is written back wrongly.
+     - serious
+     - Extract only the fixed part (40 bytes at most) in the region that holds its last byte.
+       Options only move the next offset. A header past the frame's end, an IHL below 5 or a
+       TCP data offset below 5 stops the parse with an error mark.
+     - ``slice:ipv4_options``: IHL 5 to 15 from both regions, TCP data offset 5 to 15, headers
+       cut by the frame's end, IHL and data offset below 5
+   * - DR-5
+     - Vectors from before a core reset match new frames' tags. A port with about 25 vectors in
+       the pipe is reset, the new frame 0 gets tag 0 and an old tag-0 vector arrives while it
+       is at the head.
+     - serious
+     - The pipe shares ``core_rst_n`` and returns nothing taken before a reset. A vector whose
+       tag does not match the head frame is discarded and counted, and a head frame that waits
+       256 cycles for its vector is dropped and counted.
+     - ``top:core_reset``: core reset alone in mid-traffic, traffic resumed at once, every
+       frame after the reset checked; ``slice:vector_faults``: wrong-tag, missing and
+       duplicated vectors each counted and recovered
+   * - DR-6
+     - A cut-through frame cannot be dropped after it has started on ``tm_*``. A 9,212-byte
+       frame starts out at about cycle 120 and a new start arrives inside it at cycle 150.
+     - serious
+     - An end with a byte count of 0 on ``tm_*`` marks a frame to discard. The specification
+       lists the faults that a cut-through frame can still show.
+     - ``slice:jumbo``: a 9,212-byte frame interrupted by a start ends with the discard mark,
+       and the next frame is correct
+   * - DR-7
+     - An AHB transfer in the first cycle after ``hresetn`` rises is lost behind a two-flop
+       reset synchronizer.
+     - serious
+     - ``hresetn`` is synchronous to ``hclk`` and resets the AHB front end directly. There are
+       no reset synchronizers. ``core_rst_n`` reaches the slices through K = 3 stated stages.
+     - ``top:hreset``: write and read in the first cycle after ``hresetn`` rises;
+       ``top:core_reset``: a frame at the first accepted edge after ``core_rst_n`` rises
+   * - DR-8
+     - The top strip was sized at the wrong cut. With a pre-select near each half's centre, the
+       cut just past it carries 3,126 wires, which need 123 um against 92.
+     - serious
+     - Each lane is an AND-OR merge bus that runs past every slice, and only the written-back
+       fields are broadcast, so every cut carries about 1,600 wires (about 65 um). The strip is
+       planned at 75 um.
+     - Global route of the top floorplan with no overflow in the strip, congestion map kept in
+       the run records
+   * - DR-9
+     - VLAN edits put frames outside the bus's size range. Popping the tag of a 64-byte frame
+       leaves 56 bytes, and pushing two tags onto a 9,212-byte frame gives 9,220.
+     - moderate
+     - Popped frames are padded with zeros to 60 bytes, and ``tm_*`` carries up to 9,220
+       bytes.
+     - ``slice:vlan_edits``
+   * - DR-10
+     - Cell counts at both levels exceed the estimates: about 42,000 cells a slice before the
+       return queue, and 23,000 to 25,000 in the top.
+     - moderate
+     - Counted at the first synthesis and the planned sizes corrected. Nothing is padded or
+       cut.
+     - First synthesis of both levels; counts in the plan and the run records
+   * - DR-11
+     - Facing macro columns make hot stripes over the channels. Two 3 mW macros on each side of
+       a channel make a 26.7 um stripe at about 6.7 W/mm2, four times the block average.
+     - moderate
+     - Bumps over every channel, with the pitch set by the stripes.
+     - Top IR analysis with the planned bump map, and the slice's own IR analysis at its macro
+       columns (first full pass)
+
+The reviewers also found that the pipe's properties (fixed latency, order, one vector per port
+per cycle) were assumed and not stated. They are now requirements on the pipe in the
+interface specification, and the design counts and survives their violation (DR-3, DR-5).
