@@ -96,4 +96,37 @@ package pdp_pkg;
   localparam int DESC_OLD_HOPS = 27;     // [34:27]
   localparam int DESC_OLD_CHECKSUM = 35; // [50:35]
 
+  // slice front
+  localparam int SLOT_BITS = 3;          // vector slot, the low bits of the tag
+  localparam int ETH_FIELD_BITS = 148;   // {vector 183:40, TPID bits, tag count}
+  localparam int IP_FIELD_BITS = 289;    // {vector 511:232, header offset, IPv6}
+  localparam int L4_FIELD_BITS = 57;     // {vector 231:184, header offset, UDP}
+  localparam int FINISH_BITS = 13;       // {end offset, end protocol, parse error}
+
+  typedef struct packed {
+    logic       live;                    // bytes of an admitted frame
+    logic       first;                   // the frame starts here
+    logic       last;                    // the frame ends here
+    logic [5:0] bytes;                   // bus byte count, used when last
+    logic       close;                   // a start here cuts the admitted frame open before it
+    logic [2:0] index;                   // region number inside the frame, saturating
+    logic [SLOT_BITS-1:0] slot;
+  } region_info_t;
+
+  typedef struct packed {
+    logic [3:0] protocol;                // header awaited, or the end protocol once done
+    logic [7:0] offset;                  // its offset
+    logic [7:0] last_byte;               // offset of the last byte of its fixed part
+    logic       done;
+    logic       error;
+  } parse_state_t;
+
+  // deparser
+  localparam logic [1:0] JOB_SEND = 2'd0;
+  localparam logic [1:0] JOB_DROP = 2'd1;
+  localparam logic [1:0] JOB_INVALID = 2'd2;
+  localparam logic [1:0] JOB_TIMEOUT = 2'd3;
+  localparam int EDIT_SLOTS = 4;
+  localparam int EDIT_SLOT_BITS = 2;
+
 endpackage

@@ -1,0 +1,15 @@
+// Two-flop synchronizer for one level signal
+module sync_bit (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule

@@ -1,0 +1,303 @@
+// Vector queue: eight slots filled by the analyzer stages, sent in tag order
+//
+// A frame owns slot tag[2:0] from its admission until its vector moves to the output
+// register, which is safe because the ingress admits a frame only while fewer than eight
+// vectors are untaken. Each stage writes its header's fields straight into the slot, with
+// a valid flag per header, and the last stage marks the slot ready with the end fields.
+// A header that was not parsed keeps its flag low, so its fields read as zero without
+// clearing the slot. The head slot moves to the output register once it is ready and the
+// register is free or being taken, and the descriptor is written when the vector is taken.
+module vector_builder
+  import pdp_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // Ethernet fields, written at the frame's start with its first word pointer
+  input  logic [7:0]                       start_ptr,
+  input  logic [1:0]                       eth_write,
+  input  logic [1:0][SLOT_BITS-1:0]        eth_slot,
+  input  logic [1:0]                       eth_valid,
+  input  logic [1:0][ETH_FIELD_BITS-1:0]   eth_fields,
+
+  // IP and transport fields
+  input  logic                             ip_write,
+  input  logic [SLOT_BITS-1:0]             ip_slot,
+  input  logic                             ip_valid,
+  input  logic [IP_FIELD_BITS-1:0]         ip_fields,
+  input  logic [15:0]                      ip_checksum,
+  input  logic                             l4_write,
+  input  logic [SLOT_BITS-1:0]             l4_slot,
+  input  logic                             l4_valid,
+  input  logic [L4_FIELD_BITS-1:0]         l4_fields,
+
+  // parse ends
+  input  logic [2:0]                       finish_write,
+  input  logic [2:0][SLOT_BITS-1:0]        finish_slot,
+  input  logic [2:0][FINISH_BITS-1:0]      finish_fields,
+
+  // header vector out
+  output logic                             vec_tx_valid,
+  input  logic                             vec_tx_ready,
+  output logic [TAG_BITS-1:0]              vec_tx_tag,
+  output logic [VEC_BITS-1:0]              vec_tx_data,
+  output logic                             vec_taken,
+
+  // descriptor queue
+  output logic                             desc_wr_en,
+  output logic [TAG_BITS-1:0]              desc_wr_tag,
+  output logic [DESC_BITS-1:0]             desc_wr_data
+);
+
+  localparam int SLOTS = VECTOR_QUEUE_DEPTH;
+
+  logic [SLOTS-1:0][ETH_FIELD_BITS-1:0] eth_store;
+  logic [SLOTS-1:0][8:0]                start_store;
+  logic [SLOTS-1:0][IP_FIELD_BITS-1:0]  ip_store;
+  logic [SLOTS-1:0][15:0]               checksum_store;
+  logic [SLOTS-1:0][L4_FIELD_BITS-1:0]  l4_store;
+  logic [SLOTS-1:0][FINISH_BITS-1:0]    finish_store;
+  logic [SLOTS-1:0]                     eth_ok;
+  logic [SLOTS-1:0]                     ip_ok;
+  logic [SLOTS-1:0]                     l4_ok;
+  logic [SLOTS-1:0]                     ready;
+
+  logic [TAG_BITS-1:0]                  head;
+  logic                                 load;
+  logic [SLOTS-1:0]                     pick;
+
+  assign load = ready[head[SLOT_BITS-1:0]] && (!vec_tx_valid || vec_tx_ready);
+  assign vec_taken = vec_tx_valid & vec_tx_ready;
+
+  // Two starts in one word have consecutive tags, so their Ethernet fields are
+  // steered once onto an even and an odd bus instead of through a mux in every slot.
+  logic [1:0]                     eth_bus_region;
+  logic [1:0][ETH_FIELD_BITS-1:0] eth_bus;
+  logic [1:0]                     eth_bus_valid;
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      eth_bus_region[parity] = eth_write[1] && eth_slot[1][0] == parity[0];
+      eth_bus[parity] = eth_bus_region[parity] ? eth_fields[1] : eth_fields[0];
+      eth_bus_valid[parity] = eth_bus_region[parity] ? eth_valid[1] : eth_valid[0];
+    end
+  end
+
+  // slots
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic [1:0] eth_hit;
+    logic       ip_hit;
+    logic       l4_hit;
+    logic [2:0] finish_hit;
+    logic       unload;
+    logic       eth_clk;
+    logic       ip_clk;
+    logic       l4_clk;
+    logic       finish_clk;
+
+    assign eth_hit[0] = eth_write[0] && eth_slot[0] == i;
+    assign eth_hit[1] = eth_write[1] && eth_slot[1] == i;
+    assign ip_hit = ip_write && ip_slot == i;
+    assign l4_hit = l4_write && l4_slot == i;
+    assign finish_hit[0] = finish_write[0] && finish_slot[0] == i;
+    assign finish_hit[1] = finish_write[1] && finish_slot[1] == i;
+    assign finish_hit[2] = finish_write[2] && finish_slot[2] == i;
+    assign unload = load && head[SLOT_BITS-1:0] == i;
+
+    clock_gate eth_gate (
+      .clk        (clk),
+      .enable     (|eth_hit),
+      .test_enable(scan_en),
+      .gated_clk  (eth_clk)
+    );
+
+    clock_gate ip_gate (
+      .clk        (clk),
+      .enable     (ip_hit),
+      .test_enable(scan_en),
+      .gated_clk  (ip_clk)
+    );
+
+    clock_gate l4_gate (
+      .clk        (clk),
+      .enable     (l4_hit),
+      .test_enable(scan_en),
+      .gated_clk  (l4_clk)
+    );
+
+    clock_gate finish_gate (
+      .clk        (clk),
+      .enable     (|finish_hit),
+      .test_enable(scan_en),
+      .gated_clk  (finish_clk)
+    );
+
+    // fields
+    logic [ETH_FIELD_BITS-1:0] eth_entry;
+    logic [8:0]                start_entry;
+    logic [IP_FIELD_BITS-1:0]  ip_entry;
+    logic [15:0]               checksum_entry;
+    logic [L4_FIELD_BITS-1:0]  l4_entry;
+    logic [FINISH_BITS-1:0]    finish_entry;
+
+    always_ff @(posedge eth_clk) begin
+      eth_entry <= eth_bus[i%2];
+      start_entry <= {eth_bus_region[i%2], start_ptr};
+    end
+
+    always_ff @(posedge ip_clk) begin
+      ip_entry <= ip_fields;
+      checksum_entry <= ip_checksum;
+    end
+
+    always_ff @(posedge l4_clk) begin
+      l4_entry <= l4_fields;
+    end
+
+    always_ff @(posedge finish_clk) begin
+      finish_entry <= finish_hit[2] ? finish_fields[2] : finish_hit[1] ? finish_fields[1] : finish_fields[0];
+    end
+
+    assign eth_store[i] = eth_entry;
+    assign start_store[i] = start_entry;
+    assign ip_store[i] = ip_entry;
+    assign checksum_store[i] = checksum_entry;
+    assign l4_store[i] = l4_entry;
+    assign finish_store[i] = finish_entry;
+
+    // header flags and ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        eth_ok[i] <= 1'b0;
+        ip_ok[i] <= 1'b0;
+        l4_ok[i] <= 1'b0;
+        ready[i] <= 1'b0;
+      end else begin
+        if (|eth_hit) begin
+          eth_ok[i] <= eth_bus_valid[i%2];
+        end else if (unload) begin
+          eth_ok[i] <= 1'b0;
+        end
+        if (ip_hit) begin
+          ip_ok[i] <= ip_valid;
+        end else if (unload) begin
+          ip_ok[i] <= 1'b0;
+        end
+        if (l4_hit) begin
+          l4_ok[i] <= l4_valid;
+        end else if (unload) begin
+          l4_ok[i] <= 1'b0;
+        end
+        if (|finish_hit) begin
+          ready[i] <= 1'b1;
+        end else if (unload) begin
+          ready[i] <= 1'b0;
+        end
+      end
+    end
+
+    // Reset clears the selection, so the output register loads zeros while in reset.
+    assign pick[i] = rst_n && head[SLOT_BITS-1:0] == i;
+  end
+
+  // head slot, masked by its header flags
+  logic [ETH_FIELD_BITS-1:0] eth_head;
+  logic [8:0]                start_head;
+  logic [IP_FIELD_BITS-1:0]  ip_head;
+  logic [15:0]               checksum_head;
+  logic [L4_FIELD_BITS-1:0]  l4_head;
+  logic [FINISH_BITS-1:0]    finish_head;
+  logic                      eth_present;
+  logic                      ip_present;
+  logic                      l4_present;
+  logic [VEC_BITS-1:0]       vector;
+
+  always_comb begin
+    eth_head = '0;
+    start_head = '0;
+    ip_head = '0;
+    checksum_head = '0;
+    l4_head = '0;
+    finish_head = '0;
+    eth_present = 1'b0;
+    ip_present = 1'b0;
+    l4_present = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      eth_head = eth_head | (eth_store[i] & {ETH_FIELD_BITS{pick[i] & eth_ok[i]}});
+      start_head = start_head | (start_store[i] & {9{pick[i]}});
+      ip_head = ip_head | (ip_store[i] & {IP_FIELD_BITS{pick[i] & ip_ok[i]}});
+      checksum_head = checksum_head | (checksum_store[i] & {16{pick[i] & ip_ok[i]}});
+      l4_head = l4_head | (l4_store[i] & {L4_FIELD_BITS{pick[i] & l4_ok[i]}});
+      finish_head = finish_head | (finish_store[i] & {FINISH_BITS{pick[i]}});
+      eth_present = eth_present | (pick[i] & eth_ok[i]);
+      ip_present = ip_present | (pick[i] & ip_ok[i]);
+      l4_present = l4_present | (pick[i] & l4_ok[i]);
+    end
+  end
+
+  assign vector = {ip_head[IP_FIELD_BITS-1:9],
+                   l4_head[L4_FIELD_BITS-1:9],
+                   eth_head[ETH_FIELD_BITS-1:4],
+                   finish_head[12:5],
+                   l4_head[8:1],
+                   ip_head[8:1],
+                   2'b00,
+                   eth_head[3:2],
+                   finish_head[4:1],
+                   finish_head[0],
+                   l4_head[0],
+                   l4_present & ~l4_head[0],
+                   ip_head[0],
+                   ip_present & ~ip_head[0],
+                   eth_head[1:0],
+                   eth_present};
+
+  // output register
+  logic       out_clk;
+  logic [8:0] out_start;
+  logic [15:0] out_checksum;
+
+  clock_gate out_gate (
+    .clk        (clk),
+    .enable     (load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    vec_tx_data <= vector;
+    out_start <= start_head;
+    out_checksum <= checksum_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vec_tx_valid <= 1'b0;
+      vec_tx_tag <= '0;
+      head <= '0;
+    end else begin
+      if (load) begin
+        vec_tx_valid <= 1'b1;
+        vec_tx_tag <= head;
+        head <= head + 1'b1;
+      end else if (vec_tx_ready) begin
+        vec_tx_valid <= 1'b0;
+      end
+    end
+  end
+
+  // descriptor
+  assign desc_wr_en = vec_taken;
+  assign desc_wr_tag = vec_tx_tag;
+  assign desc_wr_data = {13'd0,
+                         out_checksum,
+                         vec_tx_data[VEC_L3_HOPS +: 8],
+                         vec_tx_data[VEC_L3_CLASS +: 8],
+                         vec_tx_data[VEC_L3_OFFSET +: 6],
+                         vec_tx_data[VEC_IPV6_VALID],
+                         vec_tx_data[VEC_IPV4_VALID],
+                         vec_tx_data[VEC_VLAN_COUNT +: 2],
+                         out_start};
+
+endmodule

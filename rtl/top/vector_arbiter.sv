@@ -1,0 +1,126 @@
+// Round robin from the eight slices' vec_tx onto the two pipe lanes, two grants a cycle.
+// A grant is registered as vec_tx_ready, and in that cycle the granted vector is merged
+// into its lane register, so it leaves one cycle later. A slice granted last cycle still
+// shows the vector being taken, so it is left out of this cycle's round.
+module vector_arbiter
+  import pdp_pkg::*;
+(
+  input  logic                             core_clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  input  logic [7:0]                       vec_tx_valid,
+  input  logic [7:0][TAG_BITS-1:0]         vec_tx_tag,
+  input  logic [7:0][VEC_BITS-1:0]         vec_tx_data,
+  output logic [7:0]                       vec_tx_ready,
+
+  output logic [1:0]                       lane_valid,
+  output logic [1:0][2:0]                  lane_port,
+  output logic [1:0][TAG_BITS-1:0]         lane_tag,
+  output logic [1:0][VEC_BITS-1:0]         lane_data
+);
+
+  localparam int SLICES = 8;
+  localparam int LANE_BITS = 1 + 3 + TAG_BITS + VEC_BITS;
+
+  logic [SLICES-1:0]          pointer_mask;
+  logic [SLICES-1:0]          candidate;
+  logic [2*SLICES-1:0]        order;
+  logic [2*SLICES-1:0]        first_pick;
+  logic [2*SLICES-1:0]        second_pick;
+  logic [SLICES-1:0]          grant0;
+  logic [SLICES-1:0]          grant1;
+  logic [SLICES-1:0]          last_grant;
+  logic [SLICES-1:0]          next_mask;
+  logic [1:0][SLICES-1:0]     lane_select;
+
+  // round robin
+  // The low half of order holds the candidates at or after the pointer and the high
+  // half all candidates, so the first two set bits are the next two slices in turn.
+  assign candidate = vec_tx_valid & ~vec_tx_ready;
+  assign order = {candidate, candidate & pointer_mask};
+
+  always_comb begin
+    logic seen_one;
+    logic seen_two;
+    seen_one = 1'b0;
+    seen_two = 1'b0;
+    for (int i = 0; i < 2 * SLICES; i++) begin
+      first_pick[i] = order[i] & ~seen_one;
+      second_pick[i] = order[i] & seen_one & ~seen_two;
+      seen_two = seen_two | (seen_one & order[i]);
+      seen_one = seen_one | order[i];
+    end
+  end
+
+  // With a single candidate both halves find the same slice, so drop the repeat
+  assign grant0 = first_pick[SLICES-1:0] | first_pick[2*SLICES-1:SLICES];
+  assign grant1 = (second_pick[SLICES-1:0] | second_pick[2*SLICES-1:SLICES]) & ~grant0;
+
+  assign last_grant = (|grant1) ? grant1 : grant0;
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      next_mask[k] = below;
+      below = below | last_grant[k];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pointer_mask <= '1;
+      vec_tx_ready <= '0;
+      lane_select <= '0;
+    end else begin
+      if (|grant0) begin
+        pointer_mask <= next_mask;
+      end
+      vec_tx_ready <= grant0 | grant1;
+      lane_select[0] <= grant0;
+      lane_select[1] <= grant1;
+    end
+  end
+
+  // lane merge buses
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [SLICES-1:0]                 pick;
+    logic [SLICES-1:0][LANE_BITS-1:0]  term;
+    logic [LANE_BITS-1:0]              low_half;
+    logic [LANE_BITS-1:0]              high_half;
+    logic [LANE_BITS-1:0]              merged;
+    logic                              lane_enable;
+    logic                              lane_clk;
+    logic [LANE_BITS-1:0]              lane_q;
+
+    assign pick = lane_select[lane] & vec_tx_valid;
+
+    for (genvar k = 0; k < SLICES; k++) begin : g_term
+      assign term[k] = {1'b1, 3'(k), vec_tx_tag[k], vec_tx_data[k]} & {LANE_BITS{pick[k]}};
+    end
+
+    // Slices 0 to 3 and 4 to 7 are merged separately and meet at the lane register
+    assign low_half = (term[0] | term[1]) | (term[2] | term[3]);
+    assign high_half = (term[4] | term[5]) | (term[6] | term[7]);
+    assign merged = low_half | high_half;
+
+    // The register is clocked while it loads a vector, for one cycle after to clear it,
+    // and throughout reset so that an idle lane holds zeros from the start.
+    assign lane_enable = (|lane_select[lane]) | lane_valid[lane] | ~rst_n;
+
+    clock_gate u_lane_gate (
+      .clk         (core_clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_q <= merged;
+    end
+
+    assign {lane_valid[lane], lane_port[lane], lane_tag[lane], lane_data[lane]} = lane_q;
+  end
+
+endmodule

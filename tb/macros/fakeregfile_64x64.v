@@ -1,0 +1,25 @@
+// Simulation model of the fakeregfile_64x64 macro, pins as in its LEF
+module fakeregfile_64x64 (
+  input             wclk,
+  input             wen_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             rclk,
+  input             ren_in,
+  input      [5:0]  raddr_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:63];
+
+  // a read at the edge of a write to the same word returns the old word
+  always @(posedge wclk)
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  always @(posedge rclk)
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+
+endmodule
