@@ -1,0 +1,1570 @@
+// Self-checking testbench of one pdp_slice, driven from the cases in tests/cases
+`timescale 1ns/1ps
+
+module pdp_slice_tb;
+
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_FRAMES = 2 * MAX_RECORDS + 16;
+  localparam int MAX_BYTES = 1 << 21;
+  localparam int SLOTS = 4096;
+  localparam int STAGES = 3;
+  localparam int TIMEOUT = 256;
+  localparam int TIMEOUT_SLACK = 16;
+  localparam int RESET_CYCLES = 20;
+  localparam int QUIET_CYCLES = 300;
+  localparam int RUNAWAY_CYCLES = 50000;
+  localparam int PACE_BURST = 256;
+  localparam int STALL_CYCLES = 30;
+
+  // record outcomes
+  localparam int FORWARDED = 0;
+  localparam int PIPE_DROP = 1;
+  localparam int BUS_ERROR = 2;
+  localparam int BAD_EDIT = 3;
+  localparam int MAY_DROP = 4;
+
+  // bus faults
+  localparam int NO_FAULT = 0;
+  localparam int ZERO_COUNT = 1;
+  localparam int NO_END = 2;
+  localparam int LONE_END = 3;
+
+  // vec_tx_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_QUARTER = 1;
+  localparam int READY_BURST = 2;
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         mac_valid = 1'b0;
+  logic [1:0]   mac_sop = '0;
+  logic [1:0]   mac_eop = '0;
+  logic [11:0]  mac_bytes = '0;
+  logic [511:0] mac_data = '0;
+  logic         tm_valid;
+  logic [1:0]   tm_sop;
+  logic [1:0]   tm_eop;
+  logic [11:0]  tm_bytes;
+  logic [511:0] tm_data;
+  logic         vec_tx_valid;
+  logic         vec_tx_ready = 1'b0;
+  logic [5:0]   vec_tx_tag;
+  logic [511:0] vec_tx_data;
+  logic         vec_rx_valid = 1'b0;
+  logic [5:0]   vec_rx_tag = '0;
+  logic [150:0] vec_rx_data = '0;
+  logic         tbl_wr = 1'b0;
+  logic [3:0]   tbl_addr = '0;
+  logic [24:0]  tbl_wdata = '0;
+  logic [24:0]  tbl_rdata;
+  logic [1:0]   stat_drop;
+  logic [1:0]   stat_error;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  pdp_slice dut (.*);
+
+  // run options
+  string test_name;
+  string case_name;
+  string cases_dir;
+  real   period_ns;
+  int    latency;
+  int    ready_mode;
+  bit    line_pace;
+  bit    bubbles;
+  bit    fault_run;
+  bit    reset_run;
+  int    max_errors;
+  bit    trace;
+
+  // case contents
+  logic [7:0]    in_bytes [MAX_BYTES];
+  logic [7:0]    out_bytes [MAX_BYTES];
+  logic [1023:0] records [MAX_RECORDS + 1];
+  logic [24:0]   case_table [16];
+  int            in_count;
+  int            out_count;
+  int            record_count;
+
+  // one driven copy of a record, or a frame made by the bench
+  int     frame_count;
+  int     frame_record [MAX_FRAMES];
+  int     frame_offset [MAX_FRAMES];
+  int     frame_length [MAX_FRAMES];
+  int     frame_region [MAX_FRAMES];
+  int     frame_idle [MAX_FRAMES];
+  int     frame_fault [MAX_FRAMES];
+  bit     frame_lost [MAX_FRAMES];
+  bit     frame_bare [MAX_FRAMES];
+  longint start_at [MAX_FRAMES];
+  longint end_at [MAX_FRAMES];
+  longint offer_at [MAX_FRAMES];
+  longint take_at [MAX_FRAMES];
+  longint return_at [MAX_FRAMES];
+  int     frame_tag [MAX_FRAMES];
+  int     received [MAX_FRAMES];
+  bit     sent [MAX_FRAMES];
+  int     lost_drops [MAX_FRAMES];
+
+  // stimulus, one step per core_clk edge
+  typedef struct packed {
+    logic         stall;
+    logic         rst_n;
+    logic         tbl_wr;
+    logic [3:0]   tbl_addr;
+    logic [24:0]  tbl_wdata;
+    logic         valid;
+    logic [1:0]   sop;
+    logic [1:0]   eop;
+    logic [11:0]  bytes;
+    logic [511:0] data;
+    logic [1:0]   first;
+    logic [1:0]   last;
+    // frame number + 1 of the bytes in each region, 0 for none
+    logic [15:0]  owner1;
+    logic [15:0]  owner0;
+    logic [5:0]   count1;
+    logic [5:0]   count0;
+  } step_t;
+
+  step_t script [$];
+  int    traffic_base;
+  int    last_word;
+  int    last_region;
+  longint line_bytes;
+  int    phase_first [3];
+  int    bench_bytes;
+  int    wrong_tag_frame;
+  int    duplicate_frame;
+  int    lost_frame;
+
+  // pipe model
+  bit          slot_busy [SLOTS];
+  longint      slot_edge [SLOTS];
+  logic [5:0]  slot_tag [SLOTS];
+  logic [150:0] slot_data [SLOTS];
+  int          slot_frame [SLOTS];
+  int          returns_pending;
+
+  // checker state
+  longint edge_count;
+  int     errors;
+  bit     rst_prev1;
+  bit     rst_prev2;
+  bit     reset_seen;
+  int     resets;
+  int     first_checked;
+  int     vec_next;
+  int     out_next;
+  int     next_tag;
+  bit     offer_open;
+  int     offer_frame;
+  logic [5:0]   offer_tag;
+  logic [511:0] offer_data;
+  longint last_take;
+  bit     out_open;
+  int     out_frame;
+  int     out_sent;
+  bit     out_mismatch;
+  int     open_cut;
+  logic [24:0] table_model [16];
+  logic [24:0] table_expect;
+  longint drops;
+  longint error_events;
+  longint drop_limit;
+  longint error_limit;
+  bit     over_limit;
+  longint early_drops;
+  longint early_errors;
+  longint last_activity;
+  int     worst_latency;
+  int     measured;
+  int     forwarded_may_drop;
+  int     vectors_seen;
+  int     frames_sent;
+
+  // header vector fields, for failure messages
+  localparam int FIELDS = 30;
+  localparam int FIELD_LSB [FIELDS] = '{0, 1, 3, 4, 5, 6, 7, 8, 12, 14, 16, 24, 32, 40, 88, 136, 152, 168,
+                             184, 200, 216, 232, 240, 248, 256, 260, 276, 292, 324, 356};
+  localparam int FIELD_WIDTH [FIELDS] = '{1, 2, 1, 1, 1, 1, 1, 4, 2, 2, 8, 8, 8, 48, 48, 16, 16, 16,
+                               16, 16, 16, 8, 8, 8, 4, 16, 16, 32, 32, 156};
+  function automatic string field_name(int i);
+    case (i)
+      0: return "ethernet";
+      1: return "tags";
+      2: return "ipv4";
+      3: return "ipv6";
+      4: return "tcp";
+      5: return "udp";
+      6: return "error";
+      7: return "end protocol";
+      8: return "tpids";
+      9: return "unused 15:14";
+      10: return "ip offset";
+      11: return "l4 offset";
+      12: return "end offset";
+      13: return "dst mac";
+      14: return "src mac";
+      15: return "ethertype";
+      16: return "outer tci";
+      17: return "inner tci";
+      18: return "src port";
+      19: return "dst port";
+      20: return "l4 word";
+      21: return "class";
+      22: return "hops";
+      23: return "next header";
+      24: return "ihl";
+      25: return "ipv4 length";
+      26: return "fragment";
+      27: return "ipv4 src";
+      28: return "ipv4 dst";
+      29: return "ipv6 bits 511:356";
+      default: return "?";
+    endcase
+  endfunction
+
+  // record fields
+  function automatic logic [511:0] rec_vector(int r);
+    return records[r][511:0];
+  endfunction
+
+  function automatic logic [150:0] rec_return(int r);
+    return records[r][662:512];
+  endfunction
+
+  function automatic int rec_in_offset(int r);
+    return int'(records[r][687:664]);
+  endfunction
+
+  function automatic int rec_in_length(int r);
+    return int'(records[r][703:688]);
+  endfunction
+
+  function automatic int rec_idle(int r);
+    return int'(records[r][719:704]);
+  endfunction
+
+  function automatic int rec_region(int r);
+    return int'(records[r][720]);
+  endfunction
+
+  function automatic int rec_outcome(int r);
+    return int'(records[r][727:724]);
+  endfunction
+
+  function automatic int rec_out_offset(int r);
+    return int'(records[r][751:728]);
+  endfunction
+
+  function automatic int rec_out_length(int r);
+    return int'(records[r][767:752]);
+  endfunction
+
+  function automatic int rec_fault(int r);
+    return int'(records[r][771:768]);
+  endfunction
+
+  function automatic int rec_errors(int r);
+    return int'(records[r][775:772]);
+  endfunction
+
+  // messages
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR edge %0d: %s", edge_count, message);
+    if (errors >= max_errors) begin
+      $display("stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // $finish would let the setup run on, so a bad case stops the simulation at once
+  function automatic void abort(string message);
+    $display("ERROR setup: %s", message);
+    $display("BENCH FAIL");
+    $fatal(1, "bench setup failed");
+  endfunction
+
+  function automatic string frame_text(int f);
+    if (f < 0)
+      return "unknown frame";
+    if (frame_record[f] < 0)
+      return $sformatf("bench frame %0d", f);
+    return $sformatf("frame %0d (record %0d)", f, frame_record[f]);
+  endfunction
+
+  function automatic string vector_diff(logic [511:0] got, logic [511:0] want);
+    string text = "";
+    logic [511:0] mask;
+    logic [511:0] got_field;
+    logic [511:0] want_field;
+    for (int i = 0; i < FIELDS; i++) begin
+      mask = (512'd1 << FIELD_WIDTH[i]) - 512'd1;
+      got_field = (got >> FIELD_LSB[i]) & mask;
+      want_field = (want >> FIELD_LSB[i]) & mask;
+      if (got_field != want_field)
+        text = {text, $sformatf(" [%s: got %0h want %0h]", field_name(i), got_field, want_field)};
+    end
+    return text;
+  endfunction
+
+  // case files
+  function automatic int data_lines(string path, int digits);
+    int    handle;
+    int    count;
+    int    line_number;
+    string line;
+    string text;
+    byte   character;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      abort({"cannot open ", path});
+    count = 0;
+    line_number = 0;
+    while ($fgets(line, handle) > 0) begin
+      line_number++;
+      text = "";
+      for (int i = 0; i < line.len(); i++) begin
+        character = line.getc(i);
+        if (character != " " && character != "\t" && character != "\n" && character != "\r")
+          text = {text, string'(character)};
+      end
+      if (line_number == 1 && (text.len() < 2 || text.substr(0, 1) != "//"))
+        abort({path, " does not begin with a comment line"});
+      if (text.len() == 0 || (text.len() >= 2 && text.substr(0, 1) == "//"))
+        continue;
+      if (text.len() != digits)
+        abort($sformatf("%s line %0d: expected %0d hex digits, found '%s'", path, line_number,
+                        digits, text));
+      for (int i = 0; i < text.len(); i++) begin
+        character = text.getc(i);
+        if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+              (character >= "A" && character <= "F")))
+          abort($sformatf("%s line %0d: not hex: '%s'", path, line_number, text));
+      end
+      count++;
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  task automatic load_case();
+    string base;
+    int    lines;
+    int    next_in;
+    int    next_out;
+    base = {cases_dir, "/", case_name};
+
+    in_count = data_lines({base, ".in.hex"}, 2);
+    out_count = data_lines({base, ".out.hex"}, 2);
+    lines = data_lines({base, ".frames.hex"}, 256);
+    if (data_lines({base, ".table.hex"}, 7) != 16)
+      abort({base, ".table.hex must hold 16 entries"});
+    if (in_count + 256 > MAX_BYTES || out_count > MAX_BYTES)
+      abort("case too large for the bench arrays");
+    if (lines < 2 || lines > MAX_RECORDS + 1)
+      abort($sformatf("%s.frames.hex holds %0d lines", base, lines));
+
+    if (in_count > 0)
+      $readmemh({base, ".in.hex"}, in_bytes, 0, in_count - 1);
+    if (out_count > 0)
+      $readmemh({base, ".out.hex"}, out_bytes, 0, out_count - 1);
+    $readmemh({base, ".frames.hex"}, records, 0, lines - 1);
+    $readmemh({base, ".table.hex"}, case_table);
+
+    record_count = lines - 1;
+    if (records[record_count] != '1)
+      abort("the last record of the case is not the end mark");
+
+    // records must tile the byte files and leave reserved bits clear
+    next_in = 0;
+    next_out = 0;
+    for (int r = 0; r < record_count; r++) begin
+      if (records[r] == '1)
+        abort($sformatf("end mark before the last line, at record %0d", r));
+      if (records[r][663] || records[r][723:721] != 0 || records[r][1023:776] != 0)
+        abort($sformatf("record %0d has reserved bits set", r));
+      if (rec_in_offset(r) != next_in || rec_in_length(r) == 0)
+        abort($sformatf("record %0d: input bytes at %0d+%0d, expected offset %0d", r,
+                        rec_in_offset(r), rec_in_length(r), next_in));
+      next_in += rec_in_length(r);
+      if (rec_outcome(r) > MAY_DROP || rec_fault(r) > LONE_END)
+        abort($sformatf("record %0d: outcome %0d, fault %0d", r, rec_outcome(r), rec_fault(r)));
+      if (rec_out_length(r) > 0) begin
+        if (rec_out_offset(r) != next_out)
+          abort($sformatf("record %0d: output bytes at %0d, expected %0d", r, rec_out_offset(r),
+                          next_out));
+        next_out += rec_out_length(r);
+      end
+      if ((rec_outcome(r) == FORWARDED || rec_outcome(r) == MAY_DROP) && rec_out_length(r) < 60)
+        abort($sformatf("record %0d: forwarded with %0d output bytes", r, rec_out_length(r)));
+      if (rec_fault(r) == NO_END && rec_in_length(r) % 32 != 0)
+        abort($sformatf("record %0d: a frame without an end must fill its last region", r));
+    end
+    if (next_in != in_count || next_out != out_count)
+      abort($sformatf("byte files hold %0d and %0d bytes, records use %0d and %0d", in_count,
+                      out_count, next_in, next_out));
+  endtask
+
+  // stimulus building
+  function automatic step_t blank_step(int index);
+    step_t step;
+    step = '0;
+    step.rst_n = 1'b1;
+    step.tbl_addr = 4'(index);
+    return step;
+  endfunction
+
+  function automatic void reach(int index);
+    while (script.size() <= index)
+      script.push_back(blank_step(script.size()));
+  endfunction
+
+  function automatic int add_frame(int record, int offset, int length, int region, int idle,
+                                   int fault);
+    int f;
+    f = frame_count;
+    frame_count++;
+    frame_record[f] = record;
+    frame_offset[f] = offset;
+    frame_length[f] = length;
+    frame_region[f] = region;
+    frame_idle[f] = idle;
+    frame_fault[f] = fault;
+    return f;
+  endfunction
+
+  function automatic int add_record_frame(int record, int extra_idle);
+    return add_frame(record, rec_in_offset(record), rec_in_length(record), rec_region(record),
+                     rec_idle(record) + extra_idle, rec_fault(record));
+  endfunction
+
+  function automatic bit region_taken(int word, int region);
+    reach(word);
+    if (region == 0)
+      return script[word].eop[0] || script[word].owner0 != 0;
+    return script[word].eop[1] || script[word].owner1 != 0;
+  endfunction
+
+  // Places frame f on the bus after the frames placed so far and returns its start word.
+  function automatic int place(int f);
+    int    word;
+    int    region;
+    int    done;
+    int    chunk;
+    int    earliest;
+    step_t step;
+
+    if (last_word >= 0 && frame_idle[f] == 0 && frame_region[f] == 1 && last_region == 0) begin
+      word = last_word;
+      region = 1;
+    end else begin
+      word = (last_word >= 0 ? last_word + 1 : traffic_base) + frame_idle[f];
+      region = frame_region[f];
+    end
+
+    // 400 Gb/s is 50 bytes a cycle, counting 4 bytes of FCS and 20 of preamble and gap. A
+    // burst of PACE_BURST bytes may run ahead, so pairs of short frames keep sharing a word.
+    if (line_pace) begin
+      earliest = traffic_base + int'((line_bytes - PACE_BURST + 49) / 50);
+      if (word < earliest) begin
+        word = earliest;
+        region = frame_region[f];
+      end
+      if (line_bytes < 50 * longint'(word - traffic_base))
+        line_bytes = 50 * longint'(word - traffic_base);
+      line_bytes += frame_length[f] + 24;
+    end
+
+    // the lone end of the previous frame may already hold this region
+    while (region_taken(word, region)) begin
+      word = word + region;
+      region = 1 - region;
+    end
+    frame_region[f] = region;
+
+    done = 0;
+    while (done < frame_length[f]) begin
+      chunk = frame_length[f] - done;
+      if (chunk > 32)
+        chunk = 32;
+      reach(word);
+      step = script[word];
+      step.valid = 1'b1;
+      for (int k = 0; k < chunk; k++)
+        step.data[256 * region + 8 * k +: 8] = in_bytes[frame_offset[f] + done + k];
+      if (region == 0) begin
+        step.owner0 = 16'(f + 1);
+        step.count0 = 6'(chunk);
+      end else begin
+        step.owner1 = 16'(f + 1);
+        step.count1 = 6'(chunk);
+      end
+      if (done == 0) begin
+        step.sop[region] = 1'b1;
+        step.first[region] = 1'b1;
+      end
+      done += chunk;
+      if (done == frame_length[f]) begin
+        step.last[region] = 1'b1;
+        if (frame_fault[f] != NO_END) begin
+          step.eop[region] = 1'b1;
+          step.bytes[6 * region +: 6] = (frame_fault[f] == ZERO_COUNT) ? 6'd0 : 6'(chunk);
+        end
+      end
+      script[word] = step;
+      last_word = word;
+      last_region = region;
+      if (bubbles && region == 1 && done < frame_length[f] && (done / 64) % 2 == 0)
+        word++;
+      word = word + region;
+      region = 1 - region;
+    end
+
+    // an end without a start in the next region; the case counts its word as idle
+    if (frame_fault[f] == LONE_END) begin
+      reach(word);
+      step = script[word];
+      step.valid = 1'b1;
+      step.eop[region] = 1'b1;
+      step.bytes[6 * region +: 6] = 6'd32;
+      for (int k = 0; k < 32; k++)
+        step.data[256 * region + 8 * k +: 8] = 8'ha5;
+      script[word] = step;
+    end
+    return last_word;
+  endfunction
+
+  function automatic void write_table(int first);
+    for (int e = 0; e < 16; e++) begin
+      reach(first + e);
+      script[first + e].tbl_wr = 1'b1;
+      script[first + e].tbl_addr = 4'(e);
+      script[first + e].tbl_wdata = case_table[e];
+    end
+  endfunction
+
+  function automatic void choose_fault_frames();
+    int candidates [$];
+    for (int r = 1; r < record_count - 1; r++)
+      if (rec_outcome(r) == FORWARDED && rec_fault(r) == NO_FAULT)
+        candidates.push_back(r);
+    if (candidates.size() < 7)
+      abort("the case has too few forwarded frames for the vector faults");
+    wrong_tag_frame = candidates[2];
+    duplicate_frame = candidates[4];
+    lost_frame = candidates[6];
+  endfunction
+
+  task automatic build_script();
+    int f;
+    int reset_from;
+    int bench_word;
+    int extra;
+    script.delete();
+    frame_count = 0;
+
+    // reset, then read the cleared table, load it and read it back
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      reach(i);
+      script[i].rst_n = 1'b0;
+    end
+    traffic_base = RESET_CYCLES + 1 + 48 + 4;
+    reach(traffic_base);
+    write_table(RESET_CYCLES + 17);
+
+    last_word = -1;
+    last_region = 1;
+    line_bytes = 0;
+    bench_bytes = 0;
+    for (int p = 0; p < 3; p++)
+      phase_first[p] = 0;
+    wrong_tag_frame = -1;
+    duplicate_frame = -1;
+    lost_frame = -1;
+
+    if (fault_run)
+      choose_fault_frames();
+
+    if (!reset_run) begin
+      for (int r = 0; r < record_count; r++) begin
+        extra = 0;
+        // the lost vector needs the older frames gone, and no vector behind it until it times out
+        if (r == lost_frame)
+          extra = latency + 64 + rec_in_length(r - 1) / 32;
+        if (lost_frame >= 0 && r == lost_frame + 1)
+          extra = TIMEOUT + latency + 64;
+        f = add_record_frame(r, extra);
+        frame_lost[f] = (r == lost_frame);
+        void'(place(f));
+      end
+      return;
+    end
+
+    // traffic, then a core reset in the second word of the middle frame
+    reset_from = -1;
+    for (int r = 0; r < record_count; r++) begin
+      f = add_record_frame(r, 0);
+      void'(place(f));
+      if (r == record_count / 2)
+        reset_from = start_word(f) + 1;
+      if (reset_from >= 0 && last_word >= reset_from + RESET_CYCLES)
+        break;
+    end
+    if (reset_from < 0 || last_word < reset_from + RESET_CYCLES)
+      abort("the case is too short for the reset run");
+
+    // a frame at the edge where reset is first sampled high is not taken
+    f = add_bench_frame(60, 8'h80);
+    last_region = 1;
+    bench_word = place(f);
+    for (int w = reset_from; w < bench_word; w++)
+      script[w].rst_n = 1'b0;
+
+    // vectors pile up before the reset, so that it meets a full vector queue
+    for (int w = reset_from - STALL_CYCLES; w < bench_word; w++)
+      script[w].stall = 1'b1;
+
+    // the case again from the next edge, up to its middle
+    phase_first[1] = frame_count;
+    replay(bench_word, rec_region(0), record_count / 2);
+
+    // a second reset ends inside a frame, whose last word the slice must ignore, while the
+    // case starts again in region 1 of that word
+    f = add_bench_frame(150, 8'h40);
+    frame_idle[f] = 8;
+    bench_word = place(f) - 1;
+    for (int w = start_word(f) - RESET_CYCLES; w < bench_word; w++)
+      script[w].rst_n = 1'b0;
+    phase_first[2] = frame_count;
+    replay(bench_word, 1, record_count);
+  endtask
+
+  // A frame of the bench: the first record's bytes under another source MAC address.
+  function automatic int add_bench_frame(int length, logic [7:0] mark);
+    int f;
+    int offset;
+    offset = in_count + bench_bytes;
+    bench_bytes += length;
+    f = add_frame(-1, offset, length, 0, 0, NO_FAULT);
+    for (int k = 0; k < length; k++)
+      in_bytes[offset + k] = (rec_in_length(0) > k) ? in_bytes[rec_in_offset(0) + k] : 8'h00;
+    in_bytes[offset + 6] = in_bytes[offset + 6] ^ mark;
+    return f;
+  endfunction
+
+  // After a reset first sampled high at edge e: the first record at edge e + 1, parsed with
+  // the cleared table, then the table, then the records up to last.
+  function automatic void replay(int e, int region, int last);
+    int f;
+    int extra;
+    if (rec_outcome(0) != FORWARDED || rec_fault(0) != NO_FAULT || rec_return(0)[148:144] != 0)
+      abort("the reset run needs a first record that is forwarded without tag edits");
+    f = add_frame(0, rec_in_offset(0), rec_in_length(0), region, 0, NO_FAULT);
+    frame_bare[f] = 1'b1;
+    void'(place(f));
+    if (start_word(f) != e + 1)
+      abort("the first frame after a reset is not at the first edge taken");
+    write_table(e + 24);
+    for (int r = 1; r < last; r++) begin
+      extra = 0;
+      if (r == 1 && last_word + 1 + rec_idle(1) < e + 44)
+        extra = e + 44 - (last_word + 1 + rec_idle(1));
+      f = add_record_frame(r, extra);
+      void'(place(f));
+    end
+  endfunction
+
+  function automatic int start_word(int f);
+    for (int w = traffic_base; w < script.size(); w++)
+      if ((script[w].first[0] && script[w].owner0 == 16'(f + 1)) ||
+          (script[w].first[1] && script[w].owner1 == 16'(f + 1)))
+        return w;
+    return -1;
+  endfunction
+
+  // A bare frame is parsed with the empty table left by a reset: Ethernet only, then a miss.
+  function automatic logic [511:0] frame_vector(int f);
+    logic [511:0] vector;
+    logic [511:0] bare;
+    vector = rec_vector(frame_record[f]);
+    if (!frame_bare[f])
+      return vector;
+    bare = '0;
+    bare[2:0] = vector[2:0];
+    bare[13:12] = vector[13:12];
+    bare[183:40] = vector[183:40];
+    bare[39:32] = 8'(14 + 4 * int'(vector[2:1]));
+    return bare;
+  endfunction
+
+  // frame identification
+  function automatic logic [47:0] vector_key(int f);
+    logic [511:0] vector;
+    if (frame_record[f] < 0)
+      return {in_bytes[frame_offset[f] + 6], in_bytes[frame_offset[f] + 7],
+              in_bytes[frame_offset[f] + 8], in_bytes[frame_offset[f] + 9],
+              in_bytes[frame_offset[f] + 10], in_bytes[frame_offset[f] + 11]};
+    vector = frame_vector(f);
+    return vector[135:88];
+  endfunction
+
+  function automatic logic [47:0] output_key(int f);
+    int r;
+    int base;
+    logic [150:0] fields;
+    r = frame_record[f];
+    if (r < 0)
+      return vector_key(f);
+    if (rec_out_length(r) >= 12) begin
+      base = rec_out_offset(r);
+      return {out_bytes[base + 6], out_bytes[base + 7], out_bytes[base + 8], out_bytes[base + 9],
+              out_bytes[base + 10], out_bytes[base + 11]};
+    end
+    fields = rec_return(r);
+    return fields[95:48];
+  endfunction
+
+  function automatic bit needs_vector(int f);
+    return f >= first_checked && frame_record[f] >= 0 && rec_outcome(frame_record[f]) != MAY_DROP;
+  endfunction
+
+  function automatic bit must_send(int f);
+    return f >= first_checked && frame_record[f] >= 0 && !frame_lost[f] &&
+           rec_outcome(frame_record[f]) == FORWARDED;
+  endfunction
+
+  // Expected output byte j of frame f; known is 0 where the case does not fix it.
+  function automatic logic [7:0] expected_byte(int f, int j, output bit known);
+    int r;
+    int tags;
+    int delta;
+    int header_end;
+    logic [150:0] fields;
+    logic [511:0] vector;
+    r = frame_record[f];
+    known = 1'b0;
+    if (r < 0)
+      return 8'h00;
+    if (frame_bare[f]) begin
+      fields = rec_return(r);
+      known = j < out_length(f);
+      if (j < 6)
+        return fields[47 - 8 * j -: 8];
+      if (j < 12)
+        return fields[95 - 8 * (j - 6) -: 8];
+      return (j < frame_length[f]) ? in_bytes[frame_offset[f] + j] : 8'h00;
+    end
+    if (rec_out_length(r) > 0) begin
+      known = j < rec_out_length(r);
+      return known ? out_bytes[rec_out_offset(r) + j] : 8'h00;
+    end
+
+    // a frame cut after it started: the MACs, and the bytes after the parsed headers
+    fields = rec_return(r);
+    vector = rec_vector(r);
+    if (j < 6) begin
+      known = 1'b1;
+      return fields[47 - 8 * j -: 8];
+    end
+    if (j < 12) begin
+      known = 1'b1;
+      return fields[95 - 8 * (j - 6) -: 8];
+    end
+    tags = int'(vector[2:1]);
+    delta = 4 * (int'(fields[148:147]) - int'(fields[146:145]));
+    header_end = int'(vector[39:32]);
+    if (!vector[0] || header_end < 14 || tags - int'(fields[146:145]) < 0)
+      return 8'h00;
+    if (j >= header_end + delta && j - delta < frame_length[f]) begin
+      known = 1'b1;
+      return in_bytes[frame_offset[f] + j - delta];
+    end
+    return 8'h00;
+  endfunction
+
+  // expected tm_* length, 0 when the case fixes none
+  function automatic int out_length(int f);
+    int r;
+    r = frame_record[f];
+    if (r < 0)
+      return 0;
+    if (frame_bare[f])
+      return (frame_length[f] < 60) ? 60 : frame_length[f];
+    return rec_out_length(r);
+  endfunction
+
+  function automatic int last_needed_byte(int f);
+    logic [511:0] vector;
+    int header_end;
+    int fixed;
+    vector = frame_vector(f);
+    if (vector[7]) begin
+      case (int'(vector[11:8]))
+        2: fixed = 20;
+        3: fixed = 40;
+        4: fixed = 20;
+        5: fixed = 8;
+        default: fixed = frame_length[f];
+      endcase
+      header_end = int'(vector[39:32]) + fixed;
+    end else if (vector[5]) begin
+      header_end = int'(vector[31:24]) + 20;
+    end else if (vector[6]) begin
+      header_end = int'(vector[31:24]) + 8;
+    end else if (vector[3]) begin
+      header_end = int'(vector[23:16]) + 20;
+    end else if (vector[4]) begin
+      header_end = int'(vector[23:16]) + 40;
+    end else if (vector[0]) begin
+      header_end = 14 + 4 * int'(vector[2:1]);
+    end else begin
+      header_end = frame_length[f];
+    end
+    if (header_end > frame_length[f])
+      header_end = frame_length[f];
+    return header_end - 1;
+  endfunction
+
+  // W of the latency bound, counted in edges so that words with valid low count too
+  function automatic longint needed_edge(int f);
+    int bytes;
+    int needed;
+    needed = last_needed_byte(f) + 1;
+    bytes = 0;
+    for (int w = int'(start_at[f]); w < script.size(); w++) begin
+      if (script[w].valid && script[w].owner0 == 16'(f + 1))
+        bytes += int'(script[w].count0);
+      if (script[w].valid && script[w].owner1 == 16'(f + 1))
+        bytes += int'(script[w].count1);
+      if (bytes >= needed)
+        return w;
+    end
+    return script.size();
+  endfunction
+
+  // pipe model
+  function automatic bit slot_free(longint at);
+    return !slot_busy[int'(at % SLOTS)];
+  endfunction
+
+  task automatic schedule(longint at, logic [5:0] tag, logic [150:0] data, int f);
+    int slot;
+    slot = int'(at % SLOTS);
+    if (slot_busy[slot]) begin
+      fail($sformatf("bench: two returned vectors scheduled for edge %0d", at));
+      return;
+    end
+    slot_busy[slot] = 1'b1;
+    slot_edge[slot] = at;
+    slot_tag[slot] = tag;
+    slot_data[slot] = data;
+    slot_frame[slot] = f;
+    returns_pending++;
+  endtask
+
+  task automatic flush_pipe();
+    for (int s = 0; s < SLOTS; s++)
+      slot_busy[s] = 1'b0;
+    returns_pending = 0;
+  endtask
+
+  task automatic take_vector(int f);
+    longint at;
+    logic [150:0] fields;
+    take_at[f] = edge_count;
+    if (trace)
+      $display("edge %0d: %s vector tag %0d taken", edge_count, frame_text(f), frame_tag[f]);
+    if (!core_rst_n || frame_record[f] < 0 || frame_lost[f])
+      return;
+    fields = rec_return(frame_record[f]);
+    schedule(edge_count + latency, 6'(frame_tag[f]), fields, f);
+
+    // a vector with a tag that no held frame has, ahead of the right one
+    if (frame_record[f] == wrong_tag_frame) begin
+      at = edge_count + latency - 1;
+      while (at > edge_count && !slot_free(at))
+        at--;
+      if (at == edge_count) begin
+        at = edge_count + latency + 1;
+        while (!slot_free(at))
+          at++;
+      end
+      schedule(at, 6'(frame_tag[f] + 32), fields, -1);
+    end
+  endtask
+
+  // checks
+  task automatic check_zero();
+    if (tm_valid || tm_sop != 0 || tm_eop != 0 || tm_bytes != 0 || tm_data != 0)
+      fail("tm_* not zero in reset");
+    if (vec_tx_valid || vec_tx_tag != 0 || vec_tx_data != 0)
+      fail("vec_tx_* not zero in reset");
+    if (tbl_rdata != 0)
+      fail($sformatf("tbl_rdata %07h in reset", tbl_rdata));
+    if (stat_drop != 0 || stat_error != 0)
+      fail($sformatf("stat_drop %0d, stat_error %0d in reset", stat_drop, stat_error));
+  endtask
+
+  task automatic enter_reset();
+    resets++;
+    first_checked = (resets <= 3) ? phase_first[resets - 1] : frame_count;
+    if (resets > 1) begin
+      early_drops += drops;
+      early_errors += error_events;
+    end
+    drops = 0;
+    error_events = 0;
+    vec_next = first_checked;
+    out_next = first_checked;
+    next_tag = 0;
+    offer_open = 1'b0;
+    out_open = 1'b0;
+    last_take = -1;
+    open_cut = -1;
+    flush_pipe();
+    set_limits();
+  endtask
+
+  task automatic check_table_read();
+    if (tbl_rdata !== table_expect)
+      fail($sformatf("tbl_rdata %07h, expected %07h", tbl_rdata, table_expect));
+  endtask
+
+  // upper bounds on the events of the frames from first_checked on
+  task automatic set_limits();
+    int r;
+    drop_limit = 0;
+    error_limit = 0;
+    for (int f = first_checked; f < frame_count; f++) begin
+      r = frame_record[f];
+      if (r < 0)
+        continue;
+      error_limit += rec_errors(r);
+      if (rec_outcome(r) == BAD_EDIT || r == wrong_tag_frame || r == duplicate_frame)
+        error_limit++;
+      if (rec_outcome(r) == PIPE_DROP || rec_outcome(r) == MAY_DROP || frame_lost[f])
+        drop_limit++;
+    end
+    over_limit = 1'b0;
+  endtask
+
+  task automatic count_events();
+    drops += stat_drop;
+    error_events += stat_error;
+    if (stat_drop != 0 || stat_error != 0) begin
+      last_activity = edge_count;
+      if (trace)
+        $display("edge %0d: stat_drop %0d, stat_error %0d", edge_count, stat_drop, stat_error);
+    end
+    if (!over_limit && (drops > drop_limit || error_events > error_limit)) begin
+      over_limit = 1'b1;
+      fail($sformatf("%0d drops and %0d errors so far, the case allows at most %0d and %0d",
+                     drops, error_events, drop_limit, error_limit));
+    end
+    if (stat_drop != 0)
+      for (int f = first_checked; f < frame_count; f++)
+        if (frame_lost[f] && take_at[f] >= 0 && edge_count >= take_at[f] + TIMEOUT &&
+            edge_count <= take_at[f] + TIMEOUT + TIMEOUT_SLACK)
+          lost_drops[f] += stat_drop;
+  endtask
+
+  function automatic int find_vector_owner(logic [47:0] key);
+    for (int f = vec_next; f < frame_count; f++) begin
+      if (start_at[f] < 0)
+        break;
+      if (vector_key(f) == key) begin
+        vec_next = f + 1;
+        return f;
+      end
+      if (needs_vector(f))
+        fail($sformatf("%s has no vector: the next vector has source MAC %012h", frame_text(f),
+                       key));
+    end
+    return -1;
+  endfunction
+
+  task automatic first_offer();
+    int f;
+    int word_count;
+    int latency_now;
+    int bound;
+    logic [511:0] want;
+    f = find_vector_owner(vec_tx_data[135:88]);
+    offer_frame = f;
+    vectors_seen++;
+    if (f < 0) begin
+      fail($sformatf("vector tag %0d with source MAC %012h belongs to no frame that has started",
+                     vec_tx_tag, vec_tx_data[135:88]));
+      next_tag = (next_tag + 1) % 64;
+      return;
+    end
+    offer_at[f] = edge_count;
+    frame_tag[f] = int'(vec_tx_tag);
+    if (int'(vec_tx_tag) != next_tag)
+      fail($sformatf("%s: vector tag %0d, expected %0d", frame_text(f), vec_tx_tag, next_tag));
+    next_tag = (next_tag + 1) % 64;
+    if (frame_record[f] < 0) begin
+      fail($sformatf("%s was taken by the slice", frame_text(f)));
+      return;
+    end
+    want = frame_vector(f);
+    if (vec_tx_data != want)
+      fail($sformatf("%s: vector differs:%s", frame_text(f), vector_diff(vec_tx_data, want)));
+
+    // parse latency when no older vector held this one back
+    if (frame_fault[f] == NO_FAULT && (last_take < 0 || edge_count > last_take + 1)) begin
+      word_count = int'(needed_edge(f) - start_at[f]);
+      bound = 3 + 2 * STAGES + word_count;
+      latency_now = int'(edge_count - start_at[f]);
+      measured++;
+      if (latency_now > worst_latency)
+        worst_latency = latency_now;
+      if (latency_now > bound)
+        fail($sformatf("%s: parse latency %0d cycles, bound %0d (W = %0d)", frame_text(f),
+                       latency_now, bound, word_count));
+    end
+  endtask
+
+  task automatic check_vector();
+    if (!vec_tx_valid) begin
+      if (offer_open)
+        fail($sformatf("vec_tx_valid fell before tag %0d was taken", offer_tag));
+      offer_open = 1'b0;
+      return;
+    end
+    last_activity = edge_count;
+    if (!offer_open) begin
+      offer_open = 1'b1;
+      offer_tag = vec_tx_tag;
+      offer_data = vec_tx_data;
+      first_offer();
+    end else if (vec_tx_tag != offer_tag || vec_tx_data != offer_data) begin
+      fail($sformatf("vector tag %0d changed while waiting for vec_tx_ready (now tag %0d)",
+                     offer_tag, vec_tx_tag));
+      offer_tag = vec_tx_tag;
+      offer_data = vec_tx_data;
+    end
+    if (vec_tx_ready) begin
+      if (offer_frame >= 0)
+        take_vector(offer_frame);
+      offer_open = 1'b0;
+      last_take = edge_count;
+    end
+  endtask
+
+  function automatic int find_output_owner(logic [47:0] key);
+    for (int f = out_next; f < frame_count; f++) begin
+      if (start_at[f] < 0)
+        break;
+      if (output_key(f) == key) begin
+        out_next = f + 1;
+        return f;
+      end
+      if (must_send(f)) begin
+        fail($sformatf("%s is missing on tm_*: the next frame has source MAC %012h",
+                       frame_text(f), key));
+        out_next = f + 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic start_output(logic [255:0] region);
+    logic [47:0] key;
+    int f;
+    int outcome;
+    key = {region[55:48], region[63:56], region[71:64], region[79:72], region[87:80],
+           region[95:88]};
+    f = find_output_owner(key);
+    out_open = 1'b1;
+    out_frame = f;
+    out_sent = 0;
+    out_mismatch = 1'b0;
+    if (f < 0) begin
+      fail($sformatf("tm_* frame with source MAC %012h belongs to no frame that has started", key));
+      return;
+    end
+    if (trace)
+      $display("edge %0d: %s starts on tm_*", edge_count, frame_text(f));
+    if (return_at[f] < 0 || return_at[f] >= edge_count)
+      fail($sformatf("%s starts on tm_* before its vector returned", frame_text(f)));
+    if (frame_record[f] < 0 || frame_lost[f]) begin
+      fail($sformatf("%s must not appear on tm_*", frame_text(f)));
+      return;
+    end
+    outcome = rec_outcome(frame_record[f]);
+    if (outcome == PIPE_DROP || outcome == BAD_EDIT)
+      fail($sformatf("%s must not appear on tm_* (outcome %0d)", frame_text(f), outcome));
+  endtask
+
+  task automatic compare_region(logic [255:0] region, int count);
+    logic [7:0] want;
+    bit known;
+    int limit;
+    if (out_frame < 0)
+      return;
+    for (int k = 0; k < count; k++) begin
+      want = expected_byte(out_frame, out_sent + k, known);
+      if (known && region[8 * k +: 8] != want && !out_mismatch) begin
+        out_mismatch = 1'b1;
+        fail($sformatf("%s: tm byte %0d is %02h, expected %02h", frame_text(out_frame),
+                       out_sent + k, region[8 * k +: 8], want));
+      end
+    end
+    out_sent += count;
+    limit = received[out_frame] + 8;
+    if (limit < 64)
+      limit = 64;
+    if (out_sent > limit)
+      fail($sformatf("%s: %0d bytes sent on tm_* with %0d received", frame_text(out_frame),
+                     out_sent, received[out_frame]));
+    if (out_length(out_frame) > 0 && out_sent > out_length(out_frame) && !out_mismatch) begin
+      out_mismatch = 1'b1;
+      fail($sformatf("%s: longer than %0d bytes on tm_*", frame_text(out_frame),
+                     out_length(out_frame)));
+    end
+  endtask
+
+  task automatic end_output(int count);
+    int r;
+    int outcome;
+    out_open = 1'b0;
+    if (out_frame < 0)
+      return;
+    r = frame_record[out_frame];
+    if (trace)
+      $display("edge %0d: %s ends on tm_* after %0d bytes, count %0d", edge_count,
+               frame_text(out_frame), out_sent, count);
+    if (r < 0)
+      return;
+    outcome = rec_outcome(r);
+    if (count == 0) begin
+      if (outcome != BUS_ERROR && outcome != MAY_DROP)
+        fail($sformatf("%s was discarded on tm_* after %0d bytes (outcome %0d)",
+                       frame_text(out_frame), out_sent, outcome));
+      return;
+    end
+    if (outcome != FORWARDED && outcome != MAY_DROP) begin
+      fail($sformatf("%s ended on tm_* as a good frame (outcome %0d)", frame_text(out_frame),
+                     outcome));
+      return;
+    end
+    if (out_sent != out_length(out_frame))
+      fail($sformatf("%s: %0d bytes on tm_*, expected %0d", frame_text(out_frame), out_sent,
+                     out_length(out_frame)));
+    if (end_at[out_frame] < 0 || end_at[out_frame] >= edge_count)
+      fail($sformatf("%s ended on tm_* before its end arrived", frame_text(out_frame)));
+    sent[out_frame] = 1'b1;
+    frames_sent++;
+    if (outcome == MAY_DROP)
+      forwarded_may_drop++;
+
+    // a second copy of this frame's vector, once the frame has left
+    if (r == duplicate_frame) begin
+      longint at;
+      at = edge_count + 2;
+      while (!slot_free(at))
+        at++;
+      schedule(at, 6'(frame_tag[out_frame]), rec_return(r), -1);
+    end
+  endtask
+
+  task automatic check_tm();
+    logic [255:0] region;
+    logic [5:0]   count;
+    if (!tm_valid) begin
+      if (tm_sop != 0 || tm_eop != 0 || tm_bytes != 0 || tm_data != 0)
+        fail("tm_* not zero while tm_valid is low");
+      return;
+    end
+    last_activity = edge_count;
+    if (tm_sop[1])
+      fail("tm_sop[1]: a frame starts in region 1");
+    if (!out_open && !tm_sop[0])
+      fail("tm_valid high with no frame open and no start");
+
+    for (int r = 0; r < 2; r++) begin
+      region = tm_data[256 * r +: 256];
+      count = tm_bytes[6 * r +: 6];
+      if (r == 0 && tm_sop[0]) begin
+        if (out_open) begin
+          fail($sformatf("%s: a new start on tm_* before its end", frame_text(out_frame)));
+          out_open = 1'b0;
+        end
+        start_output(region);
+        if (tm_eop[0] && count == 0)
+          fail("tm_* start and discard mark in one region");
+      end
+      if (!out_open) begin
+        if (region != 0 || tm_eop[r] || count != 0)
+          fail($sformatf("tm_* idle region %0d not zero", r));
+        continue;
+      end
+      if (!tm_eop[r]) begin
+        if (count != 0)
+          fail($sformatf("tm_bytes of region %0d is %0d without eop", r, count));
+        compare_region(region, 32);
+        continue;
+      end
+      if (count > 32) begin
+        fail($sformatf("tm_bytes of region %0d is %0d", r, count));
+        end_output(32);
+        continue;
+      end
+      if (count == 0 && region != 0)
+        fail($sformatf("%s: discard region %0d carries data", frame_text(out_frame), r));
+      if (count != 0 && count < 32 && (region >> (8 * count)) != 0)
+        fail($sformatf("%s: bytes past the end in region %0d are not zero",
+                       frame_text(out_frame), r));
+      compare_region(region, int'(count));
+      end_output(int'(count));
+    end
+  endtask
+
+  // input side, as the slice samples it
+  task automatic note_inputs(step_t step);
+    int f;
+    if (step.valid)
+      last_activity = edge_count;
+    for (int r = 0; r < 2; r++) begin
+      f = int'(r == 0 ? step.owner0 : step.owner1) - 1;
+      if (step.valid && step.sop[r] && open_cut >= 0) begin
+        end_at[open_cut] = edge_count;
+        open_cut = -1;
+      end
+      if (f < 0 || !step.valid)
+        continue;
+      if (step.first[r]) begin
+        start_at[f] = edge_count;
+        if (trace)
+          $display("edge %0d: %s starts on mac_* in region %0d", edge_count, frame_text(f), r);
+      end
+      received[f] += int'(r == 0 ? step.count0 : step.count1);
+      if (step.last[r]) begin
+        if (frame_fault[f] == NO_END)
+          open_cut = f;
+        else
+          end_at[f] = edge_count;
+      end
+    end
+  endtask
+
+  task automatic update_table(step_t step);
+    if (!rst_prev1) begin
+      for (int e = 0; e < 16; e++)
+        table_model[e] = '0;
+      table_expect = '0;
+      return;
+    end
+    if (step.tbl_wr)
+      table_model[step.tbl_addr] = step.tbl_wdata;
+    table_expect = table_model[step.tbl_addr];
+  endtask
+
+  task automatic drive(step_t step);
+    core_rst_n <= step.rst_n;
+    mac_valid <= step.valid;
+    mac_sop <= step.sop;
+    mac_eop <= step.eop;
+    mac_bytes <= step.bytes;
+    mac_data <= step.data;
+    tbl_wr <= step.tbl_wr;
+    tbl_addr <= step.tbl_addr;
+    tbl_wdata <= step.tbl_wdata;
+  endtask
+
+  task automatic drive_pipe(step_t next);
+    longint at;
+    int slot;
+    at = edge_count + 1;
+    slot = int'(at % SLOTS);
+    if (next.stall)
+      vec_tx_ready <= 1'b0;
+    else case (ready_mode)
+      READY_QUARTER: vec_tx_ready <= (at % 4 == 0);
+      READY_BURST: vec_tx_ready <= (at % 32 >= 12);
+      default: vec_tx_ready <= 1'b1;
+    endcase
+    if (slot_busy[slot] && slot_edge[slot] == at) begin
+      vec_rx_valid <= 1'b1;
+      vec_rx_tag <= slot_tag[slot];
+      vec_rx_data <= slot_data[slot];
+      if (slot_frame[slot] >= 0)
+        return_at[slot_frame[slot]] = at;
+      if (trace)
+        $display("edge %0d: vec_rx tag %0d returned (%s)", at, slot_tag[slot],
+                 frame_text(slot_frame[slot]));
+      slot_busy[slot] = 1'b0;
+      returns_pending--;
+      last_activity = edge_count;
+    end else begin
+      vec_rx_valid <= 1'b0;
+      vec_rx_tag <= '0;
+      vec_rx_data <= '0;
+    end
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    longint want_drops;
+    longint want_errors;
+    longint early_limit;
+    int r;
+    int outcome;
+    int offered_may_drop;
+
+    if (out_open)
+      fail($sformatf("%s never ended on tm_*", frame_text(out_frame)));
+    if (offer_open)
+      fail($sformatf("vector tag %0d was never taken", offer_tag));
+
+    want_drops = 0;
+    want_errors = 0;
+    offered_may_drop = 0;
+    for (int f = first_checked; f < frame_count; f++) begin
+      r = frame_record[f];
+      if (r < 0)
+        continue;
+      outcome = rec_outcome(r);
+      if (needs_vector(f) && offer_at[f] < 0)
+        fail($sformatf("%s never had a vector on vec_tx", frame_text(f)));
+      if (must_send(f) && !sent[f])
+        fail($sformatf("%s never left on tm_*", frame_text(f)));
+      want_errors += rec_errors(r) + (outcome == BAD_EDIT ? 1 : 0);
+      want_drops += (outcome == PIPE_DROP) ? 1 : 0;
+      if (outcome == MAY_DROP) begin
+        offered_may_drop++;
+        if (!sent[f])
+          want_drops++;
+      end
+      if (frame_lost[f]) begin
+        want_drops++;
+        if (lost_drops[f] != 1)
+          fail($sformatf("%s: %0d drops between edges %0d and %0d, expected the timeout drop",
+                         frame_text(f), lost_drops[f], take_at[f] + TIMEOUT,
+                         take_at[f] + TIMEOUT + TIMEOUT_SLACK));
+      end
+      if (r == wrong_tag_frame || r == duplicate_frame)
+        want_errors++;
+    end
+    if (drops != want_drops)
+      fail($sformatf("stat_drop counted %0d drops, expected %0d", drops, want_drops));
+    if (error_events != want_errors)
+      fail($sformatf("stat_error counted %0d errors, expected %0d", error_events, want_errors));
+
+    // before a mid-run reset only an upper bound is known
+    if (resets > 1) begin
+      early_limit = 0;
+      for (int f = 0; f < first_checked; f++)
+        if (frame_record[f] >= 0)
+          early_limit += rec_errors(frame_record[f]) + 1;
+      if (early_drops + early_errors > early_limit)
+        fail($sformatf("%0d drops and %0d errors before the last reset", early_drops,
+                       early_errors));
+    end
+
+    $display("run %s: case %s, %0d frames driven, %0d vectors, %0d frames sent, %0d of %0d load frames forwarded, %0d drops, %0d errors, %0d edges",
+             test_name, case_name, frame_count, vectors_seen, frames_sent, forwarded_may_drop,
+             offered_may_drop, drops, error_events, edge_count);
+    if (measured > 0)
+      $display("FIGURE parse_latency_cycles %0d", worst_latency);
+    if (errors > 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // options
+  task automatic read_options();
+    string ready_text;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    case_name = test_name;
+    ready_mode = READY_ALWAYS;
+    latency = 20;
+    line_pace = 1'b0;
+    bubbles = 1'b0;
+    fault_run = 1'b0;
+    reset_run = 1'b0;
+    case (test_name)
+      "basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors", "back_to_back_188",
+      "drop_bit": ;
+      "jumbo": bubbles = 1'b1;
+      "short_64": ready_mode = READY_QUARTER;
+      "bursts": begin
+        case_name = "basic";
+        ready_mode = READY_BURST;
+        latency = 100;
+        line_pace = 1'b1;
+      end
+      "vector_faults": begin
+        case_name = "basic";
+        fault_run = 1'b1;
+      end
+      "reset": begin
+        case_name = "basic";
+        reset_run = 1'b1;
+      end
+      default: abort({"unknown test ", test_name});
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if ($value$plusargs("ready=%s", ready_text)) begin
+      case (ready_text)
+        "always": ready_mode = READY_ALWAYS;
+        "quarter": ready_mode = READY_QUARTER;
+        "burst": ready_mode = READY_BURST;
+        default: abort({"unknown ready pattern ", ready_text});
+      endcase
+    end
+    void'($value$plusargs("latency=%d", latency));
+    if (latency < 2 || latency > SLOTS / 2)
+      abort($sformatf("latency %0d out of range", latency));
+    if ($test$plusargs("pace"))
+      line_pace = 1'b1;
+    if ($test$plusargs("bubbles"))
+      bubbles = 1'b1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 20;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+  endtask
+
+  task automatic clear_state();
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_record[f] = -1;
+      frame_offset[f] = 0;
+      frame_length[f] = 0;
+      frame_region[f] = 0;
+      frame_idle[f] = 0;
+      frame_fault[f] = 0;
+      frame_lost[f] = 1'b0;
+      frame_bare[f] = 1'b0;
+      start_at[f] = -1;
+      end_at[f] = -1;
+      offer_at[f] = -1;
+      take_at[f] = -1;
+      return_at[f] = -1;
+      frame_tag[f] = -1;
+      received[f] = 0;
+      sent[f] = 1'b0;
+      lost_drops[f] = 0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_busy[s] = 1'b0;
+      slot_edge[s] = -1;
+      slot_tag[s] = '0;
+      slot_data[s] = '0;
+      slot_frame[s] = -1;
+    end
+    for (int e = 0; e < 16; e++)
+      table_model[e] = '0;
+    table_expect = '0;
+    returns_pending = 0;
+    edge_count = 0;
+    errors = 0;
+    rst_prev1 = 1'b0;
+    rst_prev2 = 1'b0;
+    resets = 0;
+    first_checked = 0;
+    vec_next = 0;
+    out_next = 0;
+    next_tag = 0;
+    offer_open = 1'b0;
+    offer_frame = -1;
+    offer_tag = '0;
+    offer_data = '0;
+    last_take = -1;
+    out_open = 1'b0;
+    out_frame = -1;
+    out_sent = 0;
+    out_mismatch = 1'b0;
+    open_cut = -1;
+    drops = 0;
+    error_events = 0;
+    early_drops = 0;
+    early_errors = 0;
+    drop_limit = 0;
+    error_limit = 0;
+    over_limit = 1'b0;
+    last_activity = 0;
+    reset_seen = 1'b0;
+    worst_latency = 0;
+    measured = 0;
+    forwarded_may_drop = 0;
+    vectors_seen = 0;
+    frames_sent = 0;
+    frame_count = 0;
+  endtask
+
+  // clock and setup
+  initial begin
+    read_options();
+    clear_state();
+    load_case();
+    build_script();
+    drive(script[0]);
+    vec_tx_ready <= 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // one pass per edge: check what the slice shows, then drive the next step
+  always @(posedge core_clk) begin
+    step_t now;
+    step_t next;
+    int    index;
+    index = int'(edge_count);
+    if (index < script.size())
+      now = script[index];
+    else
+      now = blank_step(index);
+    if (index + 1 < script.size())
+      next = script[index + 1];
+    else
+      next = blank_step(index + 1);
+
+    if (edge_count >= 2) begin
+      if (!rst_prev2) begin
+        check_zero();
+        if (!reset_seen) begin
+          reset_seen = 1'b1;
+          enter_reset();
+        end
+      end else begin
+        reset_seen = 1'b0;
+        check_table_read();
+        count_events();
+        check_vector();
+        check_tm();
+      end
+    end
+
+    update_table(now);
+    note_inputs(now);
+    if (!now.rst_n)
+      flush_pipe();
+    drive_pipe(next);
+    drive(next);
+    rst_prev2 = rst_prev1;
+    rst_prev1 = now.rst_n;
+
+    if (edge_count >= script.size() && returns_pending == 0 &&
+        edge_count - last_activity >= QUIET_CYCLES)
+      finish_run();
+    if (edge_count > script.size() + RUNAWAY_CYCLES) begin
+      fail("watchdog: the run did not settle");
+      finish_run();
+    end
+    edge_count++;
+  end
+
+endmodule
