@@ -350,8 +350,9 @@ Parse latency and the vector queue
 
 A frame's vector is offered on ``vec_tx`` at most 3 + 2N + W cycles after the edge at which
 its start is sampled on ``mac_*``, when the vector queue is empty. N is the number of analyzer
-stages (3) and W is the number of words after the start word up to the word that holds the
+stages (3) and W is the number of cycles after the start word up to the word that holds the
 last byte of the last parsed header's fixed part, or of the frame when the frame ends first.
+Words with ``mac_valid`` low inside the frame count in W.
 The worst supported case is a start in region 1 with two VLAN tags, an IPv4 header with IHL
 15 and TCP, whose TCP fixed part ends at bus byte 133 counted from the start word, so W is 2
 and the latency is 11 cycles.
@@ -481,7 +482,8 @@ event and table entry is cleared, and every output is 0 except ``scan_out``. The
 registers ``core_rst_n`` once, so when ``core_rst_n`` is first sampled high at edge e, the
 first ``mac_*`` word taken is the one sampled at edge e + 1. ``vec_rx`` and ``tbl_wr``
 likewise act from edge e + 1. A frame that is open on ``mac_*`` across the end of reset is
-not taken: the slice waits for the next start.
+not taken: the slice waits for the next start, and the end of that frame is not counted as an
+error.
 
 Top ``pdp_top``
 ---------------

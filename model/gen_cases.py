@@ -642,8 +642,138 @@ def workload(port):
     return case
 
 
+def fast_return():
+    case = Case("fast_return", seed=10, mac_prefix=0x12)
+    rng = case.rng
+
+    # 150 frames, so that the tags run through both halves of their range twice
+    for index in range(150):
+        tags = random_tags(rng, rng.randrange(3))
+        tag_count = len(tags)
+        l3, l4 = rng.choice(IP_STACKS + [("arp", None)])
+        shortest = 60 if l3 == "arp" else max(60, header_length(tags, l3, l4))
+        frame = build_frame(rng, case.source(), rng.randrange(shortest, 301), tags, l3, l4)
+        pop = rng.randrange(tag_count + 1)
+        push = rng.randrange(3 - tag_count + pop)
+        drop = int(index % 11 == 5)
+        if index % 13 == 7:
+            pop = tag_count + 1
+        returned = case.returned(frame, drop=drop, pop=pop, push=push)
+        case.add(frame, returned, **random_placement(rng))
+    return case
+
+
+def held_64():
+    case = Case("held_64", seed=11, mac_prefix=0x14)
+    rng = case.rng
+
+    # 60-byte frames at line rate, 3.36 regions apart, so that more than 64 are held within
+    # one pipe latency
+    for index in range(180):
+        l3, l4 = rng.choice(IP_STACKS)
+        frame = build_frame(rng, case.source(), 60, random_tags(rng, rng.randrange(2)), l3, l4)
+        idle, region = case.place(-(-index * 336 // 100))
+        case.add(frame, case.returned(frame), idle=idle, region=region, may_drop=True)
+
+    # once the frames have left, a tail at line rate that must pass whole
+    for index in range(40):
+        idle = 300 if index == 0 else (index + 1) * 124 // 100 - index * 124 // 100
+        l3, l4 = rng.choice(IP_STACKS)
+        frame = build_frame(rng, case.source(), 188, (), l3, l4)
+        case.add(frame, case.returned(frame), idle=idle, region=0, outcome=FORWARDED)
+    return case
+
+
+def hold_full():
+    case = Case("hold_full", seed=12, mac_prefix=0x16)
+    rng = case.rng
+
+    def tail(count):
+        for index in range(count):
+            idle = 160 if index == 0 else rng.randrange(3)
+            frame = build_frame(rng, case.source(), rng.randrange(60, 300), random_tags(rng, 1),
+                                *rng.choice(IP_STACKS))
+            case.add(frame, case.returned(frame), idle=idle, region=rng.getrandbits(1),
+                     outcome=FORWARDED)
+
+    # a longest frame that fills the 128-word hold buffer while its vector is away
+    frame = build_frame(rng, case.source(), MAX_FRAME_BYTES, (0x8100,), "ipv4", "tcp")
+    case.add(frame, case.returned(frame), region=0, may_drop=True)
+    tail(12)
+
+    # a frame whose end arrives in the word after the buffer filled, with a start behind it
+    frame = build_frame(rng, case.source(), 128 * 2 * REGION_BYTES + 20, (), "ipv6", "udp")
+    case.add(frame, case.returned(frame), idle=300, region=0, may_drop=True)
+    frame = build_frame(rng, case.source(), 60, (), "ipv4", "tcp")
+    case.add(frame, case.returned(frame), idle=0, region=1, may_drop=True)
+    tail(12)
+    return case
+
+
+def oversize():
+    case = Case("oversize", seed=13, mac_prefix=0x18)
+    rng = case.rng
+
+    def good(**placement):
+        frame = build_frame(rng, case.source(), rng.randrange(60, 200), random_tags(rng, 1),
+                            *rng.choice(IP_STACKS))
+        case.add(frame, case.returned(frame), **placement, outcome=FORWARDED)
+
+    def oversized(length, fault=NO_FAULT, **placement):
+        frame = build_frame(rng, case.source(), length, random_tags(rng, rng.randrange(3)),
+                            *rng.choice(IP_STACKS))
+        case.add(frame, case.returned(frame), fault=fault, **placement, outcome=BUS_ERROR)
+
+    good()
+
+    # ends in the region of the 9,213th byte, in the next region and far beyond, from both
+    # regions, each followed at once by a good frame
+    for length in (9213, 9214, 9215, 9216, 9217, 9244, 9245, 9248, 9300, 9500, 12000, 16000):
+        for region in (0, 1):
+            oversized(length, region=region)
+            good()
+
+    # the longest good frame between oversized ones
+    frame = build_frame(rng, case.source(), MAX_FRAME_BYTES, (), "ipv4", "udp")
+    case.add(frame, case.returned(frame), outcome=FORWARDED)
+    oversized(9213)
+    frame = build_frame(rng, case.source(), MAX_FRAME_BYTES, (0x88A8,), "ipv6", "tcp")
+    case.add(frame, case.returned(frame), outcome=FORWARDED)
+
+    # oversized and then cut by a start, or ended with a count of 0
+    oversized(REGION_BYTES * 291, NO_END)
+    good()
+    oversized(9300, ZERO_COUNT_END, region=1)
+    good()
+    oversized(9216, ZERO_COUNT_END, region=0)
+    good(idle=0)
+    return case
+
+
+def return_burst():
+    case = Case("return_burst", seed=14, mac_prefix=0x1A)
+    rng = case.rng
+
+    # 60-byte frames two words apart, whose vectors a faulty pipe returns back to back
+    for index in range(40):
+        l3, l4 = rng.choice(IP_STACKS)
+        frame = build_frame(rng, case.source(), 60, random_tags(rng, rng.randrange(2)), l3, l4)
+        case.add(frame, case.returned(frame), idle=0 if index == 0 else 1, region=0,
+                 may_drop=True)
+
+    # a tail once every frame lost to a full return queue has timed out
+    for index in range(20):
+        idle = 10500 if index == 0 else rng.randrange(3)
+        frame = build_frame(rng, case.source(), rng.randrange(60, 300), random_tags(rng, 1),
+                            *rng.choice(IP_STACKS))
+        case.add(frame, case.returned(frame), idle=idle, region=rng.getrandbits(1),
+                 outcome=FORWARDED)
+    return case
+
+
 CASES = [basic, ipv4_options, vlan_edits, checksum, bus_errors, back_to_back_188, short_64,
-         drop_bit, jumbo] + [functools.partial(workload, port) for port in range(8)]
+         drop_bit, jumbo] + [functools.partial(workload, port) for port in range(8)] + \
+        [fast_return, held_64, hold_full, oversize, return_burst]
 
 
 def generate(only=None):

@@ -307,7 +307,8 @@ def last_fixed_byte(record):
 
 
 CASE_NAMES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
-              "back_to_back_188", "short_64", "drop_bit", "jumbo"] + \
+              "back_to_back_188", "short_64", "drop_bit", "jumbo", "fast_return", "held_64",
+              "hold_full", "oversize", "return_burst"] + \
              [f"workload_port{port}" for port in range(8)]
 
 

@@ -15,6 +15,14 @@ module pdp_slice_tb;
   localparam int RUNAWAY_CYCLES = 50000;
   localparam int PACE_BURST = 256;
   localparam int STALL_CYCLES = 30;
+  localparam int MAX_FRAME_BYTES = 9212;
+  localparam int MAX_PASSES = 2;
+  localparam int PASS_GAP = 300;
+  localparam int VECTOR_QUEUE = 8;
+  localparam int TAGS = 64;
+  localparam int HOLD_WORDS = 128;
+  localparam int BURST_DELAY = 40;
+  localparam int ADMIT_SLACK = 8;
 
   // record outcomes
   localparam int FORWARDED = 0;
@@ -67,17 +75,28 @@ module pdp_slice_tb;
 
   // run options
   string test_name;
-  string case_name;
   string cases_dir;
   real   period_ns;
-  int    latency;
-  int    ready_mode;
-  bit    line_pace;
-  bit    bubbles;
   bit    fault_run;
   bit    reset_run;
   int    max_errors;
   bit    trace;
+
+  // A run plays one case or two in sequence, each with its own pipe model settings. The
+  // second starts PASS_GAP idle words after the first, when every vector of the first is back.
+  int    pass_count;
+  string pass_case [MAX_PASSES];
+  int    pass_latency [MAX_PASSES];
+  int    pass_ready [MAX_PASSES];
+  bit    pass_pace [MAX_PASSES];
+  bit    pass_bubbles [MAX_PASSES];
+  bit    pass_admission [MAX_PASSES];
+  bit    pass_cut [MAX_PASSES];
+  bit    pass_burst [MAX_PASSES];
+  longint pass_burst_edge [MAX_PASSES];
+  int    pass_stall [MAX_PASSES];
+  int    pass_record [MAX_PASSES + 1];
+  int    pass_edge [MAX_PASSES];
 
   // case contents
   logic [7:0]    in_bytes [MAX_BYTES];
@@ -97,12 +116,15 @@ module pdp_slice_tb;
   int     frame_idle [MAX_FRAMES];
   int     frame_fault [MAX_FRAMES];
   bit     frame_lost [MAX_FRAMES];
+  bit     frame_cut [MAX_FRAMES];
   bit     frame_bare [MAX_FRAMES];
+  int     frame_pass [MAX_FRAMES];
   longint start_at [MAX_FRAMES];
   longint end_at [MAX_FRAMES];
   longint offer_at [MAX_FRAMES];
   longint take_at [MAX_FRAMES];
   longint return_at [MAX_FRAMES];
+  longint out_end_at [MAX_FRAMES];
   int     frame_tag [MAX_FRAMES];
   int     received [MAX_FRAMES];
   bit     sent [MAX_FRAMES];
@@ -147,6 +169,14 @@ module pdp_slice_tb;
   logic [150:0] slot_data [SLOTS];
   int          slot_frame [SLOTS];
   int          returns_pending;
+  longint      last_return;
+
+  // inputs for the next edge, applied a quarter period before it
+  step_t        staged_step;
+  logic         staged_ready;
+  logic         staged_rx_valid;
+  logic [5:0]   staged_rx_tag;
+  logic [150:0] staged_rx_data;
 
   // checker state
   longint edge_count;
@@ -353,38 +383,58 @@ module pdp_slice_tb;
     return count;
   endfunction
 
-  task automatic load_case();
+  // Appends the case of pass p to the byte arrays and records, with its offsets moved to match.
+  task automatic load_case(int p);
     string base;
     int    lines;
+    int    in_base;
+    int    out_base;
+    int    first;
     int    next_in;
     int    next_out;
-    base = {cases_dir, "/", case_name};
+    int    added_in;
+    int    added_out;
+    logic [24:0] pass_table [16];
+    base = {cases_dir, "/", pass_case[p]};
 
-    in_count = data_lines({base, ".in.hex"}, 2);
-    out_count = data_lines({base, ".out.hex"}, 2);
+    added_in = data_lines({base, ".in.hex"}, 2);
+    added_out = data_lines({base, ".out.hex"}, 2);
     lines = data_lines({base, ".frames.hex"}, 256);
     if (data_lines({base, ".table.hex"}, 7) != 16)
       abort({base, ".table.hex must hold 16 entries"});
-    if (in_count + 256 > MAX_BYTES || out_count > MAX_BYTES)
+    in_base = in_count;
+    out_base = out_count;
+    first = record_count;
+    if (in_base + added_in + 256 > MAX_BYTES || out_base + added_out > MAX_BYTES)
       abort("case too large for the bench arrays");
-    if (lines < 2 || lines > MAX_RECORDS + 1)
+    if (lines < 2 || first + lines > MAX_RECORDS + 1)
       abort($sformatf("%s.frames.hex holds %0d lines", base, lines));
 
-    if (in_count > 0)
-      $readmemh({base, ".in.hex"}, in_bytes, 0, in_count - 1);
-    if (out_count > 0)
-      $readmemh({base, ".out.hex"}, out_bytes, 0, out_count - 1);
-    $readmemh({base, ".frames.hex"}, records, 0, lines - 1);
-    $readmemh({base, ".table.hex"}, case_table);
-
-    record_count = lines - 1;
+    if (added_in > 0)
+      $readmemh({base, ".in.hex"}, in_bytes, in_base, in_base + added_in - 1);
+    if (added_out > 0)
+      $readmemh({base, ".out.hex"}, out_bytes, out_base, out_base + added_out - 1);
+    $readmemh({base, ".frames.hex"}, records, first, first + lines - 1);
+    $readmemh({base, ".table.hex"}, pass_table);
+    in_count += added_in;
+    out_count += added_out;
+    record_count = first + lines - 1;
+    pass_record[p] = first;
+    pass_record[p + 1] = record_count;
     if (records[record_count] != '1)
-      abort("the last record of the case is not the end mark");
+      abort({base, ": the last record is not the end mark"});
+
+    // every case of a run uses one table
+    for (int e = 0; e < 16; e++) begin
+      if (p > 0 && pass_table[e] != case_table[e])
+        abort({base, ".table.hex differs from the table of the first case"});
+      case_table[e] = pass_table[e];
+    end
 
     // records must tile the byte files and leave reserved bits clear
     next_in = 0;
     next_out = 0;
-    for (int r = 0; r < record_count; r++) begin
+    for (int r = first; r < record_count; r++) begin
       if (records[r] == '1)
         abort($sformatf("end mark before the last line, at record %0d", r));
       if (records[r][663] || records[r][723:721] != 0 || records[r][1023:776] != 0)
@@ -393,6 +443,7 @@ module pdp_slice_tb;
         abort($sformatf("record %0d: input bytes at %0d+%0d, expected offset %0d", r,
                         rec_in_offset(r), rec_in_length(r), next_in));
       next_in += rec_in_length(r);
+      records[r][687:664] = 24'(rec_in_offset(r) + in_base);
       if (rec_outcome(r) > MAY_DROP || rec_fault(r) > LONE_END)
         abort($sformatf("record %0d: outcome %0d, fault %0d", r, rec_outcome(r), rec_fault(r)));
       if (rec_out_length(r) > 0) begin
@@ -400,15 +451,20 @@ module pdp_slice_tb;
           abort($sformatf("record %0d: output bytes at %0d, expected %0d", r, rec_out_offset(r),
                           next_out));
         next_out += rec_out_length(r);
+        records[r][751:728] = 24'(rec_out_offset(r) + out_base);
       end
       if ((rec_outcome(r) == FORWARDED || rec_outcome(r) == MAY_DROP) && rec_out_length(r) < 60)
         abort($sformatf("record %0d: forwarded with %0d output bytes", r, rec_out_length(r)));
       if (rec_fault(r) == NO_END && rec_in_length(r) % 32 != 0)
         abort($sformatf("record %0d: a frame without an end must fill its last region", r));
     end
-    if (next_in != in_count || next_out != out_count)
-      abort($sformatf("byte files hold %0d and %0d bytes, records use %0d and %0d", in_count,
-                      out_count, next_in, next_out));
+    if (next_in != added_in || next_out != added_out)
+      abort($sformatf("%s: byte files hold %0d and %0d bytes, records use %0d and %0d", base,
+                      added_in, added_out, next_in, next_out));
+    for (int r = first; r < record_count; r++)
+      if (pass_cut[p] && rec_in_length(r) > 2 * 32 * HOLD_WORDS && rec_outcome(r) != MAY_DROP)
+        abort($sformatf("record %0d must be cut by the full hold buffer, but its outcome is %0d",
+                        r, rec_outcome(r)));
   endtask
 
   // stimulus building
@@ -436,7 +492,30 @@ module pdp_slice_tb;
     frame_region[f] = region;
     frame_idle[f] = idle;
     frame_fault[f] = fault;
+    frame_pass[f] = (record >= 0) ? record_pass(record) : 0;
+    frame_cut[f] = record >= 0 && pass_cut[frame_pass[f]] && length > 2 * 32 * HOLD_WORDS;
     return f;
+  endfunction
+
+  // The load frames of a burst pass have their vectors held back and returned one a cycle from
+  // BURST_DELAY edges after the last of them started, which no fixed-latency pipe would do.
+  function automatic bit in_burst(int f);
+    return frame_record[f] >= 0 && pass_burst[frame_pass[f]] &&
+           rec_outcome(frame_record[f]) == MAY_DROP;
+  endfunction
+
+  function automatic int record_pass(int record);
+    for (int p = pass_count - 1; p > 0; p--)
+      if (record >= pass_record[p])
+        return p;
+    return 0;
+  endfunction
+
+  function automatic int edge_pass(longint at);
+    for (int p = pass_count - 1; p > 0; p--)
+      if (at >= pass_edge[p])
+        return p;
+    return 0;
   endfunction
 
   function automatic int add_record_frame(int record, int extra_idle);
@@ -470,7 +549,7 @@ module pdp_slice_tb;
 
     // 400 Gb/s is 50 bytes a cycle, counting 4 bytes of FCS and 20 of preamble and gap. A
     // burst of PACE_BURST bytes may run ahead, so pairs of short frames keep sharing a word.
-    if (line_pace) begin
+    if (pass_pace[frame_pass[f]]) begin
       earliest = traffic_base + int'((line_bytes - PACE_BURST + 49) / 50);
       if (word < earliest) begin
         word = earliest;
@@ -520,7 +599,8 @@ module pdp_slice_tb;
       script[word] = step;
       last_word = word;
       last_region = region;
-      if (bubbles && region == 1 && done < frame_length[f] && (done / 64) % 2 == 0)
+      if (pass_bubbles[frame_pass[f]] && region == 1 && done < frame_length[f] &&
+          (done / 64) % 2 == 0)
         word++;
       word = word + region;
       region = 1 - region;
@@ -551,7 +631,7 @@ module pdp_slice_tb;
 
   function automatic void choose_fault_frames();
     int candidates [$];
-    for (int r = 1; r < record_count - 1; r++)
+    for (int r = 1; r < pass_record[1] - 1; r++)
       if (rec_outcome(r) == FORWARDED && rec_fault(r) == NO_FAULT)
         candidates.push_back(r);
     if (candidates.size() < 7)
@@ -596,12 +676,25 @@ module pdp_slice_tb;
         extra = 0;
         // the lost vector needs the older frames gone, and no vector behind it until it times out
         if (r == lost_frame)
-          extra = latency + 64 + rec_in_length(r - 1) / 32;
+          extra = pass_latency[0] + 64 + rec_in_length(r - 1) / 32;
         if (lost_frame >= 0 && r == lost_frame + 1)
-          extra = TIMEOUT + latency + 64;
+          extra = TIMEOUT + pass_latency[0] + 64;
+        for (int p = 1; p < pass_count; p++) begin
+          if (r == pass_record[p]) begin
+            extra = PASS_GAP;
+            pass_edge[p] = last_word + 1 + PASS_GAP / 2;
+          end
+        end
         f = add_record_frame(r, extra);
         frame_lost[f] = (r == lost_frame);
         void'(place(f));
+
+        // vec_tx_ready low from this frame's start, so that its round trip outlasts the buffer
+        if (frame_cut[f])
+          for (int w = start_word(f); w < start_word(f) + pass_stall[frame_pass[f]]; w++)
+            script[w].stall = 1'b1;
+        if (in_burst(f))
+          pass_burst_edge[frame_pass[f]] = start_word(f) + BURST_DELAY;
       end
       return;
     end
@@ -731,7 +824,8 @@ module pdp_slice_tb;
   endfunction
 
   function automatic bit needs_vector(int f);
-    return f >= first_checked && frame_record[f] >= 0 && rec_outcome(frame_record[f]) != MAY_DROP;
+    return f >= first_checked && frame_record[f] >= 0 &&
+           (rec_outcome(frame_record[f]) != MAY_DROP || frame_cut[f]);
   endfunction
 
   function automatic bit must_send(int f);
@@ -860,6 +954,12 @@ module pdp_slice_tb;
       fail($sformatf("bench: two returned vectors scheduled for edge %0d", at));
       return;
     end
+    // the pipe model itself must keep the order of a fixed-latency pipe
+    if (f >= 0) begin
+      if (at <= last_return)
+        fail($sformatf("bench: %s returned at edge %0d, after a later frame", frame_text(f), at));
+      last_return = at;
+    end
     slot_busy[slot] = 1'b1;
     slot_edge[slot] = at;
     slot_tag[slot] = tag;
@@ -872,18 +972,25 @@ module pdp_slice_tb;
     for (int s = 0; s < SLOTS; s++)
       slot_busy[s] = 1'b0;
     returns_pending = 0;
+    last_return = -1;
   endtask
 
   task automatic take_vector(int f);
     longint at;
+    int latency;
     logic [150:0] fields;
     take_at[f] = edge_count;
+    latency = pass_latency[frame_pass[f]];
     if (trace)
       $display("edge %0d: %s vector tag %0d taken", edge_count, frame_text(f), frame_tag[f]);
     if (!core_rst_n || frame_record[f] < 0 || frame_lost[f])
       return;
     fields = rec_return(frame_record[f]);
-    schedule(edge_count + latency, 6'(frame_tag[f]), fields, f);
+    at = edge_count + latency;
+    if (in_burst(f))
+      at = (pass_burst_edge[frame_pass[f]] > last_return) ? pass_burst_edge[frame_pass[f]]
+                                                          : last_return + 1;
+    schedule(at, 6'(frame_tag[f]), fields, f);
 
     // a vector with a tag that no held frame has, ahead of the right one
     if (frame_record[f] == wrong_tag_frame) begin
@@ -946,7 +1053,8 @@ module pdp_slice_tb;
       if (r < 0)
         continue;
       error_limit += rec_errors(r);
-      if (rec_outcome(r) == BAD_EDIT || r == wrong_tag_frame || r == duplicate_frame)
+      if (rec_outcome(r) == BAD_EDIT || r == wrong_tag_frame || r == duplicate_frame ||
+          in_burst(f))
         error_limit++;
       if (rec_outcome(r) == PIPE_DROP || rec_outcome(r) == MAY_DROP || frame_lost[f])
         drop_limit++;
@@ -1094,7 +1202,7 @@ module pdp_slice_tb;
       $display("edge %0d: %s starts on tm_*", edge_count, frame_text(f));
     if (return_at[f] < 0 || return_at[f] >= edge_count)
       fail($sformatf("%s starts on tm_* before its vector returned", frame_text(f)));
-    if (frame_record[f] < 0 || frame_lost[f]) begin
+    if (frame_record[f] < 0 || frame_lost[f] || frame_cut[f]) begin
       fail($sformatf("%s must not appear on tm_*", frame_text(f)));
       return;
     end
@@ -1129,7 +1237,38 @@ module pdp_slice_tb;
       fail($sformatf("%s: longer than %0d bytes on tm_*", frame_text(out_frame),
                      out_length(out_frame)));
     end
+    if (out_length(out_frame) == 0 && out_sent > discard_limit(out_frame) && !out_mismatch) begin
+      out_mismatch = 1'b1;
+      fail($sformatf("%s: %0d bytes on tm_*, but only %0d belong to the discarded frame",
+                     frame_text(out_frame), out_sent, discard_limit(out_frame)));
+    end
   endtask
+
+  // Output bytes that a discarded frame may send before its end with a count of 0: its own
+  // bytes up to the error (at most 9,212), moved by its tag edit.
+  function automatic int discard_limit(int f);
+    int r;
+    int kept;
+    int tags;
+    int pops;
+    int pushes;
+    logic [150:0] fields;
+    r = frame_record[f];
+    if (r < 0)
+      return frame_length[f];
+    kept = frame_length[f];
+    if (frame_fault[f] == ZERO_COUNT)
+      kept = 32 * ((kept + 31) / 32 - 1);
+    if (kept > MAX_FRAME_BYTES)
+      kept = MAX_FRAME_BYTES;
+    fields = rec_return(r);
+    tags = int'(rec_vector(r)[2:1]);
+    pops = int'(fields[146:145]);
+    pushes = int'(fields[148:147]);
+    if (pops <= tags && tags - pops + pushes <= 2 && pushes > pops)
+      kept += 4 * (pushes - pops);
+    return kept;
+  endfunction
 
   task automatic end_output(int count);
     int r;
@@ -1137,6 +1276,7 @@ module pdp_slice_tb;
     out_open = 1'b0;
     if (out_frame < 0)
       return;
+    out_end_at[out_frame] = edge_count;
     r = frame_record[out_frame];
     if (trace)
       $display("edge %0d: %s ends on tm_* after %0d bytes, count %0d", edge_count,
@@ -1268,15 +1408,7 @@ module pdp_slice_tb;
   endtask
 
   task automatic drive(step_t step);
-    core_rst_n <= step.rst_n;
-    mac_valid <= step.valid;
-    mac_sop <= step.sop;
-    mac_eop <= step.eop;
-    mac_bytes <= step.bytes;
-    mac_data <= step.data;
-    tbl_wr <= step.tbl_wr;
-    tbl_addr <= step.tbl_addr;
-    tbl_wdata <= step.tbl_wdata;
+    staged_step = step;
   endtask
 
   task automatic drive_pipe(step_t next);
@@ -1285,16 +1417,16 @@ module pdp_slice_tb;
     at = edge_count + 1;
     slot = int'(at % SLOTS);
     if (next.stall)
-      vec_tx_ready <= 1'b0;
-    else case (ready_mode)
-      READY_QUARTER: vec_tx_ready <= (at % 4 == 0);
-      READY_BURST: vec_tx_ready <= (at % 32 >= 12);
-      default: vec_tx_ready <= 1'b1;
+      staged_ready = 1'b0;
+    else case (pass_ready[edge_pass(at)])
+      READY_QUARTER: staged_ready = (at % 4 == 0);
+      READY_BURST: staged_ready = (at % 32 >= 12);
+      default: staged_ready = 1'b1;
     endcase
     if (slot_busy[slot] && slot_edge[slot] == at) begin
-      vec_rx_valid <= 1'b1;
-      vec_rx_tag <= slot_tag[slot];
-      vec_rx_data <= slot_data[slot];
+      staged_rx_valid = 1'b1;
+      staged_rx_tag = slot_tag[slot];
+      staged_rx_data = slot_data[slot];
       if (slot_frame[slot] >= 0)
         return_at[slot_frame[slot]] = at;
       if (trace)
@@ -1304,11 +1436,70 @@ module pdp_slice_tb;
       returns_pending--;
       last_activity = edge_count;
     end else begin
-      vec_rx_valid <= 1'b0;
-      vec_rx_tag <= '0;
-      vec_rx_data <= '0;
+      staged_rx_valid = 1'b0;
+      staged_rx_tag = '0;
+      staged_rx_data = '0;
     end
   endtask
+
+  // Inputs change a quarter period before the edge that samples them, so that a flop or a
+  // clock gate working on the falling edge would take the previous cycle's values.
+  task automatic apply_inputs();
+    core_rst_n = staged_step.rst_n;
+    mac_valid = staged_step.valid;
+    mac_sop = staged_step.sop;
+    mac_eop = staged_step.eop;
+    mac_bytes = staged_step.bytes;
+    mac_data = staged_step.data;
+    tbl_wr = staged_step.tbl_wr;
+    tbl_addr = staged_step.tbl_addr;
+    tbl_wdata = staged_step.tbl_wdata;
+    vec_tx_ready = staged_ready;
+    vec_rx_valid = staged_rx_valid;
+    vec_rx_tag = staged_rx_tag;
+    vec_rx_data = staged_rx_data;
+  endtask
+
+  always @(negedge core_clk) begin
+    #(period_ns / 4.0);
+    apply_inputs();
+  end
+
+  // A frame may be refused at its start only while 8 admitted frames wait for vec_tx or 64 are
+  // held. The bench sees both counts only at the ports, so a frame counts until ADMIT_SLACK
+  // edges after its vector was taken or its end left on tm_*.
+  task automatic check_admission();
+    int r;
+    int held;
+    int waiting;
+    for (int g = first_checked; g < frame_count; g++) begin
+      r = frame_record[g];
+      if (r < 0 || !pass_admission[frame_pass[g]] || rec_outcome(r) != MAY_DROP ||
+          offer_at[g] >= 0 || start_at[g] < 0)
+        continue;
+      held = 0;
+      waiting = 0;
+      for (int f = first_checked; f < g; f++) begin
+        if (offer_at[f] < 0 || start_at[f] > start_at[g])
+          continue;
+        if (out_end_at[f] < 0 || out_end_at[f] + ADMIT_SLACK >= start_at[g])
+          held++;
+        if (take_at[f] < 0 || take_at[f] + ADMIT_SLACK >= start_at[g])
+          waiting++;
+      end
+      if (held < TAGS && waiting < VECTOR_QUEUE)
+        fail($sformatf("%s was not admitted at edge %0d with %0d frames held and %0d waiting for vec_tx",
+                       frame_text(g), start_at[g], held, waiting));
+    end
+  endtask
+
+  function automatic string case_list();
+    string text;
+    text = {"case ", pass_case[0]};
+    for (int p = 1; p < pass_count; p++)
+      text = {text, " then ", pass_case[p]};
+    return text;
+  endfunction
 
   // end of run
   task automatic finish_run();
@@ -1318,6 +1509,7 @@ module pdp_slice_tb;
     int r;
     int outcome;
     int offered_may_drop;
+    int burst_lost;
 
     if (out_open)
       fail($sformatf("%s never ended on tm_*", frame_text(out_frame)));
@@ -1327,6 +1519,7 @@ module pdp_slice_tb;
     want_drops = 0;
     want_errors = 0;
     offered_may_drop = 0;
+    burst_lost = 0;
     for (int f = first_checked; f < frame_count; f++) begin
       r = frame_record[f];
       if (r < 0)
@@ -1343,6 +1536,15 @@ module pdp_slice_tb;
         if (!sent[f])
           want_drops++;
       end
+
+      // a vector lost to a full return queue, and every one queued behind it, is one error
+      if (in_burst(f) && offer_at[f] >= 0 && !sent[f]) begin
+        want_errors++;
+        burst_lost++;
+      end else if (in_burst(f) && sent[f] && burst_lost > 0) begin
+        fail($sformatf("%s left on tm_* after an older frame of the burst was lost",
+                       frame_text(f)));
+      end
       if (frame_lost[f]) begin
         want_drops++;
         if (lost_drops[f] != 1)
@@ -1353,6 +1555,7 @@ module pdp_slice_tb;
       if (r == wrong_tag_frame || r == duplicate_frame)
         want_errors++;
     end
+    check_admission();
     if (drops != want_drops)
       fail($sformatf("stat_drop counted %0d drops, expected %0d", drops, want_drops));
     if (error_events != want_errors)
@@ -1369,8 +1572,8 @@ module pdp_slice_tb;
                        early_errors));
     end
 
-    $display("run %s: case %s, %0d frames driven, %0d vectors, %0d frames sent, %0d of %0d load frames forwarded, %0d drops, %0d errors, %0d edges",
-             test_name, case_name, frame_count, vectors_seen, frames_sent, forwarded_may_drop,
+    $display("run %s: %s, %0d frames driven, %0d vectors, %0d frames sent, %0d of %0d load frames forwarded, %0d drops, %0d errors, %0d edges",
+             test_name, case_list(), frame_count, vectors_seen, frames_sent, forwarded_may_drop,
              offered_may_drop, drops, error_events, edge_count);
     if (measured > 0)
       $display("FIGURE parse_latency_cycles %0d", worst_latency);
@@ -1382,39 +1585,81 @@ module pdp_slice_tb;
   endtask
 
   // options
+  task automatic add_pass(string name, int latency, int ready);
+    if (pass_count == MAX_PASSES)
+      abort("too many cases in one run");
+    pass_case[pass_count] = name;
+    pass_latency[pass_count] = latency;
+    pass_ready[pass_count] = ready;
+    pass_pace[pass_count] = 1'b0;
+    pass_bubbles[pass_count] = 1'b0;
+    pass_admission[pass_count] = 1'b0;
+    pass_cut[pass_count] = 1'b0;
+    pass_burst[pass_count] = 1'b0;
+    pass_burst_edge[pass_count] = 0;
+    pass_stall[pass_count] = 0;
+    pass_edge[pass_count] = 0;
+    pass_count++;
+  endtask
+
   task automatic read_options();
     string ready_text;
+    string case_text;
+    int    ready_mode;
+    int    latency;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
-    case_name = test_name;
-    ready_mode = READY_ALWAYS;
-    latency = 20;
-    line_pace = 1'b0;
-    bubbles = 1'b0;
     fault_run = 1'b0;
     reset_run = 1'b0;
+    pass_count = 0;
     case (test_name)
-      "basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors", "back_to_back_188",
-      "drop_bit": ;
-      "jumbo": bubbles = 1'b1;
-      "short_64": ready_mode = READY_QUARTER;
+      "ipv4_options", "vlan_edits", "checksum", "back_to_back_188", "drop_bit":
+        add_pass(test_name, 20, READY_ALWAYS);
+      "basic": begin
+        add_pass("basic", 20, READY_ALWAYS);
+        add_pass("fast_return", 2, READY_ALWAYS);
+      end
+      "bus_errors": begin
+        add_pass("bus_errors", 20, READY_ALWAYS);
+        add_pass("oversize", 20, READY_ALWAYS);
+      end
+      "short_64": begin
+        add_pass("short_64", 20, READY_QUARTER);
+        pass_admission[0] = 1'b1;
+        add_pass("held_64", 100, READY_ALWAYS);
+        pass_admission[1] = 1'b1;
+      end
+      "jumbo": begin
+        add_pass("jumbo", 20, READY_ALWAYS);
+        pass_bubbles[0] = 1'b1;
+        add_pass("hold_full", 100, READY_ALWAYS);
+        pass_cut[1] = 1'b1;
+        pass_stall[1] = 60;
+      end
       "bursts": begin
-        case_name = "basic";
-        ready_mode = READY_BURST;
-        latency = 100;
-        line_pace = 1'b1;
+        add_pass("basic", 100, READY_BURST);
+        pass_pace[0] = 1'b1;
       end
       "vector_faults": begin
-        case_name = "basic";
+        add_pass("basic", 20, READY_ALWAYS);
         fault_run = 1'b1;
+        add_pass("return_burst", 20, READY_ALWAYS);
+        pass_burst[1] = 1'b1;
       end
       "reset": begin
-        case_name = "basic";
+        add_pass("basic", 20, READY_ALWAYS);
         reset_run = 1'b1;
       end
       default: abort({"unknown test ", test_name});
     endcase
-    void'($value$plusargs("case=%s", case_name));
+
+    // a case named on the command line is played alone
+    if ($value$plusargs("case=%s", case_text)) begin
+      pass_count = 1;
+      pass_case[0] = case_text;
+      pass_cut[0] = 1'b0;
+      pass_burst[0] = 1'b0;
+    end
     if (!$value$plusargs("cases=%s", cases_dir))
       cases_dir = "tests/cases";
     if ($value$plusargs("ready=%s", ready_text)) begin
@@ -1424,14 +1669,21 @@ module pdp_slice_tb;
         "burst": ready_mode = READY_BURST;
         default: abort({"unknown ready pattern ", ready_text});
       endcase
+      for (int p = 0; p < pass_count; p++)
+        pass_ready[p] = ready_mode;
     end
-    void'($value$plusargs("latency=%d", latency));
-    if (latency < 2 || latency > SLOTS / 2)
-      abort($sformatf("latency %0d out of range", latency));
-    if ($test$plusargs("pace"))
-      line_pace = 1'b1;
-    if ($test$plusargs("bubbles"))
-      bubbles = 1'b1;
+    if ($value$plusargs("latency=%d", latency)) begin
+      if (latency < 1 || latency > SLOTS / 2)
+        abort($sformatf("latency %0d out of range", latency));
+      for (int p = 0; p < pass_count; p++)
+        pass_latency[p] = latency;
+    end
+    for (int p = 0; p < pass_count; p++) begin
+      if ($test$plusargs("pace"))
+        pass_pace[p] = 1'b1;
+      if ($test$plusargs("bubbles"))
+        pass_bubbles[p] = 1'b1;
+    end
     trace = $test$plusargs("trace");
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 20;
@@ -1458,6 +1710,9 @@ module pdp_slice_tb;
       received[f] = 0;
       sent[f] = 1'b0;
       lost_drops[f] = 0;
+      frame_cut[f] = 1'b0;
+      frame_pass[f] = 0;
+      out_end_at[f] = -1;
     end
     for (int s = 0; s < SLOTS; s++) begin
       slot_busy[s] = 1'b0;
@@ -1470,6 +1725,10 @@ module pdp_slice_tb;
       table_model[e] = '0;
     table_expect = '0;
     returns_pending = 0;
+    last_return = -1;
+    in_count = 0;
+    out_count = 0;
+    record_count = 0;
     edge_count = 0;
     errors = 0;
     rst_prev1 = 1'b0;
@@ -1510,10 +1769,15 @@ module pdp_slice_tb;
   initial begin
     read_options();
     clear_state();
-    load_case();
+    for (int p = 0; p < pass_count; p++)
+      load_case(p);
     build_script();
     drive(script[0]);
-    vec_tx_ready <= 1'b0;
+    staged_ready = 1'b0;
+    staged_rx_valid = 1'b0;
+    staged_rx_tag = '0;
+    staged_rx_data = '0;
+    apply_inputs();
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 

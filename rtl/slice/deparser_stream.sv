@@ -330,7 +330,7 @@ module deparser_stream
   logic release_ahead;
 
   // the finished frame's end may lie behind words already read for the next one
-  assign release_ahead = 8'(release_to[e] - hold_release_ptr) < 8'd128;
+  assign release_ahead = 8'(release_to[e] - hold_release_ptr) <= 8'd128;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
