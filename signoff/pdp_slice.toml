@@ -6,6 +6,75 @@ synth = "build/pdp_slice/results/asap7/pdp_slice/base/1_synth.v"
 odb = "build/pdp_slice/results/asap7/pdp_slice/base/6_final.odb"
 gds = "build/pdp_slice/results/asap7/pdp_slice/base/6_final.gds"
 
+# Port budgets of the slice, derived from the block's in the implementation plan. The top
+# adds only a few microns of wire on the MAC and traffic-manager buses, and registers every
+# other slice input and output beside the slice or in its strip.
+[[timing.port]]
+name = "mac*"
+modes = ["func"]
+input_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = "tm*"
+modes = ["func"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "vec_tx_ready"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "vec_tx*"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "vec_rx*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "tbl_rdata*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "tbl*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "stat*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pdp_slice_func.sdc"]
