@@ -201,10 +201,105 @@ vector is not known when the grant is decided, so one slice can use at most half
 round robin serves every waiting slice within four cycles when all eight wait, so Q stays
 small at line rate.
 
+Sizes
+-----
+
+The first synthesis of the full RTL (run record "Slice through global placement") gives
+59,288 cells a slice, 15,259 of them flops, with 8,611 um2 of standard cells. The plan's
+first estimate was about 14,500 flops and 28,000 other cells, and the requirements name
+about 30,000 cells. The largest units are the deparser (about 28,700 cells, with its
+read-ahead and four 512-bit history registers for the realignment), the parser with the
+match table (14,400) and the vector builder with its eight 512-bit vector slots (10,200).
+``ANALYZER_STAGES`` stays at 3, which is both the smallest count allowed and the only one
+that meets the 11-cycle parse bound. The top's own logic synthesizes to about 13,600 cells
+(3,348 flops) and places at 31,000 cells with its repair buffers, against the estimate of
+18,000 to 24,000. The locked size limits (60,000 cells a slice, 36,000 in the top) are
+under the sign-off ceiling of 1.5 times those figures at both levels.
+
 Floorplan
 ---------
 
-The figures below are derived from the first synthesis in the run records.
+Slice
+~~~~~
+
+The slice's core must hold 8,611 um2 of cells and 2,481 um2 of macros (eight 8.36 x 33.6 um
+and one 8.36 x 28.0 um) at 56%, which needs 19,807 um2. At twice as tall as wide this is a
+core of 99.5 x 199 um. We round it to 99.36 x 198.72 um (1,840 sites by 736 rows), with a
+1.08 um margin, so the die is 101.52 x 200.88 um. The die width is 235 x 0.432 um, a common
+multiple of the M3, M5 and site pitches, and its height is 93 x 2.16 um, a multiple of the
+rows and of the M4 tracks, so copies stepped across the top stay on their tracks. The
+utilization is 56.2% at synthesis and 62.8% after placement (scan flops, port and repair
+buffers, taps).
+
+A band 12.15 um tall along the south edge holds the ingress and deparser output
+registers. The eight buffer macros stand in two columns of four above it, banks 0 to 3 in the
+west column mirrored (MY) and banks 7 to 4 in the east column (R0), so every macro's pins
+(all on its left edge, M4) face the centre. The descriptor macro sits on top of the west
+column. Rows stop 0.54 um from every macro, and each macro's pin side gets a 2 um soft
+blockage: a 128x64 macro has 80 signal inputs, and with about five hold buffers each (a
+BUFx2 is 0.073 um2) plus the 64 write-mask ties, about 34 um2 of cells must sit along its
+33.6 um pin edge, so 2 um leaves the strip half full.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - south
+     - M3, M5
+     - ``mac_*`` and ``tm_*`` (1,056 pins), interleaved by byte (MAC byte j beside TM byte j)
+       so each byte lane runs straight north; the frame controls in a 4 um group at the
+       centre
+   * - north
+     - M5
+     - ``vec_tx_data`` across the edge, with ``vec_tx_tag``, ``vec_tx_valid``,
+       ``vec_tx_ready`` and ``core_clk`` in the middle (the clock within 1 um of the centre)
+   * - north
+     - M3
+     - ``vec_rx_*`` spread, table, statistics, reset and ``scan_en`` in the middle,
+       ``scan_in`` at the west end and ``scan_out`` at the east end
+
+The south edge carries 1,056 pins on 99 um, about 10.7 pins a micron, against 27.8 M3 and
+20.8 M5 tracks a micron. The slice routes on M1 to M6 and exposes its supplies on M6.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The block's budgets count from the mean clock arrival with a BUFx4 LVT driver and 5 fF loads:
+``mac*`` inputs 400 ps, ``tm*`` outputs 450 ps, ``pipe_tx*`` outputs 550 ps, ``pipe_rx*``
+inputs 500 ps and AHB 1.0 ns each way. The slice's own budgets follow from the top's
+structure. With 30 ps of uncertainty, the time left inside the slice is the period less the
+budget and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - budget
+     - left inside
+     - reason
+   * - ``mac_*`` in
+     - 405 ps
+     - 565 ps
+     - the block's 400 ps and the 3 um wire from the top pin straight below (under 1 ps,
+       rounded up)
+   * - ``tm_*`` out
+     - 455 ps
+     - 515 ps
+     - the block's 450 ps and the same wire
+   * - ``vec_tx_*`` out
+     - 700 ps
+     - 270 ps after the flop
+     - the top's merge bus and lane register need most of the cycle
+   * - ``vec_rx_*``, ``vec_tx_ready``, ``tbl_*``, ``stat_*``, ``core_rst_n``
+     - 600 ps
+     - 370 ps
+     - top registers beside the slice
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - 600 ps
+     - 370 ps
+     - the neighbouring slices' chains
 
 Power and IR drop
 -----------------

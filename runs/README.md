@@ -1,0 +1,12 @@
+# Run records
+
+One line for each run that decided something. Stage is the last stage reached. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; before the
+clock tree it uses ideal clocks and the platform's estimated wire RC. Overflow is the global
+router's, DRC the router's violation count. Area is standard cells (without taps and fill)
+plus macros.
+
+| run | commit | level | stage | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC | area (um2) | record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| S1 | 6a69133 with an earlier pin script | pdp_slice | global placement | -23.9 | -149 | not read | not read | not run | not read | [slice placement](records/slice_placement.rst) |
+| S2 | 422c3d6 | pdp_slice | global placement | +3.1 | 0 | -0.4 | 0 | not run | 9,808 + 2,481 | [slice placement](records/slice_placement.rst) |
