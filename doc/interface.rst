@@ -576,7 +576,8 @@ through a handshake, so those accesses add wait states. Addresses are byte addre
    * - 0x0004
      - ``STATUS``
      - read
-     - bit 0: the core domain is out of reset, as seen in the ``hclk`` domain
+     - bit 0: the core domain is out of reset, as seen in the ``hclk`` domain; bits 31:1
+       read 0
    * - 0x0100 + 8k
      - ``DROP<k>``
      - read, write
@@ -601,7 +602,8 @@ The slave answers ERROR (two cycles, ``hresp`` high, ``hreadyout`` low in the fi
 * an access to a counter or a table entry while ``STATUS`` bit 0 is 0, and
 * such an access that is waiting when ``STATUS`` bit 0 falls.
 
-Other transfers end with OKAY. An IDLE or BUSY transfer, or one with ``hsel`` low, gets a
+Other transfers end with OKAY. ``hrdata`` changes only in the data phase of a read, and in
+the last cycle of a read that ends with OKAY it holds the register's value. An IDLE or BUSY transfer, or one with ``hsel`` low, gets a
 zero-wait OKAY. A table write reaches the slice as one ``tbl_wr`` and takes effect as given
 above for the slice.
 

@@ -631,13 +631,14 @@ def workload(port):
     case = Case(f"workload_port{port}", seed=100 + port, mac_prefix=port)
     rng = case.rng
 
-    # starts 8.48 regions (4.24 cycles) apart on average, in either region
+    # Starts 8.48 regions (4.24 cycles) apart on average, in either region. Each start is
+    # rounded down to a region, never up, so the offered load is never below line rate.
     for index in range(570):
         l3, l4 = rng.choice((("ipv4", "tcp"), ("ipv6", "udp")))
         frame = build_frame(rng, case.source(), 188, (), l3, l4)
         vector = parse(frame)
         returned = case.returned(frame, l3_class=vector.l3_class)
-        idle, region = case.place(-(-index * 848 // 100))
+        idle, region = case.place(index * 848 // 100)
         case.add(frame, returned, idle=idle, region=region, outcome=FORWARDED)
     return case
 

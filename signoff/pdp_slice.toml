@@ -2,7 +2,7 @@ include = "signoff/pdp_slice.limits.toml"
 design = "designs/pdp_slice.json"
 
 [files]
-synth = "build/pdp_slice/results/asap7/pdp_slice/base/1_synth.v"
+synth = "build/pdp_slice/results/asap7/pdp_slice/base/1_2_yosys.v"
 odb = "build/pdp_slice/results/asap7/pdp_slice/base/6_final.odb"
 gds = "build/pdp_slice/results/asap7/pdp_slice/base/6_final.gds"
 

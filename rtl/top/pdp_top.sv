@@ -186,6 +186,19 @@ module pdp_top (
   logic [31:0]                 done_data;
   logic                        core_ready;
 
+  // A slice starts every frame in region 0, so its tm_sop[1] is always low. The top ties its
+  // own port low instead of passing the slice pin, which has no timing arc in the slice's view.
+  logic [7:0][1:0]             slice_tm_sop;
+
+  assign tm0_sop = {1'b0, slice_tm_sop[0][0]};
+  assign tm1_sop = {1'b0, slice_tm_sop[1][0]};
+  assign tm2_sop = {1'b0, slice_tm_sop[2][0]};
+  assign tm3_sop = {1'b0, slice_tm_sop[3][0]};
+  assign tm4_sop = {1'b0, slice_tm_sop[4][0]};
+  assign tm5_sop = {1'b0, slice_tm_sop[5][0]};
+  assign tm6_sop = {1'b0, slice_tm_sop[6][0]};
+  assign tm7_sop = {1'b0, slice_tm_sop[7][0]};
+
   // core reset
   // Two stages here and one in each slice. The top's own core logic resets from the
   // second stage, so it leaves reset one cycle ahead of the slices.
@@ -205,7 +218,7 @@ module pdp_top (
     .mac_bytes    (mac0_bytes),
     .mac_data     (mac0_data),
     .tm_valid     (tm0_valid),
-    .tm_sop       (tm0_sop),
+    .tm_sop       (slice_tm_sop[0]),
     .tm_eop       (tm0_eop),
     .tm_bytes     (tm0_bytes),
     .tm_data      (tm0_data),
@@ -236,7 +249,7 @@ module pdp_top (
     .mac_bytes    (mac1_bytes),
     .mac_data     (mac1_data),
     .tm_valid     (tm1_valid),
-    .tm_sop       (tm1_sop),
+    .tm_sop       (slice_tm_sop[1]),
     .tm_eop       (tm1_eop),
     .tm_bytes     (tm1_bytes),
     .tm_data      (tm1_data),
@@ -267,7 +280,7 @@ module pdp_top (
     .mac_bytes    (mac2_bytes),
     .mac_data     (mac2_data),
     .tm_valid     (tm2_valid),
-    .tm_sop       (tm2_sop),
+    .tm_sop       (slice_tm_sop[2]),
     .tm_eop       (tm2_eop),
     .tm_bytes     (tm2_bytes),
     .tm_data      (tm2_data),
@@ -298,7 +311,7 @@ module pdp_top (
     .mac_bytes    (mac3_bytes),
     .mac_data     (mac3_data),
     .tm_valid     (tm3_valid),
-    .tm_sop       (tm3_sop),
+    .tm_sop       (slice_tm_sop[3]),
     .tm_eop       (tm3_eop),
     .tm_bytes     (tm3_bytes),
     .tm_data      (tm3_data),
@@ -329,7 +342,7 @@ module pdp_top (
     .mac_bytes    (mac4_bytes),
     .mac_data     (mac4_data),
     .tm_valid     (tm4_valid),
-    .tm_sop       (tm4_sop),
+    .tm_sop       (slice_tm_sop[4]),
     .tm_eop       (tm4_eop),
     .tm_bytes     (tm4_bytes),
     .tm_data      (tm4_data),
@@ -360,7 +373,7 @@ module pdp_top (
     .mac_bytes    (mac5_bytes),
     .mac_data     (mac5_data),
     .tm_valid     (tm5_valid),
-    .tm_sop       (tm5_sop),
+    .tm_sop       (slice_tm_sop[5]),
     .tm_eop       (tm5_eop),
     .tm_bytes     (tm5_bytes),
     .tm_data      (tm5_data),
@@ -391,7 +404,7 @@ module pdp_top (
     .mac_bytes    (mac6_bytes),
     .mac_data     (mac6_data),
     .tm_valid     (tm6_valid),
-    .tm_sop       (tm6_sop),
+    .tm_sop       (slice_tm_sop[6]),
     .tm_eop       (tm6_eop),
     .tm_bytes     (tm6_bytes),
     .tm_data      (tm6_data),
@@ -422,7 +435,7 @@ module pdp_top (
     .mac_bytes    (mac7_bytes),
     .mac_data     (mac7_data),
     .tm_valid     (tm7_valid),
-    .tm_sop       (tm7_sop),
+    .tm_sop       (slice_tm_sop[7]),
     .tm_eop       (tm7_eop),
     .tm_bytes     (tm7_bytes),
     .tm_data      (tm7_data),

@@ -1,0 +1,53 @@
+# Bittern-PDP: build, test and sign-off entry points, run from the repository root
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+export TMPDIR := /tmp
+
+include flow/slice.mk
+include flow/top.mk
+
+.PHONY: test cases model-test slice-early top-early slice-place-checked top-synth
+
+# the test command that CI runs
+test:
+	scripts/run_tests.sh
+
+# directed cases and the reference model's own checks
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# the slice through global placement, with its placement and floorplan checks
+slice-place-checked: slice-check slice-report
+
+slice-early: slice-place
+	signoff run signoff/pdp_slice.toml -j 4 --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/pdp_slice.early
+
+top-synth: top_synth
+
+top-early: top_synth
+	signoff run signoff/pdp_top.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/pdp_top.early
+
+# Slice views for the top, one corner in each session: with both loaded, the fast view
+# would get the slow clock-to-output.
+VIEWS = build/views
+
+$(VIEWS)/pdp_slice.lef $(VIEWS)/pdp_slice_slow.lib $(VIEWS)/pdp_slice_typical.lib $(VIEWS)/pdp_slice_fast.lib &: slice-place constraints/pdp_slice_func.sdc flow/scripts/write_slice_views.tcl
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/pdp_slice_func.sdc > $(VIEWS)/pdp_slice_view.sdc
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/scripts/write_slice_views.tcl RUN_LOG_NAME_STEM=3_views_slow CORNER=WC \
+	  SLICE_STAGE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_VIEW_SDC=$(VIEWS)/pdp_slice_view.sdc \
+	  SLICE_VIEW_LIB=$(VIEWS)/pdp_slice_slow.lib SLICE_VIEW_LEF=$(VIEWS)/pdp_slice.lef
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/scripts/write_slice_views.tcl RUN_LOG_NAME_STEM=3_views_typical CORNER=TC \
+	  SLICE_STAGE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_VIEW_SDC=$(VIEWS)/pdp_slice_view.sdc \
+	  SLICE_VIEW_LIB=$(VIEWS)/pdp_slice_typical.lib
+	$(SLICE_FLOW) run RUN_SCRIPT=flow/scripts/write_slice_views.tcl RUN_LOG_NAME_STEM=3_views_fast CORNER=BC \
+	  SLICE_STAGE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_VIEW_SDC=$(VIEWS)/pdp_slice_view.sdc \
+	  SLICE_VIEW_LIB=$(VIEWS)/pdp_slice_fast.lib
+
+.PHONY: slice-views
+slice-views: $(VIEWS)/pdp_slice.lef
