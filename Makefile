@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 include flow/slice.mk
 include flow/top.mk
 
-.PHONY: test cases model-test slice-early top-early slice-place-checked top-synth
+.PHONY: test cases model-test slice-early top-early slice-place-checked
 
 # the test command that CI runs
 test:
@@ -27,9 +27,7 @@ slice-place-checked: slice-check slice-report
 slice-early: slice-place
 	signoff run signoff/pdp_slice.toml -j 4 --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/pdp_slice.early
 
-top-synth: top_synth
-
-top-early: top_synth
+top-early: top-synth
 	signoff run signoff/pdp_top.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/pdp_top.early
 
 # Slice views for the top, one corner in each session: with both loaded, the fast view

@@ -301,6 +301,27 @@ budget and the uncertainty.
      - 370 ps
      - the neighbouring slices' chains
 
+Top
+~~~
+
+The top's outline follows from the slice abstract. Eight slices of 101.52 x 200.88 um stand in
+a row 3 um above the south edge, stepped on a 0.144 um grid that keeps their pins on the top's
+tracks, with 10 um channels between them and at both ends. Above them, after a 2 um halo, the
+strip holds the lane registers, the distributor, the AHB block, the bridge and the counters.
+The die is 901.75 x 282.15 um.
+
+The strip is sized by horizontal routing, not by its logic. Because each lane is a merge bus
+that runs past every slice, every vertical cut through the strip carries the same load: 2 x
+522 forward wires, 2 x about 160 returned wires (151 fields, valid and tag), and about 150
+others, some 1,500 in all. M4 (48 nm pitch) and M6 (64 nm) give 20.8 + 15.6 = 36.5
+horizontal tracks a micron, or 25.5 at 70% use, so the strip needs about 60 um. It is planned
+at 75 um (278 rows) to leave room for the lane registers' pin escape, and global routing
+confirms it.
+
+Each top ``mac<k>_*`` and ``tm<k>_*`` pin sits directly below its slice pin on the same layer,
+the ``pipe_*`` pins and ``core_clk`` are at the middle of the north edge, and the AHB pins on
+the east edge. Top signals cross the slices only on M7, and M8 and M9 carry power only.
+
 Power and IR drop
 -----------------
 
@@ -312,6 +333,11 @@ neighbouring slices face each other across each channel. Two 3 mW macros on each
 channel make a stripe of about 6.7 W/mm2, four times the block average, so bumps sit over
 every channel and the pitch is set by those stripes. IR analysis uses 3 mW for each
 128x64 macro and 1.5 mW for each 64x64 macro.
+
+The bump map places a column of 16 um bumps on M9 over every channel, one over the middle of
+every slice and one at each end of the die. VDD and VSS alternate every 30 um along a column,
+so each rail has a bump every 60 um, and neighbouring columns are staggered by half that. The
+IR analysis that confirms this pitch has not been run yet.
 
 Scan and test
 -------------

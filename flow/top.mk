@@ -31,20 +31,20 @@ define top_stale
 	done
 endef
 
-.PHONY: top top_synth top_floorplan top_place top_checks top_route top_clean
+.PHONY: top top-synth top-floorplan top-place top-check top-route top-clean
 
-top: top_route
+top: top-route
 
-top_synth: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+top-synth: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 	$(TOP_FLOW) synth
 
-top_floorplan: top_synth
+top-floorplan: top-synth
 	$(call top_stale,2_1_floorplan.odb,flow/pdp_top/config.mk flow/scripts/scan_swap.tcl)
 	$(call top_stale,2_2_floorplan_macro.odb,flow/pdp_top/place_slice_pins.tcl)
 	$(call top_stale,2_4_floorplan_pdn.odb,flow/pdp_top/bumps.tcl)
 	$(TOP_FLOW) floorplan
 
-top_place: top_floorplan
+top-place: top-floorplan
 	$(call top_stale,3_1_place_gp_skip_io.odb,flow/pdp_top/scan_stitch.tcl)
 	$(call top_stale,3_2_place_iop.odb,flow/pdp_top/pin_regions.tcl)
 	$(call top_stale,3_3_place_gp.odb,flow/pdp_top/keep_bus_nets.tcl)
@@ -52,7 +52,7 @@ top_place: top_floorplan
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/report_cells.tcl RUN_LOG_NAME_STEM=3_cells \
 	  SLICE_STAGE_DB=$(TOP_RESULTS)/3_place.odb SLICE_CELL_REPORT=$(TOP_REPORTS)/placed_cells.txt
 
-top_checks: top_place
+top-check: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/top_check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed_func \
 	  TOP_CHECK_ODB=$(TOP_RESULTS)/3_place.odb TOP_CHECK_SDC=constraints/pdp_top_func.sdc TOP_CHECK_SETUP=1
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/top_check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed_shift \
@@ -60,8 +60,8 @@ top_checks: top_place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/top_check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
 	  TOP_CHECK_ODB=$(TOP_RESULTS)/3_place.odb
 
-top_route: top_checks
+top-route: top-check
 	$(TOP_FLOW) run RUN_SCRIPT=flow/pdp_top/route_strip.tcl RUN_LOG_NAME_STEM=5_1_strip_grt
 
-top_clean:
+top-clean:
 	rm -rf $(TOP_WORK)

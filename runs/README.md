@@ -10,3 +10,4 @@ plus macros.
 |---|---|---|---|---|---|---|---|---|---|---|
 | S1 | 6a69133 with an earlier pin script | pdp_slice | global placement | -23.9 | -149 | not read | not read | not run | not read | [slice placement](records/slice_placement.rst) |
 | S2 | 422c3d6 | pdp_slice | global placement | +3.1 | 0 | -0.4 | 0 | not run | 9,808 + 2,481 | [slice placement](records/slice_placement.rst) |
+| T1 | 612d5b3 (top RTL before the tm_sop tie of b0bb6a1) | pdp_top | global placement | +36.2 | 0 | +3.5 | not run | not run | 4,130 + 8 slices | [top placement](records/top_placement.rst) |
