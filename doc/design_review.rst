@@ -44,7 +44,7 @@ of the top testbench (both listed in the testbench notes).
      - The pipe is required to be a fixed-latency pipeline (at most 100 cycles, per-port order,
        one vector per port per cycle). Only the written-back fields (151 bits) are returned to
        the slice, which keeps them in an 8-entry return queue.
-     - ``slice:latency100`` with bursts of vectors returned after a fixed latency;
+     - ``slice:bursts``, with the pipe at 100 cycles and vectors taken and returned in bursts;
        ``top:workload`` with the pipe model at 100 cycles
    * - DR-4
      - Long IPv4 and TCP headers start before the 80-byte window. Untagged IPv4 with IHL 15
@@ -91,7 +91,7 @@ of the top testbench (both listed in the testbench notes).
        fields are broadcast, so every cut carries about 1,600 wires (about 65 um). The strip is
        planned at 75 um.
      - Global route of the top floorplan with no overflow in the strip, congestion map kept in
-       the run records
+       the run records (not yet run to completion)
    * - DR-9
      - VLAN edits put frames outside the bus's size range. Popping the tag of a 64-byte frame
        leaves 56 bytes, and pushing two tags onto a 9,212-byte frame gives 9,220.
@@ -112,7 +112,7 @@ of the top testbench (both listed in the testbench notes).
      - moderate
      - Bumps over every channel, with the pitch set by the stripes.
      - Top IR analysis with the planned bump map, and the slice's own IR analysis at its macro
-       columns (first full pass)
+       columns (not yet run)
 
 The reviewers also found that the pipe's properties (fixed latency, order, one vector per port
 per cycle) were assumed and not stated. They are now requirements on the pipe in the
