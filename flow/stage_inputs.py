@@ -11,8 +11,10 @@ changed. We keep, beside each stage's database, a digest of the files that the s
 
 check removes the database of every stage whose files changed since it was recorded, and
 then touches the remaining results in their present order, so that the flow's date checks
-see them as newer than any source. A database without a digest is taken as it is and gets
-one at the next record.
+see them as newer than any source. It also keeps the digests it computed, and record writes
+those, not the files' content at record time: a file edited while the flow runs then counts
+as changed at the next check. A database without a digest is taken as it is and gets one at
+the next record.
 """
 import hashlib
 import os
@@ -47,12 +49,21 @@ def main():
     for stage, files in stages:
         database = os.path.join(results, stage)
         stamp = database + ".inputs"
-        current = digest(files)
+        pending = database + ".pending"
         if action == "record":
+            if os.path.exists(pending):
+                with open(pending) as handle:
+                    current = handle.read().strip()
+                os.remove(pending)
+            else:
+                current = digest(files)
             if os.path.exists(database):
                 with open(stamp, "w") as handle:
                     handle.write(current + "\n")
             continue
+        current = digest(files)
+        with open(pending, "w") as handle:
+            handle.write(current + "\n")
         if not os.path.exists(database) or not os.path.exists(stamp):
             continue
         with open(stamp) as handle:
