@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 include flow/slice.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/gate_sims.mk
 
 .PHONY: test cases model-test slice-early top-early slice-place-checked
 
