@@ -120,3 +120,68 @@ of the top testbench (both listed in the testbench notes).
 The reviewers also found that the pipe's properties (fixed latency, order, one vector per port
 per cycle) were assumed and not stated. They are now requirements on the pipe in the
 interface specification, and the design counts and survives their violation (DR-3, DR-5).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found five more cases. Four of them
+held for the design as it then stood and were shown by a failing test before the fix. The
+fifth was already handled and now has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - One lost return vector stops a port. With 188-byte frames at line rate and the vector
+       of frame 10 lost, every later vector meets an older head frame and is discarded, and
+       each head frame then times out in turn.
+     - serious
+     - Returns come in order, so a vector whose tag belongs to a later frame whose vector has
+       left makes the slice drop the frames ahead of it (one drop each) and then use the
+       vector. Only a vector whose tag is not outstanding is discarded.
+     - ``slice:back_to_back_188`` (case ``lost_188``: four vectors lost in line-rate traffic,
+       one drop each and every other frame forwarded; the old RTL ended with 121 drops and 40
+       errors); ``slice:vector_faults``
+   * - R2-2
+     - The 8-entry return queue overflows with a correct pipe. A 1,500-byte frame's vector
+       waits about 32 cycles for a lane while 64-byte frames follow it at line rate, so about
+       11 vectors return while the long frame is still being sent.
+     - serious
+     - The slice paces its vectors on ``vec_tx`` by the cycles that the deparser may need
+       for the frame before (a due edge per slice), so the returns never outrun the deparser
+       and at most 7 vectors wait. A backlog is dropped at admission, never after the frame is
+       stored.
+     - ``slice:bursts`` (case ``paced_1500``; the old RTL lost vectors and counted errors),
+       and the due-edge check in every slice run
+   * - R2-3
+     - Later IPv4 fragments are parsed as if they carried a TCP or UDP header, so a UDP
+       fragment gets a valid UDP header made of payload bytes, and a short last TCP fragment
+       gets an error mark.
+     - serious
+     - A nonzero fragment offset ends the parse after IPv4 without an error mark, and vector
+       bit 14 marks a later fragment. The reference model follows the same rule.
+     - ``slice:ipv4_options`` (later UDP, TCP, GRE and ICMP fragments, first fragments), and
+       random IPv4 headers in every case
+   * - R2-4
+     - Idle cycles inside a frame's headers raise the parse latency of the worst frame
+       (region-1 start, two tags, IHL 15, TCP) from 11 to 12 cycles.
+     - serious
+     - ``mac_valid`` may fall inside a frame, and W counts cycles. One cycle is saved by
+       loading the ``vec_tx`` register straight from the last stage when the queue is empty,
+       so the bound is 2 + 2N + W and the worst frame with one idle cycle gives 11.
+     - ``slice:ipv4_options`` (case ``idle_headers``), with the bound checked for every
+       measured vector
+   * - R2-5
+     - The edit field might not say which TPID a pushed tag gets, so a customer port and a
+       provider port would get the same tag type.
+     - moderate
+     - Already handled: returned bits 150:149 carry each pushed tag's TPID, and the order of
+       two pushed tags is specified.
+     - ``slice:vlan_edits``: one push of each TPID, mixed pairs in both orders, push after
+       pop, and pushes in front of kept tags

@@ -261,6 +261,13 @@ header is 4 x data offset bytes long. The parse stops with an error mark when:
 The header that fails keeps its valid bit at 0 and its fields at 0, the end protocol is its
 code and the end offset is its offset.
 
+A parsed IPv4 header whose fragment offset (the low 13 bits of its flags and fragment-offset
+field) is not zero belongs to a later fragment, which carries no transport header. The parse
+then ends after IPv4 as on a table miss, with end protocol 0 and the end offset after the IPv4
+header and its options. It gets no error mark, even when the frame ends before a TCP or UDP
+fixed part would, and the IPv4 fields are written back as for any other IPv4 frame. A first
+fragment (offset 0, more-fragments flag set) is parsed normally.
+
 The table is cleared by ``core_rst_n`` (every entry invalid). A write with ``tbl_wr`` sampled
 at edge e changes the entry from edge e on, and each lookup uses the table as it stands in
 its own cycle. A frame whose parse spans a write can therefore see the old table in one
@@ -298,6 +305,8 @@ bit, is 0.
      - end protocol
    * - 13:12
      - bit 12 outer tag, bit 13 inner tag: 1 where its TPID is 0x88A8
+   * - 14
+     - IPv4 later fragment: the fragment offset is not zero
    * - 23:16
      - IP header offset (0 when no IP header was parsed)
    * - 31:24
@@ -348,19 +357,74 @@ carried.
 Parse latency and the vector queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame's vector is offered on ``vec_tx`` at most 3 + 2N + W cycles after the edge at which
-its start is sampled on ``mac_*``, when the vector queue is empty. N is the number of analyzer
-stages (3) and W is the number of cycles after the start word up to the word that holds the
-last byte of the last parsed header's fixed part, or of the frame when the frame ends first.
-Words with ``mac_valid`` low inside the frame count in W.
-The worst supported case is a start in region 1 with two VLAN tags, an IPv4 header with IHL
-15 and TCP, whose TCP fixed part ends at bus byte 133 counted from the start word, so W is 2
-and the latency is 11 cycles.
+A frame's vector is offered on ``vec_tx`` at most 2 + 2N + W cycles after the edge at which
+its start is sampled on ``mac_*``. N is the number of analyzer stages (3) and W is the number
+of cycles from the start word to the word that holds the last byte of the last parsed
+header's fixed part, or of the frame when the frame ends first. Cycles with ``mac_valid`` low
+inside the frame count in W. The bound holds for every vector that is first offered after
+the pacing's due edge D (see Vector pacing below) and more than one edge after the take of
+the vector before it. A vector offered earlier may have been held back by the vector queue or
+by the pacing.
+
+The slice works with any number of idle cycles inside a frame, and each one adds a cycle to
+the bound. The 11-cycle latency target assumes a MAC that forwards a frame as it arrives. At
+400 Gb/s such a MAC delivers 50 bytes a cycle on average and a bus word carries 64, so inside
+a frame ``mac_valid`` is low in at most one cycle of any four consecutive cycles. The worst
+supported case is then a start in region 1 with two VLAN tags, an IPv4 header with IHL 15 and
+TCP. Its TCP fixed part ends at bus byte 133 counted from the start word, in the third word,
+so with one idle cycle before that word W is 3 and the latency is 11 cycles.
 
 Vectors leave in the order of their frames' starts, tagged 0, 1, 2 and so on modulo 64 over
 the admitted frames. The queue holds 8 vectors and can take two in one cycle (a frame in each
 region). ``vec_tx_valid`` stays asserted with the same tag and data until a cycle in which
 ``vec_tx_ready`` is high, which takes the vector. ``vec_tx_ready`` may be high in any cycle.
+``vec_tx_data`` can change while ``vec_tx_valid`` is low.
+
+Vector pacing
+~~~~~~~~~~~~~
+
+The slice spaces its vectors so that the deparser keeps up with them when the pipe returns
+them. It keeps a due edge D and offers no vector before it, so ``vec_tx_valid`` is first
+sampled high with a vector at edge D or later. When the vector of an admitted frame F is taken
+at edge e, D moves on to
+
+.. math::
+
+   D \leftarrow \max(e,\ D + 1) + P(F) - 1, \qquad
+   P(F) = \left\lceil \frac{L + 8 + 24 s}{64} \right\rceil
+
+L is the length of F in bytes on ``mac_*`` (for a frame that was cut short or oversized, the
+bytes that were stored), and s is the region in which F started (0 or 1). P(F) is the number
+of cycles that the deparser may need for F, that is its words in the hold buffer and its
+words on ``tm_*`` after two pushed tags. After reset, D holds back no vector until the first
+take.
+
+A vector that is complete and waits only for the pacing is offered from edge D on, so a top
+that takes a vector one cycle after it is first offered at the earliest takes a waiting
+port's vectors exactly P apart. When ``vec_tx_ready`` is high as soon as a vector
+is offered, one take can follow the one before after P - 1 cycles, but every run of
+consecutive takes spans at least the sum of the P of its frames less one cycle.
+
+.. list-table:: Pacing examples
+   :header-rows: 1
+
+   * - frame
+     - P
+   * - 60 bytes, either region
+     - 2
+   * - 188 bytes, either region
+     - 4
+   * - 1,500 bytes, either region
+     - 24
+   * - 9,212 bytes, either region
+     - 145
+
+A 188-byte frame lasts 4.24 cycles at line rate, so the pacing keeps up with 188-byte frames
+at line rate. A vector that the pacing holds stays in the vector queue, so a lasting
+backlog drops frames at admission (see Holding and ordering), counted, and never a frame that
+is already stored. With a pipe that meets its requirements, the vectors come back with the
+same spacing and the return queue never overflows. The derivation is in the Bittern-PDP
+implementation plan, section Vector pacing.
 
 Returned fields
 ~~~~~~~~~~~~~~~
@@ -406,8 +470,12 @@ described below, at the cost of the frames concerned.
 Write-back and edits
 ~~~~~~~~~~~~~~~~~~~~~
 
-The slice matches each returned vector against the oldest frame that it holds (the head). When the tags are equal, the frame is rebuilt as follows, with n the frame's tags,
-p the pops and q the pushes:
+An admitted frame is outstanding from the edge at which its vector is taken on ``vec_tx``
+until the deparser uses a returned vector for it or drops it. The outstanding frames hold
+consecutive tags, and the oldest of them is the head frame. The slice matches each returned
+vector by its tag against the head frame (other tags are covered under Vector faults below).
+When the tags are equal, the frame is rebuilt as follows, with n the frame's tags, p the pops
+and q the pushes:
 
 #. If the drop bit is set, the frame is dropped (one drop event).
 #. If p > n or n - p + q > 2, the edit is invalid and the frame is discarded (one error
@@ -435,7 +503,8 @@ Frames leave on ``tm_*`` in the order in which they started on ``mac_*``. A fram
 at its start when all of these hold, and is otherwise dropped whole (one drop event):
 
 * fewer than 8 admitted frames have not yet had their vector taken on ``vec_tx`` (a second
-  start in the same word counts the first),
+  start in the same word counts the first, and a vector taken at the edge that samples the
+  start still counts as not taken),
 * fewer than 64 admitted frames are still held (their tags are in use), and
 * the hold buffer (128 words) has a free word.
 
@@ -449,15 +518,21 @@ before its end has arrived (cut-through) when its vector returns first. Sending 
 the words received. A frame that is cut short, oversized or ends with a count of 0 after it
 has started on ``tm_*`` ends with a count of 0.
 
-Returned vectors wait in an 8-entry return queue until their frame is the head. These cases
-keep a faulty pipe from stopping the port:
+Returned vectors wait in an 8-entry return queue until their frame is the head frame. These
+cases keep a faulty pipe from stopping the port, and each costs only the frames and vectors
+concerned:
 
 .. list-table:: Vector faults
    :header-rows: 1
 
    * - case
      - outcome
-   * - the vector at the return queue's head has another tag than the head frame
+   * - the vector at the return queue's head has the tag of an outstanding frame other than
+       the head frame
+     - the head frame is dropped, one drop event, and the vector stays at the queue's head.
+       This repeats, one frame a cycle at most, until the vector's tag is the head frame's,
+       and the vector is then used for that frame
+   * - the vector at the return queue's head has a tag that no outstanding frame holds
      - the vector is discarded, one error
    * - a vector arrives while the return queue is full
      - the vector is discarded, one error
@@ -465,6 +540,11 @@ keep a faulty pipe from stopping the port:
        cycle in which its vector was taken on ``vec_tx`` and the cycle in which it became the
        head
      - the frame is dropped, one drop event
+
+A frame dropped in front of a later vector counts as one whose vector never came, so its own
+vector, if it arrives afterwards, is discarded as one that no outstanding frame holds. The
+time-out still drops a frame whose vector is lost at the end of a burst, with no later vector
+behind it.
 
 Statistics
 ~~~~~~~~~~

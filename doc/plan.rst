@@ -74,7 +74,8 @@ Slice
      - 16 entries in flops, looked up by every analyzer in parallel
      - inside the stages
    * - ``vector_builder``
-     - assembles the vector and the descriptor, and queues up to 8 vectors for ``vec_tx``
+     - assembles the vector and the descriptor, queues up to 8 vectors for ``vec_tx`` and
+       spaces their takes by the previous frame's length
      - 1
    * - ``hold_buffer``
      - eight ``fakeregfile_128x64`` side by side behind ``hold_ram`` wrappers, one 512-bit word
@@ -113,14 +114,21 @@ the fixed part out of the window, and the second decodes lengths, looks up the m
 and forms the state for the next stage.
 
 Parse latency counts from the edge at which the frame's start is sampled on ``mac_*`` to the
-edge at which its vector is first sampled on ``vec_tx``, with the queue empty. It is
-1 (ingress) + 2N (stages) + 1 (vector builder) + 1 (queue output) + W = 3 + 2N + W, where W is
-the number of words after the start word up to the word holding the last parsed header's end.
+edge at which its vector is first sampled on ``vec_tx``, when neither the vector queue nor the
+pacing holds it back. It is 1 (ingress) + 2N (stages) + 1 (vector builder) + W = 2 + 2N + W,
+where W is the number of cycles from the start word to the word holding the last parsed
+header's end, idle cycles included. When the queue is empty, the vector builder loads the
+``vec_tx`` register in the cycle in which the last stage delivers the end fields, so the
+vector does not pass through its slot first.
+
 The worst supported frame for N = 3 starts in region 1 and has two VLAN tags, IPv4 with IHL 15
 and TCP. Its TCP fixed part ends at frame byte 22 + 60 + 20 - 1 = 101, which is bus byte 133
-counted from the start word, so W = 2 and the latency is 11 cycles. That meets the 11-cycle
-target with nothing to spare. A fourth stage for an inner IP header would give 13 in the same
-frame with a tunnel, so N stays 3.
+counted from the start word, in the third word. A 400G MAC that forwards a frame as it arrives
+sends 50 bytes a cycle on average, 200 bytes in four cycles, which is more than three 64-byte
+words, so ``mac_valid`` is low in at most one of any four cycles inside a frame. The third word
+then comes at most 3 cycles after the start word, W = 3 and the latency is 11 cycles. That
+meets the 11-cycle target with nothing to spare. A fourth stage for an inner IP header would
+give 13 in the same frame with a tunnel, so N stays 3.
 
 Vector queue and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,7 +138,8 @@ two entries a cycle, and ``vec_tx`` sends one. With 60-byte frames a slice build
 vector a cycle, while the top grants each slice a quarter of the lanes when all ports are
 loaded. Ingress therefore admits a new frame only while fewer than 8 admitted frames wait to
 leave on ``vec_tx``, and drops it whole otherwise. A vector is never lost after its frame is
-stored, and the queue can never overflow.
+stored, and the queue can never overflow. The vector pacing (below) also holds vectors in the
+queue, and a lasting backlog from it likewise ends in drops at admission.
 
 Hold buffer and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,14 +171,124 @@ after its start has gone out ends on ``tm_*`` with a byte count of 0.
 Deparser
 ~~~~~~~~
 
-Returned vectors wait in an 8-entry return queue. The deparser compares the queue's head with
-the oldest held frame by tag, reads the frame's descriptor and its words, and rebuilds its
-first bytes: the returned MAC addresses, the new VLAN tag stack (0 to 2 tags after pops and
-pushes), and the IP fields. The rest of the frame follows shifted by the change in tag count
-(-8, -4, 0, 4 or 8 bytes), and frames that pops leave under 60 bytes are padded. Every frame
-starts in region 0 of ``tm_*``. This costs up to one region a frame, which is within line
-rate for every frame of 188 bytes and longer even after two pushes, since a frame of
-L bytes then takes at most (L + 71) / 64 words against (L + 24) / 50 cycles at line rate.
+Returned vectors wait in an 8-entry return queue. The deparser compares the tag at the queue's
+head with the head frame, the oldest frame whose vector has left and that has not yet been
+scheduled. The frames from the head frame up to the last vector taken are outstanding, and
+a vector for a later outstanding frame means that the head frame's vector was lost, so the
+head frame is dropped, one a cycle, until the vector meets its own frame. A vector for no
+outstanding frame is discarded. On a match the deparser reads the frame's descriptor and its
+words, and rebuilds its first bytes: the returned MAC addresses, the new VLAN tag stack (0 to
+2 tags after pops and pushes), and the IP fields. The rest of the frame follows shifted by the
+change in tag count (-8, -4, 0, 4 or 8 bytes), and frames that pops leave under 60 bytes are
+padded.
+
+Every frame starts in region 0 of ``tm_*``. The stream reads one hold-buffer word and sends
+one ``tm_*`` word a cycle, and both move on to the next frame without an idle cycle, so a frame
+that is sent takes as many cycles as the larger of its buffer words R and its output words E.
+A frame of L bytes occupies R = ceil(L / 64) buffer words from region 0 and
+ceil((L + 32) / 64) from region 1, one less when the frame before it has already read its
+first word, and E is at most ceil((L + 8) / 64) after two pushes. A skipped frame (drop bit,
+invalid edit, lost vector) takes one cycle, and so does the zero-count end of a discarded
+frame. Frames of one output word are further limited by the four edit slots, each busy from
+the match until two cycles after the frame's first word, to four frames in six cycles.
+
+.. list-table:: Deparser cycles per frame
+   :header-rows: 1
+
+   * - frame
+     - R
+     - E
+     - cycles
+   * - 60 bytes from region 0
+     - 1
+     - 1, 2 after two pushes
+     - 1.5 on average (edit slots), 2 after two pushes
+   * - 188 bytes from region 0
+     - 3
+     - 3, 4 after two pushes
+     - 3 or 4
+   * - 188 bytes from region 1
+     - 4, 3 when the first word is shared
+     - 3, 4 after two pushes
+     - 4
+   * - 1,500 bytes from region 0
+     - 24
+     - 24
+     - 24
+
+For frames of 188 bytes and longer, ceil((L + 8) / 64) output words fit into the
+(L + 24) / 50 cycles that the frame takes at line rate, and the stream reads every stored word
+once, so the deparser keeps line rate. It can fall behind only when vectors come back faster
+than their frames arrived, which the pacing below prevents.
+
+Vector pacing
+~~~~~~~~~~~~~
+
+A vector that waits for ``vec_tx_ready`` lets the frames behind it catch up, and their vectors
+would then leave one a cycle. The pipe returns them with the same spacing, faster than the
+deparser can send the frames. For example, the vector of a 1,500-byte frame waits 32 cycles
+while 64-byte frames follow it at line rate, one every 1.68 cycles. With the pipe at 100
+cycles, about 11 vectors come back while the long frame's 24 words are being sent, and the
+8-entry return queue overflows.
+
+The vector builder therefore spaces its takes by P(F) = ceil((L + 8 + 24 s) / 64) cycles for
+each frame F, where L is the frame's stored length and s its start region. P covers the
+deparser's cycles S(F) for the frame. From region 0 it covers both R = ceil(L / 64) and
+E = ceil((L + 8) / 64), and from region 1 R = ceil((L + 32) / 64) is the larger of the two.
+A frame of one output word gets P = 2 against the 1.5 cycles that the edit slots allow it,
+and a skipped frame uses one cycle of its P. A discarded frame that has started on ``tm_*``
+ends with a zero-count word, which P also covers. The stream cannot send the frame's last
+stored word before the fault is known unless that word is full, and then P has a cycle to
+spare for a frame from region 0, while a frame from region 1 always sends one word fewer than
+it stored.
+
+P is 4 for a 188-byte frame from either region, which is under its 4.24 cycles of line time.
+Every frame of 188 bytes or more gets a P within its line time except a 225-byte frame from
+region 1 (5 cycles against 4.98). If a MAC sent all such frames in region 1 at exactly line
+rate, about one frame in 250 would be dropped at admission.
+
+The spacing is kept with a due edge D, before which no vector is offered. Taking the vector of
+frame F at edge e moves D to max(e, D + 1) + P(F) - 1. The top grants a vector one cycle after
+it first sees it offered, so a rule of one take every P cycles after the previous take would
+space a waiting port's takes P + 1 apart, 5 cycles for 188-byte frames against their 4.24 at
+line rate. With the due edge, the vector is offered one cycle before its take can fall due,
+and the top's takes come exactly P apart. A pipe whose ready is high at once can take one
+vector a cycle early, but any run of takes spans at least the sum of its P less one cycle, and
+the derivation below allows for that cycle.
+
+The ingress reports, for every stored region, the region's number inside its frame and the
+frame's start region. The vector builder keeps P - 1 of each frame in the frame's vector slot,
+follows the value of the frame last taken until that frame has ended, and counts the cycles
+since its take, with a flag for a take that came at the due edge itself. A frame that is still
+arriving when its vector is taken thus ends with its full length, before the next frame can
+have a vector.
+
+The return queue then never overflows when the pipe meets its requirements. Let vector i be
+sampled on ``vec_rx`` at edge a(i), and let frame i leave the stream in cycle c(i). The pipe
+keeps the spacing of the takes, so the arrivals obey the same rule as the takes. With
+b(1) = a(1) and b(i+1) = max(a(i+1), b(i) + P(i)), the rule gives a(i) >= b(i) - 1. When the
+stream is idle, a frame's first output step comes at most X = 6 cycles after its vector is
+sampled (3 cycles normally, 4 from region 1, and 6 when the pipe answers within two cycles and
+the frame's descriptor is still being read). Suppose c(i-1) <= b(i) + X. Frame i then starts
+by b(i) + X, and
+
+.. math::
+
+   c(i) \le b(i) + X + S(i) \le b(i+1) + X - (P(i) - S(i)) \le a(i+1) + X + 1
+
+A frame that is sent before its end has arrived leaves the stream at most 15 cycles after its
+last word is sampled on ``mac_*`` (ingress, buffer write, status read, the stream's read and
+emit). The next frame's vector is taken at least 8 cycles after that word, because it must be
+parsed first, and comes back at least one cycle later, so c(i) <= a(i+1) + 6 holds for such a
+frame too. By induction every frame has left the stream no more than X + 1 = 7 cycles after
+the next vector arrives. The ring of four and the four edit slots then hold nothing older than
+the frame of that vector, so every vector leaves the return queue within 7 cycles of its
+arrival. At most one vector arrives in a cycle, so at most 7 vectors wait, and at most 4 when
+every frame has P >= 2 (57 bytes or more). The queue has 8 entries.
+
+The figures X = 6 and 15 cycles come from the RTL's pipeline and were measured in
+simulation, not proven. The slice testbench checks the outcome in every run: with a pipe that
+meets its requirements, no returned vector is lost and no error is counted.
 
 Top
 ---

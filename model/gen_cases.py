@@ -2,6 +2,7 @@
 """Writes the directed cases in tests/cases from the reference model."""
 
 import argparse
+import bisect
 import functools
 import pathlib
 import random
@@ -9,8 +10,8 @@ import sys
 
 from pdp_model import (
     BUS_ERROR, FORWARDED, INVALID_EDIT, LONE_END, MAX_FRAME_BYTES, MAY_DROP, NO_END,
-    NO_FAULT, REGION_BYTES, STANDARD_TABLE, ZERO_COUNT_END, Record, Returned, expect,
-    ipv4_checksum, number, parse, put_word, word,
+    NO_FAULT, REGION_BYTES, STANDARD_TABLE, VECTOR_LOST, ZERO_COUNT_END, Record, Returned,
+    Vector, expect, ipv4_checksum, number, parse, put_word, vector_spacing, word,
 )
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -31,7 +32,72 @@ class FrameRecord(Record):
         "output_length": (752, 16),
         "fault": (768, 4),
         "errors": (772, 4),
+        "gaps": (776, 4),
+        "gap_words": (780, 4),
     }
+
+
+# admission
+
+STAGES = 3
+# A case that must pass whole keeps two vectors of margin below the 8 that stop admission.
+ADMISSION_MARGIN = 6
+
+
+def header_end_byte(vector, length):
+    """Last frame byte that the parse needs: the end of the last parsed fixed part."""
+    fixed = {2: 20, 3: 40, 4: 20, 5: 8}
+    vector = Vector.unpack(vector) if isinstance(vector, int) else vector
+    if vector.parse_error:
+        end = vector.end_offset + fixed.get(vector.end_protocol, length)
+    elif vector.tcp or vector.udp:
+        end = vector.l4_offset + (20 if vector.tcp else 8)
+    elif vector.ipv4 or vector.ipv6:
+        end = vector.l3_offset + (20 if vector.ipv4 else 40)
+    elif vector.ethernet:
+        end = 14 + 4 * vector.vlan_count
+    else:
+        end = length
+    return min(end, length) - 1
+
+
+def frame_word(start, byte, gaps=0, gap_words=1):
+    """Word that carries a frame byte, counting the idle words of the frame's gaps."""
+    word = (start % 2 * REGION_BYTES + byte) // (2 * REGION_BYTES)
+    skipped = sum(1 for k in range(word) if gaps >> k & 1)
+    return start // 2 + word + skipped * gap_words
+
+
+class VectorQueue:
+    """Vectors taken late with vec_tx_ready high: at the latency bound, or P cycles after the
+    one before when that is later. The pacing allows P - 1 after a take that came late."""
+
+    def __init__(self):
+        self.takes = []
+        self.previous = (0, 0)
+
+    def waiting(self, start):
+        """Admitted frames that may still wait for vec_tx at a start in region start."""
+        return len(self.takes) - bisect.bisect_left(self.takes, start // 2)
+
+    def take(self, record, start):
+        length = min(record.input_length, MAX_FRAME_BYTES)
+        last = frame_word(start, header_end_byte(record.vector, length), record.gaps,
+                          record.gap_words)
+        take = last + 2 + 2 * STAGES
+        if self.takes:
+            take = max(take, self.takes[-1] + vector_spacing(*self.previous))
+        self.takes.append(take)
+        self.previous = (length, start % 2)
+
+
+def vector_backlog(records, starts):
+    queue = VectorQueue()
+    backlog = []
+    for record, start in zip(records, starts):
+        backlog.append(queue.waiting(start))
+        queue.take(record, start)
+    return backlog
 
 
 # frame building
@@ -131,8 +197,11 @@ def new_byte(rng, old):
 class Case:
     """Frames of one case, placed on the bus as the testbench will drive them."""
 
-    def __init__(self, name, seed, table=STANDARD_TABLE, mac_prefix=0x02):
+    def __init__(self, name, seed, table=STANDARD_TABLE, mac_prefix=0x02, paced=False):
         self.name = name
+        self.paced = paced
+        self.starts = []
+        self.vector_queue = VectorQueue()
         self.table = table
         self.rng = random.Random(seed)
         self.mac_prefix = mac_prefix
@@ -175,7 +244,7 @@ class Case:
         return fields
 
     def add(self, frame, returned, idle=0, region=None, fault=NO_FAULT, may_drop=False,
-            outcome=None):
+            outcome=None, lost=False, gaps=0, gap_words=1, together=False):
         """Places one frame after the previous one and records what the model expects."""
         region = self.next_region() if region is None else region
         if frame[6:12] != self.source().to_bytes(6, "big"):
@@ -189,24 +258,40 @@ class Case:
         if fault == NO_END and len(frame) % REGION_BYTES:
             raise ValueError(f"{self.name}: frame {self.frame_count} must fill its last region")
 
-        # bus position, counted in regions
-        end_word, end_region = divmod(self.last_region, 2)
-        if idle == 0 and region == 1 and end_region == 0:
-            start = 2 * end_word + 1
-        else:
-            start = 2 * (end_word + 1 + idle) + region
-        self.last_region = start + -(-len(frame) // REGION_BYTES) - 1
-        self.last_fault = fault
-
         expected = expect(frame, returned, self.table, fault)
         if outcome is not None and outcome != expected.outcome:
             raise ValueError(f"{self.name}: frame {self.frame_count} gives outcome {expected.outcome}")
         record = FrameRecord(vector=expected.vector.pack(), returned=returned.pack(),
                              input_offset=len(self.input), input_length=len(frame),
                              idle_words=idle, start_region=region, outcome=expected.outcome,
-                             fault=fault, errors=expected.errors)
-        if may_drop and expected.outcome == FORWARDED:
+                             fault=fault, errors=expected.errors, gaps=gaps,
+                             gap_words=gap_words if gaps else 0)
+        if (may_drop or lost) and expected.outcome != FORWARDED:
+            raise ValueError(f"{self.name}: frame {self.frame_count} is not forwarded")
+        if may_drop:
             record.outcome = MAY_DROP
+        if lost:
+            record.outcome = VECTOR_LOST
+            expected.output = None
+
+        # bus position, counted in regions; a paced case waits while the vector queue may be full
+        start = self.next_start(idle, region)
+        if self.paced:
+            while self.vector_queue.waiting(start) > ADMISSION_MARGIN:
+                if self.last_fault == NO_END or together:
+                    raise ValueError(f"{self.name}: frame {self.frame_count} may be refused")
+                idle += 1
+                start = self.next_start(idle, region)
+            record.idle_words = idle
+        words = (start % 2 + -(-len(frame) // REGION_BYTES) + 1) // 2
+        if gaps >> max(0, words - 1):
+            raise ValueError(f"{self.name}: frame {self.frame_count} has a gap after its last word")
+        self.last_region = start + -(-len(frame) // REGION_BYTES) - 1
+        self.last_region += 2 * gap_words * bin(gaps).count("1")
+        self.last_fault = fault
+        self.starts.append(start)
+        self.vector_queue.take(record, start)
+
         if expected.output is not None:
             record.output_offset = len(self.output)
             record.output_length = len(expected.output)
@@ -215,6 +300,12 @@ class Case:
         self.records.append(record)
         self.frame_count += 1
         return expected
+
+    def next_start(self, idle, region):
+        end_word, end_region = divmod(self.last_region, 2)
+        if idle == 0 and region == 1 and end_region == 0:
+            return 2 * end_word + 1
+        return 2 * (end_word + 1 + idle) + region
 
     def place(self, start):
         """Idle words and region that put the next start at region position start."""
@@ -261,7 +352,7 @@ def random_placement(rng):
 # cases
 
 def basic():
-    case = Case("basic", seed=1)
+    case = Case("basic", seed=1, paced=True)
     rng = case.rng
 
     for round_number in range(2):
@@ -301,23 +392,25 @@ def basic():
 
 
 def ipv4_options():
-    case = Case("ipv4_options", seed=2)
+    case = Case("ipv4_options", seed=2, paced=True)
     rng = case.rng
 
-    # every IHL with every TCP data offset, each from both regions over the grid
+    # Every IHL with every TCP data offset, each from both regions over the grid. Frames are 4
+    # idle words apart, so that the pacing after the one before has ended and every parse
+    # latency is measured.
     for ihl in range(5, 16):
         for data_offset in range(5, 16):
             tags = random_tags(rng, rng.randrange(3))
             end = 14 + 4 * len(tags) + 4 * ihl + 4 * data_offset
             length = max(60, end + rng.randrange(0, 33))
             frame = build_frame(rng, case.source(), length, tags, "ipv4", "tcp", ihl, data_offset)
-            case.add(frame, case.returned(frame), region=(ihl + data_offset) % 2,
+            case.add(frame, case.returned(frame), idle=4, region=(ihl + data_offset) % 2,
                      outcome=FORWARDED)
 
     # longest parse from region 1: two tags, IHL 15, data offset 15
     for length in (142, 143, 200):
         frame = build_frame(rng, case.source(), length, (0x88A8, 0x8100), "ipv4", "tcp", 15, 15)
-        case.add(frame, case.returned(frame), region=1, outcome=FORWARDED)
+        case.add(frame, case.returned(frame), idle=4, region=1, outcome=FORWARDED)
 
     # IHL and data offset below 5 mark a parse error
     for value in range(5):
@@ -354,11 +447,35 @@ def ipv4_options():
         case.add(frame, case.returned(frame), **random_placement(rng), outcome=BUS_ERROR)
         frame = build_frame(rng, case.source(), rng.randrange(60, 120), tags, "ipv4", "tcp")
         case.add(frame, case.returned(frame), **random_placement(rng), outcome=FORWARDED)
+
+    # Later fragments end the parse after IPv4, even where the transport header would pass the
+    # frame's end, while first fragments and unfragmented frames are parsed on.
+    fragments = [((), "udp", 5, 100, 0x00B9), ((0x8100,), "udp", 7, 60, 0x2001),
+                 ((), "tcp", 15, 80, 0x1000), ((0x88A8, 0x8100), "tcp", 10, 70, 0x0001),
+                 ((0x8100,), "tcp", 5, 60, 0x3FFF), ((), "tcp", 15, 60, 0x0100),
+                 ((), "gre", 5, 90, 0x2010), ((0x88A8,), "icmp", 6, 64, 0x0040),
+                 ((), "udp", 5, 100, 0x2000), ((0x8100,), "tcp", 5, 64, 0x2000),
+                 ((), "tcp", 15, 80, 0x2000), ((), "tcp", 5, 70, 0x4000),
+                 ((0x88A8,), "udp", 5, 70, 0xC000)]
+    for tags, l4, ihl, length, field in fragments:
+        frame = build_frame(rng, case.source(), length, tags, "ipv4", l4, ihl)
+        frame = with_fragment(frame, 14 + 4 * len(tags), field)
+        case.add(frame, case.returned(frame), **random_placement(rng), outcome=FORWARDED)
     return case
 
 
+def with_fragment(frame, l3_offset, field):
+    """The frame with a new IPv4 flags and fragment-offset word and the checksum to match."""
+    frame = bytearray(frame)
+    put_word(frame, l3_offset + 6, field)
+    header_end = min(len(frame), l3_offset + 4 * (frame[l3_offset] & 0xF))
+    header = frame[l3_offset:header_end - (header_end - l3_offset) % 2]
+    put_word(frame, l3_offset + 10, ipv4_checksum(header))
+    return bytes(frame)
+
+
 def vlan_edits():
-    case = Case("vlan_edits", seed=3)
+    case = Case("vlan_edits", seed=3, paced=True)
     rng = case.rng
 
     # every pop and push count on 0, 1 and 2 tags, valid and invalid
@@ -398,6 +515,22 @@ def vlan_edits():
         frame = build_frame(rng, case.source(), MAX_FRAME_BYTES, tags, l3, l4)
         returned = case.returned(frame, pop=pop, push=push)
         case.add(frame, returned, **random_placement(rng), outcome=FORWARDED)
+
+    # Each pushed TPID alone: one push of either TPID on untagged frames and in front of a kept
+    # tag of either TPID, two pushes of mixed TPIDs in both orders, and pushes after pops. Bit
+    # 150 means nothing with one push.
+    pushes = [((), 0, 1, 0b00), ((), 0, 1, 0b01), ((), 0, 1, 0b10), ((), 0, 2, 0b01),
+              ((), 0, 2, 0b10), ((0x8100,), 0, 1, 0b00), ((0x8100,), 0, 1, 0b01),
+              ((0x88A8,), 0, 1, 0b00), ((0x88A8,), 0, 1, 0b01), ((0x88A8,), 1, 1, 0b00),
+              ((0x8100,), 1, 1, 0b01), ((0x88A8,), 1, 2, 0b01), ((0x8100,), 1, 2, 0b10),
+              ((0x8100, 0x88A8), 1, 1, 0b00), ((0x88A8, 0x8100), 1, 1, 0b01),
+              ((0x8100, 0x8100), 2, 2, 0b01), ((0x88A8, 0x88A8), 2, 2, 0b10),
+              ((0x8100, 0x88A8), 2, 1, 0b01)]
+    for index, (tags, pop, push, push_tpid) in enumerate(pushes):
+        l3, l4 = IP_STACKS[index % 4]
+        frame = build_frame(rng, case.source(), rng.randrange(64, 201), tags, l3, l4)
+        returned = case.returned(frame, pop=pop, push=push, push_tpid=push_tpid)
+        case.add(frame, returned, **random_placement(rng), outcome=FORWARDED)
     return case
 
 
@@ -425,7 +558,7 @@ def ipv4_frame_with_checksum(case, length, tags, target, l3_class, ttl):
 
 
 def checksum():
-    case = Case("checksum", seed=4)
+    case = Case("checksum", seed=4, paced=True)
     rng = case.rng
 
     # random headers, class and TTL changed alone and together
@@ -473,7 +606,7 @@ def checksum():
 
 
 def bus_errors():
-    case = Case("bus_errors", seed=6)
+    case = Case("bus_errors", seed=6, paced=True)
     rng = case.rng
 
     def good(**placement):
@@ -497,9 +630,9 @@ def bus_errors():
         bad(length, ZERO_COUNT_END, region=rng.getrandbits(1))
         good()
 
-    # a start inside an open frame
+    # a start inside an open frame, which waits 2 words because the frame cutting it cannot
     for regions in (4, 7, 2):
-        bad(REGION_BYTES * regions, NO_END)
+        bad(REGION_BYTES * regions, NO_END, idle=2)
         good()
 
     # the cut ends in region 1, so the cutting start is a runt in region 0
@@ -530,39 +663,48 @@ def bus_errors():
 
 
 def back_to_back_188():
-    case = Case("back_to_back_188", seed=7)
+    case = Case("back_to_back_188", seed=7, paced=True)
     rng = case.rng
+    line_bytes = 0
+
+    # Starts follow line rate, 25 bytes a region with FCS, preamble and gap, and are rounded
+    # down to a region, so 188-byte frames come 8.48 regions apart in either region.
+    def line_start(region=None):
+        start = max(line_bytes // 25, case.last_region + 1)
+        if region is not None and start % 2 != region:
+            start += 1
+        return start
 
     def frame_188():
+        nonlocal line_bytes
         l3, l4 = rng.choice(IP_STACKS)
         frame = build_frame(rng, case.source(), 188, random_tags(rng, rng.randrange(3)), l3, l4)
-        case.add(frame, case.returned(frame), outcome=FORWARDED)
-
-    def phase_shift():
-        # a 3-region frame moves the next start to the other region
-        frame = build_frame(rng, case.source(), rng.randrange(65, 97), (), "ipv4", "tcp")
-        case.add(frame, case.returned(frame), outcome=FORWARDED)
+        idle, region = case.place(line_start())
+        case.add(frame, case.returned(frame), idle=idle, region=region, outcome=FORWARDED)
+        line_bytes = max(line_bytes, 25 * case.starts[-1]) + 188 + 24
 
     def short_pair():
         # the first frame's headers end one word after its region-1 start, and the second
         # frame's Ethernet header lies in its own start word, so both vectors complete together
+        nonlocal line_bytes
         l3, l4 = rng.choice((("ipv4", "tcp"), ("ipv6", "udp"), ("ipv4", "udp")))
         length = rng.randrange(62 if l3 == "ipv6" else 60, 65)
         frame = build_frame(rng, case.source(), length, (), l3, l4)
-        case.add(frame, case.returned(frame), region=1, outcome=FORWARDED)
+        idle, region = case.place(line_start(1))
+        case.add(frame, case.returned(frame), idle=idle, region=region, outcome=FORWARDED)
+        line_bytes = max(line_bytes, 25 * case.starts[-1]) + length + 24
         tags = random_tags(rng, rng.randrange(2))
         frame = build_frame(rng, case.source(), rng.randrange(60, 65), tags,
                             rng.choice(("arp", "lldp")), None)
-        case.add(frame, case.returned(frame), region=1, outcome=FORWARDED)
+        case.add(frame, case.returned(frame), region=1, outcome=FORWARDED, together=True)
+        line_bytes += len(frame) + 24
 
     for _ in range(30):
         frame_188()
-    phase_shift()
     for _ in range(8):
         for _ in range(6):
             frame_188()
         short_pair()
-    phase_shift()
     for _ in range(20):
         frame_188()
     return case
@@ -588,7 +730,7 @@ def short_64():
 
 
 def drop_bit():
-    case = Case("drop_bit", seed=5)
+    case = Case("drop_bit", seed=5, paced=True)
     rng = case.rng
 
     for index in range(80):
@@ -606,7 +748,7 @@ def drop_bit():
 
 
 def jumbo():
-    case = Case("jumbo", seed=9)
+    case = Case("jumbo", seed=9, paced=True)
     rng = case.rng
 
     for region, tags, l3, l4 in ((0, (), "ipv4", "tcp"), (1, (0x8100,), "ipv6", "udp")):
@@ -628,7 +770,7 @@ def jumbo():
 
 
 def workload(port):
-    case = Case(f"workload_port{port}", seed=100 + port, mac_prefix=port)
+    case = Case(f"workload_port{port}", seed=100 + port, mac_prefix=port, paced=True)
     rng = case.rng
 
     # Starts 8.48 regions (4.24 cycles) apart on average, in either region. Each start is
@@ -644,7 +786,7 @@ def workload(port):
 
 
 def fast_return():
-    case = Case("fast_return", seed=10, mac_prefix=0x12)
+    case = Case("fast_return", seed=10, mac_prefix=0x12, paced=True)
     rng = case.rng
 
     # 150 frames, so that the tags run through both halves of their range twice
@@ -712,7 +854,7 @@ def hold_full():
 
 
 def oversize():
-    case = Case("oversize", seed=13, mac_prefix=0x18)
+    case = Case("oversize", seed=13, mac_prefix=0x18, paced=True)
     rng = case.rng
 
     def good(**placement):
@@ -762,7 +904,8 @@ def return_burst():
         case.add(frame, case.returned(frame), idle=0 if index == 0 else 1, region=0,
                  may_drop=True)
 
-    # a tail once every frame lost to a full return queue has timed out
+    # a tail once the lost frames at the end of the burst, with no vector behind them, have
+    # timed out one after another
     for index in range(20):
         idle = 10500 if index == 0 else rng.randrange(3)
         frame = build_frame(rng, case.source(), rng.randrange(60, 300), random_tags(rng, 1),
@@ -772,9 +915,90 @@ def return_burst():
     return case
 
 
+def idle_headers():
+    case = Case("idle_headers", seed=15, mac_prefix=0x1C, paced=True)
+    rng = case.rng
+
+    # The worst frame (region-1 start, two tags, IHL 15, TCP) has its last header byte in its
+    # third word. One idle word in its first three words meets the latency target, more only
+    # lengthen the parse. Frames are 4 to 6 idle words apart, so that the pacing after the
+    # one before has ended and the latency is measured.
+    worst = [(1, 0b0001, 1), (1, 0b0010, 1), (1, 0b0100, 1), (0, 0b0001, 1), (1, 0b0011, 1),
+             (1, 0b0001, 3), (0, 0b0011, 2), (1, 0b0111, 15)]
+    for index, (region, gaps, gap_words) in enumerate(worst):
+        tags = ((0x88A8, 0x8100), (0x8100, 0x88A8))[index % 2]
+        length = rng.randrange(142, 260)
+        frame = build_frame(rng, case.source(), length, tags, "ipv4", "tcp", 15,
+                            rng.choice((5, 15)))
+        frame = with_fragment(frame, 22, 0x4000)
+        case.add(frame, case.returned(frame), idle=rng.randrange(4, 7), region=region,
+                 gaps=gaps, gap_words=gap_words, outcome=FORWARDED)
+
+    # other stacks, a later fragment, a frame that ends inside its headers and a table miss
+    others = [((0x8100, 0x8100), "ipv6", "udp", 5, 120, 0b0001, 1),
+              ((0x88A8,), "ipv6", "tcp", 5, 150, 0b0011, 1),
+              ((0x88A8, 0x8100), "ipv4", "udp", 15, 160, 0b0010, 2),
+              ((0x8100, 0x88A8), "ipv4", "tcp", 15, 70, 0b0001, 1),
+              ((), "ipv4", "tcp", 5, 100, 0b0001, 4),
+              ((0x8100,), "arp", None, 5, 64, 0b0001, 1)]
+    for tags, l3, l4, ihl, length, gaps, gap_words in others:
+        frame = build_frame(rng, case.source(), length, tags, l3, l4, ihl)
+        if l3 == "ipv4":
+            frame = with_fragment(frame, 14 + 4 * len(tags), 0x0000)
+        case.add(frame, case.returned(frame), idle=rng.randrange(4, 7), region=1, gaps=gaps,
+                 gap_words=gap_words, outcome=FORWARDED)
+    frame = build_frame(rng, case.source(), 200, (0x88A8, 0x8100), "ipv4", "tcp", 15)
+    frame = with_fragment(frame, 22, 0x2080)
+    case.add(frame, case.returned(frame), idle=5, region=1, gaps=0b0001, outcome=FORWARDED)
+    return case
+
+
+def lost_188():
+    case = Case("lost_188", seed=16, mac_prefix=0x1E, paced=True)
+    rng = case.rng
+
+    # 188-byte frames at line rate as in the workloads, with vectors that the pipe loses: one
+    # alone, two in a row, and one more
+    lost = (40, 90, 91, 130)
+    for index in range(160):
+        l3, l4 = rng.choice(IP_STACKS)
+        frame = build_frame(rng, case.source(), 188, random_tags(rng, rng.randrange(3)), l3, l4)
+        idle, region = case.place(index * 848 // 100)
+        case.add(frame, case.returned(frame), idle=idle, region=region, lost=index in lost)
+    return case
+
+
+def paced_1500():
+    case = Case("paced_1500", seed=17, mac_prefix=0x20)
+    rng = case.rng
+
+    # A long frame, whose vector a testbench holds back for about 32 cycles, with 60-byte
+    # frames behind it at line rate (84 bytes or 3.36 regions each). They may be refused at
+    # admission while the vectors leave paced.
+    for region, length in ((0, 1500), (1, 1496)):
+        frame = build_frame(rng, case.source(), length, random_tags(rng, 1), "ipv4", "tcp")
+        case.add(frame, case.returned(frame), idle=300 if case.records else 0, region=region,
+                 outcome=FORWARDED)
+        line_bytes = 25 * case.starts[-1] + length + 24
+        for _ in range(90):
+            frame = build_frame(rng, case.source(), 60, random_tags(rng, rng.randrange(2)),
+                                *rng.choice(IP_STACKS))
+            idle, start_region = case.place(max(line_bytes // 25, case.last_region + 1))
+            case.add(frame, case.returned(frame), idle=idle, region=start_region, may_drop=True)
+            line_bytes = max(line_bytes, 25 * case.starts[-1]) + 84
+
+    # once the queues have drained, a tail at line rate that must pass whole
+    for index in range(20):
+        idle = 300 if index == 0 else (index + 1) * 124 // 100 - index * 124 // 100
+        frame = build_frame(rng, case.source(), 188, (), *rng.choice(IP_STACKS))
+        case.add(frame, case.returned(frame), idle=idle, region=0, outcome=FORWARDED)
+    return case
+
+
 CASES = [basic, ipv4_options, vlan_edits, checksum, bus_errors, back_to_back_188, short_64,
          drop_bit, jumbo] + [functools.partial(workload, port) for port in range(8)] + \
-        [fast_return, held_64, hold_full, oversize, return_burst]
+        [fast_return, held_64, hold_full, oversize, return_burst, idle_headers, lost_188,
+         paced_1500]
 
 
 def generate(only=None):

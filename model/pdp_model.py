@@ -21,6 +21,7 @@ DROPPED = 1
 BUS_ERROR = 2
 INVALID_EDIT = 3
 MAY_DROP = 4
+VECTOR_LOST = 5
 
 # bus faults injected by a testbench
 NO_FAULT = 0
@@ -106,6 +107,7 @@ class Vector(Record):
         "parse_error": (7, 1),
         "end_protocol": (8, 4),
         "vlan_tpid": (12, 2),
+        "later_fragment": (14, 1),
         "l3_offset": (16, 8),
         "l4_offset": (24, 8),
         "end_offset": (32, 8),
@@ -239,6 +241,12 @@ def parse(frame, table=STANDARD_TABLE):
         header_length = 40
     vector.l3_offset = offset
 
+    # a later IPv4 fragment carries no transport header, so the parse ends as on a miss
+    if vector.ipv4 and vector.ipv4_fragment & 0x1FFF:
+        vector.later_fragment = 1
+        vector.end_offset = offset + header_length
+        return vector
+
     protocol = lookup(table, protocol, vector.l3_next)
     offset += header_length
     if protocol not in (TCP, UDP):
@@ -352,6 +360,14 @@ def ingress_errors(driven, fault):
                  or driven > MAX_FRAME_BYTES)
     errors = int(discarded) + int(fault == LONE_END)
     return discarded, errors
+
+
+# vector pacing
+
+def vector_spacing(length, region=0):
+    """P of the vector pacing: the cycles that the deparser may need for a frame of length
+    bytes that started in the given region."""
+    return max(1, -(-(length + 8 + 24 * region) // 64))
 
 
 # whole frame

@@ -8,9 +8,9 @@ import unittest
 import gen_cases
 from pdp_model import (
     BUS_ERROR, DROPPED, ETHERNET, FORWARDED, INVALID_EDIT, IPV4, LONE_END, MAY_DROP,
-    NO_END, NO_FAULT, STANDARD_TABLE, TCP, UDP, ZERO_COUNT_END, Returned, Vector,
+    NO_END, NO_FAULT, STANDARD_TABLE, TCP, UDP, VECTOR_LOST, ZERO_COUNT_END, Returned, Vector,
     checksum_update, expect, ingress_errors, ipv4_checksum, known_bytes, parse, put_word,
-    rebuild, table_entry, word,
+    rebuild, table_entry, vector_spacing, word,
 )
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -26,10 +26,11 @@ def ethernet(tags=(), ethertype=0x0800):
     return header + ethertype.to_bytes(2, "big")
 
 
-def ipv4(protocol=6, ihl=5):
+def ipv4(protocol=6, ihl=5, fragment=0x4000):
     header = bytearray(bytes.fromhex("4500005c1c4640004006000ac0a80001c0a800c7"))
     header[0] = 0x40 | ihl
     header[9] = protocol
+    put_word(header, 6, fragment)
     header += bytes(range(1, 1 + max(0, 4 * ihl - 20)))
     put_word(header, 10, ipv4_checksum(header))
     return bytes(header)
@@ -147,6 +148,44 @@ class ParseTest(unittest.TestCase):
     def test_options_past_the_end(self):
         self.check((ethernet() + ipv4() + tcp(15))[:60], parse_error=0, tcp=1, end_offset=94)
 
+    def test_later_fragments(self):
+        # offset 185 (1,480 bytes) of a UDP datagram: no UDP header, end as on a miss
+        vector = self.check(padded(ethernet() + ipv4(17, 5, 0x00B9) + udp()), ipv4=1, udp=0,
+                            later_fragment=1, end_protocol=0, end_offset=34, l4_offset=0,
+                            src_port=0, l4_extra=0, ipv4_fragment=0x00B9, l3_next=17)
+        self.assertEqual(vector.pack() >> 14 & 1, 1)
+
+        # a last TCP fragment whose 20 bytes would pass the frame's end gets no error mark
+        tags = ((0x8100, 5), (0x88A8, 6))
+        self.check((ethernet(tags) + ipv4(6, 15, 0x1FFF) + tcp())[:90], parse_error=0,
+                   later_fragment=1, tcp=0, end_protocol=0, end_offset=82, ipv4_ihl=15)
+
+        # GRE would be protocol 9 after IPv4, but a later fragment ends with 0
+        self.check(padded(ethernet() + ipv4(47, 6, 0x2001)), later_fragment=1, end_protocol=0,
+                   end_offset=38)
+
+    def test_first_fragments(self):
+        for field in (0x2000, 0x4000, 0x0000, 0x8000, 0xE000):
+            self.check(padded(ethernet() + ipv4(6, 5, field) + tcp()), later_fragment=0, tcp=1,
+                       end_offset=54, ipv4_fragment=field)
+        self.check((ethernet() + ipv4(6, 10, 0x2000) + tcp())[:60], later_fragment=0, tcp=0,
+                   parse_error=1, end_protocol=TCP, end_offset=54)
+
+    def test_fragment_field_needs_ipv4(self):
+        self.check(padded(ethernet() + ipv4(6, 4, 0x0001) + tcp()), later_fragment=0,
+                   parse_error=1, ipv4=0)
+        frame = bytearray(padded(ethernet((), 0x86DD) + ipv6(6) + tcp()))
+        self.check(bytes(frame), later_fragment=0, tcp=1)
+
+    def test_write_back_of_later_fragments(self):
+        frame = padded(ethernet(((0x8100, 1),)) + ipv4(6, 5, 0x0010) + tcp(), 80)
+        vector = parse(frame)
+        returned = Returned(dst_mac=1, src_mac=2, l3_class=0x2E, l3_hops=9, pop=1)
+        outcome, output = rebuild(frame, vector, returned)
+        header = output[14:34]
+        self.assertEqual((header[1], header[8]), (0x2E, 9))
+        self.assertEqual(word(header, 10), ipv4_checksum(header))
+
     def test_table_order(self):
         table = [table_entry(ETHERNET, 0x0800, UDP, valid=0), table_entry(ETHERNET, 0x0800, TCP),
                  table_entry(ETHERNET, 0x0800, IPV4)] + [0] * 13
@@ -158,7 +197,8 @@ class ParseTest(unittest.TestCase):
         names = {"ETH_VALID": "ethernet", "VLAN_COUNT": "vlan_count", "IPV4_VALID": "ipv4",
                  "IPV6_VALID": "ipv6", "TCP_VALID": "tcp", "UDP_VALID": "udp",
                  "PARSE_ERROR": "parse_error", "END_PROTOCOL": "end_protocol",
-                 "VLAN_TPID": "vlan_tpid", "L3_OFFSET": "l3_offset", "L4_OFFSET": "l4_offset",
+                 "VLAN_TPID": "vlan_tpid", "LATER_FRAGMENT": "later_fragment",
+                 "L3_OFFSET": "l3_offset", "L4_OFFSET": "l4_offset",
                  "END_OFFSET": "end_offset", "DST_MAC": "dst_mac", "SRC_MAC": "src_mac",
                  "ETHERTYPE": "ethertype", "TCI0": "outer_tci", "TCI1": "inner_tci",
                  "SRC_PORT": "src_port", "DST_PORT": "dst_port", "L4_EXTRA": "l4_extra",
@@ -203,6 +243,26 @@ class EditTest(unittest.TestCase):
         self.assertEqual(output[12:20].hex(), "88a8a0018100b002")
         self.assertEqual(output[20:], frame[12:])
 
+    def test_single_push_tpids(self):
+        # a pushed tag goes outside the kept one, and bit 150 means nothing with one push
+        frame = padded(ethernet(((0x88A8, 0x0123),), 0x0806), 80)
+        for push_tpid, tpid in ((0b00, "8100"), (0b01, "88a8"), (0b10, "8100")):
+            vector, returned = self.returned(frame, push=1, push_tpid=push_tpid,
+                                             outer_tci=0x0A0A, inner_tci=0x0B0B)
+            outcome, output = rebuild(frame, vector, returned)
+            self.assertEqual(output[12:20].hex(), tpid + "0a0a" "88a8" "0b0b")
+            self.assertEqual(output[20:], frame[16:])
+
+    def test_mixed_pushes_after_pop(self):
+        frame = padded(ethernet(((0x8100, 1), (0x8100, 2)), 0x0806), 80)
+        for push_tpid, tags in ((0b01, "88a8" "0001" "8100" "0002"),
+                                (0b10, "8100" "0001" "88a8" "0002")):
+            vector, returned = self.returned(frame, pop=2, push=2, push_tpid=push_tpid,
+                                             outer_tci=1, inner_tci=2)
+            outcome, output = rebuild(frame, vector, returned)
+            self.assertEqual(output[12:20].hex(), tags)
+            self.assertEqual(output[20:], frame[20:])
+
     def test_swap_outer_tag(self):
         frame = padded(ethernet(((0x8100, 1), (0x88A8, 2)), 0x0806), 80)
         vector, returned = self.returned(frame, pop=1, push=1, push_tpid=0b11,
@@ -236,6 +296,20 @@ class EditTest(unittest.TestCase):
         frame = padded(ethernet() + ipv4(6, 4) + tcp())
         vector, returned = self.returned(frame, l3_class=0x12, l3_hops=0x34)
         self.assertEqual(rebuild(frame, vector, returned), (FORWARDED, frame))
+
+
+class PacingTest(unittest.TestCase):
+    def test_spacing(self):
+        rows = [(1, 0, 1), (56, 0, 1), (57, 0, 2), (60, 0, 2), (60, 1, 2), (120, 0, 2),
+                (120, 1, 3), (121, 0, 3), (188, 0, 4), (188, 1, 4), (1500, 0, 24),
+                (1500, 1, 24), (9212, 0, 145), (9212, 1, 145)]
+        for length, region, cycles in rows:
+            self.assertEqual(vector_spacing(length, region), cycles, (length, region))
+
+    def test_line_rate_188(self):
+        # 188-byte frames at line rate take 4.24 cycles each
+        for region in (0, 1):
+            self.assertLessEqual(vector_spacing(188, region), (188 + 24) / 50)
 
 
 class BusErrorTest(unittest.TestCase):
@@ -294,22 +368,23 @@ def region_starts(records):
             start = 2 * (end_word + 1 + record.idle_words) + record.start_region
         starts.append(start)
         last = start - 1 - (-record.input_length // 32)
+        last += 2 * record.gap_words * bin(record.gaps).count("1")
     return starts
 
 
 def last_fixed_byte(record):
-    vector = Vector.unpack(record.vector)
-    if vector.tcp or vector.udp:
-        return vector.l4_offset + (19 if vector.tcp else 7)
-    if vector.ipv4 or vector.ipv6:
-        return vector.l3_offset + (19 if vector.ipv4 else 39)
-    return 13 + 4 * vector.vlan_count
+    return gen_cases.header_end_byte(record.vector, record.input_length)
 
 
 CASE_NAMES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
               "back_to_back_188", "short_64", "drop_bit", "jumbo", "fast_return", "held_64",
-              "hold_full", "oversize", "return_burst"] + \
-             [f"workload_port{port}" for port in range(8)]
+              "hold_full", "oversize", "return_burst", "idle_headers", "lost_188",
+              "paced_1500"] + [f"workload_port{port}" for port in range(8)]
+
+# cases whose every frame must be admitted with vec_tx_ready high
+PACED_CASES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
+               "back_to_back_188", "drop_bit", "jumbo", "fast_return", "oversize",
+               "idle_headers", "lost_188"] + [f"workload_port{port}" for port in range(8)]
 
 
 class CaseFileTest(unittest.TestCase):
@@ -327,7 +402,7 @@ class CaseFileTest(unittest.TestCase):
             sources = set()
             for index, (record, raw) in enumerate(zip(records, packed)):
                 where = f"{name} frame {index}"
-                self.assertEqual(raw >> 776, 0, where)
+                self.assertEqual(raw >> 784, 0, where)
                 self.assertEqual(raw >> 721 & 7, 0, where)
                 self.assertEqual(raw >> 663 & 1, 0, where)
                 self.assertEqual(record.input_offset, input_offset, where)
@@ -344,9 +419,13 @@ class CaseFileTest(unittest.TestCase):
                 expected = expect(frame, returned, table, record.fault)
                 self.assertEqual(Vector.unpack(record.vector), expected.vector, where)
                 self.assertEqual(record.errors, expected.errors, where)
-                outcome = MAY_DROP if record.outcome == MAY_DROP else expected.outcome
-                self.assertEqual(record.outcome, outcome, where)
-                if expected.output is not None:
+                if record.outcome in (MAY_DROP, VECTOR_LOST):
+                    self.assertEqual(expected.outcome, FORWARDED, where)
+                else:
+                    self.assertEqual(record.outcome, expected.outcome, where)
+                if record.outcome == VECTOR_LOST:
+                    self.assertEqual(record.output_length, 0, where)
+                elif expected.output is not None:
                     self.assertEqual(record.output_offset, output_offset, where)
                     self.assertEqual(record.output_length, len(expected.output), where)
                     output = data_out[output_offset:output_offset + len(expected.output)]
@@ -370,6 +449,15 @@ class CaseFileTest(unittest.TestCase):
                        for start, record in zip(starts, records)]
                 together = [index for index in range(1, len(due)) if due[index] == due[index - 1]]
                 self.assertEqual(len(together), 8)
+            if name in PACED_CASES:
+                backlog = gen_cases.vector_backlog(records, starts)
+                self.assertLessEqual(max(backlog), gen_cases.ADMISSION_MARGIN, name)
+            if name in ("lost_188", "back_to_back_188"):
+                # never more than 4 regions ahead of line rate, at 25 bytes a region
+                line_bytes = 0
+                for start, record in zip(starts, records):
+                    self.assertGreaterEqual(25 * (start - starts[0]), line_bytes - 100, name)
+                    line_bytes += record.input_length + 24
             if name.startswith("workload"):
                 spacing = (starts[-1] - starts[0]) / 2 / (len(starts) - 1)
                 self.assertAlmostEqual(spacing, 4.24, delta=0.005)
@@ -381,7 +469,8 @@ class CaseFileTest(unittest.TestCase):
         layout = {"vector": "511:0", "returned": "662:512", "input_offset": "687:664",
                   "input_length": "703:688", "idle_words": "719:704", "start_region": "720:720",
                   "outcome": "727:724", "output_offset": "751:728", "output_length": "767:752",
-                  "fault": "771:768", "errors": "775:772"}
+                  "fault": "771:768", "errors": "775:772", "gaps": "779:776",
+                  "gap_words": "783:780"}
         for name, (lsb, width) in gen_cases.FrameRecord.FIELDS.items():
             self.assertEqual(f"{lsb + width - 1}:{lsb}", layout[name], name)
         self.assertEqual(len(layout), len(gen_cases.FrameRecord.FIELDS))

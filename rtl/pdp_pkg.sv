@@ -40,6 +40,7 @@ package pdp_pkg;
   localparam int VEC_PARSE_ERROR = 7;
   localparam int VEC_END_PROTOCOL = 8;   // [11:8]
   localparam int VEC_VLAN_TPID = 12;     // [13:12], bit 12 outer tag, 1 for 0x88A8
+  localparam int VEC_LATER_FRAGMENT = 14;
   localparam int VEC_L3_OFFSET = 16;     // [23:16]
   localparam int VEC_L4_OFFSET = 24;     // [31:24]
   localparam int VEC_END_OFFSET = 32;    // [39:32]
@@ -99,7 +100,7 @@ package pdp_pkg;
   // slice front
   localparam int SLOT_BITS = 3;          // vector slot, the low bits of the tag
   localparam int ETH_FIELD_BITS = 148;   // {vector 183:40, TPID bits, tag count}
-  localparam int IP_FIELD_BITS = 289;    // {vector 511:232, header offset, IPv6}
+  localparam int IP_FIELD_BITS = 290;    // {vector 511:232, header offset, later fragment, IPv6}
   localparam int L4_FIELD_BITS = 57;     // {vector 231:184, header offset, UDP}
   localparam int FINISH_BITS = 13;       // {end offset, end protocol, parse error}
 
@@ -125,7 +126,7 @@ package pdp_pkg;
   localparam logic [1:0] JOB_SEND = 2'd0;
   localparam logic [1:0] JOB_DROP = 2'd1;
   localparam logic [1:0] JOB_INVALID = 2'd2;
-  localparam logic [1:0] JOB_TIMEOUT = 2'd3;
+  localparam logic [1:0] JOB_LOST = 2'd3;      // timed out, or passed by a later frame's vector
   localparam int EDIT_SLOTS = 4;
   localparam int EDIT_SLOT_BITS = 2;
 

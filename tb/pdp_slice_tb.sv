@@ -19,6 +19,8 @@ module pdp_slice_tb;
   localparam int MAX_PASSES = 2;
   localparam int PASS_GAP = 300;
   localparam int VECTOR_QUEUE = 8;
+  localparam int RETURN_QUEUE = 8;
+  localparam int QUEUE_SLACK = 4;
   localparam int TAGS = 64;
   localparam int HOLD_WORDS = 128;
   localparam int BURST_DELAY = 40;
@@ -30,6 +32,7 @@ module pdp_slice_tb;
   localparam int BUS_ERROR = 2;
   localparam int BAD_EDIT = 3;
   localparam int MAY_DROP = 4;
+  localparam int PIPE_LOST = 5;
 
   // bus faults
   localparam int NO_FAULT = 0;
@@ -91,12 +94,19 @@ module pdp_slice_tb;
   bit    pass_pace [MAX_PASSES];
   bit    pass_bubbles [MAX_PASSES];
   bit    pass_admission [MAX_PASSES];
+  bit    pass_refuse [MAX_PASSES];
   bit    pass_cut [MAX_PASSES];
   bit    pass_burst [MAX_PASSES];
   longint pass_burst_edge [MAX_PASSES];
   int    pass_stall [MAX_PASSES];
+  int    pass_stall_bytes [MAX_PASSES];
   int    pass_record [MAX_PASSES + 1];
   int    pass_edge [MAX_PASSES];
+  longint pass_drops [MAX_PASSES];
+  longint pass_errors [MAX_PASSES];
+  longint pass_drop_limit [MAX_PASSES];
+  longint pass_error_limit [MAX_PASSES];
+  bit    pass_over_limit [MAX_PASSES];
 
   // case contents
   logic [7:0]    in_bytes [MAX_BYTES];
@@ -115,7 +125,10 @@ module pdp_slice_tb;
   int     frame_region [MAX_FRAMES];
   int     frame_idle [MAX_FRAMES];
   int     frame_fault [MAX_FRAMES];
+  int     frame_gaps [MAX_FRAMES];
+  int     frame_gap_words [MAX_FRAMES];
   bit     frame_lost [MAX_FRAMES];
+  bit     lost_alone [MAX_FRAMES];
   bit     frame_cut [MAX_FRAMES];
   bit     frame_bare [MAX_FRAMES];
   int     frame_pass [MAX_FRAMES];
@@ -194,6 +207,11 @@ module pdp_slice_tb;
   logic [5:0]   offer_tag;
   logic [511:0] offer_data;
   longint last_take;
+  bit     due_set;
+  longint due_early;
+  longint due_late;
+  int     take_count;
+  int     take_number [MAX_FRAMES];
   bit     out_open;
   int     out_frame;
   int     out_sent;
@@ -203,24 +221,22 @@ module pdp_slice_tb;
   logic [24:0] table_expect;
   longint drops;
   longint error_events;
-  longint drop_limit;
-  longint error_limit;
-  bit     over_limit;
   longint early_drops;
   longint early_errors;
   longint last_activity;
   int     worst_latency;
+  int     worst_idle_latency;
   int     measured;
   int     forwarded_may_drop;
   int     vectors_seen;
   int     frames_sent;
 
   // header vector fields, for failure messages
-  localparam int FIELDS = 30;
-  localparam int FIELD_LSB [FIELDS] = '{0, 1, 3, 4, 5, 6, 7, 8, 12, 14, 16, 24, 32, 40, 88, 136, 152, 168,
-                             184, 200, 216, 232, 240, 248, 256, 260, 276, 292, 324, 356};
-  localparam int FIELD_WIDTH [FIELDS] = '{1, 2, 1, 1, 1, 1, 1, 4, 2, 2, 8, 8, 8, 48, 48, 16, 16, 16,
-                               16, 16, 16, 8, 8, 8, 4, 16, 16, 32, 32, 156};
+  localparam int FIELDS = 31;
+  localparam int FIELD_LSB [FIELDS] = '{0, 1, 3, 4, 5, 6, 7, 8, 12, 14, 15, 16, 24, 32, 40, 88, 136, 152,
+                             168, 184, 200, 216, 232, 240, 248, 256, 260, 276, 292, 324, 356};
+  localparam int FIELD_WIDTH [FIELDS] = '{1, 2, 1, 1, 1, 1, 1, 4, 2, 1, 1, 8, 8, 8, 48, 48, 16, 16,
+                               16, 16, 16, 16, 8, 8, 8, 4, 16, 16, 32, 32, 156};
   function automatic string field_name(int i);
     case (i)
       0: return "ethernet";
@@ -232,27 +248,28 @@ module pdp_slice_tb;
       6: return "error";
       7: return "end protocol";
       8: return "tpids";
-      9: return "unused 15:14";
-      10: return "ip offset";
-      11: return "l4 offset";
-      12: return "end offset";
-      13: return "dst mac";
-      14: return "src mac";
-      15: return "ethertype";
-      16: return "outer tci";
-      17: return "inner tci";
-      18: return "src port";
-      19: return "dst port";
-      20: return "l4 word";
-      21: return "class";
-      22: return "hops";
-      23: return "next header";
-      24: return "ihl";
-      25: return "ipv4 length";
-      26: return "fragment";
-      27: return "ipv4 src";
-      28: return "ipv4 dst";
-      29: return "ipv6 bits 511:356";
+      9: return "later fragment";
+      10: return "unused 15";
+      11: return "ip offset";
+      12: return "l4 offset";
+      13: return "end offset";
+      14: return "dst mac";
+      15: return "src mac";
+      16: return "ethertype";
+      17: return "outer tci";
+      18: return "inner tci";
+      19: return "src port";
+      20: return "dst port";
+      21: return "l4 word";
+      22: return "class";
+      23: return "hops";
+      24: return "next header";
+      25: return "ihl";
+      26: return "ipv4 length";
+      27: return "fragment";
+      28: return "ipv4 src";
+      29: return "ipv4 dst";
+      30: return "ipv6 bits 511:356";
       default: return "?";
     endcase
   endfunction
@@ -300,6 +317,14 @@ module pdp_slice_tb;
 
   function automatic int rec_errors(int r);
     return int'(records[r][775:772]);
+  endfunction
+
+  function automatic int rec_gaps(int r);
+    return int'(records[r][779:776]);
+  endfunction
+
+  function automatic int rec_gap_words(int r);
+    return int'(records[r][783:780]);
   endfunction
 
   // messages
@@ -437,14 +462,14 @@ module pdp_slice_tb;
     for (int r = first; r < record_count; r++) begin
       if (records[r] == '1)
         abort($sformatf("end mark before the last line, at record %0d", r));
-      if (records[r][663] || records[r][723:721] != 0 || records[r][1023:776] != 0)
+      if (records[r][663] || records[r][723:721] != 0 || records[r][1023:784] != 0)
         abort($sformatf("record %0d has reserved bits set", r));
       if (rec_in_offset(r) != next_in || rec_in_length(r) == 0)
         abort($sformatf("record %0d: input bytes at %0d+%0d, expected offset %0d", r,
                         rec_in_offset(r), rec_in_length(r), next_in));
       next_in += rec_in_length(r);
       records[r][687:664] = 24'(rec_in_offset(r) + in_base);
-      if (rec_outcome(r) > MAY_DROP || rec_fault(r) > LONE_END)
+      if (rec_outcome(r) > PIPE_LOST || rec_fault(r) > LONE_END)
         abort($sformatf("record %0d: outcome %0d, fault %0d", r, rec_outcome(r), rec_fault(r)));
       if (rec_out_length(r) > 0) begin
         if (rec_out_offset(r) != next_out)
@@ -457,6 +482,8 @@ module pdp_slice_tb;
         abort($sformatf("record %0d: forwarded with %0d output bytes", r, rec_out_length(r)));
       if (rec_fault(r) == NO_END && rec_in_length(r) % 32 != 0)
         abort($sformatf("record %0d: a frame without an end must fill its last region", r));
+      if ((rec_gaps(r) != 0) != (rec_gap_words(r) != 0))
+        abort($sformatf("record %0d: gaps %0h of %0d words", r, rec_gaps(r), rec_gap_words(r)));
     end
     if (next_in != added_in || next_out != added_out)
       abort($sformatf("%s: byte files hold %0d and %0d bytes, records use %0d and %0d", base,
@@ -492,8 +519,11 @@ module pdp_slice_tb;
     frame_region[f] = region;
     frame_idle[f] = idle;
     frame_fault[f] = fault;
+    frame_gaps[f] = (record >= 0) ? rec_gaps(record) : 0;
+    frame_gap_words[f] = (record >= 0) ? rec_gap_words(record) : 0;
     frame_pass[f] = (record >= 0) ? record_pass(record) : 0;
     frame_cut[f] = record >= 0 && pass_cut[frame_pass[f]] && length > 2 * 32 * HOLD_WORDS;
+    frame_lost[f] = record >= 0 && rec_outcome(record) == PIPE_LOST;
     return f;
   endfunction
 
@@ -537,6 +567,7 @@ module pdp_slice_tb;
     int    done;
     int    chunk;
     int    earliest;
+    int    frame_word;
     step_t step;
 
     if (last_word >= 0 && frame_idle[f] == 0 && frame_region[f] == 1 && last_region == 0) begin
@@ -568,6 +599,7 @@ module pdp_slice_tb;
     frame_region[f] = region;
 
     done = 0;
+    frame_word = 0;
     while (done < frame_length[f]) begin
       chunk = frame_length[f] - done;
       if (chunk > 32)
@@ -599,9 +631,15 @@ module pdp_slice_tb;
       script[word] = step;
       last_word = word;
       last_region = region;
-      if (pass_bubbles[frame_pass[f]] && region == 1 && done < frame_length[f] &&
-          (done / 64) % 2 == 0)
-        word++;
+
+      // idle words inside the frame, as its record gives them or as bubbles
+      if (region == 1 && done < frame_length[f]) begin
+        if (frame_word < 4 && frame_gaps[f][frame_word])
+          word += frame_gap_words[f];
+        if (pass_bubbles[frame_pass[f]] && (done / 64) % 2 == 0)
+          word++;
+        frame_word++;
+      end
       word = word + region;
       region = 1 - region;
     end
@@ -643,6 +681,7 @@ module pdp_slice_tb;
 
   task automatic build_script();
     int f;
+    int stall;
     int reset_from;
     int bench_word;
     int extra;
@@ -679,20 +718,26 @@ module pdp_slice_tb;
           extra = pass_latency[0] + 64 + rec_in_length(r - 1) / 32;
         if (lost_frame >= 0 && r == lost_frame + 1)
           extra = TIMEOUT + pass_latency[0] + 64;
-        for (int p = 1; p < pass_count; p++) begin
-          if (r == pass_record[p]) begin
+        for (int p = 1; p < pass_count; p++)
+          if (r == pass_record[p])
             extra = PASS_GAP;
-            pass_edge[p] = last_word + 1 + PASS_GAP / 2;
-          end
-        end
         f = add_record_frame(r, extra);
-        frame_lost[f] = (r == lost_frame);
+        if (r == lost_frame) begin
+          frame_lost[f] = 1'b1;
+          lost_alone[f] = 1'b1;
+        end
         void'(place(f));
+        for (int p = 1; p < pass_count; p++)
+          if (r == pass_record[p])
+            pass_edge[p] = start_word(f);
 
-        // vec_tx_ready low from this frame's start, so that its round trip outlasts the buffer
-        if (frame_cut[f])
-          for (int w = start_word(f); w < start_word(f) + pass_stall[frame_pass[f]]; w++)
+        // vec_tx_ready low from the start of a long frame, so that its vector waits
+        stall = pass_stall[frame_pass[f]];
+        if (stall > 0 && frame_length[f] >= pass_stall_bytes[frame_pass[f]]) begin
+          reach(start_word(f) + stall);
+          for (int w = start_word(f); w < start_word(f) + stall; w++)
             script[w].stall = 1'b1;
+        end
         if (in_burst(f))
           pass_burst_edge[frame_pass[f]] = start_word(f) + BURST_DELAY;
       end
@@ -823,14 +868,29 @@ module pdp_slice_tb;
     return fields[95:48];
   endfunction
 
-  function automatic bit needs_vector(int f);
-    return f >= first_checked && frame_record[f] >= 0 &&
-           (rec_outcome(frame_record[f]) != MAY_DROP || frame_cut[f]);
+  // a frame that admission may refuse, for its outcome or because its pass allows it
+  function automatic bit may_refuse(int f);
+    int outcome;
+    if (frame_record[f] < 0)
+      return 1'b0;
+    outcome = rec_outcome(frame_record[f]);
+    return outcome == MAY_DROP || (outcome == FORWARDED && pass_refuse[frame_pass[f]]);
   endfunction
 
+  function automatic bit needs_vector(int f);
+    return f >= first_checked && frame_record[f] >= 0 && (!may_refuse(f) || frame_cut[f]);
+  endfunction
+
+  // Every admitted frame must leave unless the pipe lost its vector, the return queue of a
+  // burst was full, or the hold buffer cut it.
   function automatic bit must_send(int f);
-    return f >= first_checked && frame_record[f] >= 0 && !frame_lost[f] &&
-           rec_outcome(frame_record[f]) == FORWARDED;
+    int outcome;
+    if (f < first_checked || frame_record[f] < 0 || frame_lost[f] || frame_cut[f] || in_burst(f))
+      return 1'b0;
+    outcome = rec_outcome(frame_record[f]);
+    if (outcome != FORWARDED && outcome != MAY_DROP)
+      return 1'b0;
+    return !may_refuse(f) || offer_at[f] >= 0;
   endfunction
 
   // Expected output byte j of frame f; known is 0 where the case does not fix it.
@@ -942,6 +1002,64 @@ module pdp_slice_tb;
     return script.size();
   endfunction
 
+  // Whether the frame's words up to edge last leave mac_valid low in at most one cycle of any
+  // four, as a 400G MAC does that forwards a frame as it arrives. Only such frames count in
+  // the latency figure.
+  function automatic bit mac_paced(int f, longint last);
+    int idle_cycles;
+    bit idle [$];
+    for (longint w = start_at[f]; w <= last && w < script.size(); w++)
+      idle.push_back(!(script[w].valid && (script[w].owner0 == 16'(f + 1) ||
+                                           script[w].owner1 == 16'(f + 1))));
+    for (int k = 0; k < idle.size(); k++) begin
+      idle_cycles = 0;
+      for (int j = k; j < k + 4 && j < idle.size(); j++)
+        idle_cycles += int'(idle[j]);
+      if (idle_cycles > 1)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // P of frame f, the cycles that the deparser may need for it, from the bytes of f that the
+  // slice stored and its start region. Where the bench cannot tell the stored bytes exactly,
+  // upper selects their upper bound instead of the lower one.
+  function automatic int vector_spacing(int f, bit upper = 1'b0);
+    int cycles;
+    if (f < 0)
+      return upper ? (MAX_FRAME_BYTES + 64 + 8 + 24 + 63) / 64 : 1;
+    cycles = (stored_bytes(f, upper) + 8 + 24 * frame_region[f] + 63) / 64;
+    return (cycles < 1) ? 1 : cycles;
+  endfunction
+
+  // The pacing's due edge D after a take of frame f at the current edge. The bench follows D
+  // for the fewest and for the most bytes the slice may have stored.
+  task automatic advance_due(int f);
+    longint from;
+    from = (due_set && due_early + 1 > edge_count) ? due_early + 1 : edge_count;
+    due_early = from + vector_spacing(f) - 1;
+    from = (due_set && due_late + 1 > edge_count) ? due_late + 1 : edge_count;
+    due_late = from + vector_spacing(f, 1'b1) - 1;
+    due_set = 1'b1;
+  endtask
+
+  // The bytes of a frame ended with a count of 0 are those before its last region, but the
+  // slice may keep that region too. A frame cut by the full hold buffer or oversized keeps
+  // what arrived up to the cut.
+  function automatic int stored_bytes(int f, bit upper);
+    int length;
+    length = frame_length[f];
+    if (frame_cut[f] && !upper)
+      return 0;
+    if (frame_fault[f] == ZERO_COUNT && !upper)
+      length = 32 * ((length + 31) / 32 - 1);
+    if (frame_fault[f] == ZERO_COUNT && upper)
+      length = 32 * ((length + 31) / 32);
+    if (length > MAX_FRAME_BYTES)
+      length = upper ? MAX_FRAME_BYTES + 64 : MAX_FRAME_BYTES;
+    return length;
+  endfunction
+
   // pipe model
   function automatic bit slot_free(longint at);
     return !slot_busy[int'(at % SLOTS)];
@@ -980,6 +1098,7 @@ module pdp_slice_tb;
     int latency;
     logic [150:0] fields;
     take_at[f] = edge_count;
+    take_number[f] = take_count;
     latency = pass_latency[frame_pass[f]];
     if (trace)
       $display("edge %0d: %s vector tag %0d taken", edge_count, frame_text(f), frame_tag[f]);
@@ -1033,6 +1152,7 @@ module pdp_slice_tb;
     offer_open = 1'b0;
     out_open = 1'b0;
     last_take = -1;
+    due_set = 1'b0;
     open_cut = -1;
     flush_pipe();
     set_limits();
@@ -1043,43 +1163,65 @@ module pdp_slice_tb;
       fail($sformatf("tbl_rdata %07h, expected %07h", tbl_rdata, table_expect));
   endtask
 
-  // upper bounds on the events of the frames from first_checked on
+  // Upper bounds on the events of each case from first_checked on. With a correct pipe these
+  // are the case's own errors, and drops only where a frame may be refused.
   task automatic set_limits();
     int r;
-    drop_limit = 0;
-    error_limit = 0;
+    int p;
+    for (p = 0; p < pass_count; p++) begin
+      pass_drops[p] = 0;
+      pass_errors[p] = 0;
+      pass_drop_limit[p] = 0;
+      pass_error_limit[p] = 0;
+      pass_over_limit[p] = 1'b0;
+    end
     for (int f = first_checked; f < frame_count; f++) begin
       r = frame_record[f];
       if (r < 0)
         continue;
-      error_limit += rec_errors(r);
+      p = frame_pass[f];
+      pass_error_limit[p] += rec_errors(r);
       if (rec_outcome(r) == BAD_EDIT || r == wrong_tag_frame || r == duplicate_frame ||
           in_burst(f))
-        error_limit++;
-      if (rec_outcome(r) == PIPE_DROP || rec_outcome(r) == MAY_DROP || frame_lost[f])
-        drop_limit++;
+        pass_error_limit[p]++;
+      if (rec_outcome(r) == PIPE_DROP || may_refuse(f) || frame_lost[f])
+        pass_drop_limit[p]++;
     end
-    over_limit = 1'b0;
   endtask
 
+  // Events count towards the case whose frames are on the bus. A case starts PASS_GAP idle
+  // words after the one before, which has settled by then.
   task automatic count_events();
+    int p;
+    p = edge_pass(edge_count);
     drops += stat_drop;
     error_events += stat_error;
+    pass_drops[p] += stat_drop;
+    pass_errors[p] += stat_error;
     if (stat_drop != 0 || stat_error != 0) begin
       last_activity = edge_count;
       if (trace)
         $display("edge %0d: stat_drop %0d, stat_error %0d", edge_count, stat_drop, stat_error);
     end
-    if (!over_limit && (drops > drop_limit || error_events > error_limit)) begin
-      over_limit = 1'b1;
-      fail($sformatf("%0d drops and %0d errors so far, the case allows at most %0d and %0d",
-                     drops, error_events, drop_limit, error_limit));
+    if (!pass_over_limit[p] && (pass_drops[p] > pass_drop_limit[p] ||
+                                pass_errors[p] > pass_error_limit[p])) begin
+      pass_over_limit[p] = 1'b1;
+      fail($sformatf("%0d drops and %0d errors so far in case %s, which allows at most %0d and %0d",
+                     pass_drops[p], pass_errors[p], pass_case[p], pass_drop_limit[p],
+                     pass_error_limit[p]));
     end
+
+    // A lost vector with others behind it costs its frame when the next one reaches the head
+    // of the return queue. With nothing behind, the frame waits for the time-out.
     if (stat_drop != 0)
-      for (int f = first_checked; f < frame_count; f++)
-        if (frame_lost[f] && take_at[f] >= 0 && edge_count >= take_at[f] + TIMEOUT &&
-            edge_count <= take_at[f] + TIMEOUT + TIMEOUT_SLACK)
+      for (int f = first_checked; f < frame_count; f++) begin
+        if (!frame_lost[f] || take_at[f] < 0)
+          continue;
+        if (lost_alone[f] ? (edge_count >= take_at[f] + TIMEOUT &&
+                             edge_count <= take_at[f] + TIMEOUT + TIMEOUT_SLACK)
+                          : (edge_count > take_at[f] && edge_count < take_at[f] + TIMEOUT))
           lost_drops[f] += stat_drop;
+      end
   endtask
 
   function automatic int find_vector_owner(logic [47:0] key);
@@ -1125,14 +1267,22 @@ module pdp_slice_tb;
     if (vec_tx_data != want)
       fail($sformatf("%s: vector differs:%s", frame_text(f), vector_diff(vec_tx_data, want)));
 
-    // parse latency when no older vector held this one back
-    if (frame_fault[f] == NO_FAULT && (last_take < 0 || edge_count > last_take + 1)) begin
+    // parse latency when neither an older vector nor the pacing held this one back
+    if (frame_fault[f] == NO_FAULT && (last_take < 0 || edge_count > last_take + 1) &&
+        (!due_set || edge_count > due_late)) begin
       word_count = int'(needed_edge(f) - start_at[f]);
-      bound = 3 + 2 * STAGES + word_count;
+      bound = 2 + 2 * STAGES + word_count;
       latency_now = int'(edge_count - start_at[f]);
       measured++;
-      if (latency_now > worst_latency)
+      if (trace)
+        $display("edge %0d: %s parse latency %0d, bound %0d", edge_count, frame_text(f),
+                 latency_now, bound);
+      if (!mac_paced(f, needed_edge(f))) begin
+        if (latency_now > worst_idle_latency)
+          worst_idle_latency = latency_now;
+      end else if (latency_now > worst_latency) begin
         worst_latency = latency_now;
+      end
       if (latency_now > bound)
         fail($sformatf("%s: parse latency %0d cycles, bound %0d (W = %0d)", frame_text(f),
                        latency_now, bound, word_count));
@@ -1151,6 +1301,9 @@ module pdp_slice_tb;
       offer_open = 1'b1;
       offer_tag = vec_tx_tag;
       offer_data = vec_tx_data;
+      if (due_set && edge_count < due_early)
+        fail($sformatf("vector tag %0d offered at edge %0d, before the pacing's due edge %0d",
+                       vec_tx_tag, edge_count, due_early));
       first_offer();
     end else if (vec_tx_tag != offer_tag || vec_tx_data != offer_data) begin
       fail($sformatf("vector tag %0d changed while waiting for vec_tx_ready (now tag %0d)",
@@ -1161,6 +1314,8 @@ module pdp_slice_tb;
     if (vec_tx_ready) begin
       if (offer_frame >= 0)
         take_vector(offer_frame);
+      advance_due(offer_frame);
+      take_count++;
       offer_open = 1'b0;
       last_take = edge_count;
     end
@@ -1424,6 +1579,9 @@ module pdp_slice_tb;
       default: staged_ready = 1'b1;
     endcase
     if (slot_busy[slot] && slot_edge[slot] == at) begin
+      if (slot_frame[slot] < 0 && tag_outstanding(slot_tag[slot], at))
+        fail($sformatf("bench: the stray vector tag %0d at edge %0d belongs to a frame still held",
+                       slot_tag[slot], at));
       staged_rx_valid = 1'b1;
       staged_rx_tag = slot_tag[slot];
       staged_rx_data = slot_data[slot];
@@ -1441,6 +1599,16 @@ module pdp_slice_tb;
       staged_rx_data = '0;
     end
   endtask
+
+  // A frame is outstanding from the take of its vector until it leaves. The bench cannot see
+  // drops, so a frame that never left counts as outstanding while its tag is among the last 64.
+  function automatic bit tag_outstanding(logic [5:0] tag, longint at);
+    for (int f = first_checked; f < frame_count; f++)
+      if (frame_tag[f] == int'(tag) && take_at[f] >= 0 && take_at[f] < at &&
+          take_count - take_number[f] < TAGS && (out_end_at[f] < 0 || out_end_at[f] >= at))
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Inputs change a quarter period before the edge that samples them, so that a flop or a
   // clock gate working on the falling edge would take the previous cycle's values.
@@ -1474,8 +1642,8 @@ module pdp_slice_tb;
     int waiting;
     for (int g = first_checked; g < frame_count; g++) begin
       r = frame_record[g];
-      if (r < 0 || !pass_admission[frame_pass[g]] || rec_outcome(r) != MAY_DROP ||
-          offer_at[g] >= 0 || start_at[g] < 0)
+      if (r < 0 || !pass_admission[frame_pass[g]] || !may_refuse(g) || offer_at[g] >= 0 ||
+          start_at[g] < 0)
         continue;
       held = 0;
       waiting = 0;
@@ -1501,65 +1669,87 @@ module pdp_slice_tb;
     return text;
   endfunction
 
+  // A vector of the burst may be lost only to a full return queue. The bench counts as queued
+  // every older vector of the burst whose frame had not left QUEUE_SLACK edges before.
+  task automatic check_burst_losses();
+    int queued;
+    for (int v = first_checked; v < frame_count; v++) begin
+      if (!in_burst(v) || return_at[v] < 0 || sent[v])
+        continue;
+      queued = 0;
+      for (int u = first_checked; u < v; u++)
+        if (in_burst(u) && sent[u] && return_at[u] >= 0 && return_at[u] < return_at[v] &&
+            out_end_at[u] + QUEUE_SLACK >= return_at[v])
+          queued++;
+      if (queued < RETURN_QUEUE)
+        fail($sformatf("%s was lost with its vector returned at edge %0d, when at most %0d vectors were queued",
+                       frame_text(v), return_at[v], queued));
+    end
+  endtask
+
   // end of run
   task automatic finish_run();
-    longint want_drops;
-    longint want_errors;
+    longint want_drops [MAX_PASSES];
+    longint want_errors [MAX_PASSES];
     longint early_limit;
     int r;
+    int p;
     int outcome;
     int offered_may_drop;
-    int burst_lost;
 
     if (out_open)
       fail($sformatf("%s never ended on tm_*", frame_text(out_frame)));
     if (offer_open)
       fail($sformatf("vector tag %0d was never taken", offer_tag));
 
-    want_drops = 0;
-    want_errors = 0;
+    for (p = 0; p < pass_count; p++) begin
+      want_drops[p] = 0;
+      want_errors[p] = 0;
+    end
     offered_may_drop = 0;
-    burst_lost = 0;
     for (int f = first_checked; f < frame_count; f++) begin
       r = frame_record[f];
       if (r < 0)
         continue;
+      p = frame_pass[f];
       outcome = rec_outcome(r);
       if (needs_vector(f) && offer_at[f] < 0)
         fail($sformatf("%s never had a vector on vec_tx", frame_text(f)));
       if (must_send(f) && !sent[f])
         fail($sformatf("%s never left on tm_*", frame_text(f)));
-      want_errors += rec_errors(r) + (outcome == BAD_EDIT ? 1 : 0);
-      want_drops += (outcome == PIPE_DROP) ? 1 : 0;
-      if (outcome == MAY_DROP) begin
+      want_errors[p] += rec_errors(r) + (outcome == BAD_EDIT ? 1 : 0);
+      want_drops[p] += (outcome == PIPE_DROP) ? 1 : 0;
+      if (outcome == MAY_DROP)
         offered_may_drop++;
-        if (!sent[f])
-          want_drops++;
-      end
+      if (may_refuse(f) && !sent[f])
+        want_drops[p]++;
 
-      // a vector lost to a full return queue, and every one queued behind it, is one error
-      if (in_burst(f) && offer_at[f] >= 0 && !sent[f]) begin
-        want_errors++;
-        burst_lost++;
-      end else if (in_burst(f) && sent[f] && burst_lost > 0) begin
-        fail($sformatf("%s left on tm_* after an older frame of the burst was lost",
-                       frame_text(f)));
-      end
+      // a frame of the burst lost to a full return queue costs one error and one drop
+      if (in_burst(f) && offer_at[f] >= 0 && !sent[f])
+        want_errors[p]++;
       if (frame_lost[f]) begin
-        want_drops++;
-        if (lost_drops[f] != 1)
-          fail($sformatf("%s: %0d drops between edges %0d and %0d, expected the timeout drop",
+        want_drops[p]++;
+        if (lost_alone[f] && lost_drops[f] != 1)
+          fail($sformatf("%s: %0d drops between edges %0d and %0d, expected the time-out drop",
                          frame_text(f), lost_drops[f], take_at[f] + TIMEOUT,
                          take_at[f] + TIMEOUT + TIMEOUT_SLACK));
+        if (!lost_alone[f] && lost_drops[f] == 0)
+          fail($sformatf("%s: no drop within %0d edges of its vector, whose successors came back",
+                         frame_text(f), TIMEOUT));
       end
       if (r == wrong_tag_frame || r == duplicate_frame)
-        want_errors++;
+        want_errors[p]++;
     end
     check_admission();
-    if (drops != want_drops)
-      fail($sformatf("stat_drop counted %0d drops, expected %0d", drops, want_drops));
-    if (error_events != want_errors)
-      fail($sformatf("stat_error counted %0d errors, expected %0d", error_events, want_errors));
+    check_burst_losses();
+    for (p = 0; p < pass_count; p++) begin
+      if (pass_drops[p] != want_drops[p])
+        fail($sformatf("case %s: stat_drop counted %0d drops, expected %0d", pass_case[p],
+                       pass_drops[p], want_drops[p]));
+      if (pass_errors[p] != want_errors[p])
+        fail($sformatf("case %s: stat_error counted %0d errors, expected %0d", pass_case[p],
+                       pass_errors[p], want_errors[p]));
+    end
 
     // before a mid-run reset only an upper bound is known
     if (resets > 1) begin
@@ -1577,6 +1767,9 @@ module pdp_slice_tb;
              offered_may_drop, drops, error_events, edge_count);
     if (measured > 0)
       $display("FIGURE parse_latency_cycles %0d", worst_latency);
+    if (worst_idle_latency > 0)
+      $display("longest parse latency with more idle words than a 400G MAC leaves: %0d cycles",
+               worst_idle_latency);
     if (errors > 0)
       $display("BENCH FAIL");
     else
@@ -1594,10 +1787,12 @@ module pdp_slice_tb;
     pass_pace[pass_count] = 1'b0;
     pass_bubbles[pass_count] = 1'b0;
     pass_admission[pass_count] = 1'b0;
+    pass_refuse[pass_count] = 1'b0;
     pass_cut[pass_count] = 1'b0;
     pass_burst[pass_count] = 1'b0;
     pass_burst_edge[pass_count] = 0;
     pass_stall[pass_count] = 0;
+    pass_stall_bytes[pass_count] = 0;
     pass_edge[pass_count] = 0;
     pass_count++;
   endtask
@@ -1613,8 +1808,16 @@ module pdp_slice_tb;
     reset_run = 1'b0;
     pass_count = 0;
     case (test_name)
-      "ipv4_options", "vlan_edits", "checksum", "back_to_back_188", "drop_bit":
+      "vlan_edits", "checksum", "drop_bit":
         add_pass(test_name, 20, READY_ALWAYS);
+      "ipv4_options": begin
+        add_pass("ipv4_options", 20, READY_ALWAYS);
+        add_pass("idle_headers", 20, READY_ALWAYS);
+      end
+      "back_to_back_188": begin
+        add_pass("back_to_back_188", 20, READY_ALWAYS);
+        add_pass("lost_188", 20, READY_ALWAYS);
+      end
       "basic": begin
         add_pass("basic", 20, READY_ALWAYS);
         add_pass("fast_return", 2, READY_ALWAYS);
@@ -1635,10 +1838,17 @@ module pdp_slice_tb;
         add_pass("hold_full", 100, READY_ALWAYS);
         pass_cut[1] = 1'b1;
         pass_stall[1] = 60;
+        pass_stall_bytes[1] = 2 * 32 * HOLD_WORDS + 1;
       end
       "bursts": begin
         add_pass("basic", 100, READY_BURST);
         pass_pace[0] = 1'b1;
+        pass_refuse[0] = 1'b1;
+        pass_admission[0] = 1'b1;
+        add_pass("paced_1500", 100, READY_ALWAYS);
+        pass_admission[1] = 1'b1;
+        pass_stall[1] = 40;
+        pass_stall_bytes[1] = 1000;
       end
       "vector_faults": begin
         add_pass("basic", 20, READY_ALWAYS);
@@ -1699,7 +1909,11 @@ module pdp_slice_tb;
       frame_region[f] = 0;
       frame_idle[f] = 0;
       frame_fault[f] = 0;
+      frame_gaps[f] = 0;
+      frame_gap_words[f] = 0;
       frame_lost[f] = 1'b0;
+      lost_alone[f] = 1'b0;
+      take_number[f] = -1;
       frame_bare[f] = 1'b0;
       start_at[f] = -1;
       end_at[f] = -1;
@@ -1743,6 +1957,10 @@ module pdp_slice_tb;
     offer_tag = '0;
     offer_data = '0;
     last_take = -1;
+    due_set = 1'b0;
+    due_early = 0;
+    due_late = 0;
+    take_count = 0;
     out_open = 1'b0;
     out_frame = -1;
     out_sent = 0;
@@ -1752,12 +1970,17 @@ module pdp_slice_tb;
     error_events = 0;
     early_drops = 0;
     early_errors = 0;
-    drop_limit = 0;
-    error_limit = 0;
-    over_limit = 1'b0;
+    for (int p = 0; p < MAX_PASSES; p++) begin
+      pass_drops[p] = 0;
+      pass_errors[p] = 0;
+      pass_drop_limit[p] = 0;
+      pass_error_limit[p] = 0;
+      pass_over_limit[p] = 1'b0;
+    end
     last_activity = 0;
     reset_seen = 1'b0;
     worst_latency = 0;
+    worst_idle_latency = 0;
     measured = 0;
     forwarded_may_drop = 0;
     vectors_seen = 0;

@@ -14,11 +14,18 @@ module pdp_top_tb;
   localparam int BURST_WORDS = 16;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
-  // Parse bound 3 + 2N with N = 3 analyzer stages, before the W words of the frame.
-  localparam int PARSE_CYCLES = 9;
+  // Parse bound 2 + 2N with N = 3 analyzer stages, before the W words of the frame.
+  localparam int PARSE_CYCLES = 8;
   // A waiting slice has at most seven others ahead of it in round-robin order, and at least
   // one of them is granted in every cycle.
   localparam int LANE_WAIT_LIMIT = 8;
+  // admission limits of a slice
+  localparam int QUEUE_LIMIT = 8;
+  localparam int HELD_LIMIT = 64;
+  localparam int HOLD_WORDS = 128;
+  // The cycle in which a frame's tag and hold-buffer words are freed is not given, so a frame
+  // counts as held until this many cycles after its end has left on tm_*.
+  localparam int RELEASE_MARGIN = 4;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int STATUS_POLL_LIMIT = 100;
 
@@ -44,14 +51,15 @@ module pdp_top_tb;
     16'hfffc, 16'h0008, 16'h0144, 16'h0800, 16'h4404, 16'h0000, 16'h0004};
 
   // header vector fields, for mismatch reports
-  localparam int FIELD_COUNT = 26;
-  localparam int FIELD_LSB [FIELD_COUNT] = '{0, 1, 3, 4, 5, 6, 7, 8, 12, 14, 16, 24, 32, 40, 88,
-                                             136, 152, 168, 184, 200, 216, 232, 240, 248, 256, 384};
-  localparam int FIELD_WIDTH [FIELD_COUNT] = '{1, 2, 1, 1, 1, 1, 1, 4, 2, 2, 8, 8, 8, 48, 48,
+  localparam int FIELD_COUNT = 27;
+  localparam int FIELD_LSB [FIELD_COUNT] = '{0, 1, 3, 4, 5, 6, 7, 8, 12, 14, 15, 16, 24, 32, 40,
+                                             88, 136, 152, 168, 184, 200, 216, 232, 240, 248, 256,
+                                             384};
+  localparam int FIELD_WIDTH [FIELD_COUNT] = '{1, 2, 1, 1, 1, 1, 1, 4, 2, 1, 1, 8, 8, 8, 48, 48,
                                                16, 16, 16, 16, 16, 16, 8, 8, 8, 128, 128};
   string field_name [FIELD_COUNT] = '{"ethernet", "vlan_count", "ipv4", "ipv6", "tcp", "udp",
-                                      "parse_error", "end_protocol", "tpid_88a8", "unused_15_14",
-                                      "ip_offset", "l4_offset", "end_offset", "dst_mac",
+                                      "parse_error", "end_protocol", "tpid_88a8", "later_fragment",
+                                      "unused_15", "ip_offset", "l4_offset", "end_offset", "dst_mac",
                                       "src_mac", "ethertype", "outer_tci", "inner_tci",
                                       "l4_src_port", "l4_dst_port", "l4_extra", "l3_class",
                                       "l3_hops", "l3_next", "bits_383_256", "ipv6_dst"};
@@ -299,6 +307,9 @@ module pdp_top_tb;
   int            out_length [PORTS * MAX_RECORDS];
   bit            empty_table [PORTS * MAX_RECORDS];
   longint        start_edge [PORTS * MAX_RECORDS];
+  longint        take_edge [PORTS * MAX_RECORDS];
+  longint        sent_edge [PORTS * MAX_RECORDS];
+  bit            refused [PORTS * MAX_RECORDS];
 
   function automatic int count_hex_lines(string path);
     int fd;
@@ -315,6 +326,17 @@ module pdp_top_tb;
     end
     $fclose(fd);
     return count;
+  endfunction
+
+  // A parsed IPv4 header with a fragment offset other than 0 ends the parse after IPv4, with
+  // no error mark, end protocol 0 and the end offset after the header's options.
+  function automatic bit fragment_rule_broken(logic [511:0] vector);
+    bit later;
+    later = vector[3] && vector[288:276] != 0;
+    if (vector[14] != later || vector[15] != 0) return 1'b1;
+    if (!later) return 1'b0;
+    return vector[7:5] != 0 || vector[11:8] != 0 || vector[31:24] != 0 || vector[231:184] != 0 ||
+           vector[39:32] != vector[23:16] + 8'(4 * int'(vector[259:256]));
   endfunction
 
   task automatic load_case(input int port, input string name);
@@ -360,10 +382,15 @@ module pdp_top_tb;
     // decode and check every record
     for (int i = 0; i < count; i++) begin
       record = record_buffer[i];
-      if (record[663] != 0 || record[723:721] != 0 || record[1023:776] != 0)
+      if (record[663] != 0 || record[723:721] != 0 || record[1023:784] != 0)
         give_up($sformatf("case %s frame %0d: reserved record bits are set", name, i));
       if (record[771:768] != 0 || record[775:772] != 0)
         give_up($sformatf("case %s frame %0d: bus faults are not driven by the top bench", name, i));
+      if (record[783:776] != 0)
+        give_up($sformatf("case %s frame %0d: idle words inside a frame are not driven by the top bench",
+                          name, i));
+      if (fragment_rule_broken(record[511:0]))
+        give_up($sformatf("case %s frame %0d: the vector does not follow the later-fragment rule", name, i));
       if (!(record[727:724] inside {4'd0, 4'd1, 4'd3}))
         give_up($sformatf("case %s frame %0d: outcome %0d is not handled by the top bench", name, i,
                           record[727:724]));
@@ -378,6 +405,9 @@ module pdp_top_tb;
       out_length[base + i] = int'(record[767:752]);
       empty_table[base + i] = 1'b0;
       start_edge[base + i] = 0;
+      take_edge[base + i] = NEVER;
+      sent_edge[base + i] = NEVER;
+      refused[base + i] = 1'b0;
       if (in_length[base + i] < 60 || in_length[base + i] > 9212 ||
           in_offset[base + i] + in_length[base + i] > in_count)
         give_up($sformatf("case %s frame %0d: input bytes out of range", name, i));
@@ -439,7 +469,8 @@ module pdp_top_tb;
     return result;
   endfunction
 
-  // Bound on the cycle in which the frame's vector is offered: start edge + 3 + 2N + W.
+  // Bound on the cycle in which the frame's vector is offered when neither the vector queue nor
+  // the pacing holds it: start edge + 2 + 2N + W.
   function automatic longint offer_bound(int index);
     logic [511:0] vector;
     int last_end;
@@ -473,6 +504,7 @@ module pdp_top_tb;
   int      request_first [PORTS];
   int      request_end [PORTS];
 
+  int      range_first [PORTS];
   int      range_end [PORTS];
   int      vector_next [PORTS];
   int      tag_next [PORTS];
@@ -485,11 +517,14 @@ module pdp_top_tb;
   int      error_expect [PORTS];
   bit      lane_used_last [PORTS];
   longint  last_lane_cycle [PORTS];
+  longint  due_edge [PORTS];
+  int      refusals [PORTS];
   longint  max_lane_wait = 0;
   int      last_granted = PORTS - 1;
 
   bit      drive_active [PORTS];
   bit      drive_immediate [PORTS];
+  bit      drive_packed [PORTS];
   int      drive_next [PORTS];
   int      drive_end [PORTS];
   longint  drive_word [PORTS];
@@ -512,6 +547,7 @@ module pdp_top_tb;
     for (int k = 0; k < PORTS; k++) begin
       request_first[k] = 0;
       request_end[k] = 0;
+      range_first[k] = 0;
       range_end[k] = 0;
       vector_next[k] = 0;
       tag_next[k] = 0;
@@ -524,8 +560,11 @@ module pdp_top_tb;
       error_expect[k] = 0;
       lane_used_last[k] = 1'b0;
       last_lane_cycle[k] = -NEVER;
+      due_edge[k] = -NEVER;
+      refusals[k] = 0;
       drive_active[k] = 1'b0;
       drive_immediate[k] = 1'b0;
+      drive_packed[k] = 1'b0;
       drive_next[k] = 0;
       drive_end[k] = 0;
       drive_word[k] = 0;
@@ -549,12 +588,105 @@ module pdp_top_tb;
 
   function automatic int next_forwarded(int port, int frame);
     int next = frame;
-    while (next < range_end[port] && outcome[port * MAX_RECORDS + next] != 0) next++;
+    while (next < range_end[port] && (outcome[port * MAX_RECORDS + next] != 0 ||
+                                      refused[port * MAX_RECORDS + next])) next++;
     return next;
   endfunction
 
   function automatic string frame_name(int port, int frame);
     return $sformatf("port %0d case %s frame %0d", port, case_name[port], frame);
+  endfunction
+
+  // vector pacing: P = ceil((L + 8 + 24 s) / 64), at least 1
+  function automatic int pacing_cycles(int index);
+    int cycles;
+    cycles = (in_length[index] + 8 + 24 * start_region[index] + 63) / 64;
+    return (cycles < 1) ? 1 : cycles;
+  endfunction
+
+  // Latest edge at which the frame's vector is offered, if the frame was admitted: its parse
+  // bound, the due edge, or the edge after the previous take when the queue held it.
+  function automatic longint ready_edge(int port, int index);
+    longint ready;
+    ready = offer_bound(index);
+    if (due_edge[port] > ready) ready = due_edge[port];
+    if (last_lane_cycle[port] > ready) ready = last_lane_cycle[port];
+    return ready;
+  endfunction
+
+  // Admitted frames ahead of a frame whose vectors were not yet taken at its start. A take at
+  // the start edge itself counts only when taken_at_start is set, as the order of the two is
+  // not given. Every frame ahead is settled, since vectors leave in order.
+  function automatic int vectors_waiting(int port, int frame, bit taken_at_start);
+    int count = 0;
+    int index;
+    longint start;
+    start = start_edge[port * MAX_RECORDS + frame];
+    for (int i = frame - 1; i >= range_first[port]; i--) begin
+      index = port * MAX_RECORDS + i;
+      if (refused[index]) continue;
+      if (take_edge[index] < start || (taken_at_start && take_edge[index] == start)) break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Whether the slice may refuse a frame at its start. Frames ahead count as held, and their
+  // words as stored, until their end has left on tm_*, so the tag and buffer limits are upper
+  // bounds. Dropped frames ahead of the last frame that left are gone, since frames leave in
+  // order.
+  function automatic bit refusal_allowed(int port, int frame);
+    int held = 0;
+    int words = 0;
+    int index;
+    longint start;
+    if (vectors_waiting(port, frame, 1'b0) >= QUEUE_LIMIT) return 1'b1;
+    start = start_edge[port * MAX_RECORDS + frame];
+    for (int i = frame - 1; i >= range_first[port]; i--) begin
+      index = port * MAX_RECORDS + i;
+      if (refused[index]) continue;
+      if (sent_edge[index] != NEVER && sent_edge[index] + RELEASE_MARGIN <= start) break;
+      held++;
+      words += (in_length[index] + 32 * start_region[index] + 63) / 64;
+    end
+    return held >= HELD_LIMIT || words >= HOLD_WORDS;
+  endfunction
+
+  // A refused frame is one drop event, whatever the pipe would have done with it.
+  function automatic void refuse(int port, int frame);
+    int index;
+    index = port * MAX_RECORDS + frame;
+    refused[index] = 1'b1;
+    if (outcome[index] != 1) drop_expect[port]++;
+    if (outcome[index] == 3) error_expect[port]--;
+    refusals[port]++;
+    vector_next[port]++;
+  endfunction
+
+  // A frame that the slice may refuse and whose vector would now be past the lane-wait limit
+  // is taken as refused. Frames are settled in order.
+  function automatic void settle_refusals(int port);
+    int index;
+    while (vector_next[port] < range_end[port]) begin
+      index = port * MAX_RECORDS + vector_next[port];
+      if (start_edge[index] == NEVER || start_edge[index] >= cycle_now) return;
+      if (!refusal_allowed(port, vector_next[port]) ||
+          cycle_now - 2 - ready_edge(port, index) < LANE_WAIT_LIMIT) return;
+      refuse(port, vector_next[port]);
+    end
+  endfunction
+
+  // The frame that a vector belongs to, found by its source address among the frames that
+  // have started and have no vector yet. A vector that matches none is checked against the
+  // next frame.
+  function automatic int vector_frame(int port, logic [511:0] data);
+    int index;
+    for (int j = vector_next[port]; j < range_end[port]; j++) begin
+      index = port * MAX_RECORDS + j;
+      if (start_edge[index] == NEVER || start_edge[index] >= cycle_now) break;
+      if (expected_vector(index)[135:88] == data[135:88]) return j;
+    end
+    return vector_next[port];
   endfunction
 
   // traffic-manager buses
@@ -628,6 +760,7 @@ module pdp_top_tb;
     end
     out_position[port] = position;
     if (ended) begin
+      sent_edge[index] = cycle_now;
       out_open[port] = 1'b0;
       out_next[port]++;
       delivered[port]++;
@@ -650,10 +783,10 @@ module pdp_top_tb;
   endfunction
 
   // Round robin must grant every port that is certainly offering. A port is certain when its
-  // previous vector was taken before its next frame started, so that frame's vector met an
-  // empty queue, and the frame's parse bound has passed. The real candidates can only be
-  // more, so lane 0 may not be later in the order than the first certain port and lane 1 not
-  // later than the second.
+  // next frame cannot have been refused and the frame's ready edge has passed. A vector held
+  // by the pacing is offered at the due edge, since a waiting port's takes come exactly P
+  // apart. The real candidates can only be more, so lane 0 may not be later in the order than
+  // the first certain port and lane 1 not later than the second.
   function automatic void check_grants();
     longint grant_cycle;
     int index;
@@ -673,8 +806,8 @@ module pdp_top_tb;
       k = (last_granted + step) % PORTS;
       if (lane_used_last[k] || vector_next[k] >= range_end[k]) continue;
       index = k * MAX_RECORDS + vector_next[k];
-      if (start_edge[index] == NEVER || last_lane_cycle[k] > start_edge[index]) continue;
-      if (offer_bound(index) > grant_cycle) continue;
+      if (start_edge[index] == NEVER || ready_edge(k, index) > grant_cycle) continue;
+      if (refusal_allowed(k, vector_next[k])) continue;
       distance = step - 1;
       if (due_count < 2) begin
         due_port[due_count] = k;
@@ -688,7 +821,7 @@ module pdp_top_tb;
       if (!pipe_tx_valid[lane] || lane_distance > due_distance[lane])
         fail($sformatf("pipe_tx%0d: the vector of %s, offered by cycle %0d, was due on this lane (last granted %0d) but the lane carries %s",
                        lane, frame_name(due_port[lane], vector_next[due_port[lane]]),
-                       offer_bound(due_port[lane] * MAX_RECORDS + vector_next[due_port[lane]]),
+                       ready_edge(due_port[lane], due_port[lane] * MAX_RECORDS + vector_next[due_port[lane]]),
                        last_granted, pipe_tx_valid[lane] ? $sformatf("port %0d", pipe_tx_port[lane]) : "nothing"));
     end
   endfunction
@@ -733,12 +866,24 @@ module pdp_top_tb;
                        pipe_tx_port[0], port, pointer));
       last_granted = port;
 
-      frame = vector_next[port];
-      if (frame >= range_end[port]) begin
+      if (vector_next[port] >= range_end[port]) begin
         fail($sformatf("pipe_tx%0d: vector for port %0d (tag %0d) when none was expected", lane,
                        port, pipe_tx_tag[lane]));
         continue;
       end
+
+      // frames skipped over were refused at admission, and the frame of the vector was admitted
+      frame = vector_frame(port, pipe_tx_data[lane]);
+      while (vector_next[port] < frame) begin
+        if (!refusal_allowed(port, vector_next[port]))
+          fail($sformatf("pipe_tx%0d: %s has no vector, but the slice had to admit it (%0d vectors waiting at its start)",
+                         lane, frame_name(port, vector_next[port]),
+                         vectors_waiting(port, vector_next[port], 1'b0)));
+        refuse(port, vector_next[port]);
+      end
+      if (vectors_waiting(port, frame, 1'b1) >= QUEUE_LIMIT)
+        fail($sformatf("pipe_tx%0d: %s was admitted while %0d admitted vectors waited for vec_tx", lane,
+                       frame_name(port, frame), vectors_waiting(port, frame, 1'b1)));
       index = port * MAX_RECORDS + frame;
       want = expected_vector(index);
       if (int'(pipe_tx_tag[lane]) != tag_next[port])
@@ -746,14 +891,25 @@ module pdp_top_tb;
                        pipe_tx_tag[lane], tag_next[port]));
       if (pipe_tx_data[lane] != want) report_vector(lane, port, frame, pipe_tx_data[lane], want);
 
-      // wait for a lane, from the later of the parse bound and the port's previous vector
-      ready_cycle = offer_bound(index);
-      if (last_lane_cycle[port] > ready_cycle) ready_cycle = last_lane_cycle[port];
+      // The grant needs the vector offered in its own cycle, which the pacing allows from the
+      // due edge on.
+      if (cycle_now - 2 < due_edge[port])
+        fail($sformatf("pipe_tx%0d: the vector of %s was granted in cycle %0d, before its due edge %0d",
+                       lane, frame_name(port, frame), cycle_now - 2, due_edge[port]));
+
+      // wait for a lane, from the latest of the parse bound, the due edge and the port's
+      // previous vector
+      ready_cycle = ready_edge(port, index);
       lane_wait = cycle_now - 2 - ready_cycle;
       if (lane_wait > max_lane_wait) max_lane_wait = lane_wait;
       if (lane_wait > LANE_WAIT_LIMIT)
         fail($sformatf("pipe_tx%0d: %s waited %0d cycles for a lane, limit %0d", lane,
                        frame_name(port, frame), lane_wait, LANE_WAIT_LIMIT));
+      // the take, at the previous edge, moves the due edge to max(take, D + 1) + P - 1
+      take_edge[index] = cycle_now - 1;
+      if (due_edge[port] + 1 < take_edge[index]) due_edge[port] = take_edge[index];
+      else due_edge[port] = due_edge[port] + 1;
+      due_edge[port] += pacing_cycles(index) - 1;
       last_lane_cycle[port] = cycle_now;
       vector_next[port]++;
       tag_next[port] = (tag_next[port] + 1) % TAGS;
@@ -898,7 +1054,8 @@ module pdp_top_tb;
           if (drive_next[port] >= drive_end[port]) drive_active[port] = 1'b0;
           else begin
             index = port * MAX_RECORDS + drive_next[port];
-            drive_start[port] = next_start(port, region_number, idle_words[index], start_region[index]);
+            drive_start[port] = next_start(port, region_number, drive_packed[port] ? 0 : idle_words[index],
+                                           start_region[index]);
           end
         end
       end
@@ -917,6 +1074,7 @@ module pdp_top_tb;
     int index;
     for (int k = 0; k < PORTS; k++) begin
       if (request_end[k] <= request_first[k]) continue;
+      range_first[k] = request_first[k];
       range_end[k] = request_end[k];
       vector_next[k] = request_first[k];
       out_next[k] = request_first[k];
@@ -925,6 +1083,9 @@ module pdp_top_tb;
       for (int j = request_first[k]; j < request_end[k]; j++) begin
         index = k * MAX_RECORDS + j;
         start_edge[index] = NEVER;
+        take_edge[index] = NEVER;
+        sent_edge[index] = NEVER;
+        refused[index] = 1'b0;
         if (burst_count != 0) start_region[index] = 0;
         empty_table[index] = range_request_empty_table;
         if (empty_table[index] && (outcome[index] != 0 || returned[index][148:144] != 0))
@@ -939,7 +1100,8 @@ module pdp_top_tb;
       drive_word[k] = -start_delay[k];
       index = k * MAX_RECORDS + request_first[k];
       drive_last_start[k] = -NEVER;
-      drive_start[k] = next_start(k, -1, drive_immediate[k] ? 0 : idle_words[index], start_region[index]);
+      drive_start[k] = next_start(k, -1, (drive_immediate[k] || drive_packed[k]) ? 0 : idle_words[index],
+                                  start_region[index]);
     end
     range_request = 1'b0;
   endfunction
@@ -981,6 +1143,7 @@ module pdp_top_tb;
       out_next[k] = range_end[k];
       out_open[k] = 1'b0;
       tag_next[k] = 0;
+      due_edge[k] = -NEVER;
       lane_used_last[k] = 1'b0;
       drop_expect[k] = 0;
       error_expect[k] = 0;
@@ -1016,6 +1179,7 @@ module pdp_top_tb;
     if (checks_on) begin
       for (int k = 0; k < PORTS; k++) check_tm(k);
       check_lanes();
+      if (!core_in_reset) for (int k = 0; k < PORTS; k++) settle_refusals(k);
     end
 
     drive_pipe();
@@ -1598,17 +1762,21 @@ module pdp_top_tb;
   endtask
 
   // Bus packing as the cases give it, with no spreading, on few enough ports that the lanes
-  // keep up: back-to-back 188-byte frames, starts in either region and pairs of short frames.
+  // keep up: 188-byte frames at line rate, starts in either region and pairs of short frames.
+  // Port 7 plays its frames with no idle words, faster than the pacing lets its vectors out,
+  // so its slice must refuse frames at admission.
   task automatic run_packing();
     for (int k = 0; k < PORTS; k++) case_name[k] = (k == 5) ? "basic" : "back_to_back_188";
     load_cases();
     for (int k = 0; k < PORTS; k++)
       if (k inside {0, 3, 5, 7}) set_range(k, 0, record_count[k]);
+    drive_packed[7] = 1'b1;
     service(SERVICE_LOAD_TABLES, "table load");
     core_cycles(20);
     launch(1'b0, 1'b0);
     wait_drained(3000);
     service(SERVICE_CHECK_COUNTERS, "counters after packing");
+    if (refusals[7] == 0) fail("port 7: no frame was refused at full bus rate");
   endtask
 
   task automatic run_second_vector();
@@ -1793,6 +1961,8 @@ module pdp_top_tb;
       default: give_up($sformatf("unknown test %s", test));
     endcase
 
+    for (int k = 0; k < PORTS; k++)
+      if (refusals[k] != 0) $display("port %0d: %0d frames refused at admission", k, refusals[k]);
     if (error_count == 0) $display("BENCH PASS");
     else if (!stopping) $display("BENCH FAIL");
     $finish;

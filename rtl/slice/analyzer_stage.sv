@@ -190,22 +190,27 @@ module analyzer_stage
       logic [7:0] last_udp;
       logic [7:0] key;
       logic [7:0] middle_key;
+      logic       fragment;
+      logic       middle_fragment;
+      logic       next_l4;
 
       always_ff @(posedge clk) begin
         middle_key <= key;
+        middle_fragment <= fragment;
       end
 
       ip_analyzer analyzer (
-        .word        (word),
-        .lookback    (lookback),
-        .region      (act[1]),
-        .ipv6        (taken.protocol == PROTO_IPV6),
-        .offset      (taken.offset),
-        .fields      (ip_fields),
-        .checksum    (ip_checksum),
-        .key         (key),
-        .header_words(length),
-        .header_ok   (ok)
+        .word          (word),
+        .lookback      (lookback),
+        .region        (act[1]),
+        .ipv6          (taken.protocol == PROTO_IPV6),
+        .offset        (taken.offset),
+        .fields        (ip_fields),
+        .checksum      (ip_checksum),
+        .key           (key),
+        .header_words  (length),
+        .header_ok     (ok),
+        .later_fragment(fragment)
       );
 
       assign ip_write = act[0] | act[1];
@@ -228,16 +233,19 @@ module analyzer_stage
       assign last_tcp = middle_taken.offset + 8'd19 + header_length;
       assign last_udp = middle_taken.offset + 8'd7 + header_length;
 
+      assign next_l4 = lookup_hit[0] && (lookup_next[0] == PROTO_TCP || lookup_next[0] == PROTO_UDP);
+
+      // A later IPv4 fragment has no transport header, so its parse ends here as on a miss.
       always_comb begin
         result[0] = middle_taken;
         if (!middle_ok) begin
           result[0].done = 1'b1;
           result[0].error = 1'b1;
         end else begin
-          result[0].protocol = lookup_hit[0] ? lookup_next[0] : PROTO_NONE;
+          result[0].protocol = lookup_hit[0] && !middle_fragment ? lookup_next[0] : PROTO_NONE;
           result[0].offset = next_offset;
           result[0].last_byte = (lookup_next[0] == PROTO_UDP) ? last_udp : last_tcp;
-          result[0].done = !(lookup_hit[0] && (lookup_next[0] == PROTO_TCP || lookup_next[0] == PROTO_UDP));
+          result[0].done = !next_l4 || middle_fragment;
         end
       end
     end else begin : g_transport

@@ -68,7 +68,7 @@ module deparser
 
   // scheduler
 
-  logic timeout_event;
+  logic lost_event;
   logic [1:0] vector_errors;
   logic skip_drop;
   logic skip_error;
@@ -123,7 +123,7 @@ module deparser
     .slot_old_class   (slot_old_class),
     .slot_old_hops    (slot_old_hops),
     .slot_old_checksum(slot_old_checksum),
-    .timeout_event    (timeout_event),
+    .lost_event       (lost_event),
     .error_events     (vector_errors)
   );
 
@@ -239,7 +239,7 @@ module deparser
   );
 
   // events
-  assign drop_events = {1'b0, timeout_event} + {1'b0, skip_drop};
+  assign drop_events = {1'b0, lost_event} + {1'b0, skip_drop};
   assign error_events = vector_errors + {1'b0, skip_error};
 
   // output stage

@@ -1,8 +1,10 @@
 // Deparser scheduler: descriptors are prefetched in tag order once their vectors have left,
 // and the return queue's head is matched by tag against the oldest frame not yet scheduled.
 // A match puts the frame into the stream's ring, to be sent or skipped (drop bit, invalid
-// edit), and its returned fields into an edit slot. A vector with another tag is discarded,
-// and a head frame that waits 256 cycles is skipped.
+// edit), and its returned fields into an edit slot. A vector that belongs to a later frame
+// whose vector has left stays at the queue's head while the frames before it are skipped
+// as lost, one a cycle. Any other vector is discarded, and a head frame that waits 256
+// cycles is skipped as lost too.
 module deparser_sched
   import pdp_pkg::*;
 (
@@ -47,8 +49,8 @@ module deparser_sched
   output logic [15:0]          slot_old_checksum,
 
   // events, registered; a skipped frame's own event is counted by the stream, which knows
-  // whether the frame was bad anyway
-  output logic                 timeout_event,
+  // whether the frame was bad anyway, except for a lost frame
+  output logic                 lost_event,
   output logic [1:0]           error_events
 );
 
@@ -160,38 +162,55 @@ module deparser_sched
   assign shift = {1'b0, head_region, 3'b0} + {3'b0, pops} - {3'b0, pushes};
   assign lag = ~shift[4] & (shift != 5'd0);
 
-  // match, discard and time-out
+  // match, pass, discard and time-out
 
   logic [EDIT_SLOT_BITS:0] slots_used;
-  logic mismatch;
+  logic [PTR_BITS-1:0] outstanding;
+  logic [TAG_BITS-1:0] distance;
+  logic head_tag;
+  logic later_tag;
+  logic stray;
   logic can_schedule;
   logic match;
+  logic pass;
   logic waiting;
   logic [7:0] wait_cycles;
   logic expire;
+  logic lost;
   logic schedule;
   logic [1:0] reason;
 
+  // Outstanding frames have had their vectors taken and are not yet scheduled, so they
+  // hold the tags from the head frame's on. The returned tag is placed by its distance
+  // from the head frame's.
+  assign distance = returned_tag - sched_ptr[TAG_BITS-1:0];
+  assign head_tag = returned_valid & (returned_tag == sched_ptr[TAG_BITS-1:0]) & (outstanding != '0);
+  assign later_tag = returned_valid & (distance != '0) & ({1'b0, distance} < outstanding);
+  assign stray = returned_valid & ~head_tag & ~later_tag;
+
   assign can_schedule = head_ready & job_space & (slots_used != (EDIT_SLOT_BITS+1)'(EDIT_SLOTS));
-  assign mismatch = returned_valid & (returned_tag != sched_ptr[TAG_BITS-1:0]);
-  assign match = returned_valid & ~mismatch & can_schedule;
+  assign match = head_tag & can_schedule;
+  assign pass = later_tag & can_schedule;
   assign waiting = (taken_ptr != sched_ptr) & ~stream_busy;
   assign expire = waiting & (wait_cycles == 8'd255) & can_schedule & ~match;
-  assign schedule = match | expire;
-  assign reason = expire ? JOB_TIMEOUT : drop ? JOB_DROP : invalid ? JOB_INVALID : JOB_SEND;
-  assign returned_pop = match | mismatch;
+  assign lost = pass | expire;
+  assign schedule = match | lost;
+  assign reason = lost ? JOB_LOST : drop ? JOB_DROP : invalid ? JOB_INVALID : JOB_SEND;
+  assign returned_pop = match | stray;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sched_ptr <= '0;
+      outstanding <= '0;
       fetch_ahead <= '0;
       wait_cycles <= '0;
       slots_used <= '0;
-      timeout_event <= 1'b0;
+      lost_event <= 1'b0;
       error_events <= '0;
     end else begin
       if (schedule)
         sched_ptr <= sched_ptr + 1'b1;
+      outstanding <= outstanding + PTR_BITS'(vec_taken) - PTR_BITS'(schedule);
       if (fetch_issue & ~schedule)
         fetch_ahead <= fetch_ahead + 3'd1;
       else if (schedule & ~fetch_issue)
@@ -201,8 +220,8 @@ module deparser_sched
         slots_used <= slots_used + 1'b1;
       else if (slot_free & ~schedule)
         slots_used <= slots_used - 1'b1;
-      timeout_event <= expire;
-      error_events <= {1'b0, mismatch} + {1'b0, returned_overflow};
+      lost_event <= lost;
+      error_events <= {1'b0, stray} + {1'b0, returned_overflow};
     end
   end
 

@@ -48,6 +48,10 @@ module ingress
   output logic               status_cut_en,
   output logic [5:0]         status_cut_tag,
 
+  // region number inside the frame and the frame's start region, with each end write
+  output logic [1:0][8:0]    pace_index,
+  output logic [1:0]         pace_start,
+
   // word under judgement, to the parser and the vector builder
   output logic               word_valid,
   output logic [511:0]       word_data,
@@ -69,6 +73,7 @@ module ingress
   logic        open_error;
   logic [8:0]  open_index;
   logic [5:0]  open_tag;
+  logic        open_region;
 
   // admission counters
   logic [5:0]  next_tag;
@@ -85,6 +90,7 @@ module ingress
   logic        error_next;
   logic [8:0]  index_next;
   logic [5:0]  tag_next;
+  logic        region_next;
   logic [5:0]  allocate;
   logic [1:0]  admits;
   logic [1:0]  drops;
@@ -140,6 +146,7 @@ module ingress
     error_next = open_error;
     index_next = open_index;
     tag_next = open_tag;
+    region_next = open_region;
     allocate = next_tag;
     admits = 2'd0;
     drops = 2'd0;
@@ -188,6 +195,7 @@ module ingress
         storing_next = room;
         error_next = 1'b0;
         index_next = 9'd0;
+        region_next = 1'(r);
         started = 1'b1;
         if (room) begin
           tag_next = allocate;
@@ -264,6 +272,8 @@ module ingress
       word_region[r].bytes = count;
       word_region[r].index = (index_next > 9'd7) ? 3'd7 : index_next[2:0];
       word_region[r].slot = tag_next[SLOT_BITS-1:0];
+      pace_index[r] = index_next;
+      pace_start[r] = region_next;
     end
   end
 
@@ -310,6 +320,7 @@ module ingress
 
   always_ff @(posedge clk) begin
     hold_wr_addr <= write_ptr[6:0];
+    open_region <= region_next;
   end
 
   // The stored copy of the word doubles as the first step of the parser's data line,

@@ -16,7 +16,8 @@ module ip_analyzer
   output logic [15:0]              checksum,
   output logic [7:0]               key,
   output logic [3:0]               header_words,
-  output logic                     header_ok
+  output logic                     header_ok,
+  output logic                     later_fragment
 );
 
   logic [63:0][7:0] bus;
@@ -58,6 +59,7 @@ module ip_analyzer
   assign key = ipv6 ? header[6] : header[9];
   assign header_words = header[0][3:0];
   assign header_ok = ipv6 || header_words >= 4'd5;
+  assign later_fragment = !ipv6 && {header[6][4:0], header[7]} != 13'd0;
   assign checksum = ipv6 ? 16'h0000 : {header[10], header[11]};
 
   // IPv6 addresses, or the IPv4 fields from bit 256 up
@@ -77,6 +79,6 @@ module ip_analyzer
     end
   end
 
-  assign fields = {addresses, key, hop_limit, traffic_class, offset, ipv6};
+  assign fields = {addresses, key, hop_limit, traffic_class, offset, later_fragment, ipv6};
 
 endmodule

@@ -42,7 +42,8 @@ module parser
   output logic [L4_FIELD_BITS-1:0]         l4_fields,
   output logic [2:0]                       finish_write,
   output logic [2:0][SLOT_BITS-1:0]        finish_slot,
-  output logic [2:0][FINISH_BITS-1:0]      finish_fields
+  output logic [2:0][FINISH_BITS-1:0]      finish_fields,
+  output logic                             finishing
 );
 
   localparam parse_state_t START = '{protocol: PROTO_ETH, offset: 8'd0, last_byte: 8'd13, done: 1'b0, error: 1'b0};
@@ -206,6 +207,7 @@ module parser
       assign finish_write = stage_finish_write;
       assign finish_slot = stage_finish_slot;
       assign finish_fields = stage_finish_fields;
+      assign finishing = stage_middle;
     end
 
     analyzer_stage #(

@@ -72,6 +72,8 @@ module pdp_slice
   logic [1:0]             status_end_bad;
   logic                   status_cut_en;
   logic [5:0]             status_cut_tag;
+  logic [1:0][8:0]        pace_index;
+  logic [1:0]             pace_start;
   logic                   word_valid;
   logic [511:0]           word_data;
   region_info_t [1:0]     word_region;
@@ -105,6 +107,8 @@ module pdp_slice
     .status_end_bad    (status_end_bad),
     .status_cut_en     (status_cut_en),
     .status_cut_tag    (status_cut_tag),
+    .pace_index        (pace_index),
+    .pace_start        (pace_start),
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_region       (word_region),
@@ -152,6 +156,7 @@ module pdp_slice
   logic [2:0]                     finish_write;
   logic [2:0][SLOT_BITS-1:0]      finish_slot;
   logic [2:0][FINISH_BITS-1:0]    finish_fields;
+  logic                           finishing;
 
   parser #(
     .STAGES(ANALYZER_STAGES)
@@ -182,7 +187,8 @@ module pdp_slice
     .l4_fields    (l4_fields),
     .finish_write (finish_write),
     .finish_slot  (finish_slot),
-    .finish_fields(finish_fields)
+    .finish_fields(finish_fields),
+    .finishing    (finishing)
   );
 
   // vector queue and descriptors
@@ -215,6 +221,12 @@ module pdp_slice
     .finish_write (finish_write),
     .finish_slot  (finish_slot),
     .finish_fields(finish_fields),
+    .finishing    (finishing),
+    .pace_write   (status_end_en),
+    .pace_tag     (status_end_tag),
+    .pace_bytes   (status_end_bytes),
+    .pace_index   (pace_index),
+    .pace_start   (pace_start),
     .vec_tx_valid (vec_tx_valid),
     .vec_tx_ready (vec_tx_ready),
     .vec_tx_tag   (vec_tx_tag),

@@ -44,13 +44,16 @@ module return_queue
     end
   end
 
-  // entries, each behind its own clock gate
+  // Entries, each behind its own clock gate. The entry at the write pointer is free, so it
+  // takes vec_rx in every cycle whether or not a vector arrives, and only the pointer waits
+  // for vec_rx_valid. That keeps the input port out of the gates' enables, which are clocked
+  // early in the tree and missed setup by 12 to 54 ps from vec_rx_valid.
   for (genvar i = 0; i < RETURN_QUEUE_DEPTH; i++) begin : gen_entry
     logic [ENTRY_BITS-1:0] stored;
     logic write_here;
     logic entry_clk;
 
-    assign write_here = push & (write_ptr[INDEX_BITS-1:0] == i);
+    assign write_here = ~full & (write_ptr[INDEX_BITS-1:0] == i);
 
     clock_gate gate (
       .clk        (clk),

@@ -5,8 +5,10 @@
 // vectors are untaken. Each stage writes its header's fields straight into the slot, with
 // a valid flag per header, and the last stage marks the slot ready with the end fields.
 // A header that was not parsed keeps its flag low, so its fields read as zero without
-// clearing the slot. The head slot moves to the output register once it is ready and the
-// register is free or being taken, and the descriptor is written when the vector is taken.
+// clearing the slot. The head slot moves to the output register once it is ready, or in
+// the cycle its end fields arrive when the queue is empty, and the descriptor is written
+// when the vector is taken. Takes are spaced by the previous frame's length, so that the
+// deparser keeps up with the vectors that come back.
 module vector_builder
   import pdp_pkg::*;
 (
@@ -36,6 +38,14 @@ module vector_builder
   input  logic [2:0]                       finish_write,
   input  logic [2:0][SLOT_BITS-1:0]        finish_slot,
   input  logic [2:0][FINISH_BITS-1:0]      finish_fields,
+  input  logic                             finishing,
+
+  // frame lengths from the ingress, one write for each stored region
+  input  logic [1:0]                       pace_write,
+  input  logic [1:0][TAG_BITS-1:0]         pace_tag,
+  input  logic [1:0][5:0]                  pace_bytes,
+  input  logic [1:0][8:0]                  pace_index,
+  input  logic [1:0]                       pace_start,
 
   // header vector out
   output logic                             vec_tx_valid,
@@ -57,17 +67,35 @@ module vector_builder
   logic [SLOTS-1:0][IP_FIELD_BITS-1:0]  ip_store;
   logic [SLOTS-1:0][15:0]               checksum_store;
   logic [SLOTS-1:0][L4_FIELD_BITS-1:0]  l4_store;
-  logic [SLOTS-1:0][FINISH_BITS-1:0]    finish_store;
+  logic [SLOTS-1:0][FINISH_BITS-1:0]    finish_view;
   logic [SLOTS-1:0]                     eth_ok;
   logic [SLOTS-1:0]                     ip_ok;
   logic [SLOTS-1:0]                     l4_ok;
   logic [SLOTS-1:0]                     ready;
+  logic [SLOTS-1:0]                     lap;
 
   logic [TAG_BITS-1:0]                  head;
+  logic [SLOTS-1:0]                     arriving;
+  logic                                 complete;
+  logic                                 paced;
+  logic                                 taken_short;
   logic                                 load;
+  logic                                 free;
   logic [SLOTS-1:0]                     pick;
 
-  assign load = ready[head[SLOT_BITS-1:0]] && (!vec_tx_valid || vec_tx_ready);
+  // The head vector is complete once its slot is ready or while its end fields arrive.
+  // It is loaded when the output is free and the pacing allows. A load at the edge of a
+  // take is offered from the next edge on, so the new due edge must not lie beyond it.
+  // A slot's flags are not cleared when its vector leaves, which kept vec_tx_ready out of
+  // them (it missed setup by 39 ps there after the tree). They are renewed when the next
+  // frame takes the slot, and the slot's lap bit, which flips at each new frame, tells the
+  // head whether the flags are its own frame's.
+  logic                                 head_current;
+
+  assign head_current = lap[head[SLOT_BITS-1:0]] == head[SLOT_BITS];
+  assign complete = (ready[head[SLOT_BITS-1:0]] & head_current) | arriving[head[SLOT_BITS-1:0]];
+  assign load = complete && (vec_tx_valid ? vec_tx_ready && taken_short : paced);
+  assign free = !vec_tx_valid || vec_tx_ready;
   assign vec_taken = vec_tx_valid & vec_tx_ready;
 
   // Two starts in one word have consecutive tags, so their Ethernet fields are
@@ -90,7 +118,6 @@ module vector_builder
     logic       ip_hit;
     logic       l4_hit;
     logic [2:0] finish_hit;
-    logic       unload;
     logic       eth_clk;
     logic       ip_clk;
     logic       l4_clk;
@@ -103,7 +130,6 @@ module vector_builder
     assign finish_hit[0] = finish_write[0] && finish_slot[0] == i;
     assign finish_hit[1] = finish_write[1] && finish_slot[1] == i;
     assign finish_hit[2] = finish_write[2] && finish_slot[2] == i;
-    assign unload = load && head[SLOT_BITS-1:0] == i;
 
     clock_gate eth_gate (
       .clk        (clk),
@@ -155,8 +181,12 @@ module vector_builder
       l4_entry <= l4_fields;
     end
 
+    logic [FINISH_BITS-1:0]    finish_in;
+
+    assign finish_in = finish_hit[2] ? finish_fields[2] : finish_hit[1] ? finish_fields[1] : finish_fields[0];
+
     always_ff @(posedge finish_clk) begin
-      finish_entry <= finish_hit[2] ? finish_fields[2] : finish_hit[1] ? finish_fields[1] : finish_fields[0];
+      finish_entry <= finish_in;
     end
 
     assign eth_store[i] = eth_entry;
@@ -164,7 +194,8 @@ module vector_builder
     assign ip_store[i] = ip_entry;
     assign checksum_store[i] = checksum_entry;
     assign l4_store[i] = l4_entry;
-    assign finish_store[i] = finish_entry;
+    assign arriving[i] = |finish_hit;
+    assign finish_view[i] = arriving[i] ? finish_in : finish_entry;
 
     // header flags and ready
     always_ff @(posedge clk) begin
@@ -173,25 +204,25 @@ module vector_builder
         ip_ok[i] <= 1'b0;
         l4_ok[i] <= 1'b0;
         ready[i] <= 1'b0;
+        lap[i] <= 1'b1;
       end else begin
         if (|eth_hit) begin
           eth_ok[i] <= eth_bus_valid[i%2];
-        end else if (unload) begin
-          eth_ok[i] <= 1'b0;
+          lap[i] <= ~lap[i];
         end
         if (ip_hit) begin
           ip_ok[i] <= ip_valid;
-        end else if (unload) begin
+        end else if (|eth_hit) begin
           ip_ok[i] <= 1'b0;
         end
         if (l4_hit) begin
           l4_ok[i] <= l4_valid;
-        end else if (unload) begin
+        end else if (|eth_hit) begin
           l4_ok[i] <= 1'b0;
         end
         if (|finish_hit) begin
           ready[i] <= 1'b1;
-        end else if (unload) begin
+        end else if (|eth_hit) begin
           ready[i] <= 1'b0;
         end
       end
@@ -229,20 +260,21 @@ module vector_builder
       ip_head = ip_head | (ip_store[i] & {IP_FIELD_BITS{pick[i] & ip_ok[i]}});
       checksum_head = checksum_head | (checksum_store[i] & {16{pick[i] & ip_ok[i]}});
       l4_head = l4_head | (l4_store[i] & {L4_FIELD_BITS{pick[i] & l4_ok[i]}});
-      finish_head = finish_head | (finish_store[i] & {FINISH_BITS{pick[i]}});
+      finish_head = finish_head | (finish_view[i] & {FINISH_BITS{pick[i]}});
       eth_present = eth_present | (pick[i] & eth_ok[i]);
       ip_present = ip_present | (pick[i] & ip_ok[i]);
       l4_present = l4_present | (pick[i] & l4_ok[i]);
     end
   end
 
-  assign vector = {ip_head[IP_FIELD_BITS-1:9],
+  assign vector = {ip_head[IP_FIELD_BITS-1:10],
                    l4_head[L4_FIELD_BITS-1:9],
                    eth_head[ETH_FIELD_BITS-1:4],
                    finish_head[12:5],
                    l4_head[8:1],
-                   ip_head[8:1],
-                   2'b00,
+                   ip_head[9:2],
+                   1'b0,
+                   ip_head[1],
                    eth_head[3:2],
                    finish_head[4:1],
                    finish_head[0],
@@ -258,18 +290,20 @@ module vector_builder
   logic [8:0] out_start;
   logic [15:0] out_checksum;
 
-  // The gate opens whenever a vector waits at the head, and load then decides whether the
-  // register takes it. With vec_tx_ready in the gate's enable, the enable missed the gate's
-  // setup by 52 ps after routing, because the gate is clocked well ahead of its flops.
+  // The gate opens whenever a vector waits at the head or the last stage holds a word, and
+  // the register then follows the head slot while the output is free, so its data can
+  // change while vec_tx_valid is low. Load, which waits for the end fields and the pacing,
+  // only sets vec_tx_valid. vec_tx_ready stays out of the gate's enable, where it missed the
+  // gate's setup by 52 ps after routing, because the gate is clocked well ahead of its flops.
   clock_gate out_gate (
     .clk        (clk),
-    .enable     (ready[head[SLOT_BITS-1:0]] | ~rst_n),
+    .enable     ((ready[head[SLOT_BITS-1:0]] & head_current) | finishing | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (load || !rst_n) begin
+    if (free || !rst_n) begin
       vec_tx_data <= vector;
       out_start <= start_head;
       out_checksum <= checksum_head;
@@ -289,6 +323,103 @@ module vector_builder
       end else if (vec_tx_ready) begin
         vec_tx_valid <= 1'b0;
       end
+    end
+  end
+
+  // Pacing. Each take moves the due edge D to max(take, D + 1) + P - 1, P being the cycles
+  // that the deparser may need for the frame taken, and no vector is offered before D. The
+  // top takes a vector one cycle after it is first offered at the earliest, so takes then
+  // come exactly P apart, and a run of takes is never more than one cycle ahead of its P.
+  // Every stored region rewrites P - 1 of its frame in the frame's slot. The value of the
+  // frame last taken also follows that frame's own writes after its take, so a frame still
+  // arriving when it is taken ends up with its full length before the next frame can have a
+  // vector.
+  logic [1:0]                 pace_write_q;
+  logic [1:0][TAG_BITS-1:0]   pace_tag_q;
+  logic [1:0][8:0]            pace_index_q;
+  logic [1:0]                 pace_long_q;
+  logic [1:0][7:0]            pace_wait;
+  logic [SLOTS-1:0][7:0]      wait_store;
+  logic [TAG_BITS-1:0]        paced_tag;
+  logic [7:0]                 paced_wait;
+  logic                       credit;
+  logic [7:0]                 elapsed;
+  logic [7:0]                 taken_wait;
+  logic [7:0]                 wait_next;
+  logic                       at_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_write_q <= 2'b00;
+    end else begin
+      pace_write_q <= pace_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pace_tag_q <= pace_tag;
+    pace_index_q <= pace_index;
+    for (int r = 0; r < 2; r++) begin
+      pace_long_q[r] <= pace_start[r] || pace_bytes[r] > 6'd24;
+    end
+  end
+
+  // P - 1 = floor(index / 2), plus 1 for an odd index when the frame started in region 1
+  // or the region holds more than 24 bytes
+  for (genvar r = 0; r < 2; r++) begin : g_pace
+    assign pace_wait[r] = pace_index_q[r][8:1] + {7'd0, pace_index_q[r][0] & pace_long_q[r]};
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_wait
+    always_ff @(posedge clk) begin
+      if (pace_write_q[1] && pace_tag_q[1][SLOT_BITS-1:0] == i) begin
+        wait_store[i] <= pace_wait[1];
+      end else if (pace_write_q[0] && pace_tag_q[0][SLOT_BITS-1:0] == i) begin
+        wait_store[i] <= pace_wait[0];
+      end
+    end
+  end
+
+  // the taken frame's value, and the last taken frame's, with this cycle's writes
+  always_comb begin
+    taken_wait = wait_store[vec_tx_tag[SLOT_BITS-1:0]];
+    wait_next = paced_wait;
+    for (int r = 0; r < 2; r++) begin
+      if (pace_write_q[r] && pace_tag_q[r] == vec_tx_tag) begin
+        taken_wait = pace_wait[r];
+      end
+      if (pace_write_q[r] && pace_tag_q[r] == paced_tag) begin
+        wait_next = pace_wait[r];
+      end
+    end
+  end
+
+  // D after the last take is that take's edge + P - 1 + credit, where credit marks a take at
+  // the old D itself.
+  assign taken_short = {1'b0, taken_wait} + {8'd0, at_due} <= 9'd1;
+
+  // flags for the coming edge: paced when a load there keeps to D, if no take comes there,
+  // and at_due when the edge is D itself
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      paced_tag <= '1;
+      paced_wait <= 8'd0;
+      credit <= 1'b0;
+      elapsed <= 8'hFF;
+      paced <= 1'b1;
+      at_due <= 1'b0;
+    end else if (vec_taken) begin
+      paced_tag <= vec_tx_tag;
+      paced_wait <= taken_wait;
+      credit <= at_due;
+      elapsed <= 8'd1;
+      paced <= {1'b0, taken_wait} + {8'd0, at_due} <= 9'd2;
+      at_due <= {1'b0, taken_wait} + {8'd0, at_due} == 9'd1;
+    end else begin
+      paced_wait <= wait_next;
+      elapsed <= elapsed + {7'd0, ~&elapsed};
+      paced <= {1'b0, elapsed} + 9'd2 >= {1'b0, wait_next} + {8'd0, credit};
+      at_due <= {1'b0, elapsed} + 9'd1 == {1'b0, wait_next} + {8'd0, credit};
     end
   end
 
