@@ -1,5 +1,7 @@
-# pdp_top through placement and a global route of the strip, from the repository root:
+# pdp_top through placement and a global route of the strip, or through its own clock tree and
+# the flow's global route, from the repository root:
 #   make -f flow/top.mk top
+#   make -f flow/top.mk top-groute
 
 ifeq ($(FLOW_HOME),)
   $(error FLOW_HOME is not set)
@@ -31,7 +33,7 @@ define top_stale
 	done
 endef
 
-.PHONY: top top-synth top-floorplan top-place top-check top-route top-clean
+.PHONY: top top-synth top-floorplan top-place top-check top-route top-cts top-groute top-clean
 
 top: top-route
 
@@ -39,15 +41,17 @@ top-synth: $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
-	$(call top_stale,2_1_floorplan.odb,flow/pdp_top/config.mk flow/scripts/scan_swap.tcl)
-	$(call top_stale,2_2_floorplan_macro.odb,flow/pdp_top/place_slice_pins.tcl)
-	$(call top_stale,2_4_floorplan_pdn.odb,flow/pdp_top/bumps.tcl)
+	$(call top_stale,2_1_floorplan.odb,flow/pdp_top/config.mk flow/pdp_top/outline.tcl flow/scripts/scan_swap.tcl)
+	$(call top_stale,2_2_floorplan_macro.odb,flow/pdp_top/place_slices.tcl flow/pdp_top/place_slice_pins.tcl)
+	$(call top_stale,2_4_floorplan_pdn.odb,flow/pdp_top/pdn.tcl flow/pdp_top/bumps.tcl)
 	$(TOP_FLOW) floorplan
 
 top-place: top-floorplan
-	$(call top_stale,3_1_place_gp_skip_io.odb,flow/pdp_top/scan_stitch.tcl)
+	$(call top_stale,3_1_place_gp_skip_io.odb,flow/pdp_top/place_guides.tcl flow/pdp_top/scan_stitch.tcl)
 	$(call top_stale,3_2_place_iop.odb,flow/pdp_top/pin_regions.tcl)
-	$(call top_stale,3_3_place_gp.odb,flow/pdp_top/keep_bus_nets.tcl)
+	$(call top_stale,3_3_place_gp.odb,flow/pdp_top/keep_bus_nets.tcl flow/pdp_top/drop_guides.tcl)
+	$(call top_stale,3_4_place_resized.odb,flow/scripts/scan_enable_tree.tcl)
+	$(call top_stale,3_5_place_dp.odb,flow/scripts/connect_supplies.tcl)
 	$(TOP_FLOW) place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/report_cells.tcl RUN_LOG_NAME_STEM=3_cells \
 	  SLICE_STAGE_DB=$(TOP_RESULTS)/3_place.odb SLICE_CELL_REPORT=$(TOP_REPORTS)/placed_cells.txt
@@ -62,6 +66,16 @@ top-check: top-place
 
 top-route: top-check
 	$(TOP_FLOW) run RUN_SCRIPT=flow/pdp_top/route_strip.tcl RUN_LOG_NAME_STEM=5_1_strip_grt
+
+# The clock tree needs the slice's views from its clock-tree stage or later, whose core_clk
+# carries the slice's insertion delay.
+top-cts: top-place
+	$(call top_stale,4_1_cts.odb,flow/pdp_top/cts.mk flow/pdp_top/clock_trunk.tcl flow/pdp_top/clock_balance.tcl)
+	$(TOP_FLOW) cts
+
+top-groute: top-cts
+	$(call top_stale,5_1_grt.odb,flow/pdp_top/route.mk flow/pdp_top/fastroute.tcl)
+	$(TOP_FLOW) grt
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -49,6 +49,10 @@ export SCAN_CHAINS = core_clk 8 3 hclk 11 1
 export SCAN_CHAIN_MAX = 1600
 
 # placement
+# Each slice's lane merge cells are held in a band of rows above it during global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pdp_top/place_guides.tcl
+export MERGE_BAND_ROWS = 16
+export POST_GLOBAL_PLACE_TCL = flow/pdp_top/drop_guides.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pdp_top/pin_regions.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -63,7 +67,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # reports: the stage reports' power analysis takes minutes, and timing is reported by our own scripts
 export SKIP_REPORT_METRICS = 1
 
-# routing
+# routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = flow/pdp_top/fastroute.tcl
+
+# settings of the clock tree and routing stages, in files of their own so that a change redoes
+# only the stages that read it
+include flow/pdp_top/cts.mk
+include flow/pdp_top/route.mk

@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # A slice pin that the top leaves open (a bit that the top ties off itself) still gets its
-# port straight below it, found by name from the slice's other ports.
+# port straight below it, found by name from the slice's other ports. Synthesis may leave such
+# a pin on a net of its own that reaches nothing else.
 proc place_below { port iterm } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if { $net eq "NULL" } {
+    if { $net eq "NULL" || ([llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1) } {
       lappend open [list $bus $field $iterm]
       continue
     }

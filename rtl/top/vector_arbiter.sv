@@ -86,16 +86,23 @@ module vector_arbiter
   // lane merge buses
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [SLICES-1:0]                 pick;
+    logic [SLICES-1:0]                 select;
     logic [SLICES-1:0][LANE_BITS-1:0]  term;
     logic [LANE_BITS-1:0]              merged;
     logic                              lane_enable;
     logic                              lane_clk;
     logic [LANE_BITS-1:0]              lane_q;
 
+    // A granted slice holds vec_tx_valid until the take, and its outputs are 0 while it is
+    // in reset, so the tag and data bits are selected by the grant flop alone. Only the
+    // valid and port bits wait for vec_tx_valid. Gating all 522 bits with vec_tx_valid put
+    // a 660 ps fan-out of that late slice output ahead of the merge (run T5 placed).
     assign pick = lane_select[lane] & vec_tx_valid;
+    assign select = lane_select[lane];
 
     for (genvar k = 0; k < SLICES; k++) begin : g_term
-      assign term[k] = {1'b1, 3'(k), vec_tx_tag[k], vec_tx_data[k]} & {LANE_BITS{pick[k]}};
+      assign term[k] = {{4{pick[k]}} & {1'b1, 3'(k)},
+                        {(TAG_BITS + VEC_BITS){select[k]}} & {vec_tx_tag[k], vec_tx_data[k]}};
     end
 
     // Each half of the lane is a chain that takes one slice's term above that slice, from

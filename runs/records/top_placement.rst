@@ -82,3 +82,74 @@ rebuilds.
 
 .. image:: ../pictures/pdp_top_strip_congestion_t3.png
    :width: 100%
+
+T4: T3 again from committed scripts
+-----------------------------------
+
+T4 rebuilt T3 on a new machine with the guide hooks written again as scripts of the flow
+(``flow/pdp_top/place_guides.tcl`` before global placement, ``drop_guides.tcl`` after it),
+against the views of this session's placed slice (run S7's placement). The guides find each
+slice's merge cells by query, as the cone of every lane chain net back to the previous chain
+net, the slice pins, flops and ports, and size them up one drive step:
+
+::
+
+    [INFO FLW-0833] merge guides of 16 rows (4.32 um): 1270/1156/1154/1162/1160/1156/1162/1261 cells by slice, 2 of them fed by several slices, 9252 sized up
+    [INFO FLW-0837] dropped the 8 merge guides and released 8340 cells
+
+Timing-driven placement stopped once with ``[CRITICAL RSZ-2008] buffering pin
+u_slice7/vec_tx_valid: wire step options empty``, so the hooks hold the nets that fan out into
+the merge untouched until the guides are dropped. The ``pipe_tx`` pins are placed in the order
+of the slices' ``vec_tx`` pins over 300 um of the north edge. The placed design passed the
+floorplan, scan and placement checks, and the strip's global route ended without overflow,
+like T3's:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2520001        900513           35.73%             0 /  0 /  0
+    M3             3042341        953343           31.34%             0 /  0 /  0
+    M4             2254004        843074           37.40%             0 /  0 /  0
+    M5             2177121        534009           24.53%             0 /  0 /  0
+    M6             1540321        401595           26.07%             0 /  0 /  0
+    M7             1497742        136255            9.10%             0 /  0 /  0
+    Total         13031530       3768789           28.92%             0 /  0 /  0
+
+.. image:: ../pictures/pdp_top_strip_congestion_t4.png
+   :width: 100%
+
+This covers review finding DR-8 with a run that the repository rebuilds (``make top-route``).
+T4's timing is not a useful figure: the placed slice's view has an unbuffered clock net
+(2,624 fF) and a clock-tree path of 269.9 to 11,257 ps, which the timer subtracts at the slice
+pins, so it reads -237 ps placed without telling much.
+
+T5: the slice's clock-tree views, and where the time goes
+---------------------------------------------------------
+
+T5 placed the same flow against the views of S7's clock-tree database (clock-tree path 319.5 to
+423.5 ps at the slow corner, ``vec_tx_valid`` 512 ps after the slice's clock pin). With ideal
+clocks the timer takes the slice pins as clocked 319.5 ps early, so the figures stand for a top
+tree that clocks the top's registers 319.5 ps after the slice pins. Setup missed by 514.5 ps
+(TNS -233,990 ps), and the 30 worst endpoints were all lane registers. The worst path, from
+slice 7 to ``u_arbiter.g_lane[0].lane_q[0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - ps
+   * - slice clock-to-output of ``vec_tx_valid``, after the 319.5 ps
+     - 152
+   * - ``vec_tx_valid`` fanned out to the 522 merge gates of each lane (eight buffers in a
+       chain, fanouts 42 to 110)
+     - 662
+   * - the slice's AND gate and the AO21 chain across four slices (about 110 um between
+       gates) into the lane register
+     - 643
+
+Half the cycle went into fanning a late slice output out to every bit before the first merge
+gate. A granted slice holds its vector until the take, and its outputs are 0 in reset, so the
+lane's tag and data bits are now selected by the grant flop alone and only the valid and port
+bits wait for ``vec_tx_valid`` (``rtl/top/vector_arbiter.sv``). The grant comes from a flop at
+the start of the cycle, so its fan-out overlaps the slice's clock-to-output. The top testbench
+passes with the change (9 runs, 400.09 Gb/s at 100%).

@@ -1,0 +1,37 @@
+# Merge guides off again after global placement
+
+# The regions of place_guides.tcl would keep repair buffers and the detailed placer's moves
+# out of the bands above the slices.
+set block [ord::get_db_block]
+set dropped 0
+set members 0
+foreach region [$block getRegions] {
+  if { ![string match merge_band_* [$region getName]] } {
+    continue
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr members
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr dropped
+}
+if { $dropped != 8 } {
+  utl::error FLW 836 "found $dropped merge guides to drop, expected 8"
+}
+utl::info FLW 837 "dropped the 8 merge guides and released $members cells"
+
+# nets held by place_guides.tcl
+set freed 0
+foreach net [$block getNets] {
+  set mark [odb::dbBoolProperty_find $net merge_guide_hold]
+  if { $mark ne "NULL" } {
+    $net setDoNotTouch 0
+    odb::dbProperty_destroy $mark
+    incr freed
+  }
+}
+utl::info FLW 838 "freed $freed nets held during global placement"

@@ -1,0 +1,244 @@
+# Merge guides: each slice's lane merge cells held above that slice during global placement
+
+# Left free, global placement draws the merge cells of every slice toward the lane registers in
+# the middle of the strip, and the strip's vertical layers overflow there (run T2). Each
+# slice's cells therefore go into a region of MERGE_BAND_ROWS rows right above the slice. The
+# placer keeps all other cells out of a region, so drop_guides.tcl removes the regions as soon
+# as global placement is done.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# slices west to east
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "pdp_slice" } {
+    lappend slices [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set slices [lsort -integer -index 0 $slices]
+if { [llength $slices] != 8 } {
+  utl::error FLW 831 "expected 8 pdp_slice instances, found [llength $slices]"
+}
+
+# chain nets of both lanes
+# The arbiter keeps chain[k] of each lane, the partial merge that leaves the point above slice
+# k. Flattened, it is one net a bit, as wide as a pipe_tx lane, so slice k owns bits k * width
+# to (k + 1) * width - 1.
+set width 0
+foreach bterm [$block getBTerms] {
+  if { [string match pipe_tx0_* [$bterm getName]] } {
+    incr width
+  }
+}
+set ::chain_pattern {^u_arbiter\.g_lane\\?\[[01]\\?\]\.chain\\?\[([0-9]+)\\?\]$}
+set chain_nets {}
+foreach net [$block getNets] {
+  if { [regexp $::chain_pattern [$net getName] -> bit] } {
+    if { $bit >= 8 * $width } {
+      utl::error FLW 832 "lane chain net [$net getName] lies beyond 8 slices of $width bits"
+    }
+    lappend chain_nets [list $bit $net]
+  }
+}
+if { [llength $chain_nets] == 0 } {
+  utl::error FLW 839 "no lane chain nets (u_arbiter.g_lane\[*\].chain) found"
+}
+
+set ::slice_of [dict create]
+for { set slice 0 } { $slice < 8 } { incr slice } {
+  dict set ::slice_of [[lindex $slices $slice 1] getName] $slice
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_logic { inst } {
+  set master [$inst getMaster]
+  return [expr { ![$master isBlock] && ![$master isSequential] && ![string match TIE* [$master getName]] }]
+}
+
+# Slices whose vec_tx pins feed a net through logic, up to the chain nets
+set ::behind [dict create]
+proc slices_behind { net } {
+  set name [$net getName]
+  if { [dict exists $::behind $name] } {
+    return [dict get $::behind $name]
+  }
+  set found {}
+  set inst [net_driver $net]
+  if { $inst ne "" && [dict exists $::slice_of [$inst getName]] } {
+    set found [dict get $::slice_of [$inst getName]]
+  } elseif { $inst ne "" && [is_logic $inst] && ![regexp $::chain_pattern $name] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set found [lsort -unique -integer [concat $found [slices_behind [$iterm getNet]]]]
+      }
+    }
+  }
+  dict set ::behind $name $found
+  return $found
+}
+
+# The cone of a chain net reaches back to the previous chain net, the slice pins, flops and
+# top ports. It holds the merge gate of that bit and the gates and buffers that bring the
+# slice's grant (and for the valid and port bits its AND with vec_tx_valid) to it.
+proc merge_cone { net depth } {
+  set inst [net_driver $net]
+  if { $inst eq "" || $depth == 0 || ![is_logic $inst] } {
+    return {}
+  }
+  set cone [list $inst]
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if { [$iterm isInputSignal] && $input ne "NULL" && ![regexp $::chain_pattern [$input getName]] } {
+      lappend cone {*}[merge_cone $input [expr { $depth - 1 }]]
+    }
+  }
+  return $cone
+}
+
+# A cell goes to the one slice whose pins feed it. Where several do (the port and valid bits,
+# which synthesis merges across slices because most of them are constant) or none does (the
+# grant's inverter and buffers), it goes to the slice of the chain net that it was first
+# reached from.
+set owner [dict create]
+set merging 0
+foreach entry $chain_nets {
+  lassign $entry bit net
+  foreach inst [merge_cone $net 4] {
+    set name [$inst getName]
+    if { [dict exists $owner $name] } {
+      continue
+    }
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set sources [slices_behind [$iterm getNet]]
+      }
+    }
+    if { [llength $sources] == 1 } {
+      dict set owner $name $sources
+    } else {
+      dict set owner $name [expr { $bit / $width }]
+      if { [llength $sources] > 1 } {
+        incr merging
+      }
+    }
+  }
+}
+
+# merge cells one size up
+# Each merge gate drives the chain on to the next slice's gate, about 110 um away.
+proc drive { text } {
+  return [expr { [string map {p .} $text] + 0.0 }]
+}
+
+proc is_dont_use { name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc next_size { master } {
+  if { ![regexp {^([^x]+)x([0-9p]+)_(ASAP7_.*)$} [$master getName] -> function size kind] } {
+    return ""
+  }
+  set best ""
+  foreach candidate [[$master getLib] getMasters] {
+    if { ![regexp {^([^x]+)x([0-9p]+)_(ASAP7_.*)$} [$candidate getName] -> other other_size other_kind]
+         || $other ne $function || $other_kind ne $kind || [is_dont_use [$candidate getName]] } {
+      continue
+    }
+    if { [drive $other_size] > [drive $size] && ($best eq "" || [drive $other_size] < [drive $best_size]) } {
+      set best $candidate
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+
+set resized 0
+dict for {name slice} $owner {
+  set inst [$block findInst $name]
+  set larger [next_size [$inst getMaster]]
+  if { $larger ne "" && [$inst swapMaster $larger] } {
+    incr resized
+  }
+}
+
+# one region a slice, in the rows right above it
+set row_bottom [[lindex [$block getRows] 0] getBBox]
+set strip_bottom [$row_bottom yMin]
+set row_height [$row_bottom dy]
+foreach row [$block getRows] {
+  set strip_bottom [expr { min($strip_bottom, [[$row getBBox] yMin]) }]
+}
+set band_top [expr { $strip_bottom + $::env(MERGE_BAND_ROWS) * $row_height }]
+
+set groups {}
+for { set slice 0 } { $slice < 8 } { incr slice } {
+  set box [[lindex $slices $slice 1] getBBox]
+  set region [odb::dbRegion_create $block merge_band_$slice]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] $strip_bottom [$box xMax] $band_top
+  lappend groups [odb::dbGroup_create $region merge_band_$slice]
+}
+set counts [lrepeat 8 0]
+dict for {name slice} $owner {
+  [lindex $groups $slice] addInst [$block findInst $name]
+  lset counts $slice [expr { [lindex $counts $slice] + 1 }]
+}
+utl::info FLW 833 [format "merge guides of %d rows (%.2f um): %s cells by slice, %d of them fed by several slices, %d sized up" \
+  $::env(MERGE_BAND_ROWS) [expr { ($band_top - $strip_bottom) / double($dbu) }] [join $counts /] $merging $resized]
+foreach count $counts {
+  if { $count == 0 } {
+    utl::error FLW 834 "a slice has no merge cells to guide"
+  }
+}
+
+# wide fan-outs into the merge untouched during global placement
+# Timing-driven placement rebuffers nets between its rounds, and on the nets that fan out to a
+# slice's merge gates (its vec_tx_valid, and the grant and its inverters) it stopped with
+# RSZ-2008 (wire step options empty). Each slice's vec_tx_valid and every net on a guided cell
+# are held and marked, and drop_guides.tcl frees them again, so the resize step buffers them as
+# usual. Nets driven by flops or ports stay free, because the scan stitch after this hook
+# connects to them.
+set hold [dict create]
+set checked [dict create]
+foreach entry $slices {
+  set net [[[lindex $entry 1] findITerm vec_tx_valid] getNet]
+  if { $net ne "NULL" } {
+    dict set hold [$net getName] $net
+  }
+}
+dict for {name slice} $owner {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [dict exists $checked [$net getName]] } {
+      continue
+    }
+    dict set checked [$net getName] 1
+    set driver [net_driver $net]
+    if { $driver ne "" && ![[$driver getMaster] isSequential] } {
+      dict set hold [$net getName] $net
+    }
+  }
+}
+set held 0
+dict for {name net} $hold {
+  if { [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    odb::dbBoolProperty_create $net merge_guide_hold 1
+    incr held
+  }
+}
+utl::info FLW 835 "held $held nets that fan out into the merge during global placement"
