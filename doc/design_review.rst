@@ -92,9 +92,9 @@ of the top testbench (both listed in the testbench notes).
        planned at 75 um. The RTL merges each half of a lane as a chain that takes one slice's
        term above that slice. The first RTL merged each half as a balanced tree, which ran two
        buses past some slices and left 566 overflow in the strip's global route.
-     - Global route of the top floorplan with no overflow in the strip, congestion map kept in
-       the run records. Run T3 routed the strip without overflow, with placement guides that are
-       not in the repository yet, so this is not yet covered
+     - Global route of the top floorplan with no overflow in the strip (``make top-route``),
+       congestion map kept in the run records. Run T4 routed the strip without overflow with
+       an earlier version of the merge guides in ``flow/pdp_top/place_guides.tcl``
    * - DR-9
      - VLAN edits put frames outside the bus's size range. Popping the tag of a 64-byte frame
        leaves 56 bytes, and pushing two tags onto a 9,212-byte frame gives 9,220.

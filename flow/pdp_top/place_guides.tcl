@@ -192,6 +192,16 @@ for { set slice 0 } { $slice < 8 } { incr slice } {
   odb::dbBox_create $region [$box xMin] $strip_bottom [$box xMax] $band_top
   lappend groups [odb::dbGroup_create $region merge_band_$slice]
 }
+# A lane's grant flop for slice k selects slice k's tag and data bits, so it goes into the same
+# band. Left with the arbiter in the middle, its select crossed half the strip before the chain
+# came back across it (run T6: four 80 ps wire buffers ahead of the merge).
+foreach inst [$block getInsts] {
+  if { [regexp {^u_arbiter\.g_lane\\?\[[01]\\?\]\.select\\?\[([0-7])\\?\]} [$inst getName] -> slice]
+       && [[$inst getMaster] isSequential] } {
+    dict set owner [$inst getName] $slice
+  }
+}
+
 set counts [lrepeat 8 0]
 dict for {name slice} $owner {
   [lindex $groups $slice] addInst [$block findInst $name]

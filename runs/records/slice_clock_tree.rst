@@ -158,3 +158,61 @@ The repair after it left setup at -12.4 ps on the same clock gate's enable
     [INFO RSZ-0046] Found 848 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 1068 hold buffers.
     [INFO FLW-0009] Clock core_clk slack -12.410
+
+S7: S6 again from a clean build, into detailed routing
+------------------------------------------------------
+
+S7 rebuilt S6 from synthesis on a new machine (the RTL and settings of commit 5543564, 8
+threads). Every figure up to global routing came out exactly as in S6 (tree -12.7 ps, global
+route -12.41 ps, 0 overflow, 1,068 hold cells), so the flow repeats at a fixed thread count.
+Its detailed route ran on the new capacities. The first pass took 59 minutes and the second
+86, at up to 29 GB:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 27293.      (first pass, S5 had 31,324)
+    [INFO DRT-0199]   Number of violations = 4193.       (second pass)
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing       36     92      0    580      0     91      0     18      0      5
+    Short                0    154      4    122      0     59      1      8      0      0
+    eolKeepOut           0   1473      0    159      0    227      0     33      0      3
+
+M2 still holds most of what is left (end-of-line keep-outs at pin access), with M3 spacing
+second. The third pass needed about as long per region as the second (10% in 9 minutes), so
+the route could not end within the session, and it was stopped there to free the machine for
+the top's runs. S7 has no routed database. It ran on the RTL from before the second review's
+changes, so its database would not have been the one that the slice signs off with.
+
+S8: the second review's RTL, through global routing
+---------------------------------------------------
+
+S8 took the RTL of commit 9f1ce39 (the second review's cases, and two enables moved off input
+ports) through the same flow to global routing, on 4 threads. Synthesis counted 61,317 cells
+(59,288 before). The first try of this RTL, before the two enable changes, missed setup by
+39.7 ps after the tree: the return queue's gate enables from ``vec_rx_valid`` (-54.4 ps) and
+the vector slots' flags from ``vec_tx_ready`` (-39.4 ps), both input ports with a 600 ps budget
+against flops that the tree clocks about 100 ps before the mean. The return queue now writes
+its free entry in every cycle and only its pointer waits for ``vec_rx_valid``, and a slot's
+flags are renewed by the next frame in the slot instead of being cleared at the take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (slow corner setup, hold over both corners)
+     - S7 (RTL 5b95ee2)
+     - S8 (RTL 9f1ce39)
+   * - placed, ideal clocks
+     - not read
+     - WNS -19.3 ps, TNS -224.7 ps, hold -11.8 ps
+   * - after the tree and repair
+     - WNS -12.7 ps, TNS -42.5 ps, hold +1.5 ps
+     - WNS +10.1 ps, TNS 0, hold -23.2 ps
+   * - global route and repair
+     - WNS -12.4 ps, TNS -39.9 ps, 1,068 hold cells
+     - WNS +7.2 ps, TNS 0, hold +0.6 ps, 749 hold cells
+   * - global route overflow
+     - 0
+     - 0 (52.6% of the capacity used)
+
+S8 is the first slice run that meets setup at global routing. Its detailed route has not run,
+because S7's route held the memory for the rest of this session.

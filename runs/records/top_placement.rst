@@ -153,3 +153,29 @@ lane's tag and data bits are now selected by the grant flop alone and only the v
 bits wait for ``vec_tx_valid`` (``rtl/top/vector_arbiter.sv``). The grant comes from a flop at
 the start of the cycle, so its fan-out overlaps the slice's clock-to-output. The top testbench
 passes with the change (9 runs, 400.09 Gb/s at 100%).
+
+T6: lane data selected by the grant flop
+----------------------------------------
+
+T6 placed the top again with that RTL change and the same clock-tree views. The guides now
+hold every net on a merge cell that a gate drives (9,250 nets), because timing-driven
+placement also stopped with RSZ-2008 on the grant's inverter; nets driven by flops and ports
+stay free for the scan stitch. Setup at the slow corner went from -514.5 to -174.1 ps (TNS
+-80,189 ps), hold at the fast corner stayed at -60.8 ps. The worst path now starts at the
+grant flop, which the placer left with the arbiter in the middle of the strip:
+
+::
+
+    u_arbiter.g_lane[1].select[0]/QN         63.0    63.0
+    place13502..place13499 (4 x BUFx6f)     239.2   302.2   half the strip to slice 0
+    _16057_ INVx2, _16058_/_16059_ BUFx3    241.7   543.9   fan-out to the bits
+    _16067_ AND2x4                           48.9   592.8
+    3 x AO21x2                              437.1  1029.9   the chain back to the middle
+    _28273_ OR2x2 to lane_q[509]/D           82.7  1112.6   required 938.5, slack -174.1
+
+The select crosses half the strip and the chain crosses it back in the same cycle. The guides
+now also hold each lane's grant flop for slice k in slice k's band (run T7), so only the chain
+crosses the strip. The top's own clock trunk and repair, which run T5's database went through
+before this change, ended at -33.5 ps setup and -34.1 ps hold after 2,785 hold cells, which
+shows the margin that the tree's latency gives back. That figure is from the RTL before the
+change and is not yet repeated.

@@ -12,31 +12,43 @@ SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl
 
 ## Status
 
-First full pass, under way. Both levels are synthesized at full size and placed at 1.0 GHz.
-The slice has been through its clock tree, timing repair and global routing. Its detailed
-route has not finished, so there is no GDS at either level and nothing is signed off. Figures
-are from the runs named, at the commits given in the run table (`runs/README.md`).
+First full pass, under way. Both levels are synthesized at full size and placed at 1.0 GHz,
+and the slice meets setup and hold at global routing (run S8). No detailed route has finished,
+so there is no GDS at either level, no full `signoff run` has been made, and nothing is signed
+off. Figures are from the runs named, at the commits given in the run table
+(`runs/README.md`).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice at global route after the clock tree and repair: WNS -12.4 ps (one clock gate's enable), hold repaired (run S5 on the earlier RTL: -53.5 ps); top placed with ideal clocks and the placed slice's views +36 ps (T1), with the slice's clock-tree views -304 ps (T3) | runs S6, S5, T1 and T3 |
-| parse latency | 11 cycles or fewer | 10 cycles (longest over the slice testbench's runs) | slice testbench, commit 5b95ee2 |
-| throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 0165a5d |
-| slice cells | about 30,000 planned (limit file 60,000) | 59,288 at synthesis, 70,107 after the tree, repair and hold cells | runs S2 and S5 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice at global route after the tree and repair: WNS +7.2 ps, TNS 0, hold +0.6 ps (placed with ideal clocks: -19.3 ps); top placed against the slice's clock-tree views: -174.1 ps (T6; T5 before the arbiter change: -514.5 ps placed, -33.5 ps after its own clock trunk and repair) | runs S8, T5 and T6 |
+| parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39 |
+| throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 9f1ce39 |
+| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,317 at synthesis | run S8 |
 | top cells | about 18,000 planned (limit file 36,000) | 13,586 at synthesis (own logic, slices as blocks) | top synthesis, commit ff02788 |
-| slice utilization | 56% at RTL freeze | 56.2% at synthesis, 62.7% placed | run S2, `make checks-slice-targets-placed` |
+| slice utilization | 56% at RTL freeze | 57.3% at synthesis, 64.0% placed | run S8, `make slice-check` |
 | slice outline | twice as tall as wide | 101.52 x 200.88 um die | run S2 |
 | top outline, channels | 10 um or less | 901.75 x 282.15 um die, 10 um channels, 75 um strip | top floorplan, commit ff02788 |
-| SLVT share | 32% of cells or less | slice 14.0% placed | run S2 |
+| top strip routing (DR-8) | global route without overflow | 0 overflow, M4 37% and M6 26% used | run T4 |
+| SLVT share | 32% of cells or less | slice 18.8% at synthesis | run S8 |
 | static IR drop | 1.0% slice, 2.0% top | not run | |
-| routing layers | slice M1 to M6, top M1 to M7 | slice global route on M2 to M6; nothing detail-routed yet | run S5 |
-| functional checks | testbench, coverage, mutants | slice: 12 runs pass, coverage 100% lines and 98.8% branches, mutants 29 of 30 and 19 of 20; top: 9 runs pass, coverage 96.4% lines and 93.9% branches, mutants 28 of 30 and 19 of 20 | `signoff run --only`, commits 5b95ee2 (slice) and 0165a5d (top) |
+| routing layers | slice M1 to M6, top M1 to M7 | slice global route on M2 to M6; nothing detail-routed yet | run S8 |
+| functional checks | testbench, coverage, mutants | slice: 12 runs pass, coverage 100% lines and 99.1% branches, mutants 28 of 30 and 18 of 20; top: 9 runs pass, coverage 96.8% lines and 94.9% branches, mutants 28 of 30 and 19 of 20 | `signoff run --only`, commit 9f1ce39 |
+| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice 8 chains and top 12 chains shift end to end; four-state reset passes at both levels | `make gate-sims` on the placed databases of runs S7 and T4 |
 
-Open: the global route of the top's strip without overflow from committed scripts (review
-finding DR-8; run T3 reached it with placement guides not yet in the repository), the top's
-timing against the slice's clock-tree views, the slice's
-detailed route (run S5 ran out of memory in it), the top's clock tree and routing, GDS, the
-full `signoff run` at both levels, IR drop, and the kit-update ECO. Nothing is signed off.
+Open: the slice's detailed route (run S7's, on the RTL before the second review's changes,
+was still converging at 4,193 violations after two passes of 59 and 86 minutes when it was
+stopped), the top's timing against the slice's clock-tree views, the top's clock tree and
+routing, GDS, the full `signoff run` at both levels, flat timing on routed databases, IR
+drop, and the kit-update ECO. Nothing is signed off.
+
+Mutants that survive (numbers from the `mutants` check): slice 6 (the saturation of a waiting
+event count at 255, which no legal input reaches), 7 (a stage-2 state bit of region 1), 100
+(a stage register's reset value), and 109 (the output register's clock-gate enable held on,
+which changes only data that the specification leaves free while `vec_tx_valid` is low); top
+6 and 109 (a distributor clock gate held open, seen only in returned fields while
+`vec_rx_valid` is low) and 24 (the arbiter's lane select without reset, seen only in the first
+cycles of a core reset, which the specification leaves open). Slice 7 and 100 have no better
+test yet.
 
 ## Repository
 
@@ -68,6 +80,8 @@ installed ORFS is used as it is.
 | `make slice-place`, `make top-place` | a level through global placement, under `build/` |
 | `make slice-check`, `make top-check` | placement and floorplan checks of a placed level |
 | `make top-route` | the top's strip through global routing |
+| `make gate-sims`, `make gate-sims-bad` | gate-level scan shift through every chain and four-state reset of both levels, and each check once on a planted fault |
+| `make top-cts`, `make top-groute` | the top through its own clock trunk, the tree below its taps and timing repair, then the flow's global route with repair (needs the slice's views from its clock-tree stage or later) |
 | `make slice-final` | the slice through clock tree, routing, fill and GDS |
 | `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the routed slice (or the stage named by `SLICE_VIEW_STAGE`) |
 | `make checks-slice-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels |

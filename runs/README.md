@@ -17,3 +17,8 @@ plus macros.
 | S6 | 5b95ee2, routing capacities of this commit | pdp_slice | global route with repair; detailed route under way at this commit | -12.4 | -39.9 | repaired (1,068 hold cells) | 0 | not run | not read | [slice clock tree](records/slice_clock_tree.rst) |
 | T2 | d79cb93, with pin-script fixes not in this commit | pdp_top | global route of the strip, failed | not read | not read | not read | 121 | not run | not read | [top placement](records/top_placement.rst) |
 | T3 | c839b83, with placement guides not in this commit | pdp_top | global route of the strip | -911.4 (global route), -303.8 (placed) | -524,810 | +12.7 slow, -61.2 fast | 0 | not run | not read | [top placement](records/top_placement.rst) |
+| S7 | 5543564 (RTL 5b95ee2) | pdp_slice | detailed route, stopped in its third pass | -12.4 (global route) | -39.9 | repaired (1,068 hold cells) | 0 | 27,293 after the first pass, 4,193 after the second | not read | [slice clock tree](records/slice_clock_tree.rst) |
+| S8 | 9f1ce39 | pdp_slice | global route with repair | +7.2 | 0 | +0.6 (749 hold cells) | 0 | not run | 8,835 + 2,481 at synthesis | [slice clock tree](records/slice_clock_tree.rst) |
+| T4 | 5543564 RTL, 135fc3c hooks with the earlier held-net set | pdp_top | global route of the strip | not useful (placed slice's views) | not read | not read | 0 | not run | 4,737 + 8 slices | [top placement](records/top_placement.rst) |
+| T5 | top RTL of 5543564, earlier version of the 135fc3c hooks | pdp_top | clock trunk, tap balance and repair; global route not finished | -514.5 (placed), -33.5 (after the tree and repair) | -233,990 (placed), -5,691 | -34.1 after 2,785 hold cells | not read | not run | 4,574 + 8 slices | [top placement](records/top_placement.rst) |
+| T6 | 135fc3c | pdp_top | global placement | -174.1 | -80,189 | -60.8 (placed, ideal clocks) | not run | not run | not read | [top placement](records/top_placement.rst) |
