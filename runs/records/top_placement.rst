@@ -179,3 +179,23 @@ crosses the strip. The top's own clock trunk and repair, which run T5's database
 before this change, ended at -33.5 ps setup and -34.1 ps hold after 2,785 hold cells, which
 shows the margin that the tree's latency gives back. That figure is from the RTL before the
 change and is not yet repeated.
+
+T7: grant flops in their slices' bands
+--------------------------------------
+
+T7 is T6 with each lane's grant flop for slice k held in slice k's band during global placement
+(commit 749a607). Setup at the slow corner went from -174.1 to -84.8 ps and TNS from -80,189
+to -632 ps, with hold at the fast corner still -60.8 ps (ideal clocks). The lane merge no
+longer leads the list. The two worst paths are:
+
+::
+
+    pipe_tx1_data[465] (output)                             required 420.0  arrival 504.8  slack -84.8
+      u_arbiter.g_lane[1].lane_q[465]/QN (SDFHx1, 17.5 fF, 148 ps), INVx1 (159 ps), BUFx2, BUFx16f
+    u_arbiter.g_lane[1].select[7]/D                         required 947.3  arrival 1017.4 slack -70.1
+      from u_slice7's vec_tx_valid through the round robin in the middle of the strip and back
+
+The first is an undersized lane register driving its output pin through an INVx1, which
+placement does not repair for setup. The second is the grant's own cycle, which now carries
+the trip back to slice 7's band. Neither has been through the top's clock trunk and repair
+with this RTL, and the strip's global route has not been repeated with the current hooks.

@@ -20,7 +20,7 @@ off. Figures are from the runs named, at the commits given in the run table
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice at global route after the tree and repair: WNS +7.2 ps, TNS 0, hold +0.6 ps (placed with ideal clocks: -19.3 ps); top placed against the slice's clock-tree views: -174.1 ps (T6; T5 before the arbiter change: -514.5 ps placed, -33.5 ps after its own clock trunk and repair) | runs S8, T5 and T6 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice at global route after the tree and repair: WNS +7.2 ps, TNS 0, hold +0.6 ps (placed with ideal clocks: -19.3 ps); top placed against the slice's clock-tree views: -84.8 ps (T7; -174.1 ps in T6, and -514.5 ps placed in T5 before the arbiter change, which its own clock trunk and repair took to -33.5 ps) | runs S8, T5 to T7 |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39 |
 | throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 9f1ce39 |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,317 at synthesis | run S8 |

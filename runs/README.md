@@ -22,3 +22,4 @@ plus macros.
 | T4 | 5543564 RTL, 135fc3c hooks with the earlier held-net set | pdp_top | global route of the strip | not useful (placed slice's views) | not read | not read | 0 | not run | 4,737 + 8 slices | [top placement](records/top_placement.rst) |
 | T5 | top RTL of 5543564, earlier version of the 135fc3c hooks | pdp_top | clock trunk, tap balance and repair; global route not finished | -514.5 (placed), -33.5 (after the tree and repair) | -233,990 (placed), -5,691 | -34.1 after 2,785 hold cells | not read | not run | 4,574 + 8 slices | [top placement](records/top_placement.rst) |
 | T6 | 135fc3c | pdp_top | global placement | -174.1 | -80,189 | -60.8 (placed, ideal clocks) | not run | not run | not read | [top placement](records/top_placement.rst) |
+| T7 | 749a607 | pdp_top | global placement | -84.8 | -632 | -60.8 (placed, ideal clocks) | not run | not run | 3,719 + 8 slices | [top placement](records/top_placement.rst) |
