@@ -314,7 +314,12 @@ Top
 
 Each lane is an AND-OR merge bus that runs along the strip past every slice, with one merge
 point above each slice, and the two halves meet at the lane register in the middle of the
-north edge. All eight ports at line rate with 188-byte frames offer 8 / 4.24 = 1.89 vectors a
+north edge. At each merge point the slice's tag and data bits are selected by that lane's
+grant flop for the slice, which is placed in the strip right above the slice, and only the
+lane's valid and port bits also wait for the slice's ``vec_tx_valid``. A granted slice holds
+its vector until the take, and its outputs are 0 while it is in reset, so the grant alone is
+enough for the data, and the late ``vec_tx_valid`` does not have to fan out to every bit.
+All eight ports at line rate with 188-byte frames offer 8 / 4.24 = 1.89 vectors a
 cycle against two lanes. A granted slice is not granted in the next cycle, because its next
 vector is not known when the grant is decided, so one slice can use at most half a lane. The
 round robin serves every waiting slice within four cycles when all eight wait, so Q stays
