@@ -32,7 +32,7 @@ off. Figures are from the runs named, at the commits given in the run table
 | SLVT share | 32% of cells or less | slice 18.8% at synthesis | run S8 |
 | static IR drop | 1.0% slice, 2.0% top | not run | |
 | routing layers | slice M1 to M6, top M1 to M7 | slice global route on M2 to M6; nothing detail-routed yet | run S8 |
-| functional checks | testbench, coverage, mutants | slice: 12 runs pass, coverage 100% lines and 99.1% branches, mutants 28 of 30 and 18 of 20; top: 9 runs pass, coverage 96.8% lines and 94.9% branches, mutants 28 of 30 and 19 of 20 | `signoff run --only`, commit 9f1ce39 |
+| functional checks | testbench, coverage, mutants | slice: 12 runs pass, coverage 100% lines and 99.1% branches, mutants 28 of 30 and 18 of 20; top: 9 runs pass, coverage 96.8% lines and 94.9% branches, mutants 27 of 30 and 19 of 20 | `signoff run --only`, commits 9f1ce39 (slice) and bab6126 (top) |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice 8 chains and top 12 chains shift end to end; four-state reset passes at both levels | `make gate-sims` on the placed databases of runs S7 and T4 |
 
 Open: the slice's detailed route (run S7's, on the RTL before the second review's changes,
@@ -46,8 +46,9 @@ event count at 255, which no legal input reaches), 7 (a stage-2 state bit of reg
 (a stage register's reset value), and 109 (the output register's clock-gate enable held on,
 which changes only data that the specification leaves free while `vec_tx_valid` is low); top
 6 and 109 (a distributor clock gate held open, seen only in returned fields while
-`vec_rx_valid` is low) and 24 (the arbiter's lane select without reset, seen only in the first
-cycles of a core reset, which the specification leaves open). Slice 7 and 100 have no better
+`vec_rx_valid` is low), 17 (a lane register's clock gate held open, which then loads the zeros
+that an idle lane holds anyway) and 24 (the arbiter's lane select without reset, seen only in
+the first cycles of a core reset, which the specification leaves open). Slice 7 and 100 have no better
 test yet.
 
 ## Repository
