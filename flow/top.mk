@@ -33,7 +33,7 @@ define top_stale
 	done
 endef
 
-.PHONY: top top-synth top-floorplan top-place top-check top-route top-cts top-groute top-clean
+.PHONY: top top-synth top-floorplan top-place top-check top-route top-cts top-groute top-final top-clean
 
 top: top-route
 
@@ -51,7 +51,7 @@ top-place: top-floorplan
 	$(call top_stale,3_2_place_iop.odb,flow/pdp_top/pin_regions.tcl)
 	$(call top_stale,3_3_place_gp.odb,flow/pdp_top/keep_bus_nets.tcl flow/pdp_top/drop_guides.tcl)
 	$(call top_stale,3_4_place_resized.odb,flow/scripts/scan_enable_tree.tcl)
-	$(call top_stale,3_5_place_dp.odb,flow/scripts/connect_supplies.tcl)
+	$(call top_stale,3_5_place_dp.odb,flow/pdp_top/place_repair.tcl)
 	$(TOP_FLOW) place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/report_cells.tcl RUN_LOG_NAME_STEM=3_cells \
 	  SLICE_STAGE_DB=$(TOP_RESULTS)/3_place.odb SLICE_CELL_REPORT=$(TOP_REPORTS)/placed_cells.txt
@@ -76,6 +76,10 @@ top-cts: top-place
 top-groute: top-cts
 	$(call top_stale,5_1_grt.odb,flow/pdp_top/route.mk flow/pdp_top/fastroute.tcl)
 	$(TOP_FLOW) grt
+
+# detailed route, fill and GDS
+top-final: top-groute
+	$(TOP_FLOW) finish
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -59,7 +59,7 @@ export IO_PLACER_V = M5
 export PRE_GLOBAL_PLACE_TCL = flow/pdp_top/keep_bus_nets.tcl
 export PLACE_DENSITY = 0.40
 export PRE_RESIZE_TCL = flow/scripts/scan_enable_tree.tcl
-export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/pdp_top/place_repair.tcl
 # The strip's crowding is in the lane buses, which no cell inflation relieves, so placement
 # runs without the routability loop and global routing judges the strip.
 export GPL_ROUTABILITY_DRIVEN = 0
