@@ -63,3 +63,32 @@ $(SLICE_VIEW_FILES) &: $(SLICE_VIEW_DB) $(VIEWS)/stage-$(SLICE_VIEW_STAGE) const
 slice-views:
 	$(MAKE) $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,slice-final)
 	$(MAKE) $(SLICE_VIEW_FILES)
+
+# Every level from its sources to GDS, then the sign-off command and our own scripts on the
+# routed databases. It takes hours and runs outside CI. Every step runs even when an earlier
+# sign-off step fails, and the summary at the end names the ones that failed.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_STEPS = \
+  "slice_signoff:signoff run signoff/pdp_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_slice" \
+  "top_signoff:signoff run signoff/pdp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_top" \
+  "checks:$(MAKE) checks" \
+  "checks_bad:$(MAKE) checks-bad" \
+  "gate_sims:$(MAKE) gate-sims GATE_SLICE_STAGE=6_final GATE_TOP_STAGE=6_final" \
+  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_STAGE=6_final GATE_TOP_STAGE=6_final"
+
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final SLICE_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) slice-views
+	$(MAKE) top-final
+	@mkdir -p build/signoff
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; \
+	  if bash -c "$${step#*:}" > build/signoff/$$name.log 2>&1; then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name, log build/signoff/$$name.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -10,10 +10,11 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/pdp_slice/$(SLICE_VARIANT)
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/pdp_slice/$(SLICE_VARIANT)
 
 include flow/pdp_slice/dont_use.mk
+include flow/pdp_slice/detail_route.mk
 
 SLICE_FLOW = $(if $(FLOW_HOME),,$(error FLOW_HOME is not set))$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pdp_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT) NUM_CORES=$(SLICE_THREADS) \
-  "DONT_USE_CELLS=$(SLICE_DONT_USE)" $(if $(SLICE_RTL),"VERILOG_FILES=$(SLICE_RTL)")
+  "DONT_USE_CELLS=$(SLICE_DONT_USE)" $(SLICE_DETAIL_ROUTE) $(if $(SLICE_RTL),"VERILOG_FILES=$(SLICE_RTL)")
 
 # Stages are redone by the content of what they read, not by file dates (flow/stage_inputs.py).
 # Each entry names the first database of a stage and the files that it reads; later
@@ -31,7 +32,8 @@ SLICE_STAGE_INPUTS = \
   3_4_place_resized.odb=flow/scripts/scan_enable_tree.tcl \
   3_5_place_dp.odb=flow/scripts/connect_supplies.tcl \
   4_1_cts.odb=flow/pdp_slice/cts.mk,flow/scripts/pre_cts.tcl,flow/scripts/post_cts.tcl \
-  5_1_grt.odb=flow/pdp_slice/route.mk,flow/pdp_slice/global_route.tcl
+  5_1_grt.odb=flow/pdp_slice/route.mk,flow/pdp_slice/global_route.tcl \
+  5_2_route.odb=flow/pdp_slice/detail_route.mk
 SLICE_STAGES = python3 flow/stage_inputs.py
 slice_inputs = $(SLICE_STAGES) $(1) $(SLICE_RESULTS) $(SLICE_STAGE_INPUTS)
 
