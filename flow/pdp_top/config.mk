@@ -52,6 +52,7 @@ export SCAN_CHAIN_MAX = 1600
 # Each slice's lane merge cells are held in a band of rows above it during global placement.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pdp_top/place_guides.tcl
 export MERGE_BAND_ROWS = 16
+export TABLE_BAND_WIDTH = 20
 export POST_GLOBAL_PLACE_TCL = flow/pdp_top/drop_guides.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pdp_top/pin_regions.tcl
 export IO_PLACER_H = M4

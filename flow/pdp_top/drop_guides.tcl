@@ -1,12 +1,12 @@
 # Merge guides off again after global placement
 
 # The regions of place_guides.tcl would keep repair buffers and the detailed placer's moves
-# out of the bands above the slices.
+# out of the bands above the slices and the table band.
 set block [ord::get_db_block]
 set dropped 0
 set members 0
 foreach region [$block getRegions] {
-  if { ![string match merge_band_* [$region getName]] } {
+  if { ![string match merge_band_* [$region getName]] && [$region getName] ne "table_band" } {
     continue
   }
   foreach group [$region getGroups] {
@@ -19,10 +19,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   incr dropped
 }
-if { $dropped != 8 } {
-  utl::error FLW 836 "found $dropped merge guides to drop, expected 8"
+if { $dropped != 9 } {
+  utl::error FLW 836 "found $dropped guides to drop, expected 8 merge bands and the table band"
 }
-utl::info FLW 837 "dropped the 8 merge guides and released $members cells"
+utl::info FLW 837 "dropped the 9 guides and released $members cells"
 
 # nets held by place_guides.tcl
 set freed 0

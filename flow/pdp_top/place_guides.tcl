@@ -202,6 +202,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# table registers in the middle of the strip
+# The bridge's table address and write data go to all eight slices. Left beside the bridge at
+# the east end, they reached slice 0 about 80 ps late after the tree (run T8: an x1 scan flop
+# and four wire buffers across the strip), so they sit midway between the end slices.
+set middle [expr { ([[[lindex $slices 0 1] getBBox] xMin] + [[[lindex $slices 7 1] getBBox] xMax]) / 2 }]
+set half_width [expr { int($::env(TABLE_BAND_WIDTH) * $dbu / 2) }]
+set table_region [odb::dbRegion_create $block table_band]
+$table_region setRegionType EXCLUSIVE
+odb::dbBox_create $table_region [expr { $middle - $half_width }] $band_top [expr { $middle + $half_width }] \
+  [expr { $band_top + $::env(MERGE_BAND_ROWS) * $row_height }]
+set table_group [odb::dbGroup_create $table_region table_band]
+set table_flops 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_bridge\.tbl_(addr|wdata)} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    $table_group addInst $inst
+    incr table_flops
+  }
+}
+if { $table_flops != 29 } {
+  utl::error FLW 839 "found $table_flops table address and data registers, expected 29"
+}
+utl::info FLW 840 "table band of $table_flops registers in the middle of the strip"
+
 set counts [lrepeat 8 0]
 dict for {name slice} $owner {
   [lindex $groups $slice] addInst [$block findInst $name]
