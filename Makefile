@@ -92,3 +92,13 @@ signoff:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# routed layout pictures (runs/pictures takes a copy of the ones that a record cites)
+.PHONY: slice-picture top-picture
+slice-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SLICE_RESULTS)/6_final.odb PICTURE_FILE=$(SLICE_WORK)/pdp_slice_routed.png \
+	  PICTURE_RESOLUTION=0.25 openroad -no_init -no_splash -exit flow/scripts/routed_picture.tcl
+
+top-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$(TOP_WORK)/pdp_top_routed.png \
+	  PICTURE_RESOLUTION=1.0 openroad -no_init -no_splash -exit flow/scripts/routed_picture.tcl
