@@ -432,7 +432,9 @@ The top's outline follows from the slice abstract. Eight slices of 101.52 x 200.
 a row 3 um above the south edge, stepped on a 0.144 um grid that keeps their pins on the top's
 tracks, with 10 um channels between them and at both ends. Above them, after a 2 um halo, the
 strip holds the lane registers, the distributor, the AHB block, the bridge and the counters.
-The die is 901.75 x 282.15 um.
+The die is 901.75 x 282.15 um. The bridge stands near the AHB pins at the east end, but its
+table address and write-data registers, which feed all eight slices, are placed in the middle
+of the strip, so that no slice is more than half the strip away from them.
 
 The strip is sized by horizontal routing, not by its logic. Because each lane is a merge bus
 that runs past every slice, every vertical cut through the strip carries the same load: 2 x

@@ -20,8 +20,10 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/pdp_top/base
 # scan twin, so synthesis must map every flop to DFFHQN.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+include flow/pdp_top/detail_route.mk
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pdp_top/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=4 "DONT_USE_CELLS=$(TOP_DONT_USE)"
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=4 "DONT_USE_CELLS=$(TOP_DONT_USE)" $(TOP_DETAIL_ROUTE)
 
 # The stock rules do not follow our hooks, so a stage's database goes when a hook it runs
 # has changed since.
@@ -79,6 +81,7 @@ top-groute: top-cts
 
 # detailed route, fill and GDS
 top-final: top-groute
+	$(call top_stale,5_2_route.odb,flow/pdp_top/detail_route.mk)
 	$(TOP_FLOW) finish
 
 top-clean:

@@ -199,3 +199,99 @@ The first is an undersized lane register driving its output pin through an INVx1
 placement does not repair for setup. The second is the grant's own cycle, which now carries
 the trip back to slice 7's band. Neither has been through the top's clock trunk and repair
 with this RTL, and the strip's global route has not been repeated with the current hooks.
+
+T8: a setup repair after detailed placement, then the tree and global route
+---------------------------------------------------------------------------
+
+T8 is T7 with one ``repair_timing -setup`` pass after detailed placement
+(``flow/pdp_top/place_repair.tcl``, commit d1f42ce), against clock-tree views of run S8's
+slice. Placement repairs only slew and load, and both of T7's worst paths were drive problems.
+Tried first on T7's own database, the pass swapped 29 cells to a faster Vt, added one buffer and
+took placed setup from -84.8 to +7.1 ps in 13 seconds. In T8 it resized 113 cells (88 of them
+Vt swaps), added 11 buffers and removed 10:
+
+::
+
+    [INFO RSZ-0051] Resized 113 instances: 25 up, 0 up match, 0 down, 88 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+    placed, slow corner, ideal clocks     WNS -31.6 ps   TNS -31.6 ps   hold (fast) -53.2 ps
+    u_arbiter.g_lane[1].select[7]/D       from u_slice0/vec_tx_valid, across the strip and back
+
+Only the grant for slice 7 fails, and it starts at slice 0's ``vec_tx_valid``. The round robin
+sits in the middle of the strip, so the request crosses half the strip and the grant crosses
+the other half in one cycle. Its last wire buffer drives 50 fF, which the tree stage's repair
+rebuffers.
+
+The clock trunk and tap balance (``clock_trunk.tcl`` and ``clock_balance.tcl``) then read
+insertion delays of 302.7 to 401.8 ps (slow) and 192.3 to 279.2 ps (fast) from the views, and
+342 delay buffers on the 18 taps brought the top's registers to 717 to 733 ps at the slow
+corner against a target of 643.3 ps, and to 442 to 450 ps at the fast corner against 430.4 ps.
+The fast corner decides the number of delay buffers, so the top's registers are clocked about
+80 ps after the slices' own registers at the slow corner. Repair after the tree:
+
+::
+
+    worst slack max -194.49     (before repair)
+    [INFO RSZ-0051] Resized 907 instances: 252 up, 0 up match, 0 down, 655 VT
+    [INFO RSZ-0032] Inserted 3261 hold buffers.
+    worst slack max -66.83      worst slack min -1.25      tns max -398.15
+
+The failing endpoints after the tree are the table write data and address into slices 0 and 1,
+which start at the bridge's registers at the east end of the strip:
+
+::
+
+    u_slice0/tbl_wdata[12]   u_bridge.tbl_wdata[12]/QN (SDFHx1, 20 fF), 6 buffers across the strip
+    u_arbiter.g_lane[1].select[7]/D   -39.7 ps (our own report, platform wire RC for the clock)
+
+Run T9 holds the 29 table address and data registers in a 20 um band in the middle of the
+strip during global placement, so that the farthest slice is half the strip away.
+
+T8's global route did not end. Its first ``global_route`` call was still running extra rounds
+to remove overflow after 73 minutes, with 45,964 overflow at the fifth round, most of it in
+the middle of the strip (x from 400 to 700 um) and on lane chain nets pushed over the slices,
+where there is no horizontal capacity. It was stopped once T9 had routed.
+
+T9: table registers in the middle of the strip
+----------------------------------------------
+
+T9 is T8 with the 29 table address and write-data registers held during global placement in
+a 20 um band in the middle of the strip, 16 rows above the merge bands (commit fea0aeb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T8
+     - T9
+   * - placed, after the setup pass (ideal clocks)
+     - WNS -31.6 ps, TNS -31.6 ps
+     - WNS +2.3 ps, TNS 0
+   * - after the tree, tap balance and repair (flow's report)
+     - WNS -66.8 ps, TNS -398 ps, hold -1.25 ps
+     - WNS +10.1 ps, TNS 0, hold +0.71 ps
+   * - hold buffers
+     - 3,261
+     - 3,252
+   * - first global route
+     - not ended after 73 minutes
+     - 0 overflow in 31 minutes
+
+T9's first global route, on the whole top after the tree and its hold buffers:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2519539        939971           37.31%             0 /  0 /  0
+    M3             3042341       1016449           33.41%             0 /  0 /  0
+    M4             2254004        840078           37.27%             0 /  0 /  0
+    M5             2177121        521916           23.97%             0 /  0 /  0
+    M6             1540321        388267           25.21%             0 /  0 /  0
+    M7             1497742        138129            9.22%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:30:42
+
+This repeats the strip's route of run T4 (DR-8) with the current hooks, the tree and the hold
+buffers in place. The views are from run S8's clock-tree stage, not from the routed slice, so
+these figures rest on an abstract and are estimates until the top is timed with the routed
+slice's views.
