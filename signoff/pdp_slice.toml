@@ -91,6 +91,13 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# Outputs that the specification holds at 0 (interface specification, "Frame bus" and
+# "Header vector"): the slice starts every frame in region 0, and vector bit 15 is unused.
+[[allow]]
+what = "constant_output"
+names = ["tm_sop[1]", "vec_tx_data[15]"]
+reason = "held at 0 by the interface specification: frames leave in region 0 only, and vector bit 15 is unused"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
