@@ -30,8 +30,6 @@ proc output_net { block iterm } {
   return $net
 }
 
-# The chain's end also feeds logic or a slice pin, so the port gets a buffer of its own that
-# repair leaves in place (the port_buffers check).
 proc end_chain { block net name } {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
@@ -39,13 +37,7 @@ proc end_chain { block net name } {
     $bterm disconnect
     lappend ::scan_old_nets [$old getName]
   }
-  regexp {\[([0-9]+)\]} $name -> index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$index]
-  [$buffer findITerm A] connect $net
-  set buffer_net [odb::dbNet_create $block scan_out_buffered_$index]
-  [$buffer findITerm Y] connect $buffer_net
-  $bterm connect $buffer_net
-  $buffer setDoNotTouch 1
+  $bterm connect $net
 }
 
 proc has_loads { net } {

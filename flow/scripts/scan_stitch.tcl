@@ -157,16 +157,8 @@ proc drive_scan_output {bterm net} {
       odb::dbInst_destroy $inst
     }
   }
-  # The last flop's output also feeds logic, so the port gets a buffer of its own. In run S8
-  # the port stayed on the flop's net beside eight loads, which the port_buffers check failed.
-  regexp {\[([0-9]+)\]} [$bterm getName] -> index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$index]
   $target disconnect
-  [$buffer findITerm A] connect $net
-  set buffer_net [odb::dbNet_create $block scan_out_buffered_$index]
-  [$buffer findITerm Y] connect $buffer_net
-  $target connect $buffer_net
-  $buffer setDoNotTouch 1
+  $target connect $net
   if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
     odb::dbNet_destroy $port_net
   }

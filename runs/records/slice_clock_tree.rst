@@ -214,5 +214,5 @@ flags are renewed by the next frame in the slot instead of being cleared at the 
      - 0
      - 0 (52.6% of the capacity used)
 
-S8 is the first slice run that meets setup at global routing. Its detailed route has not run,
-because S7's route held the memory for the rest of this session.
+S8 is the first slice run that meets setup at global routing. Its detailed route and sign-off
+run are in the record "Slice: first detailed route and sign-off run".

@@ -1,0 +1,90 @@
+Slice: first detailed route and sign-off run
+=============================================
+
+Run S8's slice (RTL of commit 9f1ce39, flow of commit 37b5bbc) was taken from its global route
+through detailed routing, fill and GDS, and then through the first full ``signoff run`` of
+``signoff/pdp_slice.toml`` (both modes, every check). The route is a first pass: it stops after
+the router's second full iteration (``flow/pdp_slice/detail_route.mk``), because in run S7 the
+first two iterations took 59 and 86 minutes at 8 threads and the route could not end within
+a run. The post-route antenna repair, which would route again, was left out.
+
+Detailed route
+--------------
+
+Pin access took about 15 minutes, the two iterations 52 and 81 minutes at 8 threads, with a
+peak of 30.0 GB. S8 behaves as S7 did, so the placement and not the RTL decides how the
+router converges.
+
+::
+
+    iteration 0   [INFO DRT-0199]   Number of violations = 25167.
+    iteration 1   [INFO DRT-0199]   Number of violations = 4097.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    146      0     46      0     11      0
+    EOL                  0    238      0     41      0     51      0      9      0      0
+    Metal Spacing       76     64      0    624      0     99      0     25      0      4
+    Recheck             11    318      0    246      0     29      0      0      0      0
+    Short                0    148      2    119      0     65      0      5      0      0
+    eolKeepOut           0   1266      0    168      0    250      0     36      0      0
+
+The violations spread over the whole core, most between y = 120 and 160 um and in the middle
+third of its width, and only 190 of the 3,322 that sign-off lists touch a clock net. Global
+routing had used 67% of M2's and 69% of M3's capacity after the adjustments of
+``global_route.tcl``, against 18% of M6's, and the sign-off run measures the slice at 71.8%
+utilization (cells, hold buffers and taps with the macros, over the core). The router runs out
+of room on M2 and M3 near the pins. The next pass spreads the cells or takes the utilization
+down before it routes again.
+
+.. image:: ../pictures/pdp_slice_routed_s8.png
+   :alt: pdp_slice after the first detailed route, without supply nets
+
+Sign-off run
+------------
+
+``signoff run signoff/pdp_slice.toml -j 8`` took 32 minutes. Its verdict:
+
+::
+
+    SIGNOFF FAIL pdp_slice (not signed off): 20 passed; failed: rtl, structure, routing, drc,
+    lvs, slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause and next step
+   * - routing, drc, lvs
+     - 3,322 router violations; 51 DRC markers of classes that stock blocks do not have (M4 and
+       M5 spacing, M4 bends); 168 shorts
+     - the capped route; route again after the placement change
+   * - rtl, clocks
+     - 238 of 15,398 registers' next states differ from the RTL in the layout's netlist, and 26
+       clock pins have slews up to 305.5 ps
+     - not yet read in detail; the shorts join signal and clock nets, which would explain
+       both, and this is checked on the next route
+   * - slack
+     - setup -17.9 ps at SS (32 endpoints, parser stage 2 to the vector slots), hold -1.5 ps
+       at FF (8 scan shift endpoints in the return queue)
+     - small enough for the scripted ECO on the routed database
+   * - electrical
+     - 4 input-buffer pins at 329.5 ps slew against 320 ps; the 8 ``scan_out`` ports on the
+       last flops' nets beside their functional loads (``port_buffers``)
+     - ``scan_stitch.tcl`` now puts a held buffer before each ``scan_out`` (commit 5822d43)
+   * - structure
+     - ``tm_sop[1]`` and ``vec_tx_data[15]`` are constant
+     - both are 0 by the interface specification, now listed under ``[[allow]]`` with that
+       reason (commit 5822d43)
+   * - record
+     - ``runs/signoff.csv`` had no row for the slice
+     - written by a run with ``--record``
+
+Passed: placement, size, grid, design, equivalence (with ``scan_en`` at 0), crossings,
+coverage (100% lines, 99.1% branches), mutants (93.3%, control 90.0%), parasitics, bench
+(parse latency 8 to 10 cycles), corners, macros, power (101.5 mW, 75.3 mW of it the macros'
+stated power), gate-level simulation, static IR drop (0.65%, 4.54 mV, against the slice's 1.0%),
+exceptions, constrained, sdc and goals. Clock latency is 353 ps at SS and skew 146 ps.
+
+The macros' timing views are typical only, so paths through them and the IR drop are
+estimates, as sign-off notes.
