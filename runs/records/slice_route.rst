@@ -12,8 +12,7 @@ Detailed route
 --------------
 
 Pin access took about 15 minutes, the two iterations 52 and 81 minutes at 8 threads, with a
-peak of 30.0 GB. S8 behaves as S7 did, so the placement and not the RTL decides how the
-router converges.
+peak of 30.0 GB. The counts are close to S7's on the earlier RTL (27,293 and 4,193).
 
 ::
 
@@ -71,7 +70,8 @@ Sign-off run
    * - electrical
      - 4 input-buffer pins at 329.5 ps slew against 320 ps; the 8 ``scan_out`` ports on the
        last flops' nets beside their functional loads (``port_buffers``)
-     - ``scan_stitch.tcl`` now puts a held buffer before each ``scan_out`` (commit 5822d43)
+     - a held buffer before each ``scan_out``, added by the stitch, stopped detailed placement
+       (DPL-0033: a dont_touch cell is not legalized) and was taken out again; still open
    * - structure
      - ``tm_sop[1]`` and ``vec_tx_data[15]`` are constant
      - both are 0 by the interface specification, now listed under ``[[allow]]`` with that
@@ -88,3 +88,33 @@ exceptions, constrained, sdc and goals. Clock latency is 353 ps at SS and skew 1
 
 The macros' timing views are typical only, so paths through them and the IR drop are
 estimates, as sign-off notes.
+
+Our own checks on the routed slice
+----------------------------------
+
+``make checks-slice-targets`` on the routed database:
+
+::
+
+    utilization of this database 71.8%
+    utilization at RTL freeze 57.3% (11316 um2 of cells and macros in 1_synth.odb), target 56% +/- 1
+    FAIL: utilization at RTL freeze 57.3%, target 56% +/- 1
+    SLVT share 11.7% (8523 of 73041 standard cells), limit 32%
+    signal nets 73386, with wires 73367, on M1, M2, M3, M4, M5, M6
+
+The gate-level runs on the routed database's netlist (``make slice-scan-sim slice-four-state
+GATE_SLICE_STAGE=6_final``) pass: ``SCAN PASS: 8 chains, longest 1926 flops`` and
+``FOUR-STATE PASS: 6 control outputs known after 16 reset cycles``. They read the database's
+connectivity, not the GDS, so the route's shorts do not show there. Flat timing was not run,
+because the top has no routed database yet.
+
+The sign-off run was repeated with ``--record`` (at ``-j 4``, 51 minutes) once the two
+constant outputs were listed, which wrote ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF FAIL pdp_slice (not signed off): 21 passed; failed: rtl, routing, drc, lvs, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That run started before ``signoff/pending`` was written. A later ``--only electrical,slack``
+run reads the pending rows and reports both checks as open.

@@ -295,3 +295,47 @@ This repeats the strip's route of run T4 (DR-8) with the current hooks, the tree
 buffers in place. The views are from run S8's clock-tree stage, not from the routed slice, so
 these figures rest on an abstract and are estimates until the top is timed with the routed
 slice's views.
+
+T10: the tree against the routed slice's views
+----------------------------------------------
+
+Once the slice had a routed database (run S8), its views were written from it
+(``build/views``). Their insertion delays are far below those of the clock-tree views that T9
+was balanced against, because the clock-tree stage estimates clock wires with the platform's
+resistance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice views
+     - insertion, slow
+     - insertion, fast
+   * - S8 after the tree (used by T8 and T9)
+     - 302.7 to 401.8 ps
+     - 192.3 to 279.2 ps
+   * - S8 routed
+     - 191.4 to 279.2 ps
+     - 113.0 to 163.9 ps
+
+Timed with our own script on T9's tree database (placement parasitics, the same script for
+both), setup goes from -15.7 to -121.9 ps and hold from -34.5 to -192.1 ps when the routed
+views replace the clock-tree views: T9's registers are clocked about 110 ps too late. T9's
+detailed route was therefore stopped in its first iteration, and T10 took T9's placement
+through the tree again with the routed views (commit bae5ea0):
+
+::
+
+    [INFO FLW-0893] pdp_slice_slow.lib: slice insertion delay 191.4 to 279.2 ps
+    [INFO FLW-0893] pdp_slice_fast.lib: slice insertion delay 113.0 to 163.9 ps
+    [INFO FLW-0897] round 2: targets 520.3 ps slow and 329.4 ps fast, 0 of 18 taps early, 149 delay buffers in all
+    worst slack max -50.97      worst slack min -90.76      (before repair)
+    [INFO RSZ-0032] Inserted 2166 hold buffers.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max 10.08       worst slack min -15.31      tns max 0.00
+
+T10 needs 149 delay buffers on the taps instead of 338 and 2,166 hold buffers instead of
+3,252, and leaves hold 15.3 ps short. Its global route behaves as T8's did, with 55,264
+overflow at the fifth extra round, most of it on gcells at y = 170 to 180 um, which lie over
+the slices where no horizontal track is free, and at y = 230 to 250 um in the strip. It had
+not ended when this record was written. T9 routed the same placement with 0 overflow, so the
+router's convergence on the top is fragile, and the cause is not yet known.

@@ -8,38 +8,44 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_slice after global placement](runs/pictures/pdp_slice_placed.png)
+![pdp_slice after its first detailed route](runs/pictures/pdp_slice_routed_s8.png)
 
 ## Status
 
-First full pass, under way. Both levels are synthesized at full size and placed at 1.0 GHz,
-and the slice meets setup and hold at global routing (run S8). No detailed route has finished,
-so there is no GDS at either level, no full `signoff run` has been made, and nothing is signed
-off. Figures are from the runs named, at the commits given in the run table
-(`runs/README.md`).
+First full pass, under way. Both levels are placed at 1.0 GHz within the timing bar of the
+trial netlist. The slice has a GDS from a first-pass detailed route, capped at two router
+iterations, and its first full `signoff run` (run S8), which fails on the route's violations
+and shorts and on small timing misses. Every miss stands in `signoff/pending`. The top has
+been through its own clock tree, repair and a global route without overflow (run T9) against
+clock-tree views of the slice, and through its tree again against the routed slice's views
+(run T10). Nothing is signed off. Figures are from the runs named, at the commits given in
+the run table (`runs/README.md`).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice at global route after the tree and repair: WNS +7.2 ps, TNS 0, hold +0.6 ps (placed with ideal clocks: -19.3 ps); top placed against the slice's clock-tree views: -84.8 ps (T7; -174.1 ps in T6, and -514.5 ps placed in T5 before the arbiter change, which its own clock trunk and repair took to -33.5 ps) | runs S8, T5 to T7 |
-| parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39 |
+| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off on the routed slice: setup -17.9 ps at SS (32 endpoints), hold -1.5 ps at FF (8 endpoints); global route +7.2 ps, placed -19.3 ps | run S8 |
+| clock, top | 1.0 GHz | placed +2.3 ps (T9); after its own trunk, tap balance and repair against the routed slice's views +10.1 ps setup and -15.3 ps hold (T10, flow's estimate) | runs T9, T10 |
+| parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S8 |
 | throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 9f1ce39 |
-| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,317 at synthesis | run S8 |
+| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,317 at synthesis (54,799 logic cells as sign-off counts them) | run S8 |
 | top cells | about 18,000 planned (limit file 36,000) | 13,586 at synthesis (own logic, slices as blocks) | top synthesis, commit ff02788 |
-| slice utilization | 56% at RTL freeze | 57.3% at synthesis, 64.0% placed | run S8, `make slice-check` |
+| slice utilization | 56% at RTL freeze | 57.3% at synthesis, 71.8% routed (cells, hold buffers and taps with the macros) | run S8, `make checks-slice-targets` and sign-off |
 | slice outline | twice as tall as wide | 101.52 x 200.88 um die | run S2 |
 | top outline, channels | 10 um or less | 901.75 x 282.15 um die, 10 um channels, 75 um strip | top floorplan, commit ff02788 |
-| top strip routing (DR-8) | global route without overflow | 0 overflow, M4 37% and M6 26% used | run T4 |
-| SLVT share | 32% of cells or less | slice 18.8% at synthesis | run S8 |
-| static IR drop | 1.0% slice, 2.0% top | not run | |
-| routing layers | slice M1 to M6, top M1 to M7 | slice global route on M2 to M6; nothing detail-routed yet | run S8 |
-| functional checks | testbench, coverage, mutants | slice: 12 runs pass, coverage 100% lines and 99.1% branches, mutants 28 of 30 and 18 of 20; top: 9 runs pass, coverage 96.8% lines and 94.9% branches, mutants 27 of 30 and 19 of 20 | `signoff run --only`, commits 9f1ce39 (slice) and bab6126 (top) |
-| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice 8 chains and top 12 chains shift end to end; four-state reset passes at both levels | `make gate-sims` on the placed databases of runs S7 and T4 |
+| top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree and 3,252 hold buffers, M2 37%, M4 37%, M6 25% used | run T9 |
+| slice routing | clean | 4,097 router violations after two iterations, 51 DRC markers, 168 shorts | run S8 |
+| SLVT share | 32% of cells or less | slice 11.7% routed | run S8, `make checks-slice-targets` |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.65% (4.54 mV), with the stated macro power; top not run | run S8 sign-off |
+| routing layers | slice M1 to M6, top M1 to M7 | slice wires on M2 to M6 | run S8, `make checks-slice-targets` |
+| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 93.3% (control 90.0%); top: 9 runs pass, coverage 96.8% lines and 94.9% branches, mutants 27 of 30 and 19 of 20 | sign-off run S8 (slice), `signoff run --only` at commit bab6126 (top) |
+| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,926 flops) and four-state reset passes on the routed database; top: 12 chains shift and four-state reset passes on the placed database | `make slice-scan-sim slice-four-state GATE_SLICE_STAGE=6_final` on run S8; `make gate-sims` on run T4 |
 
-Open: the slice's detailed route (run S7's, on the RTL before the second review's changes,
-was still converging at 4,193 violations after two passes of 59 and 86 minutes when it was
-stopped), the top's timing against the slice's clock-tree views, the top's clock tree and
-routing, GDS, the full `signoff run` at both levels, flat timing on routed databases, IR
-drop, and the kit-update ECO. Nothing is signed off.
+Open: a clean detailed route of the slice (the capped route ends at 4,097 violations, with M2
+and M3 crowded at 71.8% utilization, so the outline or the placement changes first), the
+routed slice's small setup and hold misses (for the ECO), the scan_out port buffers, the top's
+hold after its tree against the routed slice's views (-15.3 ps), the top's global route, which
+converged in T9 but not in T8 or T10, the top's detailed route, GDS and sign-off run, flat
+timing, the top's IR drop, and the kit-update ECO. Nothing is signed off.
 
 Mutants that survive (numbers from the `mutants` check): slice 6 (the saturation of a waiting
 event count at 255, which no legal input reaches), 7 (a stage-2 state bit of region 1), 100

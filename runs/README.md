@@ -6,6 +6,9 @@ clock tree it uses ideal clocks and the platform's estimated wire RC. Overflow i
 router's, DRC the router's violation count. Area is standard cells (without taps and fill)
 plus macros.
 
+`signoff.csv` holds the main figures of the last recorded sign-off run of each level. It is
+written by `signoff run signoff/NAME.toml --record` and not edited by hand.
+
 | run | commit | level | stage | WNS (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC | area (um2) | record |
 |---|---|---|---|---|---|---|---|---|---|---|
 | S1 | 6a69133 with an earlier pin script | pdp_slice | global placement | -23.9 | -149 | not read | not read | not run | not read | [slice placement](records/slice_placement.rst) |
@@ -18,8 +21,11 @@ plus macros.
 | T2 | d79cb93, with pin-script fixes not in this commit | pdp_top | global route of the strip, failed | not read | not read | not read | 121 | not run | not read | [top placement](records/top_placement.rst) |
 | T3 | c839b83, with placement guides not in this commit | pdp_top | global route of the strip | -911.4 (global route), -303.8 (placed) | -524,810 | +12.7 slow, -61.2 fast | 0 | not run | not read | [top placement](records/top_placement.rst) |
 | S7 | 5543564 (RTL 5b95ee2) | pdp_slice | detailed route, stopped in its third pass | -12.4 (global route) | -39.9 | repaired (1,068 hold cells) | 0 | 27,293 after the first pass, 4,193 after the second | not read | [slice clock tree](records/slice_clock_tree.rst) |
-| S8 | 9f1ce39 | pdp_slice | global route with repair | +7.2 | 0 | +0.6 (749 hold cells) | 0 | not run | 8,835 + 2,481 at synthesis | [slice clock tree](records/slice_clock_tree.rst) |
+| S8 | 9f1ce39 RTL, flow 37b5bbc | pdp_slice | GDS from a detailed route capped at two iterations; full sign-off run | +7.2 (global route), -17.9 (sign-off, routed, SS) | 0 (global route), sign-off: 32 endpoints fail | +0.6 (749 hold cells), -1.5 at FF (sign-off) | 0 | 4,097 router violations (3,322 at sign-off), 51 DRC markers, 168 shorts | 11,623 + 2,481 routed | [slice clock tree](records/slice_clock_tree.rst), [slice route](records/slice_route.rst) |
 | T4 | 5543564 RTL, 135fc3c hooks with the earlier held-net set | pdp_top | global route of the strip | not useful (placed slice's views) | not read | not read | 0 | not run | 4,737 + 8 slices | [top placement](records/top_placement.rst) |
 | T5 | top RTL of 5543564, earlier version of the 135fc3c hooks | pdp_top | clock trunk, tap balance and repair; global route not finished | -514.5 (placed), -33.5 (after the tree and repair) | -233,990 (placed), -5,691 | -34.1 after 2,785 hold cells | not read | not run | 4,574 + 8 slices | [top placement](records/top_placement.rst) |
 | T6 | 135fc3c | pdp_top | global placement | -174.1 | -80,189 | -60.8 (placed, ideal clocks) | not run | not run | not read | [top placement](records/top_placement.rst) |
 | T7 | 749a607 | pdp_top | global placement | -84.8 | -632 | -60.8 (placed, ideal clocks) | not run | not run | 3,719 + 8 slices | [top placement](records/top_placement.rst) |
+| T8 | d1f42ce (S8 clock-tree views) | pdp_top | global route, stopped in its first call | -31.6 (placed), -66.8 (after the tree and repair) | -31.6 (placed), -398 | -1.25 (3,261 hold cells) | 45,964 at the fifth extra round | not run | not read | [top placement](records/top_placement.rst) |
+| T9 | fea0aeb, global route without its repair from 5822d43 (S8 clock-tree views) | pdp_top | global route; detailed route stopped in its first iteration | +2.3 (placed), +10.1 (after the tree and repair) | 0 | +0.71 (3,252 hold cells) | 0 | not run | not read | [top placement](records/top_placement.rst) |
+| T10 | bae5ea0 (T9's placement, routed S8 views) | pdp_top | global route, not ended at this record | +10.1 (after the tree and repair) | 0 | -15.3 (2,166 hold cells) | 55,264 at the fifth extra round | not run | not read | [top placement](records/top_placement.rst) |
