@@ -334,8 +334,18 @@ through the tree again with the routed views (commit bae5ea0):
     worst slack max 10.08       worst slack min -15.31      tns max 0.00
 
 T10 needs 149 delay buffers on the taps instead of 338 and 2,166 hold buffers instead of
-3,252, and leaves hold 15.3 ps short. Its global route behaves as T8's did, with 55,264
-overflow at the fifth extra round, most of it on gcells at y = 170 to 180 um, which lie over
-the slices where no horizontal track is free, and at y = 230 to 250 um in the strip. It had
-not ended when this record was written. T9 routed the same placement with 0 overflow, so the
-router's convergence on the top is fragile, and the cause is not yet known.
+3,252, and leaves hold 15.3 ps short. Its global route behaved as T8's did, with 55,264
+overflow at the fifth extra round, most of it on lane chain nets in gcells at y = 170 to
+180 um, which lie over the slices where no horizontal track is free, and at y = 230 to 250 um
+in the strip. After two rounds of ten extra iterations (about 50 minutes) it stopped with 5
+overflow left:
+
+::
+
+    M4             2254004        828643           36.76%             1 /  0 /  4
+    M6             1540321        378222           24.55%             1 /  0 /  1
+    Total         13031068       3867310           29.68%             2 /  0 /  5
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+T9 routed the same placement with 0 overflow, so the router's convergence on the top is
+fragile, and the cause is not yet known.

@@ -44,7 +44,7 @@ Open: a clean detailed route of the slice (the capped route ends at 4,097 violat
 and M3 crowded at 71.8% utilization, so the outline or the placement changes first), the
 routed slice's small setup and hold misses (for the ECO), the scan_out port buffers, the top's
 hold after its tree against the routed slice's views (-15.3 ps), the top's global route, which
-converged in T9 but not in T8 or T10, the top's detailed route, GDS and sign-off run, flat
+ended with 0 overflow in T9 but with 5 in T10 and did not end in T8, the top's detailed route, GDS and sign-off run, flat
 timing, the top's IR drop, and the kit-update ECO. Nothing is signed off.
 
 Mutants that survive (numbers from the `mutants` check): slice 6 (the saturation of a waiting

@@ -28,4 +28,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T7 | 749a607 | pdp_top | global placement | -84.8 | -632 | -60.8 (placed, ideal clocks) | not run | not run | 3,719 + 8 slices | [top placement](records/top_placement.rst) |
 | T8 | d1f42ce (S8 clock-tree views) | pdp_top | global route, stopped in its first call | -31.6 (placed), -66.8 (after the tree and repair) | -31.6 (placed), -398 | -1.25 (3,261 hold cells) | 45,964 at the fifth extra round | not run | not read | [top placement](records/top_placement.rst) |
 | T9 | fea0aeb, global route without its repair from 5822d43 (S8 clock-tree views) | pdp_top | global route; detailed route stopped in its first iteration | +2.3 (placed), +10.1 (after the tree and repair) | 0 | +0.71 (3,252 hold cells) | 0 | not run | not read | [top placement](records/top_placement.rst) |
-| T10 | bae5ea0 (T9's placement, routed S8 views) | pdp_top | global route, not ended at this record | +10.1 (after the tree and repair) | 0 | -15.3 (2,166 hold cells) | 55,264 at the fifth extra round | not run | not read | [top placement](records/top_placement.rst) |
+| T10 | bae5ea0 (T9's placement, routed S8 views) | pdp_top | global route, failed (GRT-0116) | +10.1 (after the tree and repair) | 0 | -15.3 (2,166 hold cells) | 5 after two rounds (55,264 at the fifth extra iteration) | not run | not read | [top placement](records/top_placement.rst) |
