@@ -9,9 +9,10 @@ import random
 import sys
 
 from pdp_model import (
-    BUS_ERROR, FORWARDED, INVALID_EDIT, LONE_END, MAX_FRAME_BYTES, MAY_DROP, NO_END,
-    NO_FAULT, REGION_BYTES, STANDARD_TABLE, VECTOR_LOST, ZERO_COUNT_END, Record, Returned,
-    Vector, expect, ipv4_checksum, number, parse, put_word, vector_spacing, word,
+    BUS_ERROR, ETHERNET, FORWARDED, INVALID_EDIT, IPV4, IPV6, LONE_END, MAX_FRAME_BYTES,
+    MAY_DROP, NO_END, NO_FAULT, REGION_BYTES, STANDARD_TABLE, TCP, UDP, VECTOR_LOST,
+    ZERO_COUNT_END, Record, Returned, Vector, expect, ipv4_checksum, number, parse, put_word,
+    table_entry, vector_spacing, word,
 )
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -156,7 +157,7 @@ def udp_header(rng, length):
 
 
 ETHERTYPES = {"ipv4": 0x0800, "ipv6": 0x86DD, "arp": 0x0806, "lldp": 0x88CC}
-PROTOCOLS = {"tcp": 6, "udp": 17, "gre": 47, "icmp": 1, "icmpv6": 58}
+PROTOCOLS = {"tcp": 6, "udp": 17, "gre": 47, "icmp": 1, "icmpv6": 58, "ipip": 4, "ip6": 41}
 
 
 def build_frame(rng, source, length, tags=(), l3="ipv4", l4="tcp", ihl=5, data_offset=5,
@@ -995,10 +996,67 @@ def paced_1500():
     return case
 
 
+# The standard entries, then next protocols that the following stage does not parse: TCP,
+# UDP, MPLS (code 8) and Ethernet straight after Ethernet, and IP in IP.
+END_TABLE = STANDARD_TABLE[:7] + [
+    table_entry(ETHERNET, 0x88B5, TCP),
+    table_entry(ETHERNET, 0x88B6, UDP),
+    table_entry(ETHERNET, 0x8847, 8),
+    table_entry(ETHERNET, 0x6558, ETHERNET),
+    table_entry(IPV4, 4, IPV4),
+    table_entry(IPV6, 41, IPV6),
+] + [0] * 3
+
+
+def end_protocols():
+    case = Case("end_protocols", seed=18, table=END_TABLE, mac_prefix=0x22, paced=True)
+    rng = case.rng
+
+    # After Ethernet, with bytes behind the header that would pass for the header the code
+    # names, so that a stage that took them would write its fields. A region-1 frame follows
+    # at once a frame whose parse ends in its third word, so the pacing after that frame's
+    # vector holds the frame's own vector for a few cycles after its parse has ended.
+    ends = [(0x88B5, "tcp"), (0x88B6, "udp"), (0x8847, None), (0x6558, None)]
+    for _ in range(2):
+        for ethertype, shape in ends:
+            for tag_count in range(3):
+                for region in (0, 1):
+                    idle = rng.choice((0, 0, 1, 2))
+                    if region == 1:
+                        lead = build_frame(rng, case.source(), rng.randrange(289, 321),
+                                           (0x88A8, 0x8100), "ipv4", "tcp", 15)
+                        lead = with_fragment(lead, 22, 0x4000)
+                        case.add(lead, case.returned(lead), idle=4, region=1, outcome=FORWARDED)
+                        idle = 0
+                    stack = [(tpid, rng.getrandbits(16)) for tpid in random_tags(rng, tag_count)]
+                    frame = bytearray(ethernet_header(random_mac(rng), case.source(), stack,
+                                                      ethertype))
+                    offset = len(frame)
+                    length = rng.randrange(60, 301)
+                    if shape == "tcp":
+                        frame += tcp_header(rng, rng.randrange(5, 16))
+                    elif shape == "udp":
+                        frame += udp_header(rng, length - offset)
+                    frame += random_bytes(rng, max(0, length - len(frame)))
+                    frame = bytes(frame[:length])
+                    case.add(frame, case.returned(frame), idle=idle, region=region,
+                             outcome=FORWARDED)
+
+    # after IPv4 and IPv6
+    for l3, l4 in (("ipv4", "ipip"), ("ipv6", "ip6")):
+        for tag_count in range(3):
+            for region in (0, 1):
+                frame = build_frame(rng, case.source(), rng.randrange(80, 301),
+                                    random_tags(rng, tag_count), l3, l4)
+                case.add(frame, case.returned(frame), idle=rng.choice((0, 0, 1, 2)),
+                         region=region, outcome=FORWARDED)
+    return case
+
+
 CASES = [basic, ipv4_options, vlan_edits, checksum, bus_errors, back_to_back_188, short_64,
          drop_bit, jumbo] + [functools.partial(workload, port) for port in range(8)] + \
         [fast_return, held_64, hold_full, oversize, return_burst, idle_headers, lost_188,
-         paced_1500]
+         paced_1500, end_protocols]
 
 
 def generate(only=None):

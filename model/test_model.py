@@ -379,12 +379,13 @@ def last_fixed_byte(record):
 CASE_NAMES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
               "back_to_back_188", "short_64", "drop_bit", "jumbo", "fast_return", "held_64",
               "hold_full", "oversize", "return_burst", "idle_headers", "lost_188",
-              "paced_1500"] + [f"workload_port{port}" for port in range(8)]
+              "paced_1500", "end_protocols"] + [f"workload_port{port}" for port in range(8)]
 
 # cases whose every frame must be admitted with vec_tx_ready high
 PACED_CASES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
                "back_to_back_188", "drop_bit", "jumbo", "fast_return", "oversize",
-               "idle_headers", "lost_188"] + [f"workload_port{port}" for port in range(8)]
+               "idle_headers", "lost_188", "end_protocols"]
+PACED_CASES += [f"workload_port{port}" for port in range(8)]
 
 
 class CaseFileTest(unittest.TestCase):

@@ -16,7 +16,7 @@ module pdp_slice_tb;
   localparam int PACE_BURST = 256;
   localparam int STALL_CYCLES = 30;
   localparam int MAX_FRAME_BYTES = 9212;
-  localparam int MAX_PASSES = 2;
+  localparam int MAX_PASSES = 3;
   localparam int PASS_GAP = 300;
   localparam int VECTOR_QUEUE = 8;
   localparam int RETURN_QUEUE = 8;
@@ -85,8 +85,9 @@ module pdp_slice_tb;
   int    max_errors;
   bit    trace;
 
-  // A run plays one case or two in sequence, each with its own pipe model settings. The
-  // second starts PASS_GAP idle words after the first, when every vector of the first is back.
+  // A run plays up to three cases in sequence, each with its own pipe model settings. Each
+  // starts PASS_GAP idle words after the one before, when every vector of that one is back.
+  // A case with another table has it written halfway through the gap.
   int    pass_count;
   string pass_case [MAX_PASSES];
   int    pass_latency [MAX_PASSES];
@@ -112,7 +113,7 @@ module pdp_slice_tb;
   logic [7:0]    in_bytes [MAX_BYTES];
   logic [7:0]    out_bytes [MAX_BYTES];
   logic [1023:0] records [MAX_RECORDS + 1];
-  logic [24:0]   case_table [16];
+  logic [24:0]   case_table [MAX_PASSES][16];
   int            in_count;
   int            out_count;
   int            record_count;
@@ -449,12 +450,8 @@ module pdp_slice_tb;
     if (records[record_count] != '1)
       abort({base, ": the last record is not the end mark"});
 
-    // every case of a run uses one table
-    for (int e = 0; e < 16; e++) begin
-      if (p > 0 && pass_table[e] != case_table[e])
-        abort({base, ".table.hex differs from the table of the first case"});
-      case_table[e] = pass_table[e];
-    end
+    for (int e = 0; e < 16; e++)
+      case_table[p][e] = pass_table[e];
 
     // records must tile the byte files and leave reserved bits clear
     next_in = 0;
@@ -658,12 +655,12 @@ module pdp_slice_tb;
     return last_word;
   endfunction
 
-  function automatic void write_table(int first);
+  function automatic void write_table(int first, int p);
     for (int e = 0; e < 16; e++) begin
       reach(first + e);
       script[first + e].tbl_wr = 1'b1;
       script[first + e].tbl_addr = 4'(e);
-      script[first + e].tbl_wdata = case_table[e];
+      script[first + e].tbl_wdata = case_table[p][e];
     end
   endfunction
 
@@ -695,7 +692,7 @@ module pdp_slice_tb;
     end
     traffic_base = RESET_CYCLES + 1 + 48 + 4;
     reach(traffic_base);
-    write_table(RESET_CYCLES + 17);
+    write_table(RESET_CYCLES + 17, 0);
 
     last_word = -1;
     last_region = 1;
@@ -728,8 +725,11 @@ module pdp_slice_tb;
         end
         void'(place(f));
         for (int p = 1; p < pass_count; p++)
-          if (r == pass_record[p])
+          if (r == pass_record[p]) begin
             pass_edge[p] = start_word(f);
+            if (case_table[p] != case_table[p - 1])
+              write_table(start_word(f) - PASS_GAP / 2, p);
+          end
 
         // vec_tx_ready low from the start of a long frame, so that its vector waits
         stall = pass_stall[frame_pass[f]];
@@ -808,7 +808,7 @@ module pdp_slice_tb;
     void'(place(f));
     if (start_word(f) != e + 1)
       abort("the first frame after a reset is not at the first edge taken");
-    write_table(e + 24);
+    write_table(e + 24, 0);
     for (int r = 1; r < last; r++) begin
       extra = 0;
       if (r == 1 && last_word + 1 + rec_idle(1) < e + 44)
@@ -1821,6 +1821,7 @@ module pdp_slice_tb;
       "basic": begin
         add_pass("basic", 20, READY_ALWAYS);
         add_pass("fast_return", 2, READY_ALWAYS);
+        add_pass("end_protocols", 20, READY_ALWAYS);
       end
       "bus_errors": begin
         add_pass("bus_errors", 20, READY_ALWAYS);

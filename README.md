@@ -48,14 +48,30 @@ ended with 0 overflow in T9 but with 5 in T10 and did not end in T8, the top's d
 timing, the top's IR drop, and the kit-update ECO. Nothing is signed off.
 
 Mutants that survive (numbers from the `mutants` check): slice 6 (the saturation of a waiting
-event count at 255, which no legal input reaches), 7 (a stage-2 state bit of region 1), 100
-(a stage register's reset value), and 109 (the output register's clock-gate enable held on,
-which changes only data that the specification leaves free while `vec_tx_valid` is low); top
-6 and 109 (a distributor clock gate held open, seen only in returned fields while
-`vec_rx_valid` is low), 17 (a lane register's clock gate held open, which then loads the zeros
-that an idle lane holds anyway) and 24 (the arbiter's lane select without reset, seen only in
-the first cycles of a core reset, which the specification leaves open). Slice 7 and 100 have no better
-test yet.
+event count at 255, which no legal input reaches), 7 (the done bit of region 0's parse state
+held at 0 in stage 2), 100 (stage 2's `middle_valid` reset to 1) and 109 (the output
+register's clock-gate enable held on, which changes only data that the specification leaves
+free while `vec_tx_valid` is low); top 6 and 109 (a distributor clock gate held open, seen only
+in returned fields while `vec_rx_valid` is low), 17 (a lane register's clock gate held open,
+which then loads the zeros that an idle lane holds anyway) and 24 (the arbiter's lane select
+without reset, seen only in the first cycles of a core reset, which the specification leaves
+open).
+
+Slice 7 now has a test. It shows when the table ends a parse after Ethernet with TCP or UDP as
+the end protocol: stage 3 then parses the bytes behind the Ethernet header of a frame that
+started in region 1, and the vector carries TCP or UDP fields. The `end_protocols` case in the
+`basic` run finds 12 of its vectors wrong with the mutant made by hand. The `mutants` check has
+not been run again with the new case.
+
+Slice 100 cannot be seen at the ports under the specification. Stage 2's `out_valid` rises for
+one cycle after reset with no live region, so stage 3 only marks a word in its second cycle,
+and that mark drives nothing but the clock-gate enable of the vector output register. The
+register then loads the head slot once more at the third edge after `core_rst_n` is first
+sampled high, while `vec_tx_valid` is still low and `vec_tx_data` is free, and every load that
+raises `vec_tx_valid` loads all of it again. The extra loads of stage 3's data line and
+lookback during reset are overwritten by the first word taken after reset before any stage
+reads them, and the lookback bytes of that word lie before it, where no frame taken after the
+reset can be.
 
 ## Repository
 
