@@ -328,17 +328,54 @@ small at line rate.
 Sizes
 -----
 
-The first synthesis of the full RTL (run record "Slice through global placement") gives
+The first synthesis of the full RTL (run record "Slice through global placement") gave
 59,288 cells a slice, 15,259 of them flops, with 8,611 um2 of standard cells. The plan's
 first estimate was about 14,500 flops and 28,000 other cells, and the requirements name
-about 30,000 cells. The largest units are the deparser (about 28,700 cells, with its
+about 30,000 cells. The frozen RTL gives 61,317 cells (see RTL freeze below), and its largest
+units are the deparser (about 28,700 cells, with its
 read-ahead and four 512-bit history registers for the realignment), the parser with the
-match table (14,400) and the vector builder with its eight 512-bit vector slots (10,200).
+match table (13,900) and the vector builder with its eight 512-bit vector slots (12,000).
 ``ANALYZER_STAGES`` stays at 3, which is both the smallest count allowed and the only one
-that meets the 11-cycle parse bound. The top's own logic synthesizes to about 13,600 cells
-(3,348 flops) and places at 31,000 cells with its repair buffers, against the estimate of
-18,000 to 24,000. The locked size limits (60,000 cells a slice, 36,000 in the top) are
+that meets the 11-cycle parse bound. The top's own logic synthesizes to about 23,100 cells
+(3,348 flops) and places at about 28,100 cells with its repair buffers, against the estimate
+of 18,000 to 24,000. The locked size limits (60,000 cells a slice, 36,000 in the top) are
 under the sign-off ceiling of 1.5 times those figures at both levels.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 9f1ce39, the last change to ``rtl/``. The slice outline below
+is sized from the netlist that this RTL synthesizes to, and from now on every change to the
+RTL needs a reason from a report, a review or a failing test, which its commit message and
+the run record give.
+
+.. list-table:: Frozen netlists
+   :header-rows: 1
+
+   * - figure
+     - ``pdp_slice``
+     - ``pdp_top`` (own logic, slices as blocks)
+   * - cells at synthesis
+     - 61,317
+     - 23,084
+   * - flops
+     - 15,408
+     - 3,348
+   * - standard-cell area at synthesis
+     - 8,835 um2
+     - 2,630 um2
+   * - macros
+     - nine, 2,481 um2
+     - eight slices
+   * - cells after placement (scan, port and repair buffers)
+     - 60,443 (run S9)
+     - 28,137 (run T9)
+   * - standard-cell area after placement
+     - 10,085 um2 (run S9)
+     - 3,665 um2 (run T9)
+   * - die
+     - 102.384 x 203.04 um
+     - follows from the slice (see Top below)
 
 Floorplan
 ---------
@@ -346,14 +383,15 @@ Floorplan
 Slice
 ~~~~~
 
-The slice's core must hold 8,611 um2 of cells and 2,481 um2 of macros (eight 8.36 x 33.6 um
-and one 8.36 x 28.0 um) at 56%, which needs 19,807 um2. At twice as tall as wide this is a
-core of 99.5 x 199 um. We round it to 99.36 x 198.72 um (1,840 sites by 736 rows), with a
-1.08 um margin, so the die is 101.52 x 200.88 um. The die width is 235 x 0.432 um, a common
-multiple of the M3, M5 and site pitches, and its height is 93 x 2.16 um, a multiple of the
-rows and of the M4 tracks, so copies stepped across the top stay on their tracks. The
-utilization is 56.2% at synthesis and 62.8% after placement (scan flops, port and repair
-buffers, taps).
+The slice's core must hold the frozen netlist's 8,835 um2 of cells and 2,481 um2 of macros
+(eight 8.36 x 33.6 um and one 8.36 x 28.0 um) at 56%, which needs 20,207 um2. At twice as
+tall as wide this is a core of 100.5 x 201 um. We round it to 100.224 x 200.88 um (1,856
+sites by 744 rows), with a 1.08 um margin, so the die is 102.384 x 203.04 um. The die width
+is 237 x 0.432 um, a common multiple of the M3, M5 and site pitches, and its height is 94 x
+2.16 um, a multiple of the rows and of the M4 tracks, so copies stepped across the top stay
+on their tracks. The utilization is 56.2% at synthesis and 62.8% after placement (scan
+flops, port and repair buffers, taps), and the repair after the tree and at global routing
+and the hold buffers bring it to about 72% (run S8, on the earlier 101.52 x 200.88 um die).
 
 A band 12.15 um tall along the south edge holds the ingress and deparser output
 registers. The eight buffer macros stand in two columns of four above it, banks 0 to 3 in the
@@ -384,7 +422,7 @@ BUFx2 is 0.073 um2) plus the 64 write-mask ties, about 34 um2 of cells must sit 
      - ``vec_rx_*`` spread, table, statistics, reset and ``scan_en`` in the middle,
        ``scan_in`` at the west end and ``scan_out`` at the east end
 
-The south edge carries 1,056 pins on 99 um, about 10.7 pins a micron, against 27.8 M3 and
+The south edge carries 1,056 pins on 100 um, about 10.6 pins a micron, against 27.8 M3 and
 20.8 M5 tracks a micron. The slice routes on M1 to M6 and exposes its supplies on M6.
 
 Slice port budgets
@@ -428,13 +466,15 @@ budget and the uncertainty.
 Top
 ~~~
 
-The top's outline follows from the slice abstract. Eight slices of 101.52 x 200.88 um stand in
-a row 3 um above the south edge, stepped on a 0.144 um grid that keeps their pins on the top's
-tracks, with 10 um channels between them and at both ends. Above them, after a 2 um halo, the
-strip holds the lane registers, the distributor, the AHB block, the bridge and the counters.
-The die is 901.75 x 282.15 um. The bridge stands near the AHB pins at the east end, but its
-table address and write-data registers, which feed all eight slices, are placed in the middle
-of the strip, so that no slice is more than half the strip away from them.
+The top's outline follows from the slice abstract. Eight slices of 102.384 x 203.04 um stand
+in a row 3 um above the south edge, stepped on a 0.144 um grid that keeps their pins on the
+top's tracks, with channels of 9.936 um between them and 10 um at both ends. Above them,
+after a 2 um halo, the strip holds the lane registers, the distributor, the AHB block, the
+bridge and the counters. The die is 908.66 x 284.31 um. Runs T1 to T11 were made with the
+slice's earlier 101.52 x 200.88 um outline, which gave a 901.75 x 282.15 um die. The bridge
+stands near the AHB pins at the east end, but its table address and write-data registers,
+which feed all eight slices, are placed in the middle of the strip, so that no slice is more
+than half the strip away from them.
 
 The strip is sized by horizontal routing, not by its logic. Because each lane is a merge bus
 that runs past every slice, every vertical cut through the strip carries the same load: 2 x

@@ -1,8 +1,8 @@
 # pdp_slice floorplan settings
 
 # floorplan
-export DIE_AREA = 0 0 101.52 200.88
-export CORE_AREA = 1.08 1.08 100.44 199.8
+export DIE_AREA = 0 0 102.384 203.04
+export CORE_AREA = 1.08 1.08 101.304 201.96
 export SLICE_UTILIZATION = 56
 export SLICE_MAX_UTILIZATION = 75
 export SLICE_SOUTH_BAND = 12.15

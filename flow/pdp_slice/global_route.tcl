@@ -5,3 +5,8 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M6 0.25
+
+# Setup margin at global route
+# Run S8 met setup by 7.2 ps here and missed it by 17.9 ps at sign-off with the routed wires,
+# so the repair at this stage aims 30 ps above the clock.
+set ::env(SETUP_SLACK_MARGIN) 30

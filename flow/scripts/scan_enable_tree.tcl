@@ -4,3 +4,32 @@
 # net. Free it for this step only, with the shift budget, so that the net gets its buffer tree now.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk 4000 [get_ports scan_en]
+
+# Scan output port buffers
+# The stitch runs after buffer_ports and hands each scan_out port to its chain's last flop, so
+# the port gets its buffer here, at its pin, before repair and detailed placement. insert_buffer
+# takes no port as a load, so the buffer is made in odb.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach port [get_ports scan_out*] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    utl::error FLW 938 "$name has no placed pin"
+  }
+  regsub -all {[^A-Za-z0-9]+} $name _ suffix
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$suffix]
+  set port_net [odb::dbNet_create $block port_net_$suffix]
+  set chain_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 939 "[llength [get_ports scan_out*]] scan_out ports buffered"

@@ -118,3 +118,91 @@ constant outputs were listed, which wrote ``runs/signoff.csv``:
 
 That run started before ``signoff/pending`` was written. A later ``--only electrical,slack``
 run reads the pending rows and reports both checks as open.
+
+Run S9: the frozen outline
+--------------------------
+
+The RTL is frozen at commit 9f1ce39, and its netlist (61,317 cells, 8,835 um2, and 2,481 um2
+of macros) filled S8's 99.36 x 198.72 um core to 57.3%, outside the 56% +/- 1 of the target.
+S9 sizes the core from that netlist: 100.224 x 200.88 um, a die of 102.384 x 203.04 um, which
+our floorplan check reads as 56.2% at synthesis and 62.8% after placement. The synthesized
+netlist is byte for byte S8's. S9 also carries two flow changes:
+
+* each ``scan_out`` port gets a BUFx4 port buffer, made in odb ahead of the resizer
+  (``scan_enable_tree.tcl``), since the stitch hands the port to the chain's last flop after
+  the flow's ``buffer_ports`` has run (``FLW-0939 8 scan_out ports buffered``, and detailed
+  placement legalized them);
+* the repair at global routing aims 30 ps above the clock for setup and 10 ps for hold
+  (``global_route.tcl``), because S8 met setup by 7.2 ps there and missed it by 17.9 ps at
+  sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - S8
+     - S9
+   * - placed, setup WNS (ideal clocks)
+     - -19.3 ps
+     - -36.7 ps (``vec_tx_ready`` to the vector register)
+   * - after the tree and its repair
+     - +10.1 ps setup, -23.2 ps hold
+     - +6.3 ps setup, -23.9 ps hold
+   * - global route, overflow
+     - 0
+     - 0 (99 at the fifth extra iteration, 0 after the thirtieth)
+   * - global route repair
+     - +7.2 ps setup, 749 hold buffers, hold +0.6 ps
+     - +11.5 ps setup, 379 hold buffers, hold -41.2 ps (TNS -724 ps)
+
+The global route's overflow sat in one spot, around (57, 137) um, where the tree builder
+stacked the root buffers of the 64 entry clocks of the frame status array (the flop array beside the descriptor macro) (``clkbuf_0_frame_status/
+g_entry[N].entry_clk``, BUFx12f) beside their clock gates: one gcell read 208 tracks of demand
+against 13. The router cleared it in its last iterations. The hold repair stopped on scan
+inputs of the same entries (``frame_status/g_entry[59].last_region/SI`` and others), whose
+launching flops in the chain hang on other entries' clocks. ``repair_timing`` gave up on them
+(RSZ-0064). They are short shift paths, so a delay cell on each scan input, inserted ahead of
+the detailed route, is the planned fix.
+
+The route after that repair (``global_route -end_incremental``), which took 107 seconds in S8,
+had not ended after 70 minutes, one core busy and nothing in the log, and S9 was stopped there.
+With no database from it, the detailed route on the frozen outline was left to the next pass.
+
+The tree builder puts its non-default rule (wider spacing) on the root nets of the gated
+clocks, and the global router dropped it again on the frame status array's clocks to relieve
+congestion (``GRT-0273 Disabled NDR (to reduce congestion) for net:
+clknet_0_frame_status/g_entry[38].entry_clk``). Run S9b took S9's placement through the tree
+again with ``-apply_ndr none`` and through the first global route, without its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - extra iterations to 0 overflow
+     - M2
+     - M3
+     - M5
+     - wire length
+   * - S9 (rule on the roots)
+     - 30 (99 at the fifth, 59 at the twenty-fifth)
+     - 66.5%
+     - 67.5%
+     - 53.5%
+     - 756,561 um
+   * - S9b (no rule)
+     - 3
+     - 64.8%
+     - 62.4%
+     - 57.1%
+     - 741,029 um
+
+Timing after the tree is the same in both (+6.3 ps setup, -23.9 ps hold), since the rule only
+shows in the routes. S8 had the same patch of clock gates (128 cells within 50 to 65 um in x and
+133 to 145 um in y), and its detailed route's violations were densest there. The slice's tree
+now runs without the rule (``flow/pdp_slice/cts.mk``), and the repair at global routing keeps
+S8's hold margin of 5 ps with the 30 ps setup margin.
+
+On S9b's global route, a hold repair alone (``repair_timing -hold -hold_margin 5``, in a
+scratch session, no setup repair) took hold from -35.1 to -5.3 ps with 136 buffers. What it
+left is on the vector register's data inputs, whose setup is short as well, and not on the
+scan inputs that stopped S9's repair.
