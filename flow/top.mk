@@ -13,6 +13,7 @@ SLICE_FAST_LIB ?= build/views/pdp_slice_fast.lib
 export SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
 
 TOP_WORK ?= build/pdp_top
+TOP_THREADS ?= 4
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pdp_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/pdp_top/base
 
@@ -22,8 +23,12 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 include flow/pdp_top/detail_route.mk
 
+# The slice's GDS goes into the top's, and its SRAM cells have no layout of their own.
+SLICE_GDS ?= build/pdp_slice/results/asap7/pdp_slice/base/6_final.gds
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pdp_top/config.mk \
-  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=4 "DONT_USE_CELLS=$(TOP_DONT_USE)" $(TOP_DETAIL_ROUTE)
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) "DONT_USE_CELLS=$(TOP_DONT_USE)" $(TOP_DETAIL_ROUTE) \
+  ADDITIONAL_GDS=$(SLICE_GDS) "GDS_ALLOW_EMPTY=fake.*"
 
 # The stock rules do not follow our hooks, so a stage's database goes when a hook it runs
 # has changed since.

@@ -1,0 +1,128 @@
+Top: global and detailed route, GDS and sign-off run
+====================================================
+
+Run T11 takes T10's database after the clock tree (T9's placement, the tree balanced against
+the routed S8 slice's views) through global routing, the first-pass detailed route, fill and
+GDS, and then through the top's first full ``signoff run``. The slice inside it is run S8 on
+the 101.52 x 200.88 um outline, since the frozen outline's slice (run S9) was routed in the same
+session.
+
+Global route
+------------
+
+T10 had stopped with 5 overflow after two rounds of ten extra iterations, and the router
+asked for a smaller layer adjustment:
+
+::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 30.000002% to 27%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+T11 gave the router thirty extra iterations and signals 73% of each layer. Its fifth
+iteration still read 51,995 overflow, against T10's 55,264, which showed that the new
+adjustment had not been applied: the flow sources ``FASTROUTE_TCL`` only at the floorplan,
+where the layer settings go into the database, and T11 starts from the tree's database. The
+run was stopped, ``route.mk`` now also names ``fastroute.tcl`` as ``PRE_GLOBAL_ROUTE_TCL``,
+and the second start ended with 0 overflow at its eleventh extra iteration (32 minutes in the
+router, 37 in the stage):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2572662        934681           36.33%             0 /  0 /  0
+    M3             3044589        998777           32.80%             0 /  0 /  0
+    M4             2296412        835367           36.38%             0 /  0 /  0
+    M5             2217686        520841           23.49%             0 /  0 /  0
+    M6             1546797        395844           25.59%             0 /  0 /  0
+    M7             1501958        134981            8.99%             0 /  0 /  0
+    Total         13180104       3820491           28.99%             0 /  0 /  0
+
+At its tenth iteration two gcells were one track over, both at the bottom of the strip next to
+the lane registers (x = 457 to 460 um, y = 211 to 217 um). In the early iterations most of the
+overflow sat on lane chain nets pushed into gcells over the slices, where no horizontal track
+is free. The strip holds its average load with room to spare (M4 36%, M6 26%), so its height
+stays at 75 um, and the margin that decides convergence is the local one at the lane
+registers.
+
+Detailed route and GDS
+----------------------
+
+The detailed route is capped at the router's second iteration, as for the slice. At 6 threads
+the first iteration took 71 minutes, the second 102, with a peak of 19.1 GB:
+
+::
+
+    iteration 0   [INFO DRT-0199]   Number of violations = 19298.
+    iteration 1   [INFO DRT-0199]   Number of violations = 2419.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     50      0     76      0     16      0      5      0
+    EOL                  0    185      0     39      0     41      0      5      0      0      0      0
+    Metal Spacing        0     31      0    480      0     77      0      8      0      4      0      1
+    Recheck              2     66      0     66      0     12      0      0      0      0      0      0
+    Short                0     96      3     94      3     59      0      3      0      0      0      0
+    eolKeepOut           0    669      0    129      0    184      0     15      0      0      0      0
+
+The final report then stopped on the power grid (``[ERROR PSM-0021] Resistance map constains
+invalid values``, after ``M8 has zero resistance``): the platform gives M8 and M9, which carry
+only the top's supplies, no resistance. ``flow/pdp_top/final_report.tcl`` now sets the
+extraction rules' values on both as ``PRE_FINAL_REPORT_TCL``. The database, netlist and SPEF of
+the stage had been written before the stop, and the GDS was merged afterwards. The flow had no
+layout for the slice's abstract, so it is now given the slice's GDS (``SLICE_GDS`` in
+``flow/top.mk``), and T11's GDS (228 MB) holds S8's.
+
+.. image:: ../pictures/pdp_top_routed_t11.png
+   :alt: pdp_top after the first detailed route; the slices are shown as their abstracts
+
+Sign-off run
+------------
+
+``signoff run signoff/pdp_top.toml -j 8 --record``, on T11's database and GDS with S8's
+routed slice views, at the same time as our own flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause and next step
+   * - slack
+     - setup -872.5 ps at SS (2,302 of 12,522 endpoints), -545.6 ps at TT, -346.2 ps at FF;
+       output setup -132.7 ps on ``pipe_tx*``; hold -155.2 ps at SS (342 endpoints) and output
+       hold -3.8 ps on ``tm*_bytes``
+     - the worst path runs from a lane's grant register through three AO21 merge hops, each
+       driving 33 to 44 fF of routed wire (about 0.3 ns a hop). The tree stage's repair met
+       +10.1 ps with placement parasitics, and the repair at global routing was skipped for
+       its run time (``SKIP_INCREMENTAL_REPAIR``), so nothing repaired the routed strip. The
+       hold misses are the distributor's scan inputs. The top needs its repair with global-route
+       parasitics back, at a run time that fits, before it routes again.
+   * - electrical
+     - slew over 320 ps on 9,152 pins (worst 982 ps), capacitance over the limit on 245 pins
+     - the same missing repair
+   * - lvs
+     - 143 shorts, VDD to VSS among them
+     - the capped top route (2,419 violations) and S8's own shorts inside the slice GDS
+   * - ir
+     - static drop 20.5% on VDD (143 mV at a strip cell near (354, 206) um) and 2.6% on VSS,
+       against 2.0%
+     - not yet read; the VDD to VSS short that LVS finds comes first
+   * - structure
+     - the eight ``tm*_sop[1]`` are constant; 730 inputs are unread
+     - by the specification (frames leave in region 0; only the written-back fields of
+       ``pipe_rx*_data`` are forwarded); to be listed under ``[[allow]]`` with those reasons
+   * - crossings
+     - 85 crossings without an entry
+     - the bridge's synchronizers and held words need their ``[[crossing]]`` entries; each
+       slice's ``vec_tx_data[15]``, tied low inside the slice, has no clock in the view
+   * - macros
+     - the slice LEF differs from the one in the database in its obstructions
+     - T11 reuses T9's floorplan, made with the clock-tree abstract; the next top run reads the
+       frozen slice's routed abstract from the floorplan on
+
+Passed: lock, size, design, placement, equivalence and rtl (with ``scan_en`` at 0), bench (13
+items), coverage, grid, parasitics, corners, gate-level simulation, mutants (survivors 6, 17,
+24 and 109 as before) and power. The slice counts in power with the 101.5 mW of its own run.
+
+Flat timing (``make checks-flat``, our own script with both netlists and their SPEFs) read
+setup -873.4 ps and hold -154.9 ps in the functional mode at the slow corner, within 1 ps of
+sign-off's figures from the slice's timing views.

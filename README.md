@@ -8,44 +8,51 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_slice after its first detailed route](runs/pictures/pdp_slice_routed_s8.png)
+![pdp_slice after its first detailed route (run S8)](runs/pictures/pdp_slice_routed_s8.png)
 
 ## Status
 
-First full pass, under way. Both levels are placed at 1.0 GHz within the timing bar of the
-trial netlist. The slice has a GDS from a first-pass detailed route, capped at two router
-iterations, and its first full `signoff run` (run S8), which fails on the route's violations
-and shorts and on small timing misses. Every miss stands in `signoff/pending`. The top has
-been through its own clock tree, repair and a global route without overflow (run T9) against
-clock-tree views of the slice, and through its tree again against the routed slice's views
-(run T10). Nothing is signed off. Figures are from the runs named, at the commits given in
-the run table (`runs/README.md`).
+First full pass, under way, with the RTL frozen (commit 9f1ce39, see the implementation plan,
+section "RTL freeze"). Nothing is signed off. Figures are from the runs named, at the commits
+given in the run table (`runs/README.md`).
+
+- The slice outline is now sized from the frozen netlist: 102.384 x 203.04 um, 56.2% at
+  synthesis. On it the slice is placed and globally routed (runs S9, S9b), but not yet routed
+  in detail. Its GDS and full `signoff run` are still those of run S8 on the earlier
+  101.52 x 200.88 um outline, whose capped route fails on its violations and shorts and on
+  small timing misses.
+- The top has its first GDS and full `signoff run` (run T11), from a detailed route capped at
+  two router iterations (2,419 violations left), built against S8's routed views. It is rebuilt
+  on the frozen slice once that slice is routed.
+- Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off on the routed slice: setup -17.9 ps at SS (32 endpoints), hold -1.5 ps at FF (8 endpoints); global route +7.2 ps, placed -19.3 ps | run S8 |
-| clock, top | 1.0 GHz | placed +2.3 ps (T9); after its own trunk, tap balance and repair against the routed slice's views +10.1 ps setup and -15.3 ps hold (T10, flow's estimate) | runs T9, T10 |
+| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off on the routed slice: setup -17.9 ps at SS (32 endpoints), hold -1.5 ps at FF (8 endpoints) | run S8 |
+| clock, top | 1.0 GHz | sign-off on the routed top: setup -872.5 ps at SS (2,302 endpoints, the lane merge chains), hold -155.2 ps (342 endpoints); +10.1 ps setup and -15.3 ps hold after its tree with placement parasitics (T10) | run T11 |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S8 |
 | throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 9f1ce39 |
-| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,317 at synthesis (54,799 logic cells as sign-off counts them) | run S8 |
-| top cells | about 18,000 planned (limit file 36,000) | 13,586 at synthesis (own logic, slices as blocks) | top synthesis, commit ff02788 |
-| slice utilization | 56% at RTL freeze | 57.3% at synthesis, 71.8% routed (cells, hold buffers and taps with the macros) | run S8, `make checks-slice-targets` and sign-off |
-| slice outline | twice as tall as wide | 101.52 x 200.88 um die | run S2 |
-| top outline, channels | 10 um or less | 901.75 x 282.15 um die, 10 um channels, 75 um strip | top floorplan, commit ff02788 |
-| top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree and 3,252 hold buffers, M2 37%, M4 37%, M6 25% used | run T9 |
+| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,317 at synthesis (54,799 logic cells as sign-off counts them), 60,443 placed | runs S8, S9 |
+| top cells | about 18,000 planned (limit file 36,000) | 23,084 at synthesis (own logic, slices as blocks), 31,017 routed | T10 synthesis, run T11 |
+| slice utilization | 56% at RTL freeze | 56.2% at synthesis and 62.8% placed on the frozen outline (S9); 71.8% routed on the earlier outline (S8) | runs S9 (floorplan check), S8 (`make checks-slice-targets`) |
+| slice outline | twice as tall as wide | 102.384 x 203.04 um die | run S9 |
+| top outline, channels | 10 um or less | 901.75 x 282.15 um die with S8's slices, channels 9.936 um, 75 um strip; 908.66 x 284.31 um with the frozen slice (derived, not yet built) | run T11, `make checks-top-targets` |
+| top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree and 2,166 hold buffers (M2 36%, M4 36%, M6 26%, M7 9%) | run T11 |
 | slice routing | clean | 4,097 router violations after two iterations, 51 DRC markers, 168 shorts | run S8 |
-| SLVT share | 32% of cells or less | slice 11.7% routed | run S8, `make checks-slice-targets` |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.65% (4.54 mV), with the stated macro power; top not run | run S8 sign-off |
-| routing layers | slice M1 to M6, top M1 to M7 | slice wires on M2 to M6 | run S8, `make checks-slice-targets` |
-| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 93.3% (control 90.0%); top: 9 runs pass, coverage 96.8% lines and 94.9% branches, mutants 27 of 30 and 19 of 20 | sign-off run S8 (slice), `signoff run --only` at commit bab6126 (top) |
+| top routing | clean | 2,419 router violations after two iterations | run T11 |
+| SLVT share | 32% of cells or less | slice 11.7% routed (S8), top 14.7% routed (T11) | `make checks-slice-targets checks-top-targets` |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.65% (4.54 mV), with the stated macro power; top 20.5% on VDD and 2.6% on VSS, with VDD shorted to VSS in the same run's LVS | run S8 sign-off, run T11 sign-off |
+| routing layers | slice M1 to M6, top M1 to M7 | slice wires on M2 to M6 (S8); top signal wires on M1 to M7, supplies up to M9 (T11) | `make checks-slice-targets checks-top-targets` |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode at SS: setup -873.4 ps, hold -154.9 ps (the same paths as sign-off's) | `make checks-flat` on T11 with S8 |
+| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 93.3% (control 90.0%); top: 13 bench items pass, coverage and mutants pass (survivors 6, 17, 24, 109) | sign-off runs S8 (slice) and T11 (top) |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,926 flops) and four-state reset passes on the routed database; top: 12 chains shift and four-state reset passes on the placed database | `make slice-scan-sim slice-four-state GATE_SLICE_STAGE=6_final` on run S8; `make gate-sims` on run T4 |
 
-Open: a clean detailed route of the slice (the capped route ends at 4,097 violations, with M2
-and M3 crowded at 71.8% utilization, so the outline or the placement changes first), the
-routed slice's small setup and hold misses (for the ECO), the scan_out port buffers, the top's
-hold after its tree against the routed slice's views (-15.3 ps), the top's global route, which
-ended with 0 overflow in T9 but with 5 in T10 and did not end in T8, the top's detailed route, GDS and sign-off run, flat
-timing, the top's IR drop, and the kit-update ECO. Nothing is signed off.
+Open: the detailed route of the slice on the frozen outline and its sign-off run, then the top
+on that slice; the slice's route quality (S8's violations were densest at the frame status
+array's clock gates, whose non-default rule the tree no longer applies); the rtl check's
+pairing of registers that synthesis renames or merges; the top's crossing list and structure
+allowances; the top's hold after its tree (-15.3 ps); the ECO on the routed databases and the
+kit-update ECO.
 
 Mutants that survive (numbers from the `mutants` check): slice 6 (the saturation of a waiting
 event count at 255, which no legal input reaches), 7 (the done bit of region 0's parse state
@@ -104,7 +111,10 @@ installed ORFS is used as it is.
 | `make slice-check`, `make top-check` | placement and floorplan checks of a placed level |
 | `make top-route` | the top's strip through global routing |
 | `make gate-sims`, `make gate-sims-bad` | gate-level scan shift through every chain and four-state reset of both levels, and each check once on a planted fault |
-| `make top-cts`, `make top-groute` | the top through its own clock trunk, the tree below its taps and timing repair, then the flow's global route with repair (needs the slice's views from its clock-tree stage or later) |
+| `make top-cts`, `make top-groute` | the top through its own clock trunk, the tree below its taps and timing repair, then the flow's global route (needs the slice's views from its clock-tree stage or later) |
+| `make top-final` | the top through detailed routing, fill and GDS, with the slice's GDS merged in |
 | `make slice-final` | the slice through clock tree, routing, fill and GDS |
 | `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the routed slice (or the stage named by `SLICE_VIEW_STAGE`) |
-| `make checks-slice-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels |
+| `make checks-slice-targets`, `make checks-top-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels; `make checks-bad` runs each once on a broken input |
+| `make slice-picture`, `make top-picture` | layout pictures of the routed levels |
+| `make signoff` | every level from its sources to GDS, then `signoff run` on both levels and our own checks and gate-level runs, with a pass or fail line for each (hours, outside CI) |
