@@ -78,7 +78,16 @@ Sign-off run
 ------------
 
 ``signoff run signoff/pdp_top.toml -j 8 --record``, on T11's database and GDS with S8's
-routed slice views, at the same time as our own flat timing:
+routed slice views, at the same time as our own flat timing. The run was stopped after 90
+minutes, before the routing and DRC checks had finished, so it gave no verdict and wrote no
+row to ``runs/signoff.csv``. Its other checks had ended:
+
+::
+
+    PASS lock; N/A frozen, rebuilt, antenna; PASS size; FAIL structure; PASS design;
+    FAIL crossings; PASS placement, equiv, rtl, bench, coverage, grid; FAIL macros;
+    PASS parasitics, corners; FAIL slack, electrical; PASS gatesim, mutants, power;
+    FAIL lvs, ir; PASS exceptions; FAIL clocks; PASS constrained, sdc
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +111,11 @@ routed slice views, at the same time as our own flat timing:
    * - lvs
      - 143 shorts, VDD to VSS among them
      - the capped top route (2,419 violations) and S8's own shorts inside the slice GDS
+   * - clocks
+     - port-register skew 72.6 ps against 50 at SS (331 of 1,372 port registers, the
+       distributor's fields), clock slew up to 291 ps on 187 pins at TT
+     - the trunk and taps were balanced with placement parasitics; the next run repairs the
+       clock nets with the routed ones
    * - ir
      - static drop 20.5% on VDD (143 mV at a strip cell near (354, 206) um) and 2.6% on VSS,
        against 2.0%
@@ -121,8 +135,9 @@ routed slice views, at the same time as our own flat timing:
 
 Passed: lock, size, design, placement, equivalence and rtl (with ``scan_en`` at 0), bench (13
 items), coverage, grid, parasitics, corners, gate-level simulation, mutants (survivors 6, 17,
-24 and 109 as before) and power. The slice counts in power with the 101.5 mW of its own run.
+24 and 109 as before), power, exceptions, constrained and sdc. The slice counts in power with the 101.5 mW of its own run.
 
 Flat timing (``make checks-flat``, our own script with both netlists and their SPEFs) read
 setup -873.4 ps and hold -154.9 ps in the functional mode at the slow corner, within 1 ps of
-sign-off's figures from the slice's timing views.
+sign-off's figures from the slice's timing views, and -346.4 ps and -153.6 ps at the fast
+corner. Its shift-mode sessions were stopped with the sign-off run, before they ran.

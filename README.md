@@ -21,9 +21,11 @@ given in the run table (`runs/README.md`).
   in detail. Its GDS and full `signoff run` are still those of run S8 on the earlier
   101.52 x 200.88 um outline, whose capped route fails on its violations and shorts and on
   small timing misses.
-- The top has its first GDS and full `signoff run` (run T11), from a detailed route capped at
-  two router iterations (2,419 violations left), built against S8's routed views. It is rebuilt
-  on the frozen slice once that slice is routed.
+- The top has its first GDS (run T11), from a detailed route capped at two router iterations
+  (2,419 violations left), built against S8's routed views, and a `signoff run` that was
+  stopped before its routing and DRC checks ended, so it has no verdict. It fails on timing
+  (nothing repaired the routed strip), LVS, IR drop, clocks, structure and crossings. It is
+  rebuilt on the frozen slice once that slice is routed.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
@@ -43,7 +45,7 @@ given in the run table (`runs/README.md`).
 | SLVT share | 32% of cells or less | slice 11.7% routed (S8), top 14.7% routed (T11) | `make checks-slice-targets checks-top-targets` |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.65% (4.54 mV), with the stated macro power; top 20.5% on VDD and 2.6% on VSS, with VDD shorted to VSS in the same run's LVS | run S8 sign-off, run T11 sign-off |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M2 to M6 (S8); top signal wires on M1 to M7, supplies up to M9 (T11) | `make checks-slice-targets checks-top-targets` |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode at SS: setup -873.4 ps, hold -154.9 ps (the same paths as sign-off's) | `make checks-flat` on T11 with S8 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -873.4 ps and hold -154.9 ps at SS, -346.4 ps and -153.6 ps at FF (the same paths as sign-off's) | `make checks-flat` on T11 with S8 |
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 93.3% (control 90.0%); top: 13 bench items pass, coverage and mutants pass (survivors 6, 17, 24, 109) | sign-off runs S8 (slice) and T11 (top) |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,926 flops) and four-state reset passes on the routed database; top: 12 chains shift and four-state reset passes on the placed database | `make slice-scan-sim slice-four-state GATE_SLICE_STAGE=6_final` on run S8; `make gate-sims` on run T4 |
 

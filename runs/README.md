@@ -31,4 +31,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T10 | bae5ea0 (T9's placement, routed S8 views) | pdp_top | global route, failed (GRT-0116) | +10.1 (after the tree and repair) | 0 | -15.3 (2,166 hold cells) | 5 after two rounds (55,264 at the fifth extra iteration) | not run | not read | [top placement](records/top_placement.rst) |
 | S9 | RTL 9f1ce39, frozen outline (102.384 x 203.04 um) | pdp_slice | global route; its route after repair did not end and the run was stopped | -36.7 (placed), +6.3 (tree), +11.5 (global route repair, margin 30) | 0 (global route repair) | -41.2 after 379 hold buffers (margin 10) | 0 (99 at the fifth extra iteration, 0 after the thirtieth) | not run | 10,085 + 2,481 placed | [slice route](records/slice_route.rst) |
 | S9b | S9's placement, clock tree without the non-default rule | pdp_slice | global route without repair (experiment) | +6.3 (tree) | not read | -23.9 (tree) | 0 after three extra iterations | not run | not read | [slice route](records/slice_route.rst) |
-| T11 | T10's tree database (routed S8 views), global route settings of this session | pdp_top | detailed route capped at two iterations, fill and GDS; full sign-off run | see the record | see the record | see the record | 0 (eleventh extra iteration) | see the record | not read | [top route](records/top_route.rst) |
+| T11 | 79eb079 (T10's tree database, routed S8 views) | pdp_top | detailed route capped at two iterations, fill and GDS; sign-off run stopped before routing and DRC ended | -872.5 (sign-off, SS) | not read | -155.2 (sign-off, SS) | 0 (eleventh extra iteration) | 2,419 router violations, LVS 143 shorts | 3,957 + 163 taps + 8 slices routed | [top route](records/top_route.rst) |
