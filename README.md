@@ -69,8 +69,8 @@ open).
 Slice 7 now has a test. It shows when the table ends a parse after Ethernet with TCP or UDP as
 the end protocol: stage 3 then parses the bytes behind the Ethernet header of a frame that
 started in region 1, and the vector carries TCP or UDP fields. The `end_protocols` case in the
-`basic` run finds 12 of its vectors wrong with the mutant made by hand. The `mutants` check has
-not been run again with the new case.
+`basic` run finds 12 of its vectors wrong with the mutant made by hand, and 7 no longer
+survives in the `mutants` check of the CI test run on commit 9e95eca.
 
 Slice 100 cannot be seen at the ports under the specification. Stage 2's `out_valid` rises for
 one cycle after reset with no live region, so stage 3 only marks a word in its second cycle,
