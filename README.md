@@ -56,7 +56,7 @@ pairing of registers that synthesis renames or merges; the top's crossing list a
 allowances; the top's hold after its tree (-15.3 ps); the ECO on the routed databases and the
 kit-update ECO.
 
-Mutants that survive (numbers from the `mutants` check): slice 6 (the saturation of a waiting
+Mutants that survived the `mutants` checks of run S8 (slice) and run T11 (top): slice 6 (the saturation of a waiting
 event count at 255, which no legal input reaches), 7 (the done bit of region 0's parse state
 held at 0 in stage 2), 100 (stage 2's `middle_valid` reset to 1) and 109 (the output
 register's clock-gate enable held on, which changes only data that the specification leaves
