@@ -34,12 +34,12 @@ top-early: top-synth
 	signoff run signoff/pdp_top.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/pdp_top.early
 
 # Slice views for the top, one corner in each session: with several corners loaded, the fast
-# view would get the slow clock-to-output. They come from the routed slice unless
+# view would get the slow clock-to-output. They come from the slice's last ECO round unless
 # SLICE_VIEW_STAGE names an earlier database (3_place for the early checks in CI). The stamp
 # file makes a change of stage rewrite them.
 VIEWS = build/views
-SLICE_VIEW_STAGE ?= 6_final
-SLICE_VIEW_DB = $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
+SLICE_VIEW_STAGE ?= eco
+SLICE_VIEW_DB = $(if $(filter eco,$(SLICE_VIEW_STAGE)),$(SLICE_ECO_FINAL),$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb)
 SLICE_VIEW_FILES = $(VIEWS)/pdp_slice.lef $(VIEWS)/pdp_slice_slow.lib $(VIEWS)/pdp_slice_typical.lib $(VIEWS)/pdp_slice_fast.lib
 
 $(VIEWS)/stage-%:
@@ -62,7 +62,7 @@ $(SLICE_VIEW_FILES) &: $(SLICE_VIEW_DB) $(VIEWS)/stage-$(SLICE_VIEW_STAGE) const
 # the slice database that the views come from, then the views
 .PHONY: slice-views
 slice-views:
-	$(MAKE) $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,slice-final)
+	$(MAKE) $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,$(if $(filter eco,$(SLICE_VIEW_STAGE)),slice-eco,slice-final))
 	$(MAKE) $(SLICE_VIEW_FILES)
 
 # Every level from its sources to GDS, then the sign-off command and our own scripts on the
@@ -74,12 +74,13 @@ SIGNOFF_STEPS = \
   "top_signoff:signoff run signoff/pdp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_top" \
   "checks:$(MAKE) checks" \
   "checks_bad:$(MAKE) checks-bad" \
-  "gate_sims:$(MAKE) gate-sims GATE_SLICE_STAGE=6_final GATE_TOP_STAGE=6_final" \
-  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_STAGE=6_final GATE_TOP_STAGE=6_final"
+  "gate_sims:$(MAKE) gate-sims GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_STAGE=6_final" \
+  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_STAGE=6_final"
 
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-final SLICE_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) slice-eco
 	$(MAKE) slice-views
 	$(MAKE) top-final
 	@mkdir -p build/signoff
@@ -97,7 +98,7 @@ signoff:
 # routed layout pictures (runs/pictures takes a copy of the ones that a record cites)
 .PHONY: slice-picture top-picture
 slice-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SLICE_RESULTS)/6_final.odb PICTURE_FILE=$(SLICE_WORK)/pdp_slice_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SLICE_ECO_FINAL) PICTURE_FILE=$(SLICE_WORK)/pdp_slice_routed.png \
 	  PICTURE_RESOLUTION=0.25 openroad -no_init -no_splash -exit flow/scripts/routed_picture.tcl
 
 top-picture:

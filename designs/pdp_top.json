@@ -52,7 +52,8 @@
       "+test=packing +latency=1",
       "+test=second_vector",
       "+test=hreset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=reset_backlog"
     ]
   },
   "spec": "doc/interface.rst",

@@ -697,7 +697,10 @@ least 16 cycles of both clocks. A reset of one domain leaves the other domain wo
   and the core side of the bridge. It reaches the slices through two register stages in the
   top and one in the slice (K = 3): when ``core_rst_n`` is first sampled high at edge e,
   the first word taken on ``mac<k>_*`` is the one sampled at edge e + 3, and returned vectors
-  on ``pipe_rx`` are taken from edge e + 2. The pipe lanes carry nothing before then.
+  on ``pipe_rx`` are taken from edge e + 2. The pipe lanes carry nothing before then. The
+  same two stages delay the start of a reset: when ``core_rst_n`` is first sampled low at
+  edge e, a vector granted before the arbiter clears can still leave in cycle e + 3, and no
+  lane carries a vector from cycle e + 4 on.
 * ``hresetn`` clears the AHB front end and the ``hclk`` side of the bridge directly, so a
   transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is
   taken. A core-domain write in flight when ``hresetn`` is asserted is carried out in full or

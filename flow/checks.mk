@@ -4,7 +4,7 @@
 CHECKS = build/checks
 CHECKS_BAD = $(CHECKS)/bad
 CHECKS_THREADS = 4
-CHECKS_SLICE_ROUTED = $(SLICE_RESULTS)/6_final.odb
+CHECKS_SLICE_ROUTED = $(SLICE_ECO_FINAL)
 CHECKS_TOP_ROUTED = $(TOP_RESULTS)/6_final.odb
 
 # a level's flow settings: level, variable

@@ -16,7 +16,6 @@ ECO_HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 SLICE_ECO_WORK ?= build/pdp_slice
 SLICE_ECO_RESULTS = $(SLICE_ECO_WORK)/results/asap7/pdp_slice
 SLICE_ECO_INPUT ?= $(SLICE_ECO_RESULTS)/base/6_final.odb
-SLICE_KIT_INPUT ?= $(SLICE_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
 SLICE_ECO_SPEF ?=
 TOP_ECO_WORK ?= build/pdp_top
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/pdp_top
@@ -59,14 +58,34 @@ endef
 kit-update:
 	python3 eco/kit_update.py $(KIT_DIR)
 
-slice-eco:
-	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(SLICE_ECO_RESULTS)/$(ECO_VARIANT),$(SLICE_ECO_INPUT),$(SLICE_ECO_SPEF),$(ECO_SETTINGS))
+# Slice ECO rounds, each on the result of the one before. One round of timing repair on run
+# S12 left 10 endpoints short of setup, and a second met slack at every corner. Both left
+# slew over the limit at the fast corner on one net of 39 loads, so the third round repairs
+# slew and capacitance as well. A round is redone when its input is newer or its scripts'
+# content has changed.
+SLICE_ECO_ROUNDS = eco eco2 eco3
+SLICE_ECO_FINAL = $(SLICE_ECO_RESULTS)/eco3/6_final.odb
+ECO_STAGE_INPUTS = 6_final.odb=flow/scripts/eco_repair.tcl,flow/scripts/eco_extract.tcl
+
+slice-eco: slice-final
+	@for round in $(SLICE_ECO_ROUNDS); do python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS); done
+	$(MAKE) --no-print-directory $(SLICE_ECO_FINAL)
+	@for round in $(SLICE_ECO_ROUNDS); do python3 flow/stage_inputs.py record $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS); done
+
+$(SLICE_ECO_RESULTS)/eco/6_final.odb: $(SLICE_ECO_INPUT)
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=eco,$(SLICE_ECO_RESULTS)/eco,$<,$(SLICE_ECO_SPEF),$(ECO_SETTINGS))
+
+$(SLICE_ECO_RESULTS)/eco2/6_final.odb: $(SLICE_ECO_RESULTS)/eco/6_final.odb
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=eco2,$(SLICE_ECO_RESULTS)/eco2,$<,,$(ECO_SETTINGS))
+
+$(SLICE_ECO_RESULTS)/eco3/6_final.odb: $(SLICE_ECO_RESULTS)/eco2/6_final.odb
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=eco3,$(SLICE_ECO_RESULTS)/eco3,$<,,$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1)
 
 slice-kit-eco: kit-update
-	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$(SLICE_KIT_INPUT),,$(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt)
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$(SLICE_ECO_FINAL),,$(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt)
 
 top-eco:
-	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS))
+	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1)
 
 top-kit-eco: kit-update
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt)

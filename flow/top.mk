@@ -13,7 +13,7 @@ SLICE_FAST_LIB ?= build/views/pdp_slice_fast.lib
 export SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
 
 TOP_WORK ?= build/pdp_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 10
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pdp_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/pdp_top/base
 
@@ -23,8 +23,9 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 include flow/pdp_top/detail_route.mk
 
-# The slice's GDS goes into the top's, and its SRAM cells have no layout of their own.
-SLICE_GDS ?= build/pdp_slice/results/asap7/pdp_slice/base/6_final.gds
+# The GDS of the slice's last ECO round (flow/eco.mk) goes into the top's, and its SRAM cells
+# have no layout of their own.
+SLICE_GDS ?= $(basename $(SLICE_ECO_FINAL)).gds
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pdp_top/config.mk \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) "DONT_USE_CELLS=$(TOP_DONT_USE)" $(TOP_DETAIL_ROUTE) \
@@ -81,7 +82,7 @@ top-cts: top-place
 	$(TOP_FLOW) cts
 
 top-groute: top-cts
-	$(call top_stale,5_1_grt.odb,flow/pdp_top/route.mk flow/pdp_top/fastroute.tcl flow/scripts/global_route_repair.tcl)
+	$(call top_stale,5_1_grt.odb,flow/pdp_top/route.mk flow/pdp_top/fastroute.tcl flow/pdp_top/global_route_report.tcl)
 	$(TOP_FLOW) grt
 
 # detailed route, fill and GDS

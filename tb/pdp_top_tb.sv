@@ -497,6 +497,11 @@ module pdp_top_tb;
   longint  abandon_at = NEVER;
   longint  junk_at = NEVER;
 
+  // a core reset at a set edge, its quiet cycles and the ports it met waiting
+  longint  reset_edge = NEVER;
+  int      reset_quiet = 6;
+  int      backlog_ports = -1;
+
   bit      range_request = 1'b0;
   bit      range_request_after_reset = 1'b0;
   bit      range_request_empty_table = 1'b0;
@@ -782,6 +787,15 @@ module pdp_top_tb;
     fail(detail);
   endfunction
 
+  // a port certain to be a candidate in the grant cycle
+  function automatic bit port_certain(int k, longint grant_cycle);
+    int index;
+    if (lane_used_last[k] || vector_next[k] >= range_end[k]) return 1'b0;
+    index = k * MAX_RECORDS + vector_next[k];
+    if (start_edge[index] == NEVER || ready_edge(k, index) > grant_cycle) return 1'b0;
+    return !refusal_allowed(k, vector_next[k]);
+  endfunction
+
   // Round robin must grant every port that is certainly offering. A port is certain when its
   // next frame cannot have been refused and the frame's ready edge has passed. A vector held
   // by the pacing is offered at the due edge, since a waiting port's takes come exactly P
@@ -789,7 +803,6 @@ module pdp_top_tb;
   // the first certain port and lane 1 not later than the second.
   function automatic void check_grants();
     longint grant_cycle;
-    int index;
     int distance;
     int due_count;
     int due_port [2];
@@ -804,10 +817,7 @@ module pdp_top_tb;
     for (int step = 1; step <= PORTS; step++) begin
       int k;
       k = (last_granted + step) % PORTS;
-      if (lane_used_last[k] || vector_next[k] >= range_end[k]) continue;
-      index = k * MAX_RECORDS + vector_next[k];
-      if (start_edge[index] == NEVER || ready_edge(k, index) > grant_cycle) continue;
-      if (refusal_allowed(k, vector_next[k])) continue;
+      if (!port_certain(k, grant_cycle)) continue;
       distance = step - 1;
       if (due_count < 2) begin
         due_port[due_count] = k;
@@ -1157,10 +1167,11 @@ module pdp_top_tb;
     if (cycle_now == 10) checks_on = 1'b1;
 
     // core reset
+    if (cycle_now == reset_edge) core_reset_hold = 1'b1;
     if (core_reset_hold && !core_in_reset) begin
       core_rst_n <= 1'b0;
       core_in_reset = 1'b1;
-      quiet_from = cycle_now + 6;
+      quiet_from = cycle_now + reset_quiet;
       quiet_to = NEVER;
       abandon_at = cycle_now + 6;
       flush_pipe();
@@ -1175,6 +1186,13 @@ module pdp_top_tb;
       end
     end
     if (cycle_now == abandon_at) abandon_traffic();
+
+    // ports that the arbiter would have granted in its first cycle in reset, counted before
+    // this cycle's lanes move the scoreboard on
+    if (cycle_now == reset_edge + 4) begin
+      backlog_ports = 0;
+      for (int k = 0; k < PORTS; k++) backlog_ports += int'(port_certain(k, reset_edge + 2));
+    end
 
     if (checks_on) begin
       for (int k = 0; k < PORTS; k++) check_tm(k);
@@ -1940,6 +1958,44 @@ module pdp_top_tb;
     service(SERVICE_CHECK_COUNTERS, "counters after the reload");
   endtask
 
+  // A core reset while more vectors wait than the lanes can take. Sampled low at edge e, the
+  // reset clears the arbiter at e + 2 through the top's two stages, so the last grant is
+  // decided in cycle e + 1 and leaves in cycle e + 3. From cycle e + 4 on the lanes must be
+  // idle, and so must tm<k>_valid, since the slices' outputs clear at e + 3.
+  task automatic run_reset_backlog();
+    longint last_bound;
+    int reset_cycles;
+
+    for (int k = 0; k < PORTS; k++) case_name[k] = $sformatf("workload_port%0d", k);
+    load_cases();
+    service(SERVICE_LOAD_VALID_ENTRIES, "table load");
+    core_cycles(20);
+
+    // every port starts a frame in the same word, so eight vectors meet two lanes
+    burst_ports[0] = '1;
+    burst_count = 1;
+    for (int k = 0; k < PORTS; k++) set_range(k, 0, 1);
+    reset_quiet = 4;
+    launch(1'b0, 1'b0);
+
+    // The arbiter's first cycle in reset is the one by which every slice must offer.
+    last_bound = 0;
+    for (int k = 0; k < PORTS; k++)
+      if (offer_bound(k * MAX_RECORDS) > last_bound) last_bound = offer_bound(k * MAX_RECORDS);
+    reset_edge = last_bound - 2;
+    while (!core_in_reset) @(posedge core_clk);
+
+    reset_cycles = int'(16.0 * 2.5 / period_ns) + 8;
+    if (reset_cycles < 24) reset_cycles = 24;
+    core_cycles(reset_cycles);
+    core_reset(1'b0);
+    wait_status(1'b1);
+    burst_count = 0;
+
+    $display("the core reset met %0d ports waiting for a lane", backlog_ports);
+    if (backlog_ports < 1) fail("no port was waiting for a lane when the arbiter went into reset");
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1958,6 +2014,7 @@ module pdp_top_tb;
       "second_vector": run_second_vector();
       "hreset": run_hreset();
       "core_reset": run_core_reset();
+      "reset_backlog": run_reset_backlog();
       default: give_up($sformatf("unknown test %s", test));
     endcase
 

@@ -47,6 +47,11 @@ proc slack_row { stage } {
   return [join $row "\n"]
 }
 
+proc electrical_row { stage } {
+  return [format "| %-15s | %15d | %22d |" $stage [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
 # design, constraints and wire RC
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -171,6 +176,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
   }
+}
+
+# slew and capacitance
+# Only with ECO_REPAIR_DESIGN set. With the extracted parasitics it visits the slice's 75,000
+# nets in under a minute.
+set electrical_rows [list [electrical_row "routed"]]
+if { [env_or ECO_REPAIR_DESIGN 0] } {
+  log_cmd repair_design
+  lappend electrical_rows [electrical_row "design repaired"]
 }
 
 # timing repair
@@ -349,6 +363,7 @@ log_cmd write_spef $::env(RESULTS_DIR)/eco_rerouted.spef
 read_parasitics $::env(RESULTS_DIR)/eco_rerouted.spef
 lappend slack_table [slack_row "rerouted"]
 puts [lindex $slack_table end]
+lappend electrical_rows [electrical_row "rerouted"]
 
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
 puts $report "ECO round on $::env(ECO_INPUT_DB)"
@@ -357,6 +372,10 @@ puts $report "constraints $sdc, setup margin $setup_margin, hold margin $hold_ma
 puts $report "| stage          | corner |     setup |   setup TNS |      hold |    hold TNS |"
 puts $report "|----------------|--------|-----------|-------------|-----------|-------------|"
 puts $report [join $slack_table "\n"]
+puts $report ""
+puts $report "| stage           | slew violations | capacitance violations |"
+puts $report "|-----------------|-----------------|------------------------|"
+puts $report [join $electrical_rows "\n"]
 puts $report ""
 puts $report "| cells added | cells resized | kit swaps | cells removed | cells moved | nets routed | other nets rerouted | route violations |"
 puts $report "|-------------|---------------|-----------|---------------|-------------|-------------|---------------------|------------------|"
