@@ -417,3 +417,92 @@ buffer in stage 2's IP analyzer and of its clone), which the ECO round does not 
 it runs only ``repair_timing``. LVS, DRC, routing, IR drop, the rtl check, gate-level
 simulation and mutants pass as well. Its clock, exception, constraint and SDC checks had not
 ended when this pass closed, so that run has no verdict.
+
+Third round, and the ECO in the build
+-------------------------------------
+
+The slew misses at FF all sit on one net, the input of ``place6604`` in stage 2's IP
+analyzer, its clone and 37 gate inputs. ``eco_repair.tcl`` now runs ``repair_design`` ahead
+of the timing repair when ``ECO_REPAIR_DESIGN`` is set. A trial in a scratch session on the
+second round's database, with the same extracted parasitics, found the one net and buffered it
+in 45 seconds (``RSZ-0034 Found 1 slew violations``, ``RSZ-0038 Inserted 1 buffers in 1
+nets``), with setup unchanged. ``make slice-eco`` now runs all three rounds, each on the one
+before it, and only the third sets ``ECO_REPAIR_DESIGN``. The first two rounds are kept as they
+ran: the only lines added to their script count violations. A round is redone when its input
+is newer or its scripts' content has changed (``flow/stage_inputs.py``, as for the flow's
+stages). ``make signoff``, the slice's sign-off configuration, its views for the top, our
+target checks and the gate-level runs all take the third round's database.
+
+The third round (variant ``eco3``, 63 minutes at 4 threads, 25 of them in the router) added
+the slew buffer and three hold buffers and routed 8 nets, with no router violation:
+
+::
+
+    | stage           | slew violations | capacitance violations |
+    | routed          |              39 |                      0 |
+    | design repaired |               0 |                      0 |
+    | rerouted        |               0 |                      0 |
+
+By its own extraction setup at SS is +12.8 ps, and hold reads -4.4 ps at SS as after the
+second round. The repair mends that hold path by its estimate in every round (+5.1 ps), and the
+routed wires take the gain back each time. Sign-off times hold with its own extraction and
+derates and has passed it since the first round. The flow's final report reads 0.85% static
+drop.
+
+Our target check on the third round's database reads 70.6% routed utilization (56.2% at RTL
+freeze), 12.0% SLVT (8,826 of 73,444 standard cells), and signal and supply wires on M1 to
+M6. The gate-level scan shift (``SCAN PASS: 8 chains, longest 1926 flops``) and the
+four-state reset run (``FOUR-STATE PASS: 6 control outputs known after 16 reset cycles``)
+pass on its netlist. Its abstract is the same LEF as S12's, byte for byte, while its timing
+views differ at the ports that the rounds touched (the hold requirement of ``mac_data[423]``
+at SS went from 145.7 to 89.7 ps, for example), so the top now reads the third round's views.
+
+Sign-off of the third round
+---------------------------
+
+``signoff run signoff/pdp_slice.toml -j 4 --record`` on the third round's database and GDS
+(commit 3b13c00, 50 minutes, beside the top's detailed route) is the slice's first pass:
+
+::
+
+    SIGNOFF PASS pdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+A first start of the same run was stopped after 21 minutes, because the pending rows of slack
+and electrical from S12 still stood and sign-off failed both checks for having nothing to
+hold open. The rows were removed and the run started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - S12
+     - third ECO round
+   * - setup, SS / TT / FF
+     - -34.8 ps at SS (590 endpoints)
+     - +6.2 / +85.2 / +124.7 ps (``vec_tx_ready`` into the vector register)
+   * - hold, SS / TT / FF
+     - -6.7 ps at SS, -7.6 ps at FF
+     - +2.4 / +7.5 / +5.0 ps
+   * - slew, worst pin
+     - 109 to 123 pins over 320 ps
+     - 0 over, worst 281 ps at SS
+   * - capacitance, worst pin
+     - passed
+     - 0 over, worst 20.3 of 23.0 fF at FF
+   * - static IR drop
+     - 0.76%
+     - 0.76% on VDD, 0.68% on VSS (limit 1.0%)
+   * - port-register skew at SS
+     - 22.4 ps
+     - 22.4 ps (limit 50 ps)
+
+The shift mode passes with the same hold figures and more than 5.6 ns of setup. DRC ran 258
+rules on 47 of the die's 231 windows with no judged marker, and 19,553 markers in 15 rules
+that stock blocks break as well. Coverage is 100% of lines and 99.1% of branches, mutants
+96.7% (control 90%, survivors 6, 100 and 109 as before), and the power 100.8 mW on the
+``basic`` run at TT. The SRAM macros' timing views are typical only, so paths through them
+and the IR drop are estimates, as sign-off notes.
+
+.. image:: ../pictures/pdp_slice_routed_eco3.png
+   :alt: pdp_slice as signed off, after S12's route and three ECO rounds

@@ -8,44 +8,40 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_slice after its detailed route (run S12)](runs/pictures/pdp_slice_routed_s12.png)
+![pdp_slice as signed off, after its route and three ECO rounds (run S12 eco3)](runs/pictures/pdp_slice_routed_eco3.png)
 
 ## Status
 
 First full pass, under way, with the RTL frozen (commit 9f1ce39, see the implementation plan,
-section "RTL freeze"). Nothing is signed off. Figures are from the runs named, at the commits
-given in the run table (`runs/README.md`).
+section "RTL freeze"). The slice is signed off. The top is not. Figures are from the runs
+named, at the commits given in the run table (`runs/README.md`).
 
-- The slice on its frozen outline (102.384 x 203.04 um, 56.2% at synthesis) is routed without
-  a router violation (run S12), and its full `signoff run` passes every check but two: setup
-  misses by 34.8 ps at SS (590 endpoints) and hold by 7.6 ps at FF, and 109 to 123 pins have a
-  slew over 320 ps. Routing, DRC, LVS, the rtl check, clocks and IR drop pass. These last
-  misses are for the ECO on the routed database (`flow/eco.mk`). One ECO round on S12 took
-  setup to -17.0 ps at SS (10 endpoints) and met hold, and a second round passes the slack
-  check at every corner, by sign-off runs on the ECO databases with a scratch copy of the
-  configuration. Slew stays over the limit at FF on 39 pins. `signoff/pdp_slice.toml` still
-  names S12's own database, and `make signoff` does not run the ECO yet.
-- The top's last GDS and `signoff run` are still run T11's (capped route on the earlier slice
-  S8, stopped before its routing and DRC checks ended, no verdict). Run T12 rebuilt the top on
-  the frozen slice's clock-tree views and stopped at global routing: with global-route
-  parasitics it misses setup by 757 ps and hold by 210 ps, on long high-resistance nets and on
-  a clock trunk balanced with placement parasitics, and the repair at that stage ran too
-  slowly to finish (`runs/records/top_route.rst`).
+- The slice passes sign-off: `signoff run signoff/pdp_slice.toml --record` reads SIGNOFF
+  PASS with 28 checks passed (run S12 eco3). Its database is S12's route (0 router
+  violations on the frozen outline) after three scripted ECO rounds (`make slice-eco`), which
+  took setup at SS from -34.8 to +6.2 ps, hold from -7.6 to +2.4 ps, and the pins over the slew
+  limit from 123 to 0. `make signoff` runs the rounds, and the slice's views for the top come
+  from the last one.
+- The top (run T14) is on the signed-off slice's abstract, through its tree, a
+  resistance-aware global route with 0 overflow, and detailed routing. With global-route
+  parasitics it misses setup by 197 ps and hold by 38 ps, because the repair at global
+  routing did not finish on the top (run T12) and now runs on the routed top as its ECO. The
+  top has no finished sign-off run yet (`runs/records/top_route.rst`).
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off on the routed slice: setup -34.8 ps at SS (590 of 31,601 endpoints), hold -6.7 ps at SS and -7.6 ps at FF (16 endpoints); after two ECO rounds the slack check passes (sign-off with a scratch configuration naming the ECO database) | run S12, its ECO rounds |
+| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off: setup +6.2 ps at SS, +124.7 ps at FF; hold +2.4 ps at SS, +5.0 ps at FF; both modes | run S12 eco3 |
 | clock, top | 1.0 GHz | sign-off on the routed top: setup -872.5 ps at SS (2,302 endpoints, the lane merge chains), hold -155.2 ps (342 endpoints); +10.1 ps setup and -15.3 ps hold after its tree with placement parasitics (T10) | run T11 |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 9f1ce39 |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 72,936 standard cells routed | run S12 |
 | top cells | about 18,000 planned (limit file 36,000) | 23,084 at synthesis (own logic, slices as blocks), 31,017 routed | T10 synthesis, run T11 |
-| slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.3% routed | run S12, `make checks-slice-targets` |
+| slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco3, `make checks-slice-targets` |
 | slice outline | twice as tall as wide | 102.384 x 203.04 um die | runs S9 to S12 |
 | top outline, channels | 10 um or less | 901.75 x 282.15 um die with S8's slices, channels 9.936 um, 75 um strip; 908.66 x 284.31 um with the frozen slice (derived, not yet built) | run T11, `make checks-top-targets` |
 | top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree (M2 36.8%, M4 36.9%, M6 23.7%, M7 8.9%) | runs T11, T12 |
-| slice routing | clean | 0 router violations after six iterations; DRC and LVS pass in sign-off | run S12 |
+| slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S12 eco3 |
 | top routing | clean | 2,419 router violations after two iterations | run T11 |
 | SLVT share | 32% of cells or less | slice 12.1% routed (S12), top 14.7% routed (T11) | `make checks-slice-targets checks-top-targets` |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% (5.32 mV), with the stated macro power; top 20.5% on VDD and 2.6% on VSS, with VDD shorted to VSS in the same run's LVS | run S12 sign-off, run T11 sign-off |
@@ -65,10 +61,13 @@ event count at 255, which no legal input reaches), 100 (stage 2's `middle_valid`
 and 109 (the output
 register's clock-gate enable held on, which changes only data that the specification leaves
 free while `vec_tx_valid` is low); top 6 and 109 (a distributor clock gate held open, seen only
-in returned fields while `vec_rx_valid` is low), 17 (a lane register's clock gate held open,
-which then loads the zeros that an idle lane holds anyway) and 24 (the arbiter's lane select
-without reset, seen only in the first cycles of a core reset, which the specification leaves
-open).
+in returned fields while `vec_rx_valid` is low) and 17 (a lane register's clock gate held open,
+which then loads the zeros that an idle lane holds anyway). Top 24 (the arbiter's lane select
+without reset) is now caught by the top testbench's `reset_backlog` run, which resets the core
+while eight vectors wait for the lanes and checks that no lane carries a vector from the
+fourth cycle of the reset on, as the interface specification now states (section "Resets and
+crossings"). A `--only bench,mutants` run of the top reads 28 of 30 mutants caught (93.3%,
+control 95%) with 14 bench items passing.
 
 Slice 7 now has a test. It shows when the table ends a parse after Ethernet with TCP or UDP as
 the end protocol: stage 3 then parses the bytes behind the Ethernet header of a frame that

@@ -39,3 +39,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T13 | cb577f9 (S12's routed views) | pdp_top | clock tree and its repair | +10.0 (tree, placement parasitics) | not read | -32.7 (1,680 hold buffers) | not run | not run | not read | [top route](records/top_route.rst) |
 | S12 eco | c1aad0e (ECO round on S12) | pdp_slice | ECO round: repair with extracted parasitics, reroute of 1,008 nets, GDS; sign-off with a scratch configuration | -11.2 (own extraction), -17.0 (sign-off, SS) | -48.8 (own extraction) | met (sign-off) | not run | 0 router violations, LVS clean | not read | [slice route](records/slice_route.rst) |
 | S12 eco2 | c1aad0e (second round on the first) | pdp_slice | ECO round, GDS; sign-off with a scratch configuration | +12.9 (own extraction), slack check passes (sign-off) | 0 | met (sign-off) | not run | 0 router violations, LVS clean | not read | [slice route](records/slice_route.rst) |
+| S12 eco3 | 3b13c00 (third round on the second, with slew repair) | pdp_slice | ECO round, GDS; full sign-off run with `--record`: SIGNOFF PASS | +12.8 (own extraction), +6.2 (sign-off, SS) | 0 | +2.4 at SS, +5.0 at FF (sign-off) | not run | 0 router violations, DRC and LVS pass | 11,651 (sign-off's cell area) | [slice route](records/slice_route.rst) |
