@@ -516,6 +516,18 @@ repaired with the platform's HB delay cells, which the flow otherwise keeps out 
 small cells, because a scan link between neighbouring flops has almost no delay of its own
 and some 6,000 of them need a few picoseconds more.
 
+Closing on the routed database
+------------------------------
+
+The global route's estimate read 51 ps better than extraction on the slice, so the last setup,
+hold and slew misses are repaired on the routed database (``flow/eco.mk``). An ECO round
+reads the extracted parasitics, so that nets it leaves alone keep their real wires, repairs
+slew and capacitance where asked, then setup with 10 ps of margin and hold with 5 ps, routes
+only the nets it changed and extracts again. The slice took three rounds, and the third is the
+database that passed sign-off. The top has no repair at global routing, because on its 46,000
+nets both the flow's repair and ours read each net's global route again and would take hours.
+It is repaired by the same rounds on its routed database.
+
 Power and IR drop
 -----------------
 
@@ -553,3 +565,8 @@ slice first: banned cells are swapped to the next size, timing is repaired with 
 and the design is routed incrementally. No macro, pin or outline moves. Because the update
 adds capacitance where slack is thinnest, the original design closes with setup margin on its
 long wires.
+
+The slice uses none of the banned cells that have no larger size with the same pins, but all
+of its 15,402 scan flops are SDFHx1, and SDFHx2 is one site wider. The swap therefore needs
+room in the rows beside most flops, and detailed placement must be allowed to move the
+neighbouring cells, whose nets are then routed again.

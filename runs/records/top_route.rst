@@ -222,3 +222,90 @@ routed views is 518 ps at the slow corner, against 652 ps in the clock-tree view
 used, so the tap balance needed 135 delay buffers instead of 337. After the tree and its repair
 (1,680 hold buffers) setup reads +10.0 ps and hold -32.7 ps with placement parasitics, where
 T12 read -1.8 ps. T13 was not taken further in this pass.
+
+Run T14: the top routed on the signed-off slice
+-----------------------------------------------
+
+T14 takes T13's tree database (S12's routed views, whose LEF is the signed-off slice's, byte
+for byte) through the resistance-aware global route and the detailed route, at 10 threads
+(commit 3b13c00). The repair at global routing is gone from the top: the flow's own repair
+and our hook both read every net's global route again for each net that they visit, which in
+T9 and T12 would have taken hours. The top now goes to detailed routing as its tree left it,
+and its repair runs on the routed top with extracted parasitics, as the slice's ECO rounds do.
+The hook at this stage (``flow/pdp_top/global_route_report.tcl``) only reports.
+
+The global route took 71 minutes (4,237 s in the router). Its tenth extra iteration began
+with one gcell one track over, beside the lane registers, and took 46 minutes of that to clear
+it. Against the flow's route of T12, the long nets moved up to M6 and M7, and the wire got
+12% shorter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - T12 (flow's route)
+     - T14 (resistance-aware)
+   * - usage M2 / M3 / M4 / M5 / M6 / M7
+     - 36.8 / 33.2 / 36.9 / 23.8 / 23.7 / 8.9%
+     - 28.0 / 18.2 / 34.2 / 14.7 / 46.2 / 23.6%
+   * - wire length
+     - 2,348,275 um
+     - 2,073,619 um
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS (TNS) with global-route parasitics
+     - -757.3 ps (-648 ns)
+     - -197.2 ps (-109 ns)
+   * - hold WNS
+     - -209.5 ps
+     - -38.0 ps
+   * - worst slew, worst capacitance
+     - not read
+     - 802 ps on ``place11677/A``, 30.7 fF on ``_14956_/Y`` (limit 23.0)
+
+When the route had run for an hour, a second copy of the tree database was started on the
+flow's route without ``-resistance_aware``, to fall back on. It was stopped in its third
+extra iteration when T14's route ended.
+
+The detailed route, capped at two iterations as before, took 2 hours at 10 threads (50 and 71
+minutes) with a peak of 21.2 GB, where T11's took 2 h 53 min at 6 threads. It ends with more
+violations than T11's, most of them end-of-line keep-outs on M2 and M4:
+
+::
+
+    iteration 0   [INFO DRT-0199]   Number of violations = 22696.
+    iteration 1   [INFO DRT-0199]   Number of violations = 4419.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     92      0    186      0     66      0     28      0
+    EOL                  0    330      0     53      0     99      0      7      0      5      0      0
+    Metal Spacing        0     81      0    536      0    144      0     11      0     25      0      2
+    Recheck              5    153      0     87      0      8      0      0      0      0      0      0
+    Short                0    264     11    106      1    170      1     12      0     13      0      5
+    eolKeepOut           0   1179      0    196      0    486      0     24      0     33      0      0
+
+The routed wire is 1,932,414 um, with 393,364 um on M6 and 191,186 um on M7.
+
+After fill, the flow's GDS merge was repeated with the signed-off slice's GDS (the third ECO
+round's, 237 MB for the top). The flow's final report reads, with its own supply model:
+
+::
+
+    Net              : VDD
+    Worstcase voltage: -2.17e-01 V
+    Average IR drop  : 3.08e-03 V
+    Worstcase IR drop: 8.47e-01 V
+    Net              : VSS
+    Worstcase IR drop: 8.48e-03 V
+    Percentage drop  : 1.35 %
+
+An average drop of 3 mV beside a worst node at -0.217 V points to a few grid nodes that are
+barely connected, not to a weak grid. The worst node was not yet located.
+
+Our target check on the routed top reads channels of 9.936 um (limit 10 um), 14.6% SLVT
+(4,481 of 30,670 standard cells), signal wires on M1 to M7 and supplies up to M9
+(``make checks-top-targets``).
+
+.. image:: ../pictures/pdp_top_routed_t14.png
+   :alt: pdp_top after its detailed route (run T14); the slices are shown as their abstracts

@@ -36,25 +36,25 @@ named, at the commits given in the run table (`runs/README.md`).
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 9f1ce39 |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 72,936 standard cells routed | run S12 |
-| top cells | about 18,000 planned (limit file 36,000) | 23,084 at synthesis (own logic, slices as blocks), 31,017 routed | T10 synthesis, run T11 |
+| top cells | about 18,000 planned (limit file 36,000) | 23,084 at synthesis (own logic, slices as blocks), 30,670 routed | T10 synthesis, run T14 |
 | slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco3, `make checks-slice-targets` |
 | slice outline | twice as tall as wide | 102.384 x 203.04 um die | runs S9 to S12 |
-| top outline, channels | 10 um or less | 901.75 x 282.15 um die with S8's slices, channels 9.936 um, 75 um strip; 908.66 x 284.31 um with the frozen slice (derived, not yet built) | run T11, `make checks-top-targets` |
-| top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree (M2 36.8%, M4 36.9%, M6 23.7%, M7 8.9%) | runs T11, T12 |
+| top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
+| top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree, resistance-aware (M4 34.2%, M6 46.2%, M7 23.6%) | run T14 |
 | slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S12 eco3 |
-| top routing | clean | 2,419 router violations after two iterations | run T11 |
-| SLVT share | 32% of cells or less | slice 12.1% routed (S12), top 14.7% routed (T11) | `make checks-slice-targets checks-top-targets` |
+| top routing | clean | 4,419 router violations after two iterations | run T14 |
+| SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% (5.32 mV), with the stated macro power; top 20.5% on VDD and 2.6% on VSS, with VDD shorted to VSS in the same run's LVS | run S12 sign-off, run T11 sign-off |
-| routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6 (S12); top signal wires on M1 to M7, supplies up to M9 (T11) | `make checks-slice-targets checks-top-targets` |
+| routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -873.4 ps and hold -154.9 ps at SS, -346.4 ps and -153.6 ps at FF (the same paths as sign-off's) | `make checks-flat` on T11 with S8 |
-| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 96.7% (control 90.0%); top: 13 bench items pass, coverage and mutants pass (survivors 6, 17, 24, 109) | sign-off runs S12 (slice) and T11 (top) |
-| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,926 flops) and four-state reset passes on the routed database; top: 12 chains shift and four-state reset passes on the placed database | `make slice-scan-sim slice-four-state GATE_SLICE_STAGE=6_final` on run S12; `make gate-sims` on run T4 |
+| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 96.7% (control 90.0%); top: 14 bench items pass, mutants 93.3% (control 95%, survivors 6, 17, 109) | sign-off run S12 eco3 (slice); `signoff run --only bench,mutants` on the top at commit 3b13c00 |
+| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,926 flops) and four-state reset passes on the signed-off database; top: 12 chains shift and four-state reset passes on the placed database | `make slice-scan-sim slice-four-state` on run S12 eco3; `make gate-sims` on run T4 |
 
-Open: the slice's last setup, hold and slew misses, by the ECO on its routed database; the top
-rebuilt on the routed slice, with a resistance-aware global route (which took its setup miss
-with global-route parasitics from 726 to 179 ps in a trial on run T12's database), a repair at
-that stage that finishes, and a tap balance against the routed trunk; the top's routed sign-off
-with its new crossing and structure entries; the kit-update ECO.
+Open: the top's repair on its routed database (an ECO round as the slice's, whose global
+routes take over an hour each on the top as they stand), a tap balance against the routed
+trunk, and the top's full sign-off run; the kit-update ECO, which swaps all 15,402 of the
+slice's scan flops to a wider cell and so needs a placement step that may move their
+neighbours.
 
 Mutants that survived the `mutants` checks of run S12 (slice) and run T11 (top): slice 6 (the saturation of a waiting
 event count at 255, which no legal input reaches), 100 (stage 2's `middle_valid` reset to 1)
