@@ -433,6 +433,12 @@ is newer or its scripts' content has changed (``flow/stage_inputs.py``, as for t
 stages). ``make signoff``, the slice's sign-off configuration, its views for the top, our
 target checks and the gate-level runs all take the third round's database.
 
+S12's placement predates commit 7f7443c, which changed ``scan_enable_tree.tcl`` for the top,
+so the content check of ``make`` would have placed the slice again from its resize step. That
+step was run once more from S12's global placement with the committed script, and its database
+matched S12's in every instance name, cell, location and connection. The step's record of its
+inputs was then written anew instead of rebuilding the slice.
+
 The third round (variant ``eco3``, 63 minutes at 4 threads, 25 of them in the router) added
 the slew buffer and three hold buffers and routed 8 nets, with no router violation:
 

@@ -309,3 +309,93 @@ Our target check on the routed top reads channels of 9.936 um (limit 10 um), 14.
 
 .. image:: ../pictures/pdp_top_routed_t14.png
    :alt: pdp_top after its detailed route (run T14); the slices are shown as their abstracts
+
+Sign-off of T14
+---------------
+
+``signoff run signoff/pdp_top.toml -j 14 --record`` on T14's database and GDS (commit
+5b9e6a8), with the signed-off slice's views, took 95 minutes and wrote the top's rows of
+``runs/signoff.csv``:
+
+::
+
+    SIGNOFF OPEN pdp_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Structure, crossings and macros now pass (their rows from T11 are gone): the ``[[allow]]`` and
+``[[crossing]]`` entries hold on the routed top, and the slice's LEF in the database is the
+signed-off slice's. Bench (14 items), coverage, mutants (28 of 30, control 19 of 20, survivors
+6, 17 and 109), gate-level simulation, equivalence, the rtl check, power, grid, parasitics and
+corners pass as well. What fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T14
+     - cause and next step
+   * - slack
+     - setup -380.8 ps at SS (1,263 of 12,522 endpoints, -245.7 ns in all), from a lane's
+       select register to ``lane_q``; output setup -63.9 ps on ``pipe_tx1_data`` (10
+       endpoints); hold -42.3 ps at SS (145 endpoints) and -34.9 ps at FF (256), worst from
+       ``mac4_bytes[8]`` into ``u_slice4``
+     - nothing repaired the top after its tree with routed parasitics. The worst hold misses
+       are on the MAC buses, which run from the top's pins to the slices on wire alone,
+       against a hold requirement of up to 90 ps at the slice's pins. Both go to the top's ECO
+       round
+   * - electrical
+     - slew over 320 ps on 5,886 pins at SS (worst 733.5 ps at
+       ``u_distributor.g_slice[1].fields_q[101]``), capacitance over the limit on 58 pins
+       (worst 42.3 fF against 23.0 on ``_14956_/Y``)
+     - the same missing repair; the ECO round runs ``repair_design`` first
+   * - ir
+     - 809% on VDD (5.66 V at ``_17814_``, (883.3, 208.2) um), 2.55% on VSS at ``u_slice3``
+       (limit 2%)
+     - the strip's lowest row (y = 208.17 um) lies inside the slices' grid halo
+       (``STRIP_HALO``, 2 um), so the M5 straps start at y = 208.69 um and its VDD rail has a
+       single via stack, at the west end of the die. The row must get its straps, or leave the
+       halo, in ``flow/pdp_top/pdn.tcl``
+   * - lvs
+     - 310 shorts, among them VDD to VSS
+     - the detailed route, capped at two iterations with 4,419 violations (264 shorts on M2
+       alone); the top's route must run to the router's end, as the slice's does
+   * - routing, drc
+     - 4,129 violations in the routing check (1,179 end-of-line keep-outs and 264 shorts on
+       M2); 866 judged DRC markers in 15 rules on 528 of the die's 2,639 windows, all in the
+       strip
+     - the same capped route
+   * - clocks
+     - clock slew 61.6 ps against 60 at TT on 3 of 3,348 pins; skew and port-register skew
+       pass
+     - the distributor's field registers; the ECO round's clock-net repair
+
+The bench's workload run offers 400.09 Gb/s on every port with 100% delivered and a longest
+lane wait of 2 cycles, and power reads 824 mW with each slice counted at the 100.8 mW of its
+own run. DRC ran on a fifth of the die's windows, as the command draws them.
+
+Flat timing (``make checks-flat``, our own script, with both routed netlists and their SPEFs)
+agrees with sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+   * - functional, SS
+     - -381.8 ps
+     - -35.5 ps
+   * - functional, FF
+     - +109.5 ps
+     - -30.6 ps
+   * - shift, SS
+     - +5,178.4 ps
+     - -30.3 ps
+   * - shift, FF
+     - not finished when this pass closed
+     - not finished
+
+What T14 leaves for the next top run, in order: the ECO round on the routed top (its two full
+global routes would take over an hour each with the top's settings, so the round needs a
+cheaper route for the changed nets), delay cells on the MAC buses, straps for the strip's
+lowest row, and a detailed route to the router's end.

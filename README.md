@@ -12,8 +12,9 @@ SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl
 
 ## Status
 
-First full pass, under way, with the RTL frozen (commit 9f1ce39, see the implementation plan,
-section "RTL freeze"). The slice is signed off. The top is not. Figures are from the runs
+First full pass done, with the RTL frozen (commit 9f1ce39, see the implementation plan,
+section "RTL freeze"). The slice is signed off. The top is routed and has a full sign-off
+run, and is not signed off. Figures are from the runs
 named, at the commits given in the run table (`runs/README.md`).
 
 - The slice passes sign-off: `signoff run signoff/pdp_slice.toml --record` reads SIGNOFF
@@ -22,20 +23,24 @@ named, at the commits given in the run table (`runs/README.md`).
   took setup at SS from -34.8 to +6.2 ps, hold from -7.6 to +2.4 ps, and the pins over the slew
   limit from 123 to 0. `make signoff` runs the rounds, and the slice's views for the top come
   from the last one.
-- The top (run T14) is on the signed-off slice's abstract, through its tree, a
-  resistance-aware global route with 0 overflow, and detailed routing. With global-route
-  parasitics it misses setup by 197 ps and hold by 38 ps, because the repair at global
-  routing did not finish on the top (run T12) and now runs on the routed top as its ECO. The
-  top has no finished sign-off run yet (`runs/records/top_route.rst`).
+- The top (run T14) is routed on the signed-off slice's abstract, and its GDS holds the
+  signed-off slice's. Its full `signoff run --record` reads SIGNOFF OPEN, with 22 checks
+  passed and routing, IR drop, DRC, LVS, slack, clocks and electrical open. Structure, crossings, macros,
+  bench, mutants, gate-level simulation, equivalence and the constraint checks pass. Setup
+  misses by 380.8 ps and hold by 42.3 ps, 5,886 pins are over the slew limit, and LVS finds 310
+  shorts, because nothing has repaired the top with routed parasitics yet (the repair at
+  global routing did not finish on the top, run T12) and its detailed route is capped at two
+  iterations. Static IR drop reads 809% on VDD, from one row of the strip whose rail has no
+  straps (`runs/records/top_route.rst`).
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off: setup +6.2 ps at SS, +124.7 ps at FF; hold +2.4 ps at SS, +5.0 ps at FF; both modes | run S12 eco3 |
-| clock, top | 1.0 GHz | sign-off on the routed top: setup -872.5 ps at SS (2,302 endpoints, the lane merge chains), hold -155.2 ps (342 endpoints); +10.1 ps setup and -15.3 ps hold after its tree with placement parasitics (T10) | run T11 |
+| clock, top | 1.0 GHz | sign-off on the routed top: setup -380.8 ps at SS (1,263 endpoints, lane select registers to `lane_q`), hold -42.3 ps at SS and -34.9 ps at FF (MAC bus feed-throughs); -197.2 ps and -38.0 ps with global-route parasitics | run T14 |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered | 400.09 Gb/s, 100%, longest lane wait 2 cycles | top testbench `workload`, commit 9f1ce39 |
-| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 72,936 standard cells routed | run S12 |
+| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 73,444 standard cells routed | runs S12, S12 eco3 |
 | top cells | about 18,000 planned (limit file 36,000) | 23,084 at synthesis (own logic, slices as blocks), 30,670 routed | T10 synthesis, run T14 |
 | slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco3, `make checks-slice-targets` |
 | slice outline | twice as tall as wide | 102.384 x 203.04 um die | runs S9 to S12 |
@@ -44,19 +49,19 @@ named, at the commits given in the run table (`runs/README.md`).
 | slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S12 eco3 |
 | top routing | clean | 4,419 router violations after two iterations | run T14 |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.76% (5.32 mV), with the stated macro power; top 20.5% on VDD and 2.6% on VSS, with VDD shorted to VSS in the same run's LVS | run S12 sign-off, run T11 sign-off |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS, with the stated macro power; top 809% on VDD at the strip's lowest row, whose rail lies in the slices' grid halo and meets the straps only at the west end, and 2.55% on VSS | sign-off runs S12 eco3 and T14 |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -873.4 ps and hold -154.9 ps at SS, -346.4 ps and -153.6 ps at FF (the same paths as sign-off's) | `make checks-flat` on T11 with S8 |
-| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 96.7% (control 90.0%); top: 14 bench items pass, mutants 93.3% (control 95%, survivors 6, 17, 109) | sign-off run S12 eco3 (slice); `signoff run --only bench,mutants` on the top at commit 3b13c00 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -381.8 ps and hold -35.5 ps at SS, +109.5 ps and -30.6 ps at FF; shift mode: hold -30.3 ps at SS (the same paths as sign-off's) | `make checks-flat` on T14 with S12 eco3 |
+| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 96.7% (control 90.0%); top: 14 bench items pass, coverage passes, mutants 93.3% (control 95%, survivors 6, 17, 109) | sign-off runs S12 eco3 (slice) and T14 (top) |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,926 flops) and four-state reset passes on the signed-off database; top: 12 chains shift and four-state reset passes on the placed database | `make slice-scan-sim slice-four-state` on run S12 eco3; `make gate-sims` on run T4 |
 
 Open: the top's repair on its routed database (an ECO round as the slice's, whose global
-routes take over an hour each on the top as they stand), a tap balance against the routed
-trunk, and the top's full sign-off run; the kit-update ECO, which swaps all 15,402 of the
-slice's scan flops to a wider cell and so needs a placement step that may move their
-neighbours.
+routes take over an hour each on the top as they stand), delay cells on the MAC buses, straps
+for the strip's lowest row, a tap balance against the routed trunk and a detailed route to the
+router's end; the kit-update ECO, which swaps all 15,402 of the slice's scan flops to a wider
+cell and so needs a placement step that may move their neighbours.
 
-Mutants that survived the `mutants` checks of run S12 (slice) and run T11 (top): slice 6 (the saturation of a waiting
+Mutants that survived the `mutants` checks of runs S12 eco3 (slice) and T14 (top): slice 6 (the saturation of a waiting
 event count at 255, which no legal input reaches), 100 (stage 2's `middle_valid` reset to 1)
 and 109 (the output
 register's clock-gate enable held on, which changes only data that the specification leaves
@@ -66,8 +71,8 @@ which then loads the zeros that an idle lane holds anyway). Top 24 (the arbiter'
 without reset) is now caught by the top testbench's `reset_backlog` run, which resets the core
 while eight vectors wait for the lanes and checks that no lane carries a vector from the
 fourth cycle of the reset on, as the interface specification now states (section "Resets and
-crossings"). A `--only bench,mutants` run of the top reads 28 of 30 mutants caught (93.3%,
-control 95%) with 14 bench items passing.
+crossings"). The top's sign-off run T14 reads 28 of 30 mutants caught (93.3%, control 95%)
+with 14 bench items passing.
 
 Slice 7 now has a test. It shows when the table ends a parse after Ethernet with TCP or UDP as
 the end protocol: stage 3 then parses the bytes behind the Ethernet header of a frame that

@@ -40,4 +40,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S12 eco | c1aad0e (ECO round on S12) | pdp_slice | ECO round: repair with extracted parasitics, reroute of 1,008 nets, GDS; sign-off with a scratch configuration | -11.2 (own extraction), -17.0 (sign-off, SS) | -48.8 (own extraction) | met (sign-off) | not run | 0 router violations, LVS clean | not read | [slice route](records/slice_route.rst) |
 | S12 eco2 | c1aad0e (second round on the first) | pdp_slice | ECO round, GDS; sign-off with a scratch configuration | +12.9 (own extraction), slack check passes (sign-off) | 0 | met (sign-off) | not run | 0 router violations, LVS clean | not read | [slice route](records/slice_route.rst) |
 | S12 eco3 | 3b13c00 (third round on the second, with slew repair) | pdp_slice | ECO round, GDS; full sign-off run with `--record`: SIGNOFF PASS | +12.8 (own extraction), +6.2 (sign-off, SS) | 0 | +2.4 at SS, +5.0 at FF (sign-off) | not run | 0 router violations, DRC and LVS pass | 11,651 (sign-off's cell area) | [slice route](records/slice_route.rst) |
-| T14 | 3b13c00 (T13's tree database) | pdp_top | resistance-aware global route, detailed route capped at two iterations, fill and GDS with the signed-off slice's GDS | -197.2 (global-route parasitics) | -109,494 (global-route parasitics) | -38.0 (global-route parasitics) | 0 (tenth extra iteration) | 4,419 router violations | 3,918 + 163 taps + 8 slices routed | [top route](records/top_route.rst) |
+| T14 | 3b13c00 (T13's tree database), sign-off at 5b9e6a8 | pdp_top | resistance-aware global route, detailed route capped at two iterations, fill and GDS with the signed-off slice's GDS; full sign-off run with `--record`: SIGNOFF OPEN | -197.2 (global-route parasitics), -380.8 (sign-off, SS) | -109,494 (global-route parasitics), -245,700 (sign-off, SS) | -38.0 (global-route parasitics), -42.3 at SS (sign-off) | 0 (tenth extra iteration) | 4,419 router violations, 4,129 in sign-off's routing check, LVS 310 shorts | 3,918 + 163 taps + 8 slices routed | [top route](records/top_route.rst) |
