@@ -121,12 +121,12 @@ installed ORFS is used as it is.
 | `make slice-check`, `make top-check` | placement and floorplan checks of a placed level |
 | `make top-route` | the top's strip through global routing |
 | `make gate-sims`, `make gate-sims-bad` | gate-level scan shift through every chain and four-state reset of both levels, and each check once on a planted fault |
-| `make top-cts`, `make top-groute` | the top through its own clock trunk, the tree below its taps and timing repair, then the flow's global route (needs the slice's views from its clock-tree stage or later) |
+| `make top-cts`, `make top-groute` | the top through its own clock trunk, the tree below its taps and timing repair, then a resistance-aware global route without repair (needs the slice's views from its clock-tree stage or later) |
 | `make top-final` | the top through detailed routing, fill and GDS, with the slice's GDS merged in |
 | `make slice-final` | the slice through clock tree, routing, fill and GDS |
-| `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the routed slice (or the stage named by `SLICE_VIEW_STAGE`) |
+| `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the slice's last ECO round (or the stage named by `SLICE_VIEW_STAGE`) |
 | `make checks-slice-targets`, `make checks-top-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels; `make checks-bad` runs each once on a broken input |
-| `make slice-eco`, `make top-eco` | an ECO round on the routed database (timing repair with extracted parasitics, reroute of the changed nets, fill), written as its own flow variant with the flow's report and GDS; not yet part of `make signoff` |
+| `make slice-eco`, `make top-eco` | ECO rounds on the routed database (slew and timing repair with extracted parasitics, reroute of the changed nets, fill), each written as its own flow variant with the flow's report and GDS; the slice's three rounds are part of `make signoff`, the top's round has not been run |
 | `make kit-update`, `make slice-kit-eco`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, and the ECO round that takes them (not yet run on either level) |
 | `make slice-picture`, `make top-picture` | layout pictures of the routed levels |
 | `make signoff` | every level from its sources to GDS, then `signoff run` on both levels and our own checks and gate-level runs, with a pass or fail line for each (hours, outside CI) |
