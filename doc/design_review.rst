@@ -115,7 +115,9 @@ of the top testbench (both listed in the testbench notes).
      - moderate
      - Bumps over every channel, with the pitch set by the stripes.
      - Top IR analysis with the planned bump map, and the slice's own IR analysis at its macro
-       columns (not yet run)
+       columns. The slice's passes in sign-off (0.76% on VDD, run S12 eco3). The top's (run
+       T14) reads 2.55% on VSS inside a slice and is not yet judged on VDD, where one strip
+       row without straps reads 809%
 
 The reviewers also found that the pipe's properties (fixed latency, order, one vector per port
 per cycle) were assumed and not stated. They are now requirements on the pipe in the
