@@ -45,6 +45,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=line_rate",
       "+test=registers",
       "+test=counters",
       "+test=edits",

@@ -1053,10 +1053,57 @@ def end_protocols():
     return case
 
 
+# line-rate cases: frame length with FCS, frame times measured, then the random mix
+LINE_RATE_PHASES = [(192, 400), (193, 400), (225, 300), (229, 300), (256, 300), (257, 300),
+                    (512, 150), (1518, 50), (9216, 10), (None, 20)]
+WIRE_GAP_BYTES = 20
+WIRE_REGION_BYTES = 25
+FCS_BYTES = 4
+
+
+def line_start(wire_bytes, last_region):
+    """Region of a frame that arrives wire_bytes into the stream: the first one that begins
+    at or after its arrival, 25 wire bytes a region, and after the previous frame's end."""
+    return max(-(-wire_bytes // WIRE_REGION_BYTES), last_region + 1)
+
+
+def line_place(case, wire_bytes):
+    """Idle words and region of the line-rate start. A record cannot start a frame in region 1
+    of the word after an end in region 0, since no idle words there means the end's own word,
+    so that frame starts one region later."""
+    start = line_start(wire_bytes, case.last_region)
+    if case.last_region % 2 == 0 and start == case.last_region + 3:
+        start += 1
+    return case.place(start)
+
+
+def line_rate(phase):
+    length, frame_times = LINE_RATE_PHASES[phase]
+    case = Case(f"line_rate_{length or 'mix'}", seed=200 + phase, mac_prefix=0x24 + 2 * phase)
+    rng = case.rng
+
+    # Frames follow each other on the wire with 20 bytes of preamble and gap, and the MAC
+    # places each one by its arrival. Random valid VLAN edits let some frames grow by 8 bytes.
+    wire_bytes = 0
+    for _ in range(frame_times + 1):
+        wire_length = length or rng.randrange(192, MAX_FRAME_BYTES + FCS_BYTES + 1)
+        tags = random_tags(rng, rng.randrange(3))
+        frame = build_frame(rng, case.source(), wire_length - FCS_BYTES, tags,
+                            *rng.choice(IP_STACKS))
+        pop = rng.randrange(len(tags) + 1)
+        push = rng.randrange(3 - len(tags) + pop)
+        idle, region = line_place(case, wire_bytes)
+        case.add(frame, case.returned(frame, pop=pop, push=push), idle=idle, region=region,
+                 outcome=FORWARDED)
+        wire_bytes += wire_length + WIRE_GAP_BYTES
+    return case
+
+
 CASES = [basic, ipv4_options, vlan_edits, checksum, bus_errors, back_to_back_188, short_64,
          drop_bit, jumbo] + [functools.partial(workload, port) for port in range(8)] + \
         [fast_return, held_64, hold_full, oversize, return_burst, idle_headers, lost_188,
-         paced_1500, end_protocols]
+         paced_1500, end_protocols] + \
+        [functools.partial(line_rate, phase) for phase in range(len(LINE_RATE_PHASES))]
 
 
 def generate(only=None):

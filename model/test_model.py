@@ -380,6 +380,9 @@ CASE_NAMES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
               "back_to_back_188", "short_64", "drop_bit", "jumbo", "fast_return", "held_64",
               "hold_full", "oversize", "return_burst", "idle_headers", "lost_188",
               "paced_1500", "end_protocols"] + [f"workload_port{port}" for port in range(8)]
+LINE_RATE_NAMES = {f"line_rate_{length or 'mix'}": (length, frame_times)
+                   for length, frame_times in gen_cases.LINE_RATE_PHASES}
+CASE_NAMES += list(LINE_RATE_NAMES)
 
 # cases whose every frame must be admitted with vec_tx_ready high
 PACED_CASES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
@@ -459,6 +462,23 @@ class CaseFileTest(unittest.TestCase):
                 for start, record in zip(starts, records):
                     self.assertGreaterEqual(25 * (start - starts[0]), line_bytes - 100, name)
                     line_bytes += record.input_length + 24
+            if name in LINE_RATE_NAMES:
+                # each start in the first region at or after the frame's arrival on the wire,
+                # or one later where a record cannot give that region
+                length, frame_times = LINE_RATE_NAMES[name]
+                self.assertEqual(len(records), frame_times + 1, name)
+                wire_bytes, last = 0, -1
+                for start, record in zip(starts, records):
+                    arrival = max(-(-wire_bytes // 25), last + 1)
+                    if last % 2 == 0 and arrival == last + 3:
+                        arrival += 1
+                    self.assertEqual(start, arrival, name)
+                    if length:
+                        self.assertEqual(record.input_length + 4, length, name)
+                    self.assertGreaterEqual(record.input_length + 4, 192, name)
+                    self.assertEqual(record.outcome, FORWARDED, name)
+                    wire_bytes += record.input_length + 24
+                    last = start - 1 - (-record.input_length // 32)
             if name.startswith("workload"):
                 spacing = (starts[-1] - starts[0]) / 2 / (len(starts) - 1)
                 self.assertAlmostEqual(spacing, 4.24, delta=0.005)

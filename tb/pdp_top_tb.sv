@@ -26,6 +26,13 @@ module pdp_top_tb;
   // The cycle in which a frame's tag and hold-buffer words are freed is not given, so a frame
   // counts as held until this many cycles after its end has left on tm_*.
   localparam int RELEASE_MARGIN = 4;
+  // Line rate at 400 Gb/s and 1.0 GHz: 50 wire bytes a cycle, 25 a region, and each frame
+  // adds its 4-byte FCS and 20 bytes of preamble and gap to its bus length.
+  localparam int WIRE_REGION_BYTES = 25;
+  localparam int WIRE_EXTRA_BYTES = 24;
+  // Port k's first frame arrives 53k wire bytes into its range, so the ports start at
+  // different points of a region.
+  localparam int WIRE_STAGGER_BYTES = 53;
   localparam int AHB_WAIT_LIMIT = 200;
   localparam int STATUS_POLL_LIMIT = 100;
 
@@ -309,6 +316,7 @@ module pdp_top_tb;
   longint        start_edge [PORTS * MAX_RECORDS];
   longint        take_edge [PORTS * MAX_RECORDS];
   longint        sent_edge [PORTS * MAX_RECORDS];
+  longint        out_start_edge [PORTS * MAX_RECORDS];
   bit            refused [PORTS * MAX_RECORDS];
 
   function automatic int count_hex_lines(string path);
@@ -407,6 +415,7 @@ module pdp_top_tb;
       start_edge[base + i] = 0;
       take_edge[base + i] = NEVER;
       sent_edge[base + i] = NEVER;
+      out_start_edge[base + i] = NEVER;
       refused[base + i] = 1'b0;
       if (in_length[base + i] < 60 || in_length[base + i] > 9212 ||
           in_offset[base + i] + in_length[base + i] > in_count)
@@ -417,6 +426,39 @@ module pdp_top_tb;
     end
     record_count[port] = count;
   endtask
+
+  // A port whose case an earlier port has read takes that port's copy, because reading the
+  // files takes longer than the traffic of a line-rate run.
+  function automatic void copy_case(int port, int source);
+    int base;
+    int from;
+    for (int b = 0; b < MAX_BYTES; b++) begin
+      in_bytes[port * MAX_BYTES + b] = in_bytes[source * MAX_BYTES + b];
+      out_bytes[port * MAX_BYTES + b] = out_bytes[source * MAX_BYTES + b];
+    end
+    for (int e = 0; e < ENTRIES; e++) table_entry[port * ENTRIES + e] = table_entry[source * ENTRIES + e];
+
+    base = port * MAX_RECORDS;
+    from = source * MAX_RECORDS;
+    for (int i = 0; i < record_count[source]; i++) begin
+      vector_want[base + i] = vector_want[from + i];
+      returned[base + i] = returned[from + i];
+      in_offset[base + i] = in_offset[from + i];
+      in_length[base + i] = in_length[from + i];
+      idle_words[base + i] = idle_words[from + i];
+      start_region[base + i] = start_region[from + i];
+      outcome[base + i] = outcome[from + i];
+      out_offset[base + i] = out_offset[from + i];
+      out_length[base + i] = out_length[from + i];
+      empty_table[base + i] = 1'b0;
+      start_edge[base + i] = 0;
+      take_edge[base + i] = NEVER;
+      sent_edge[base + i] = NEVER;
+      out_start_edge[base + i] = NEVER;
+      refused[base + i] = 1'b0;
+    end
+    record_count[port] = record_count[source];
+  endfunction
 
   // expected results
   function automatic logic [511:0] expected_vector(int index);
@@ -537,6 +579,8 @@ module pdp_top_tb;
   longint  drive_last_start [PORTS];
   int      start_gap = 0;
   int      start_delay [PORTS];
+  bit      drive_line_rate = 1'b0;
+  longint  wire_next [PORTS];
   int      burst_count = 0;
   logic [PORTS-1:0] burst_ports [MAX_BURSTS];
 
@@ -576,6 +620,7 @@ module pdp_top_tb;
       drive_start[k] = 0;
       drive_last_start[k] = -NEVER;
       start_delay[k] = 0;
+      wire_next[k] = 0;
       inject_left[k] = 0;
       inject_after[k] = 0;
       case_name[k] = "";
@@ -724,6 +769,7 @@ module pdp_top_tb;
       end
       out_open[port] = 1'b1;
       out_position[port] = 0;
+      out_start_edge[port * MAX_RECORDS + out_next[port]] = cycle_now;
     end
 
     // expected word: starts in region 0, region 1 idle after an end in region 0
@@ -986,10 +1032,28 @@ module pdp_top_tb;
   endfunction
 
   // MAC buses
+
+  // A 400G MAC at line rate: the frame arrives 20 bytes of preamble and gap after the end of
+  // the one before on the wire, at 25 bytes a region, and starts in the first region that
+  // begins at or after its arrival and after the previous frame's last region. The start
+  // region found here replaces the record's.
+  function automatic longint arrival_start(int port, longint previous_end);
+    int index;
+    longint start;
+    index = port * MAX_RECORDS + drive_next[port];
+    start = (wire_next[port] + WIRE_REGION_BYTES - 1) / WIRE_REGION_BYTES;
+    if (start <= previous_end) start = previous_end + 1;
+    start_region[index] = int'(start % 2);
+    wire_next[port] += in_length[index] + WIRE_EXTRA_BYTES;
+    return start;
+  endfunction
+
   function automatic longint next_start(int port, longint previous_end, int idle, int region);
     longint start;
     longint end_word;
     int burst;
+
+    if (drive_line_rate) return arrival_start(port, previous_end);
 
     // bursts: a port starts its frames in region 0 of the first word of its own bursts
     if (burst_count != 0) begin
@@ -1108,6 +1172,7 @@ module pdp_top_tb;
       drive_next[k] = request_first[k];
       drive_end[k] = request_end[k];
       drive_word[k] = -start_delay[k];
+      wire_next[k] = WIRE_STAGGER_BYTES * k;
       index = k * MAX_RECORDS + request_first[k];
       drive_last_start[k] = -NEVER;
       drive_start[k] = next_start(k, -1, (drive_immediate[k] || drive_packed[k]) ? 0 : idle_words[index],
@@ -1440,7 +1505,13 @@ module pdp_top_tb;
         default: ;
       endcase
       if (service_request == SERVICE_LOAD_CASES) begin
-        for (int k = 0; k < PORTS; k++) load_case(k, case_name[k]);
+        for (int k = 0; k < PORTS; k++) begin
+          int source;
+          source = k;
+          for (int j = k - 1; j >= 0; j--) if (case_name[j] == case_name[k]) source = j;
+          if (source == k) load_case(k, case_name[k]);
+          else copy_case(k, source);
+        end
       end else begin
         if (service_request != SERVICE_QUEUE_AT_ONCE) @(negedge hclk);
         ahb_execute();
@@ -1623,6 +1694,104 @@ module pdp_top_tb;
     $display("FIGURE offered_gbps %0.2f", lowest_gbps);
     $display("FIGURE line_rate_pct %0.2f", 100.0 * total_delivered / total_offered);
     $display("FIGURE max_lane_wait_cycles %0d", max_lane_wait);
+  endtask
+
+  // Each length plays on all eight ports at line rate, placed as a MAC places frames by
+  // their arrival, and drains before the next. A frame that is not delivered fails the run
+  // once every length has given its figure.
+  localparam int LINE_RATE_PHASES = 10;
+
+  function automatic real line_cycles(int index);
+    return real'(in_length[index] + WIRE_EXTRA_BYTES) / (2.0 * WIRE_REGION_BYTES);
+  endfunction
+
+  task automatic run_line_rate();
+    string phases [LINE_RATE_PHASES] = '{"192", "193", "225", "229", "256", "257", "512", "1518",
+                                         "9216", "mix"};
+    string lossy;
+    int offered_before [PORTS];
+    int delivered_before [PORTS];
+    int refused_before [PORTS];
+    int lost;
+    int region_1;
+    int first;
+    int last;
+    int index;
+    int lowest_port;
+    bit phase_lost;
+    real line_total;
+    real line_time;
+    real rate;
+    real lowest;
+
+    lossy = "";
+    drive_line_rate = 1'b1;
+    for (int phase = 0; phase < LINE_RATE_PHASES; phase++) begin
+      for (int k = 0; k < PORTS; k++) case_name[k] = {"line_rate_", phases[phase]};
+      load_cases();
+      if (phase == 0) begin
+        service(SERVICE_LOAD_VALID_ENTRIES, "table load");
+        core_cycles(20);
+      end
+
+      line_total = 0.0;
+      for (int j = 0; j < record_count[PORTS - 1]; j++)
+        line_total += line_cycles((PORTS - 1) * MAX_RECORDS + j);
+      for (int k = 0; k < PORTS; k++) begin
+        offered_before[k] = offered[k];
+        delivered_before[k] = delivered[k];
+        refused_before[k] = refusals[k];
+        set_range(k, 0, record_count[k]);
+      end
+      max_lane_wait = 0;
+      launch(1'b0, 1'b0);
+      wait_drained(int'(line_total) + 1000);
+      service(SERVICE_CHECK_COUNTERS, {"counters after line rate ", phases[phase]});
+
+      // Each port's rate runs from the tm start of its first delivered frame to that of its
+      // last, against the line time of the delivered frames in between.
+      lowest = 1.0e9;
+      lowest_port = 0;
+      region_1 = 0;
+      phase_lost = 1'b0;
+      for (int k = 0; k < PORTS; k++) begin
+        first = -1;
+        last = -1;
+        line_time = 0.0;
+        for (int j = 0; j < record_count[k]; j++) begin
+          index = k * MAX_RECORDS + j;
+          region_1 += start_region[index];
+          if (sent_edge[index] == NEVER) continue;
+          if (first < 0) first = j;
+          if (last >= 0) line_time += line_cycles(k * MAX_RECORDS + last);
+          last = j;
+        end
+        rate = 0.0;
+        if (last > first)
+          rate = 100.0 * line_time / real'(out_start_edge[k * MAX_RECORDS + last] -
+                                            out_start_edge[k * MAX_RECORDS + first]);
+        if (rate < lowest) begin
+          lowest = rate;
+          lowest_port = k;
+        end
+
+        lost = record_count[k] - (delivered[k] - delivered_before[k]);
+        if (offered[k] - offered_before[k] != record_count[k] || lost != 0 ||
+            refusals[k] != refused_before[k]) begin
+          $display("line rate %s: port %0d offered %0d of %0d frames, lost %0d, %0d refused at admission",
+                   phases[phase], k, offered[k] - offered_before[k], record_count[k], lost,
+                   refusals[k] - refused_before[k]);
+          phase_lost = 1'b1;
+        end
+      end
+      if (phase_lost) lossy = {lossy, " ", phases[phase]};
+      $display("line rate %s: %0d frames a port, %0.1f cycles of line time, %0d of %0d starts in region 1, longest lane wait %0d, lowest port %0d",
+               phases[phase], record_count[0], line_total, region_1, PORTS * record_count[0],
+               max_lane_wait, lowest_port);
+      $display("FIGURE line_rate_pct_%s %0.2f", phases[phase], lowest);
+    end
+    drive_line_rate = 1'b0;
+    if (lossy.len() != 0) fail($sformatf("frames lost at line rate:%s", lossy));
   endtask
 
   task automatic run_registers();
@@ -2007,6 +2176,7 @@ module pdp_top_tb;
     power_on_reset();
     case (test)
       "workload": run_workload();
+      "line_rate": run_line_rate();
       "registers": run_registers();
       "counters": run_counters();
       "edits": run_edits();
