@@ -63,14 +63,15 @@ kit-update:
 # slew over the limit at the fast corner on one net of 39 loads, so the third round repairs
 # slew and capacitance as well. A round is redone when its input is newer or its scripts'
 # content has changed.
-SLICE_ECO_ROUNDS = eco eco2 eco3
-SLICE_ECO_FINAL = $(SLICE_ECO_RESULTS)/eco3/6_final.odb
+SLICE_ECO_ROUNDS = eco eco2 eco3 eco4
+SLICE_ECO_FINAL = $(SLICE_ECO_RESULTS)/eco4/6_final.odb
 ECO_STAGE_INPUTS = 6_final.odb=flow/scripts/eco_repair.tcl,flow/scripts/eco_extract.tcl
+eco_inputs = inputs=$(ECO_STAGE_INPUTS); [ $$round != eco4 ] || inputs=$$inputs,flow/pdp_slice/eco_port_hold.mk
 
 slice-eco: slice-final
-	@for round in $(SLICE_ECO_ROUNDS); do python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS); done
+	@for round in $(SLICE_ECO_ROUNDS); do $(eco_inputs); python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $$inputs; done
 	$(MAKE) --no-print-directory $(SLICE_ECO_FINAL)
-	@for round in $(SLICE_ECO_ROUNDS); do python3 flow/stage_inputs.py record $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS); done
+	@for round in $(SLICE_ECO_ROUNDS); do $(eco_inputs); python3 flow/stage_inputs.py record $(SLICE_ECO_RESULTS)/$$round $$inputs; done
 
 $(SLICE_ECO_RESULTS)/eco/6_final.odb: $(SLICE_ECO_INPUT)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=eco,$(SLICE_ECO_RESULTS)/eco,$<,$(SLICE_ECO_SPEF),$(ECO_SETTINGS))
@@ -81,11 +82,19 @@ $(SLICE_ECO_RESULTS)/eco2/6_final.odb: $(SLICE_ECO_RESULTS)/eco/6_final.odb
 $(SLICE_ECO_RESULTS)/eco3/6_final.odb: $(SLICE_ECO_RESULTS)/eco2/6_final.odb
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=eco3,$(SLICE_ECO_RESULTS)/eco3,$<,,$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1)
 
+include flow/pdp_slice/eco_port_hold.mk
+
 slice-kit-eco: kit-update
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$(SLICE_ECO_FINAL),,$(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt)
 
+# The round's two global routes only give the nets that the repair touches their guides, since
+# every other net keeps its extracted parasitics and gets its own wires and guides back. On the
+# top a full resistance-aware route with thirty extra iterations took 71 minutes (run T14), so
+# the round routes with a few iterations, and the detailed router clears what overflows.
+TOP_ECO_ROUTE_ARGS ?= -congestion_iterations 5 -allow_congestion -verbose
+
 top-eco:
-	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1)
+	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)")
 
 top-kit-eco: kit-update
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt)

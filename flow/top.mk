@@ -59,7 +59,7 @@ top-place: top-floorplan
 	$(call top_stale,3_2_place_iop.odb,flow/pdp_top/pin_regions.tcl)
 	$(call top_stale,3_3_place_gp.odb,flow/pdp_top/keep_bus_nets.tcl flow/pdp_top/drop_guides.tcl)
 	$(call top_stale,3_4_place_resized.odb,flow/scripts/scan_enable_tree.tcl)
-	$(call top_stale,3_5_place_dp.odb,flow/pdp_top/place_repair.tcl)
+	$(call top_stale,3_5_place_dp.odb,flow/pdp_top/place_repair.tcl flow/pdp_top/wire_rc.tcl)
 	$(TOP_FLOW) place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/scripts/report_cells.tcl RUN_LOG_NAME_STEM=3_cells \
 	  SLICE_STAGE_DB=$(TOP_RESULTS)/3_place.odb SLICE_CELL_REPORT=$(TOP_REPORTS)/placed_cells.txt
@@ -78,7 +78,7 @@ top-route: top-check
 # The clock tree needs the slice's views from its clock-tree stage or later, whose core_clk
 # carries the slice's insertion delay.
 top-cts: top-place
-	$(call top_stale,4_1_cts.odb,flow/pdp_top/cts.mk flow/pdp_top/clock_trunk.tcl flow/pdp_top/clock_balance.tcl)
+	$(call top_stale,4_1_cts.odb,flow/pdp_top/cts.mk flow/pdp_top/clock_trunk.tcl flow/pdp_top/clock_balance.tcl flow/pdp_top/wire_rc.tcl)
 	$(TOP_FLOW) cts
 
 top-groute: top-cts

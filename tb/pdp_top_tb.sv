@@ -411,12 +411,7 @@ module pdp_top_tb;
       outcome[base + i] = int'(record[727:724]);
       out_offset[base + i] = int'(record[751:728]);
       out_length[base + i] = int'(record[767:752]);
-      empty_table[base + i] = 1'b0;
-      start_edge[base + i] = 0;
-      take_edge[base + i] = NEVER;
-      sent_edge[base + i] = NEVER;
-      out_start_edge[base + i] = NEVER;
-      refused[base + i] = 1'b0;
+      clear_progress(base + i);
       if (in_length[base + i] < 60 || in_length[base + i] > 9212 ||
           in_offset[base + i] + in_length[base + i] > in_count)
         give_up($sformatf("case %s frame %0d: input bytes out of range", name, i));
@@ -426,6 +421,16 @@ module pdp_top_tb;
     end
     record_count[port] = count;
   endtask
+
+  // a record's progress, before its case is played
+  function automatic void clear_progress(int index);
+    empty_table[index] = 1'b0;
+    start_edge[index] = 0;
+    take_edge[index] = NEVER;
+    sent_edge[index] = NEVER;
+    out_start_edge[index] = NEVER;
+    refused[index] = 1'b0;
+  endfunction
 
   // A port whose case an earlier port has read takes that port's copy, because reading the
   // files takes longer than the traffic of a line-rate run.
@@ -450,12 +455,7 @@ module pdp_top_tb;
       outcome[base + i] = outcome[from + i];
       out_offset[base + i] = out_offset[from + i];
       out_length[base + i] = out_length[from + i];
-      empty_table[base + i] = 1'b0;
-      start_edge[base + i] = 0;
-      take_edge[base + i] = NEVER;
-      sent_edge[base + i] = NEVER;
-      out_start_edge[base + i] = NEVER;
-      refused[base + i] = 1'b0;
+      clear_progress(base + i);
     end
     record_count[port] = record_count[source];
   endfunction

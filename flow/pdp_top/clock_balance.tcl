@@ -130,12 +130,14 @@ dict for {tap corners} $means {
 puts [format "%-44s %6s %7.1f %15s %7.1f" "slice pins + insertion" "" [dict get $targets slow] "" [dict get $targets fast]]
 
 # timing repair at both corners with the budgets of the balanced tree, then legalize
-# Hold is repaired with the platform's delay cells (HB*), which its dont-use list bars along
-# with the other small cells.
+# Signal wires take the routed strip's RC, as at placement. Hold is repaired with the
+# platform's delay cells (HB*), which its dont-use list bars along with the other small cells.
 source $::env(CONSTRAINTS_SDC)
+source flow/pdp_top/wire_rc.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -hold

@@ -50,8 +50,11 @@ export SCAN_CHAIN_MAX = 1600
 
 # placement
 # Each slice's lane merge cells are held in a band of rows above it during global placement.
+# In run T14 a band of 16 rows (4.3 um) held 1,044 merge cells a slice, and 3,342 of the
+# detailed route's 4,419 violations lay in the strip's lowest 15 um, most of them end-of-line
+# keep-outs on M2 at the merge cells' pins. Twice the rows halve the pin density there.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pdp_top/place_guides.tcl
-export MERGE_BAND_ROWS = 16
+export MERGE_BAND_ROWS = 32
 export TABLE_BAND_WIDTH = 20
 export POST_GLOBAL_PLACE_TCL = flow/pdp_top/drop_guides.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pdp_top/pin_regions.tcl
@@ -61,6 +64,10 @@ export PRE_GLOBAL_PLACE_TCL = flow/pdp_top/keep_bus_nets.tcl
 export PLACE_DENSITY = 0.40
 export PRE_RESIZE_TCL = flow/scripts/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = flow/pdp_top/place_repair.tcl
+# Longest signal wire that the repairs leave unbuffered, in placed distance. Strip wires route
+# about 1.8 times their placed distance (wire_rc.tcl), so 60 um is some 110 um of routed M6 and
+# M7, about the repeater spacing of an x8 buffer on those layers at the slow corner.
+export TOP_MAX_WIRE_LENGTH = 60
 # The strip's crowding is in the lane buses, which no cell inflation relieves, so placement
 # runs without the routability loop and global routing judges the strip.
 export GPL_ROUTABILITY_DRIVEN = 0

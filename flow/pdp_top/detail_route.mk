@@ -1,5 +1,6 @@
 # pdp_top detailed-route settings, given to the flow on its command line
 
-# First pass, as for the slice: the router stops after its second full iteration, and the
-# antenna repair that would route again is left for the next pass.
-TOP_DETAIL_ROUTE = DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# The router runs to its own end (no violations, or its 64th iteration), with the flow's
+# antenna repair after it, as for the slice. Runs T11 and T14 stopped it after two iterations,
+# with 2,419 and 4,419 violations left.
+TOP_DETAIL_ROUTE =

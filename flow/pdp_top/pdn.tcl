@@ -25,9 +25,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: their M6 supply pins join the M7 straps
 # The halo reaches across half a channel and down to the south edge, so the strip's M5 and M6
-# straps stay out of the channels and off the MAC and traffic-manager pin wires.
+# straps stay out of the channels and off the MAC and traffic-manager pin wires. Above the
+# slices it stops 0.1 um short of the strip, because the strip's lowest row starts 0.06 um
+# above STRIP_HALO: with the full halo its VDD rail lay under no M5 strap and was fed from the
+# west end of the die alone (run T14, 809% static drop).
 set side [expr { $::env(SLICE_CHANNEL) / 2.0 }]
 set below $::env(SLICE_SOUTH_GAP)
+set above [expr { $::env(STRIP_HALO) - 0.1 }]
 define_pdn_grid -macro -cells pdp_slice -name slices -voltage_domains CORE \
-  -halo [list $side $below $side $::env(STRIP_HALO)]
+  -halo [list $side $below $side $above]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

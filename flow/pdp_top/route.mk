@@ -9,7 +9,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/pdp_top/fastroute.tcl
 # low-resistance layers: on run T12's tree database that took setup with global-route
 # parasitics from -726 to -179 ps and hold from -203 to -13 ps, for 51 minutes in the router
 # instead of 23. The ECO round routes with these arguments too.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -resistance_aware
+# Its tenth extra iteration in T14 took 46 of the stage's 71 minutes to clear one gcell beside
+# the lane registers, so a route that still overflows after the thirtieth goes on to the
+# detailed router, which clears a few tracks over far sooner.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -resistance_aware -allow_congestion
 
 # No repair at this stage
 # The flow's own repair repaired 1,000 of the top's 46,000 nets every five minutes (run T9),

@@ -196,6 +196,16 @@ if { [env_var_exists_and_non_empty ECO_HOLD_CELLS] } {
   unset_dont_use [get_lib_cells [lmap cell $::env(ECO_HOLD_CELLS) { string cat */ $cell }]]
 }
 log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+
+# Delay cells put on a port's net can leave it over the slew limit (the slice's fourth round:
+# six pins up to 342 ps against 320), so with ECO_REPAIR_DESIGN_AFTER_HOLD set slew is
+# repaired once more and hold again behind it.
+if { [env_or ECO_REPAIR_DESIGN_AFTER_HOLD 0] } {
+  lappend electrical_rows [electrical_row "hold repaired"]
+  log_cmd repair_design
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+  lappend electrical_rows [electrical_row "design repaired"]
+}
 lappend slack_table [slack_row "repaired"]
 puts [lindex $slack_table end]
 
