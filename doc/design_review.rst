@@ -187,3 +187,88 @@ fifth was already handled and now has a directed test.
        two pushed tags is specified.
      - ``slice:vlan_edits``: one push of each TPID, mixed pairs in both orders, push after
        pop, and pushes in front of kept tags
+
+Third review: the routed top
+----------------------------
+
+A reading of the first routed top's records (run T14) against the requirements found seven
+more cases. Each row names the run or test that shows it and the one that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The lane chains, the arbiter's loop and the distributor's broadcast are wire-bound. Placed
+       at +2.3 ps (run T9), the top routes at -380.8 ps on a lane chain, -190.1 ps on the loop
+       and -287.1 ps on the distributor, and the kit update takes another 46 to 74 ps from them,
+       because the repairs before routing saw the platform's average RC, the chain wires are
+       routed twice their placed length, and nothing repaired the routed top.
+     - serious
+     - Budgets of the three paths on the routed wire are in the plan (section "Timing across
+       the strip"). Repairs at placement and after the tree use the strip's RC per placed
+       micron and a 60 um wire limit; the merge cells go into six bands by bit; the arbiter's
+       registers sit in the middle and the grant registers get 90 ps of clock delay. If the
+       runs with bands leave the chain or the loop short at global routing, a register where
+       each slice's bits enter the chain is the RTL change that the plan names.
+     - ``flow/scripts/path_budget.tcl`` on T14 (and with the kit update's rules); runs T15 and
+       T17 judged at global routing (``runs/records/top_route.rst``)
+   * - R3-2
+     - The top's repair has no run-time plan. An ECO round with two full resistance-aware global
+       routes (70 minutes each on T14) and a capped detailed route of two hours cannot be
+       repeated.
+     - serious
+     - The repair moves before routing (R3-1). The ECO round on the routed top routes its
+       changed nets with five extra iterations and lets the detailed router clear the rest,
+       because every untouched net keeps its extracted parasitics and its own wires. Stage times
+       are in the run records.
+     - Stage times of runs T15 and T17 in the run records; the top's ECO round has not run yet
+   * - R3-3
+     - The MAC feed-throughs fail hold at the top (-42.3 ps at SS, -34.9 ps at FF) on the 17
+       control bits of each slice, although the slice's own run passes them by 24.7 to 69.3 ps.
+       The top's budget counts from its registers' mean arrival with the early derate, the
+       slice pin takes the late one, and the view carries no common-path credit, so the top
+       sees up to 85 ps less.
+     - serious
+     - A fourth slice ECO round repairs hold on the 17 control inputs against a -100 ps
+       minimum input delay, with delay cells in the slice's input band, where the top has no
+       rows.
+     - T14's database with the round's views: worst MAC hold +32.5 ps at SS, +6.0 ps at FF;
+       the slice signed off again on its rebuilt database (pending)
+   * - R3-4
+     - The top's static IR drop misses: VDD 809% on the strip's lowest row, which lay inside the
+       slices' grid halo and met no M5 strap, and VSS 2.55% at ``u_slice3`` against 2.0%.
+     - serious
+     - The slices' grid halo stops 0.1 um short of the strip (the lowest VDD rail now meets the
+       straps from y = 208.15 um). Our own analysis of the bump map puts 13 of VSS's 17.6 mV
+       along the slice's M6 pins, set by where the nearest M7 strap lands. M7 now has a tenth of
+       the slice pitch, which gives every slice a strap pair at its middle: 1.01% and 1.23%.
+     - Run T15's floorplan (straps); own IR analysis of seven variants (plan, section "Power and
+       IR drop"); the top's next sign-off run
+   * - R3-5
+     - The top's detailed route ends with 4,419 violations after two iterations, most of them
+       end-of-line keep-outs on M2 and M4 in the strip's lowest 15 um, where one band of rows
+       held 1,044 merge cells a slice, and LVS and DRC fail with it.
+     - serious
+     - The detailed route runs to the router's end. The merge cells move into six bands by bit,
+       spread up the strip, which lowers the pin density at the bottom and takes the chain
+       wires off the strip's lowest tracks. T15's single band of 32 rows with its chain buffers
+       did not route globally (44,244 overflow at the fifth extra iteration).
+     - Runs T15 and T17 at global routing; a detailed route to the end has not run yet
+   * - R3-6
+     - Three distributor field registers see 61.6 ps of clock slew at TT against 60.
+     - moderate
+     - Leaf clusters of at most 25 um.
+     - The top's next sign-off run
+   * - R3-7
+     - Flat timing at FF in the shift mode had never finished, so the flat check had no result
+       there.
+     - moderate
+     - It was stopped by the close of a working pass, not by the check. Run on its own it takes
+       23 minutes at 4 threads (hold -28.7 ps, the MAC feed-throughs of R3-3).
+     - ``make checks-flat-shift-fast`` on T14

@@ -488,6 +488,75 @@ Each top ``mac<k>_*`` and ``tm<k>_*`` pin sits directly below its slice pin on t
 the ``pipe_*`` pins and ``core_clk`` are at the middle of the north edge, and the AHB pins on
 the east edge. Top signals cross the slices only on M7, and M8 and M9 carry power only.
 
+Timing across the strip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three structures of the top cross the strip within one cycle, and wire sets their delay.
+
+* A lane's merge chain. The grant register of slice k selects the slice's 522 tag and data
+  bits into the chain above it, and the chain runs from the end slice past three more slices
+  to the lane register in the middle: a fan-out to 522 gates, then three hops of one slice pitch
+  (112 um) and the final OR.
+* The arbiter's loop. Every slice's ``vec_tx_valid`` goes to the arbiter in the middle, and
+  its grants come back to the grant registers above every slice, about 800 um of wire in all.
+  The slice's pacing offers a vector one cycle before it may be taken, so the loop cannot take
+  a register without slowing a 192-byte port below line rate (P + 1 = 5 cycles against 4.24).
+* The distributor's broadcast, from the returned fields held in the middle to the field
+  registers above every slice, up to 450 um away.
+
+On the routed top of run T14, with no repair after the tree, these read at SS:
+
+.. list-table:: Budgets on T14's routed wire (SS, setup)
+   :header-rows: 1
+
+   * - path
+     - parts
+     - slack
+     - with the kit update
+   * - lane: grant register of slice 6 to the lane register
+     - select 74 ps; fan-out 337 ps over 341 um; hops of 148, 273 and 279 ps, each 112 um on
+       M6 and 75 to 92 um on M7; OR 112 ps; launch clock 90 ps after the capture's
+     - -380.8 ps
+     - -437.9 ps
+   * - arbiter loop: slice 6's ``vec_tx_valid`` to a grant register above slice 7
+     - valid 383 ps after the slice's clock pin; 260 ps over 337 um to the arbiter; logic 412
+       ps; 310 ps over 427 um back, mostly on M2 to M4
+     - -190.1 ps
+     - -236.5 ps
+   * - distributor: held field to the field register above slice 0
+     - two buffers driving 363 and 308 um of M6 and M7, an AOI21x1 driving 108 um
+     - -287.1 ps
+     - -361.4 ps
+
+The kit update's column is T14's database extracted with the scaled rules. It takes 46 to 74 ps
+from these paths, so each must close with at least that much left before the update.
+
+Each hop is routed twice as long as it is placed. With all merge cells in one band at the
+strip's bottom, the chain wires climb the strip on M7 to find free M6 tracks and come down
+again. Per micron of placed distance a hop then has 0.40 fF and 29 ohm, where the platform's
+average is 0.17 fF and 32 ohm, so the repairs before routing saw these nets at half their load
+and left them unbuffered. The top now repairs at placement and after the tree with the strip's
+RC per placed micron (``flow/pdp_top/wire_rc.tcl``) and a 60 um wire limit. Run T15 did so with
+one band of 32 rows and came, after the tree, to -141 ps on the chain and -196 ps on the loop
+with that RC, but its chain buffers filled the strip's bottom, and its global route did not
+converge.
+
+Two further changes follow from T15. The merge cells go into six bands a slice, spread up the
+strip, each holding the cells of one sixth of the lane's bits, so each chain net runs straight
+along the strip at its band's height. The arbiter's grant and pointer registers sit in the
+middle of the strip with the table registers, and the grant registers above the slices get 90
+ps of clock delay, which the loop needs more than the chain.
+
+The loop cannot take a register, as said above. A register at the end of each half-lane would
+take only the final OR off the chain, since the chain reaches the middle from the end slice in
+one cycle. A register where each slice's bits enter the chain (2 x 8 x 522 flops, loaded in the
+take cycle) would take the grant registers' fan-out off the chain and let the grant registers
+move beside the arbiter, which shortens the loop as well. It costs one cycle on the lanes (a
+round trip of 120 + Q) and some 8,400 flops, which the top's three core scan chains cannot take
+at 1,600 flops a chain, so the top would need more scan ports. That is the change to make if
+the runs with the bands (T16 and T17) do not close the chain and the loop at global routing
+with the kit update's share left.
+
 Clock trees
 -----------
 
@@ -542,8 +611,47 @@ every channel and the pitch is set by those stripes. IR analysis uses 3 mW for e
 
 The bump map places a column of 16 um bumps on M9 over every channel, one over the middle of
 every slice and one at each end of the die. VDD and VSS alternate every 30 um along a column,
-so each rail has a bump every 60 um, and neighbouring columns are staggered by half that. The
-IR analysis that confirms this pitch has not been run yet.
+so each rail has a bump every 60 um, and neighbouring columns are staggered by half that.
+
+Our own analysis of the bump map (``analyze_power_grid`` on T14's routed database, each slice
+drawing the 100.8 mW of its own run, TT power at 0.70 V as sign-off reads it, the grid rebuilt
+from ``pdn.tcl`` for each variant) shows that the pitch of the bumps is not what limits the top.
+Of the 17.6 mV that VSS loses at ``u_slice3`` with the first grid, 2.6 mV are in M8, M9 and their
+vias, 1.3 mV in M7, 0.6 mV in the vias into the slice's M6 pins, and 13.1 mV along those M6 pins,
+because the analysis draws a slice's current at the middle of each pin and the nearest M7 strap
+lay up to 5.4 um from that point. The drop follows that distance from slice to slice (6.2 mV for
+u_slice4 at 0.13 um, 17.6 mV for u_slice3 at 4.45 um).
+
+.. list-table:: Static drop of the top's grid, own analysis on T14's database, 0.70 V
+   :header-rows: 1
+
+   * - variant
+     - VDD
+     - VSS
+   * - bump map as planned, M7 at 10.8 um pitch (153 bumps)
+     - 2.48%
+     - 2.51%
+   * - bumps over the channels only (81 bumps)
+     - 4.21%
+     - 4.30%
+   * - extra bump columns at the slices' quarter points (297 bumps)
+     - 2.27%
+     - 2.41%
+   * - each rail every 30 um along every column (306 bumps)
+     - 2.26%
+     - 2.35%
+   * - M7 straps twice as wide
+     - 2.28%
+     - 2.22%
+   * - M7 at a tenth of the slice pitch (11.232 um), a pair of straps at each slice's middle
+     - 1.01%
+     - 1.23%
+
+The bumps over the channels are needed (without the middle column the drop doubles), and more
+bumps gain little. The grid now uses the last row's M7 pitch, which puts every slice on the
+same straps and costs no M7 track. With the slice's current spread over its own M5 to M6 vias
+instead of the pin middles, the same grid reads 0.80% and 1.09%. These figures rest on the
+typical-only SRAM power figures given for IR analysis and are estimates.
 
 Scan and test
 -------------

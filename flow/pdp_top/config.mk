@@ -49,13 +49,16 @@ export SCAN_CHAINS = core_clk 8 3 hclk 11 1
 export SCAN_CHAIN_MAX = 1600
 
 # placement
-# Each slice's lane merge cells are held in a band of rows above it during global placement.
-# In run T14 a band of 16 rows (4.3 um) held 1,044 merge cells a slice, and 3,342 of the
-# detailed route's 4,419 violations lay in the strip's lowest 15 um, most of them end-of-line
-# keep-outs on M2 at the merge cells' pins. Twice the rows halve the pin density there.
+# Each slice's lane merge cells are held in bands of rows above it during global placement,
+# one band for each sixth of the lane's bits, spread evenly up the strip. In run T14 one band
+# of 16 rows (4.3 um) at the strip's bottom held 1,044 merge cells a slice, 3,342 of the
+# detailed route's 4,419 violations lay in the strip's lowest 15 um (most of them end-of-line
+# keep-outs on M2 at the merge cells' pins), and the chain wires climbed the strip to find
+# free tracks (place_guides.tcl).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pdp_top/place_guides.tcl
-export MERGE_BAND_ROWS = 32
-export TABLE_BAND_WIDTH = 20
+export MERGE_BAND_COUNT = 6
+export MERGE_BAND_ROWS = 8
+export TABLE_BAND_WIDTH = 30
 export POST_GLOBAL_PLACE_TCL = flow/pdp_top/drop_guides.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pdp_top/pin_regions.tcl
 export IO_PLACER_H = M4

@@ -19,10 +19,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   incr dropped
 }
-if { $dropped != 9 } {
-  utl::error FLW 836 "found $dropped guides to drop, expected 8 merge bands and the table band"
+set expected [expr { 8 * $::env(MERGE_BAND_COUNT) + 1 }]
+if { $dropped != $expected } {
+  utl::error FLW 836 "found $dropped guides to drop, expected $expected merge bands and the table band"
 }
-utl::info FLW 837 "dropped the 9 guides and released $members cells"
+utl::info FLW 837 "dropped the $dropped guides and released $members cells"
 
 # nets held by place_guides.tcl
 set freed 0

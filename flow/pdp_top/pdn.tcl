@@ -12,7 +12,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
+# The M7 pitch is a tenth of the slice pitch (112.32 um), so every slice sees the same straps,
+# and the offset puts a VSS and a VDD strap 0.47 um either side of each slice's middle. At 10.8
+# um the straps fell anywhere from 0.1 to 5.4 um from a slice's middle, and on T14's database
+# VSS at u_slice3 read 2.51%, 13 of its 17.6 mV along the slice's own M6 pins. With this pitch
+# our own analysis reads 1.23% on VSS and 1.01% on VDD at 0.70 V (1.09% and 0.80% with the
+# slice's current spread over its M5 to M6 vias).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.4 -pitch 11.232 -offset 3.56
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}

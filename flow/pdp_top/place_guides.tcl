@@ -2,7 +2,7 @@
 
 # Left free, global placement draws the merge cells of every slice toward the lane registers in
 # the middle of the strip, and the strip's vertical layers overflow there (run T2). Each
-# slice's cells therefore go into a region of MERGE_BAND_ROWS rows right above the slice. The
+# slice's cells therefore go into regions of MERGE_BAND_ROWS rows above the slice. The
 # placer keeps all other cells out of a region, so drop_guides.tcl removes the regions as soon
 # as global placement is done.
 set block [ord::get_db_block]
@@ -108,6 +108,8 @@ proc merge_cone { net depth } {
 # grant's inverter and buffers), it goes to the slice of the chain net that it was first
 # reached from.
 set owner [dict create]
+set level [dict create]
+set band_count $::env(MERGE_BAND_COUNT)
 set merging 0
 foreach entry $chain_nets {
   lassign $entry bit net
@@ -116,6 +118,7 @@ foreach entry $chain_nets {
     if { [dict exists $owner $name] } {
       continue
     }
+    dict set level $name [expr { ($bit % $width) * $band_count / $width }]
     set sources {}
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
@@ -175,30 +178,46 @@ dict for {name slice} $owner {
   }
 }
 
-# one region a slice, in the rows right above it
+# MERGE_BAND_COUNT regions a slice, spread evenly up the strip
+# A lane's bit goes to the band of its position in the lane, so each chain net runs straight
+# along the strip at its band's height. With all merge cells in the rows right above the slices
+# (run T14), a hop of 112 um was routed as 112 um on M6 and 90 um on M7, because the free M6
+# tracks lay higher in the strip, and each hop took 270 ps.
 set row_bottom [[lindex [$block getRows] 0] getBBox]
 set strip_bottom [$row_bottom yMin]
+set strip_top [$row_bottom yMax]
 set row_height [$row_bottom dy]
 foreach row [$block getRows] {
   set strip_bottom [expr { min($strip_bottom, [[$row getBBox] yMin]) }]
+  set strip_top [expr { max($strip_top, [[$row getBBox] yMax]) }]
 }
-set band_top [expr { $strip_bottom + $::env(MERGE_BAND_ROWS) * $row_height }]
+set strip_rows [expr { ($strip_top - $strip_bottom) / $row_height }]
+set band_rows $::env(MERGE_BAND_ROWS)
+set band_step [expr { $band_count > 1 ? ($strip_rows - $band_rows) / ($band_count - 1) : 0 }]
+if { $band_count > 1 && $band_step < 2 * $band_rows } {
+  utl::error FLW 841 "$band_count merge bands of $band_rows rows do not fit in the strip's $strip_rows rows with the table band"
+}
+set band_top [expr { $strip_bottom + $band_rows * $row_height }]
 
 set groups {}
 for { set slice 0 } { $slice < 8 } { incr slice } {
   set box [[lindex $slices $slice 1] getBBox]
-  set region [odb::dbRegion_create $block merge_band_$slice]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$box xMin] $strip_bottom [$box xMax] $band_top
-  lappend groups [odb::dbGroup_create $region merge_band_$slice]
+  for { set band 0 } { $band < $band_count } { incr band } {
+    set bottom [expr { $strip_bottom + $band * $band_step * $row_height }]
+    set region [odb::dbRegion_create $block merge_band_${slice}_$band]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr { $bottom + $band_rows * $row_height }]
+    lappend groups [odb::dbGroup_create $region merge_band_${slice}_$band]
+  }
 }
-# A lane's grant flop for slice k selects slice k's tag and data bits, so it goes into the same
-# band. Left with the arbiter in the middle, its select crossed half the strip before the chain
+# A lane's grant flop for slice k selects slice k's tag and data bits, so it goes into that
+# slice's middle band. Left with the arbiter in the middle, its select crossed half the strip before the chain
 # came back across it (run T6: four 80 ps wire buffers ahead of the merge).
 foreach inst [$block getInsts] {
   if { [regexp {^u_arbiter\.g_lane\\?\[[01]\\?\]\.select\\?\[([0-7])\\?\]} [$inst getName] -> slice]
        && [[$inst getMaster] isSequential] } {
     dict set owner [$inst getName] $slice
+    dict set level [$inst getName] [expr { $band_count / 2 }]
   }
 }
 
@@ -223,15 +242,30 @@ foreach inst [$block getInsts] {
 if { $table_flops != 29 } {
   utl::error FLW 839 "found $table_flops table address and data registers, expected 29"
 }
-utl::info FLW 840 "table band of $table_flops registers in the middle of the strip"
+
+# The arbiter's grant registers (vec_tx_ready) and round-robin pointer go there too. In run
+# T15 a grant register beside slice 1 was reached through 130 ps of wire after the arbiter
+# logic, while its output has the slice's 600 ps input budget to cross the strip.
+set arbiter_flops 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_arbiter\.(vec_tx_ready|pointer_mask)} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    $table_group addInst $inst
+    incr arbiter_flops
+  }
+}
+if { $arbiter_flops != 16 } {
+  utl::error FLW 842 "found $arbiter_flops arbiter grant and pointer registers, expected 16"
+}
+utl::info FLW 840 "table band of $table_flops table and $arbiter_flops arbiter registers in the middle of the strip"
 
 set counts [lrepeat 8 0]
 dict for {name slice} $owner {
-  [lindex $groups $slice] addInst [$block findInst $name]
+  [lindex $groups [expr { $slice * $band_count + [dict get $level $name] }]] addInst [$block findInst $name]
   lset counts $slice [expr { [lindex $counts $slice] + 1 }]
 }
-utl::info FLW 833 [format "merge guides of %d rows (%.2f um): %s cells by slice, %d of them fed by several slices, %d sized up" \
-  $::env(MERGE_BAND_ROWS) [expr { ($band_top - $strip_bottom) / double($dbu) }] [join $counts /] $merging $resized]
+utl::info FLW 833 [format "merge guides: %d bands of %d rows (%.2f um) a slice, %.2f um apart, %s cells by slice, %d of them fed by several slices, %d sized up" \
+  $band_count $band_rows [expr { $band_rows * $row_height / double($dbu) }] [expr { $band_step * $row_height / double($dbu) }] \
+  [join $counts /] $merging $resized]
 foreach count $counts {
   if { $count == 0 } {
     utl::error FLW 834 "a slice has no merge cells to guide"

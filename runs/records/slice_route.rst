@@ -512,3 +512,57 @@ and the IR drop are estimates, as sign-off notes.
 
 .. image:: ../pictures/pdp_slice_routed_eco3.png
    :alt: pdp_slice as signed off, after S12's route and three ECO rounds
+
+The frozen outline under the lock, and a fourth round for the top's MAC hold
+----------------------------------------------------------------------------
+
+The locked limits now hold the frozen outline as a goal on ``die_area_um2`` (20,700 to 20,800
+um2). ``signoff run signoff/pdp_slice.toml --only lock,goals,placement,bench --record`` on the
+third round's database passes lock, placement, bench and goals, with ``die_area_um2=20788``
+(102.384 x 203.04 um) and the parse latency goal as before. The goals check alone (``--only
+lock,goals``) fails, because its figures come from the placement and bench checks.
+
+The top's run T14 missed hold at the MAC inputs by 42.3 ps at SS and 34.9 ps at FF, on the 17
+control bits of each slice only (``mac_valid``, ``mac_sop``, ``mac_eop``, ``mac_bytes``):
+
+::
+
+    96 -42.332 u_sliceK/mac_bytes     16 -35.402 u_sliceK/mac_eop
+    16 -35.402 u_sliceK/mac_sop        8 -16.11  u_sliceK/mac_valid
+
+The slice's own run gave the same pins 24.7 to 69.3 ps. At the top the input budget counts
+from the top registers' mean arrival with the early derate, while the slice's clock pin
+arrives with the late one and its view carries no common-path credit, so the top sees up to 85
+ps less than the slice did. The data bits have enough slack left, and the control bits do not.
+The fourth round (``eco4``, ``flow/pdp_slice/eco_port_hold.mk``) repairs hold on the 17 control
+inputs against a minimum input delay of -100 ps instead of 0, in an SDC made from the third
+round's by a ``sed`` rule that must change exactly 17 lines.
+
+Its first try added 33 delay cells and left six pins over the slew limit after the reroute
+(``input1353/A`` 341.6 ps against 320, on the nets that the delay cells drive):
+
+.. list-table::
+   :header-rows: 1
+
+   * - first try of the fourth round (own extraction)
+     - setup slow
+     - hold slow
+     - hold fast
+   * - third round's database, with the -100 ps budget
+     - +12.8 ps
+     - -82.1 ps
+     - -84.7 ps
+   * - after the hold repair
+     - +12.8 ps
+     - +5.1 ps
+     - -38.0 ps
+   * - after the reroute
+     - +12.9 ps
+     - -4.3 ps
+     - -29.7 ps
+
+The fast corner stops short of the -100 ps budget (``RSZ-0064``), which is more than the top
+needs there. On T14's routed top, with views written from this try's database, the MAC inputs
+pass hold at both corners: worst +32.5 ps at SS and +6.0 ps at FF (``mac_data``), the control
+bits +38.2 to +50.2 ps at SS and +10.4 to +15.6 ps at FF. The round now repairs slew once more
+after the delay cells and hold again behind it (``ECO_REPAIR_DESIGN_AFTER_HOLD``).

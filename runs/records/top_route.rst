@@ -392,10 +392,111 @@ agrees with sign-off:
      - +5,178.4 ps
      - -30.3 ps
    * - shift, FF
-     - not finished when this pass closed
-     - not finished
+     - +5,494.0 ps
+     - -28.7 ps
+
+The shift mode at FF was stopped at the close of the pass that routed T14. Run again on its
+own in the next pass, at 4 threads beside other runs, it took 23 minutes (``make
+checks-flat-shift-fast``). The other three sessions took 32, 43 and 30 minutes in that pass.
 
 What T14 leaves for the next top run, in order: the ECO round on the routed top (its two full
 global routes would take over an hour each with the top's settings, so the round needs a
 cheaper route for the changed nets), delay cells on the MAC buses, straps for the strip's
 lowest row, and a detailed route to the router's end.
+
+Budgets of the routed top, and the kit update's share
+-----------------------------------------------------
+
+``flow/scripts/path_budget.tcl`` reports the worst path of each of the strip's three long
+structures at SS with the routed parasitics, and ``path_budget.py`` adds each driven net's
+routed length by layer from the DEF. On T14 (sign-off's setup, 5% derates):
+
+::
+
+    lane    select[6] -> lane_q[87]            -380.8 ps
+      select QN 74 ps; its fan-out to 522 merge gates, 5 buffers, 337 ps over 341 um
+      hop 6->5  AO21x2 148 ps  206 um (M6 113, M7 92)
+      hop 5->4  AO21x2 273 ps  208 um (M6 109, M7 89)
+      hop 4->mid AO21x2 279 ps  197 um (M6 111, M7 75)
+      OR2 at the lane register 112 ps; launch clock 90 ps after the capture's
+    grant   u_slice6/vec_tx_valid -> select[7] -190.1 ps
+      slice pin at 354 ps, vec_tx_valid 383 ps after it; 3 buffers to the arbiter 260 ps
+      over 337 um; arbiter logic 412 ps (9 gates); 6 buffers back 310 ps over 427 um, most
+      of it on M2 to M4
+    distributor held_fields[251] -> g_slice[0].fields_q[100]  -287.1 ps
+      BUFx3 and BUFx2 driving 363 and 308 um (M6 and M7), AOI21x1 421 ps
+
+Every hop of the merge chain runs along M6 for its 112 um and climbs 40 to 45 um up the strip
+and back on M7, because the merge cells sat in one band at the strip's bottom and the free M6
+tracks lay higher. The same paths extracted with the kit update's scaled rules (T14's
+database, ``build/kit_update/rcx_patterns.rules``) read -437.9 ps on the lane (another lane
+bit), -236.5 ps on the grant loop and -361.4 ps on the distributor: the kit update takes 46 to
+74 ps from these unrepaired routes.
+
+Run T15: repairs with the strip's RC, judged at global routing
+--------------------------------------------------------------
+
+T15 starts the top again from synthesis (commit ef589eb's flow, the third slice round's views)
+with the changes that T14 asked for: the slices' grid halo stops 0.1 um short of the strip, so
+the lowest row's VDD rail meets the M5 straps (they now start at y = 208.15 um, against 208.69
+in T14), leaf clusters of at most 25 um, a merge band of 32 rows instead of 16, and repairs at
+placement and after the tree with the wire RC that T14's hops show per micron of placed
+distance (0.40 fF and 29 ohm, ``flow/pdp_top/wire_rc.tcl``) and a 60 um wire limit.
+
+::
+
+    [INFO RSZ-0037] Found 9902 long wires.
+    [INFO RSZ-0038] Inserted 17975 buffers in 10172 nets.
+    placement setup repair   WNS -498.5 -> -176.6 ps, 547 endpoints left (select[7]/D)
+    after the tree and repair  setup -188.6 ps, hold -8.1 ps (u_slice5/mac_bytes[8])
+
+Read with the same RC after the tree, the lane chain came to -140.8 ps (three hops of an AO21
+and two BUFx6f, about 230 ps each), the grant loop to -196.3 ps, the grant registers to -95.1
+ps, the distributor to -115.5 ps and the counters to -74.9 ps. The repair thus took the lane
+chain most of the way, and the arbiter's loop is now the worst path.
+
+The global route did not converge. At its fifth extra iteration it read 44,244 overflow on
+20,000 gcells, between y = 170 and 235 um, against about 50,000 for T14's route at the same
+point, and each iteration took 5 to 10 minutes on the loaded machine. The repair's chain
+buffers sit in the 32-row band at the strip's bottom with the merge cells, and their nets,
+1,044 at every cut, found no room there and were routed over the slices, where the top has no
+horizontal track at all:
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:net18176
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (464.5500, 194.3700) - (465.1200, 194.9400) on Layer -
+
+T15 was stopped in its seventh extra iteration after 50 minutes. Stage times on the loaded
+machine: synthesis 1 min, floorplan 2 min, placement 31 min (our repair 14 of them), tree
+and repair 22 min.
+
+Static IR drop: our own analysis of the bump map
+------------------------------------------------
+
+T14's sign-off read 2.55% on VSS at ``u_slice3`` against the top's 2.0%, while the slice's own
+run reads 0.68%. Our own scripts (``analyze_power_grid -source_type FULL`` on T14's database,
+the bump pins as ideal sources, each slice drawing 100.8 mW, TT power at 0.70 V, the grid
+rebuilt from ``pdn.tcl`` and ``bumps.tcl`` for each variant; 17 analyses of 10 to 12 minutes at
+one thread) read 2.51% there, close to sign-off's figure. Zero-power probe cells along the path
+into ``u_slice3`` and runs with one level made nearly free of resistance split the 17.6 mV:
+
+::
+
+    M8, M9 and their vias          2.63 mV
+    M7                             1.29 mV
+    M6 to M7 vias into the slice   0.56 mV
+    the slice's M6 pins           13.07 mV
+
+The analysis draws each slice's current at the middle of each M6 pin, so the distance from
+that point to the nearest M7 strap sets the drop, and with M7 at 10.8 um pitch it differed
+from slice to slice (0.13 um and 6.2 mV for ``u_slice4``, 4.45 um and 17.6 mV for
+``u_slice3``). Bump variants moved the worst VSS figure between 2.35% and 4.30%; M7 at a tenth
+of the slice pitch (11.232 um, a strap pair 0.47 um either side of every slice's middle) gives
+1.01% on VDD and 1.23% on VSS, and 0.80% and 1.09% with the slice's current spread over its own
+M5 to M6 vias. The table is in the plan (section "Power and IR drop"); ``pdn.tcl`` now uses that
+pitch, and the next top run from its floorplan confirms it in sign-off. Not run: VDD as T14
+was routed (the open strip row), combined variants, electromigration, and any DRC of the new
+M7 pitch. The strip's power came from default activity (11.6 mW against sign-off's 18 mW).
