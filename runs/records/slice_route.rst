@@ -566,3 +566,32 @@ needs there. On T14's routed top, with views written from this try's database, t
 pass hold at both corners: worst +32.5 ps at SS and +6.0 ps at FF (``mac_data``), the control
 bits +38.2 to +50.2 ps at SS and +10.4 to +15.6 ps at FF. The round now repairs slew once more
 after the delay cells and hold again behind it (``ECO_REPAIR_DESIGN_AFTER_HOLD``).
+
+The second try of the fourth round added 40 delay cells, repaired slew and hold once more, and
+routed 73 nets with no violation (77 minutes at 4 threads on a loaded machine):
+
+::
+
+    | repaired       | slow   |      12.8 |         0.0 |       5.1 |         0.0 |
+    | repaired       | fast   |     129.4 |         0.0 |       5.0 |         0.0 |
+    | rerouted       | slow   |      13.2 |         0.0 |      -4.5 |        -4.5 |
+    | rerouted       | fast   |     129.4 |         0.0 |       2.2 |         0.0 |
+    | rerouted        |               0 |                      0 |
+
+(hold against the -100 ps budget of the 17 control inputs; the slew table reads 0 after the
+reroute.) ``signoff run signoff/pdp_slice.toml -j 4 --record`` on this database (commit
+07cbcf7, 44 minutes beside the top's runs) reads SIGNOFF PASS with 28 checks passed, as the
+third round did: setup +6.2 ps at SS, +86.3 ps at TT, +124.4 ps at FF; hold +2.0 ps at SS,
++7.7 ps at TT, +4.3 ps at FF; IR drop 0.76%; no judged DRC marker; mutants 96.7% (control
+90%); power 100.8 mW. The slice's views for the top and the top's merged GDS now come from this
+round.
+
+Rebuild from a clean checkout
+-----------------------------
+
+The slice part of ``make signoff`` was started from a clean clone (commit 58e7bef, then
+ef589eb for the ECO rounds) into an empty build folder at the start of this working period.
+``make slice-final SLICE_THREADS=8`` took 2 h 6 min beside the top's runs (load average about
+20 on 15 cores). The four ECO rounds followed in the same folder and had not all finished
+when this pass closed, so the rebuilt database has no sign-off run yet. Its stages are kept by
+content, and the next pass goes on from them.
