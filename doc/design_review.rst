@@ -216,8 +216,9 @@ more cases. Each row names the run or test that shows it and the one that answer
        registers sit in the middle and the grant registers get 90 ps of clock delay. If the
        runs with bands leave the chain or the loop short at global routing, a register where
        each slice's bits enter the chain is the RTL change that the plan names.
-     - ``flow/scripts/path_budget.tcl`` on T14 (and with the kit update's rules); runs T15 and
-       T17 judged at global routing (``runs/records/top_route.rst``)
+     - ``flow/scripts/path_budget.tcl`` on T14 (and with the kit update's rules); run T17 at
+       global routing: chain -45.0 ps, loop -10.6 ps, distributor -70.8 ps, worst -74.1 ps
+       against T14's -197.2 ps; not yet routed or repaired after routing
    * - R3-2
      - The top's repair has no run-time plan. An ECO round with two full resistance-aware global
        routes (70 minutes each on T14) and a capped detailed route of two hours cannot be
@@ -259,7 +260,9 @@ more cases. Each row names the run or test that shows it and the one that answer
        spread up the strip, which lowers the pin density at the bottom and takes the chain
        wires off the strip's lowest tracks. T15's single band of 32 rows with its chain buffers
        did not route globally (44,244 overflow at the fifth extra iteration).
-     - Runs T15 and T17 at global routing; a detailed route to the end has not run yet
+     - Run T17 at global routing: 2,852 overflow against T15's 44,244, all of it on the eight
+       ``tm<k>_sop[1]`` tie nets, which cross the slices from the strip; a detailed route to
+       the end has not run yet
    * - R3-6
      - Three distributor field registers see 61.6 ps of clock slew at TT against 60.
      - moderate

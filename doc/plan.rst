@@ -554,8 +554,14 @@ take cycle) would take the grant registers' fan-out off the chain and let the gr
 move beside the arbiter, which shortens the loop as well. It costs one cycle on the lanes (a
 round trip of 120 + Q) and some 8,400 flops, which the top's three core scan chains cannot take
 at 1,600 flops a chain, so the top would need more scan ports. That is the change to make if
-the runs with the bands (T16 and T17) do not close the chain and the loop at global routing
-with the kit update's share left.
+the runs with the bands do not close the chain and the loop with the kit update's share left.
+
+Run T17 has the bands, the middle band for the arbiter's registers and the grant registers'
+clock delay. With its global route's parasitics it reads -45.0 ps on the chain, -10.6 ps on
+the loop, +64.6 ps on the grant registers and -70.8 ps on the distributor (worst -74.1 ps, TNS
+-2.4 ns), against T14's -197.2 ps and -109 ns at the same point. A hop now takes 140 to 160 ps.
+That is close enough to route and repair, but not yet with the kit update's share to spare, so
+the register at the chain's entry stays the fallback.
 
 Clock trees
 -----------

@@ -500,3 +500,93 @@ M5 to M6 vias. The table is in the plan (section "Power and IR drop"); ``pdn.tcl
 pitch, and the next top run from its floorplan confirms it in sign-off. Not run: VDD as T14
 was routed (the open strip row), combined variants, electromigration, and any DRC of the new
 M7 pitch. The strip's power came from default activity (11.6 mW against sign-off's 18 mW).
+
+Runs T16 and T17: merge cells in bands by bit
+---------------------------------------------
+
+T16 and T17 start from T15's synthesis and floorplan with the merge cells of each slice in six
+bands of 8 rows, 14.6 um apart up the strip, the bits of each sixth of the lane in one band
+(``MERGE_BAND_COUNT``). T16 was placed with the table band as before (-341.7 ps after the
+placement repair with the strip's RC, worst on a grant register's input). When its tree stage
+began, the flow found ``pdn.tcl`` newer than the floorplan and placed it again, so T16 became a
+copy of T17 and was stopped. T17 (commit 07cbcf7's flow, the third slice round's views) also
+holds the arbiter's 16 grant and pointer registers in the middle band, gives the grant
+registers above the slices 90 ps of clock delay (80 BUFx4f), and, because its floorplan was
+redone for the same reason, has the new M7 pitch. Its tree stage first failed at once because
+the direct flow call lacked the slice view variables (``SLICE_SLOW_LIB``) that ``flow/top.mk``
+exports, and was started again.
+
+::
+
+    placement repair (strip RC)   setup -243.6 ps, 1,362 endpoints (select[7]/D)
+    after the tree and repair     setup -177.2 ps, hold -12.5 ps (u_slice4/mac_bytes[8], third-round views)
+
+With the strip's RC, which counts every wire at twice its placed length, the tree stage reads
+the chain at -195.9 ps, the grant loop at -192.9 ps and the grant registers at -109.2 ps. In
+T17 the grant register launching the chain was clocked 195 ps after the lane register, more
+than the 90 ps asked for, so the clock delay cost the chain as much as it gave the loop.
+
+The bands took the congestion away. At its fifth extra iteration T17's global route read 2,848
+overflow against T15's 44,244, all of it on eight nets:
+
+::
+
+    violation type: Vertical congestion
+        srcs: net:tm3_sop[1]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (399.5700, 110.0100) - (400.1400, 110.5800) on Layer -
+
+The top ties each ``tm<k>_sop[1]`` port low (frames leave in region 0) with a TIELO cell that
+placement puts in the strip, at (396.7, 208.2) um for ``tm3_sop[1]``, and the tie's net must
+then cross the slice to its pin at the south edge, where no track is free. The RTL ties the
+port in the top because the slice's own ``tm_sop[1]`` is constant and has no timing arc in the
+slice's view. Either that pin gets a timed path to the port (a 3 um wire like every other
+``tm`` bit) or the tie must stand beside the pin, where the top has no rows; neither was done
+in this pass. The flow's route would have spent its 30 iterations on these nets, so it was
+stopped in its eighth.
+
+T17 was then judged at global routing by a script of its own on the tree database (the flow's
+layer settings, ``global_route -resistance_aware`` with two extra iterations and congestion
+allowed, then ``estimate_parasitics -global_routing``; 10 minutes at 10 threads). The overflow
+left is T17's 2,852 on the tie nets above. With the global route's parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - T14, global-route parasitics
+     - T17, global-route parasitics
+   * - worst setup, TNS
+     - -197.2 ps, -109 ns
+     - -74.1 ps, -2.4 ns
+   * - lane chain (grant register to ``lane_q``)
+     - -197.2 ps
+     - -45.0 ps
+   * - arbiter loop (``vec_tx_valid`` to a grant register)
+     - not read
+     - -10.6 ps
+   * - grant registers (``vec_tx_ready``)
+     - not read
+     - +64.6 ps
+   * - distributor fields
+     - not read
+     - -70.8 ps
+   * - counters
+     - not read
+     - +13.5 ps
+   * - worst hold
+     - -38.0 ps
+     - -43.8 ps
+   * - layer use M2 / M4 / M6 / M7
+     - 28.0 / 34.2 / 46.2 / 23.6%
+     - 41.9 / 31.6 / 22.8 / 2.9%
+
+A chain hop now takes 140 to 160 ps (an AO21 and one or two buffers) against T14's 270 ps,
+with the chain routed straight along its band. The grant register that starts the chain is
+clocked 165 ps after the lane register, which costs the chain what it gives the loop; without
+the 90 ps of clock delay the chain would gain about that and the loop lose it. The top is thus
+within about 75 ps of closure at global routing, the mark we set for starting a detailed
+route, but the kit update's 46 to 74 ps are not yet left over. The repair buffers split the long
+nets into short ones, which the router puts on M2 to M4, so the kit update's 12% on those
+layers weighs more than on T14's wires. No detailed route of T17 ran in this pass. On the loaded machine T17's placement took 40
+minutes and its tree stage 21, at 10 threads.
