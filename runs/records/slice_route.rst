@@ -593,7 +593,7 @@ The slice part of ``make signoff`` was started from a clean clone (commit 58e7be
 ef589eb for the ECO rounds) into an empty build folder at the start of this working period.
 ``make slice-final SLICE_THREADS=8`` took 2 h 6 min beside the top's runs (load average about
 20 on 15 cores). Its routed netlist and DEF are byte for byte those of run S12 (``6_final.v``
-and ``6_final.def`` of both the base and the first ECO round compare equal by checksum), and
+and ``6_final.def`` of the base and of the first two ECO rounds compare equal by checksum), and
 the first round's report reads the same figures (setup -34.8 ps routed, -11.2 ps after the
 round). So the digests of S12's ``3_4`` and ``5_1_grt`` stages that were rewritten by hand did
 stand for the committed scripts. The later rounds followed in the same folder and had not all

@@ -21,8 +21,8 @@ way. Figures are from the runs named, at the commits given in the run table
   setup +6.2 ps and hold +2.0 ps at SS. The fourth round gives the 17 MAC control inputs of
   each slice the hold margin that the top needs through the slice's views (design review
   R3-3). A rebuild of the slice from a clean checkout into an empty build folder (run S13)
-  reproduced S12's routed netlist and DEF byte for byte and its first ECO round's figures; its
-  later rounds and its sign-off had not run when this pass closed.
+  reproduced S12's routed netlist and DEF, and those of its first two ECO rounds, byte for byte;
+  its last two rounds and its sign-off had not run when this pass closed.
 - The top's last routed run (T14) reads SIGNOFF OPEN with 22 checks passed. Its misses and the
   fixes made since are in the design review (R3-1 to R3-7) and in `signoff/pending`. The strip's
   lane chains, the arbiter's loop and the distributor's broadcast are wire-bound (-380.8,

@@ -42,7 +42,7 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S12 eco3 | 3b13c00 (third round on the second, with slew repair) | pdp_slice | ECO round, GDS; full sign-off run with `--record`: SIGNOFF PASS | +12.8 (own extraction), +6.2 (sign-off, SS) | 0 | +2.4 at SS, +5.0 at FF (sign-off) | not run | 0 router violations, DRC and LVS pass | 11,651 (sign-off's cell area) | [slice route](records/slice_route.rst) |
 | T14 | 3b13c00 (T13's tree database), sign-off at 5b9e6a8 | pdp_top | resistance-aware global route, detailed route capped at two iterations, fill and GDS with the signed-off slice's GDS; full sign-off run with `--record`: SIGNOFF OPEN | -197.2 (global-route parasitics), -380.8 (sign-off, SS) | -109,494 (global-route parasitics), -245,700 (sign-off, SS) | -38.0 (global-route parasitics), -42.3 at SS (sign-off) | 0 (tenth extra iteration) | 4,419 router violations, 4,129 in sign-off's routing check, LVS 310 shorts | 3,918 + 163 taps + 8 slices routed | [top route](records/top_route.rst) |
 | S12 eco4 | 07cbcf7 (fourth round on the third, MAC control inputs held against -100 ps) | pdp_slice | ECO round, GDS; full sign-off run with `--record`: SIGNOFF PASS | +13.2 (own extraction), +6.2 (sign-off, SS) | 0 | +2.0 at SS, +4.3 at FF (sign-off) | not run | 0 router violations, DRC and LVS pass | 11,655 (sign-off's cell area) | [slice route](records/slice_route.rst) |
-| S13 | 58e7bef, ECO rounds at ef589eb (clean clone, empty build folder) | pdp_slice | GDS and the first ECO round, byte for byte S12's; later rounds unfinished at the close | -34.8 (routed), -11.2 (first round) | as S12 | as S12 | 0 | 0 | as S12 | [slice route](records/slice_route.rst) |
+| S13 | 58e7bef, ECO rounds at ef589eb (clean clone, empty build folder) | pdp_slice | GDS and the first two ECO rounds, byte for byte S12's; the third round running at the close | -34.8 (routed), -11.2 (first round) | as S12 | as S12 | 0 | 0 | as S12 | [slice route](records/slice_route.rst) |
 | T15 | ef589eb (eco3 views) | pdp_top | global route stopped in its seventh extra iteration | -176.6 (placed, strip RC), -188.6 (tree and repair, strip RC) | -68,755 (tree) | -8.1 (tree) | 44,244 at the fifth extra iteration | not run | not read | [top route](records/top_route.rst) |
 | T16 | 07cbcf7's bands with the table band of 29 registers, T15's floorplan | pdp_top | placement; stopped when the flow redid its floorplan after `pdn.tcl` changed | -341.7 (placed, strip RC) | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
 | T17 | 07cbcf7 (eco3 views; floorplan redone with the new M7 pitch) | pdp_top | tree and repair; the flow's global route stopped in its eighth extra iteration, then our own global route with two extra iterations judged timing | -243.6 (placed, strip RC), -177.2 (tree, strip RC), -74.1 (global-route parasitics) | -2,420 (global-route parasitics) | -43.8 (global-route parasitics) | 2,852 (the eight `tm<k>_sop[1]` tie nets) | not run | not read | [top route](records/top_route.rst) |
