@@ -261,8 +261,9 @@ more cases. Each row names the run or test that shows it and the one that answer
        wires off the strip's lowest tracks. T15's single band of 32 rows with its chain buffers
        did not route globally (44,244 overflow at the fifth extra iteration).
      - Run T17 at global routing: 2,852 overflow against T15's 44,244, all of it on the eight
-       ``tm<k>_sop[1]`` tie nets, which cross the slices from the strip; a detailed route to
-       the end has not run yet
+       ``tm<k>_sop[1]`` tie nets, which crossed the slices from the strip. These ports now
+       come from the slice pin above them (run T18, through placement when this was written); a
+       detailed route to the end has not run yet
    * - R3-6
      - Three distributor field registers see 61.6 ps of clock slew at TT against 60.
      - moderate

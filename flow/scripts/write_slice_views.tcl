@@ -40,6 +40,43 @@ puts "views: tree $has_tree, routed $routed"
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(SLICE_VIEW_LIB)
 
+# Outputs that the slice ties (tm_sop[1]) leave the model without an arc or a function, and
+# the top would see them as untimed outputs of unknown value. Their pins get the tie cell's
+# function, so the top's STA takes them as constants, as flat timing does.
+set tied {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set master [[$iterm getInst] getMaster]
+      if { [string match TIELO* [$master getName]] } {
+        lappend tied [$bterm getName] 0
+      } elseif { [string match TIEHI* [$master getName]] } {
+        lappend tied [$bterm getName] 1
+      }
+    }
+  }
+}
+set model_file [open $::env(SLICE_VIEW_LIB)]
+set model [read $model_file]
+close $model_file
+foreach {port value} $tied {
+  set header "pin(\"$port\") \{\n      direction : output;\n"
+  set at [string first $header $model]
+  if { $at < 0 } {
+    utl::error FLW 862 "tied output $port not found in the timing model"
+  }
+  set at [expr { $at + [string length $header] }]
+  set model "[string range $model 0 [expr { $at - 1 }]]      function : \"$value\";\n[string range $model $at end]"
+}
+set model_file [open $::env(SLICE_VIEW_LIB) w]
+puts -nonewline $model_file $model
+close $model_file
+utl::info FLW 863 "tied outputs in the timing model: [dict keys $tied]"
+
 if { [env_var_exists_and_non_empty SLICE_VIEW_LEF] } {
   write_abstract_lef -bloat_occupied_layers $::env(SLICE_VIEW_LEF)
 }

@@ -186,18 +186,19 @@ module pdp_top (
   logic [31:0]                 done_data;
   logic                        core_ready;
 
-  // A slice starts every frame in region 0, so its tm_sop[1] is always low. The top ties its
-  // own port low instead of passing the slice pin, which has no timing arc in the slice's view.
+  // A slice starts every frame in region 0 and ties its tm_sop[1] low. The port still comes
+  // from the slice pin above it, because a tie of the top's own would sit in the strip and
+  // its net would cross the slice.
   logic [7:0][1:0]             slice_tm_sop;
 
-  assign tm0_sop = {1'b0, slice_tm_sop[0][0]};
-  assign tm1_sop = {1'b0, slice_tm_sop[1][0]};
-  assign tm2_sop = {1'b0, slice_tm_sop[2][0]};
-  assign tm3_sop = {1'b0, slice_tm_sop[3][0]};
-  assign tm4_sop = {1'b0, slice_tm_sop[4][0]};
-  assign tm5_sop = {1'b0, slice_tm_sop[5][0]};
-  assign tm6_sop = {1'b0, slice_tm_sop[6][0]};
-  assign tm7_sop = {1'b0, slice_tm_sop[7][0]};
+  assign tm0_sop = slice_tm_sop[0];
+  assign tm1_sop = slice_tm_sop[1];
+  assign tm2_sop = slice_tm_sop[2];
+  assign tm3_sop = slice_tm_sop[3];
+  assign tm4_sop = slice_tm_sop[4];
+  assign tm5_sop = slice_tm_sop[5];
+  assign tm6_sop = slice_tm_sop[6];
+  assign tm7_sop = slice_tm_sop[7];
 
   // core reset
   // Two stages here and one in each slice. The top's own core logic resets from the

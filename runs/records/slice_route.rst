@@ -599,3 +599,14 @@ round). So the digests of S12's ``3_4`` and ``5_1_grt`` stages that were rewritt
 stand for the committed scripts. The later rounds followed in the same folder and had not all
 finished when this pass closed, so the rebuilt database has no sign-off run yet. Its stages are
 kept by content, and the next pass goes on from them.
+
+Rebuild on a new machine (run S14)
+----------------------------------
+
+The build folder of S13 was lost with its machine, so the rebuild began again from the
+committed files at commit 076714c, in an empty build folder. ``make slice-final
+SLICE_THREADS=8`` took 2 h 3 min, nearly alone on the machine, with 0 router violations at the
+router's last iteration. The four ECO rounds (``make slice-eco``, at the default four threads)
+started at once after it and had not finished when this pass closed, so S14 has no views from
+its last round and no sign-off run yet. The S13 checksums were lost with that folder, so S14's
+netlist was not compared with S12's.

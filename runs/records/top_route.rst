@@ -590,3 +590,29 @@ route, but the kit update's 46 to 74 ps are not yet left over. The repair buffer
 nets into short ones, which the router puts on M2 to M4, so the kit update's 12% on those
 layers weighs more than on T14's wires. No detailed route of T17 ran in this pass. On the loaded machine T17's placement took 40
 minutes and its tree stage 21, at 10 threads.
+
+The tie of ``tm<k>_sop[1]`` (run T18)
+-------------------------------------
+
+T17's last overflow was on the eight ``tm<k>_sop[1]`` ports. A slice starts every frame in
+region 0 and ties its own ``tm_sop[1]`` low, so the top tied its port low too instead of taking
+the slice pin, because ``write_timing_model`` writes a tied output with neither an arc nor a
+function, and the top's STA would then see an untimed output of unknown value. The top's tie cell
+was placed in the strip, and its net had to cross the slice down to the south edge.
+
+Now the view writer (``flow/scripts/write_slice_views.tcl``) finds every output port that a
+TIELO or TIEHI drives in the slice database and writes that cell's function into the pin of
+the timing model. In the views written from the rebuilt slice's tree stage these are
+``tm_sop[1]`` and ``vec_tx_data[15]``, both ``function : "0"``. The top takes ``tm<k>_sop``
+whole from the slice, so the net is the 3 um wire from the slice pin to the top pin below it,
+which ``keep_bus_nets.tcl`` keeps as it does every other MAC and traffic-manager net. A small
+OpenSTA session on a wrapper around the slice view showed the effect: with the function, the
+output that takes ``tm_sop[1]`` is a constant (simulated value 0) and is not listed among the
+unconstrained endpoints; with the function line removed from the same view, it is listed. The
+top's ``lock``, ``design`` and ``bench`` checks pass with the change (``signoff run --only``).
+
+T18 is the top from its synthesis with this change and the committed flow, on views that the
+rebuilt slice's tree stage gave (run S14, written to a folder of their own so that the final
+views do not restart it). Its timing from those views is not comparable with T17's and is not
+reported. When this pass closed, T18 was in its placement stage; its global route, which shows
+whether the eight nets are free of overflow, has not run.

@@ -12,7 +12,9 @@ SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl
 
 ## Status
 
-The RTL is frozen (commit 9f1ce39, see the implementation plan, section "RTL freeze"). The
+The RTL is frozen (commit 9f1ce39, see the implementation plan, section "RTL freeze"). Since then
+the top takes `tm<k>_sop[1]` from the slice pin instead of a tie of its own, which changes no
+value at any port. The
 slice is signed off. The top is routed (run T14) and not signed off, and its closure is under
 way. Figures are from the runs named, at the commits given in the run table
 (`runs/README.md`).
@@ -22,7 +24,9 @@ way. Figures are from the runs named, at the commits given in the run table
   each slice the hold margin that the top needs through the slice's views (design review
   R3-3). A rebuild of the slice from a clean checkout into an empty build folder (run S13)
   reproduced S12's routed netlist and DEF, and those of its first two ECO rounds, byte for byte;
-  its last two rounds and its sign-off had not run when this pass closed.
+  its last two rounds and its sign-off had not run when that pass closed. The rebuild started
+  again on a new machine from an empty build folder (run S14): the routed GDS took 2 h 3 min at
+  8 threads, and its four ECO rounds and sign-off had not finished at this commit.
 - The top's last routed run (T14) reads SIGNOFF OPEN with 22 checks passed. Its misses and the
   fixes made since are in the design review (R3-1 to R3-7) and in `signoff/pending`. The strip's
   lane chains, the arbiter's loop and the distributor's broadcast are wire-bound (-380.8,
@@ -30,7 +34,9 @@ way. Figures are from the runs named, at the commits given in the run table
   the repairs before routing now use the strip's RC and the merge cells go into bands by bit
   (runs T15 to T17, see the plan, section "Timing across the strip"). Run T17 reads -74.1 ps
   (TNS -2.4 ns) with its global route's parasitics, against T14's -197.2 ps (-109 ns), and its
-  last overflow is on the eight `tm<k>_sop[1]` tie nets. The static IR miss has a
+  last overflow is on the eight `tm<k>_sop[1]` tie nets. These ports now come from the slice pin
+  above each (the slice's view gives tied outputs their constant); run T18 with this change had
+  not reached its global route at this commit. The static IR miss has a
   found cause and a fix in the grid (our own analysis: 1.23% on VSS, 1.01% on VDD), not yet
   through a routed top.
 - Every miss stands in `signoff/pending` with its figure.
@@ -46,7 +52,7 @@ way. Figures are from the runs named, at the commits given in the run table
 | slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco4, `make checks-slice-targets` on S12 eco3 |
 | slice outline | twice as tall as wide; locked die area 20,700 to 20,800 um2 | 102.384 x 203.04 um die, 20,788 um2 (goals check passes) | runs S9 to S12 eco4 |
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
-| top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree, resistance-aware (M4 34.2%, M6 46.2%, M7 23.6%); with the merge cells in bands, 2,852 overflow, all on the eight `tm<k>_sop[1]` tie nets | runs T14, T17 |
+| top strip routing (DR-8) | global route without overflow | 0 overflow on the whole top after its tree, resistance-aware (M4 34.2%, M6 46.2%, M7 23.6%); with the merge cells in bands, 2,852 overflow, all on the eight `tm<k>_sop[1]` tie nets, since taken from the slice pins (global route not yet run) | runs T14, T17, T18 |
 | slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S12 eco4 |
 | top routing | clean | 4,419 router violations after two iterations | run T14 |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
