@@ -47,4 +47,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T16 | 07cbcf7's bands with the table band of 29 registers, T15's floorplan | pdp_top | placement; stopped when the flow redid its floorplan after `pdn.tcl` changed | -341.7 (placed, strip RC) | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
 | T17 | 07cbcf7 (eco3 views; floorplan redone with the new M7 pitch) | pdp_top | tree and repair; the flow's global route stopped in its eighth extra iteration, then our own global route with two extra iterations judged timing | -243.6 (placed, strip RC), -177.2 (tree, strip RC), -74.1 (global-route parasitics) | -2,420 (global-route parasitics) | -43.8 (global-route parasitics) | 2,852 (the eight `tm<k>_sop[1]` tie nets) | not run | not read | [top route](records/top_route.rst) |
 | S14 | 076714c (new machine, empty build folder) | pdp_slice | GDS of the base route (2 h 3 min at 8 threads); ECO rounds running at the close | not read | not read | not read | not read | 0 router violations | not read | [slice route](records/slice_route.rst) |
-| T18 | this commit (`tm<k>_sop` from the slice pins; views from S14's tree stage) | pdp_top | placement running at the close | not comparable (tree-stage views) | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
+| T18 | b659512 (`tm<k>_sop` from the slice pins; views from S14's tree stage) | pdp_top | placement running at the close | not comparable (tree-stage views) | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
