@@ -186,20 +186,6 @@ module pdp_top (
   logic [31:0]                 done_data;
   logic                        core_ready;
 
-  // A slice starts every frame in region 0 and ties its tm_sop[1] low. The port still comes
-  // from the slice pin above it, because a tie of the top's own would sit in the strip and
-  // its net would cross the slice.
-  logic [7:0][1:0]             slice_tm_sop;
-
-  assign tm0_sop = slice_tm_sop[0];
-  assign tm1_sop = slice_tm_sop[1];
-  assign tm2_sop = slice_tm_sop[2];
-  assign tm3_sop = slice_tm_sop[3];
-  assign tm4_sop = slice_tm_sop[4];
-  assign tm5_sop = slice_tm_sop[5];
-  assign tm6_sop = slice_tm_sop[6];
-  assign tm7_sop = slice_tm_sop[7];
-
   // core reset
   // Two stages here and one in each slice. The top's own core logic resets from the
   // second stage, so it leaves reset one cycle ahead of the slices.
@@ -219,7 +205,7 @@ module pdp_top (
     .mac_bytes    (mac0_bytes),
     .mac_data     (mac0_data),
     .tm_valid     (tm0_valid),
-    .tm_sop       (slice_tm_sop[0]),
+    .tm_sop       (tm0_sop),
     .tm_eop       (tm0_eop),
     .tm_bytes     (tm0_bytes),
     .tm_data      (tm0_data),
@@ -250,7 +236,7 @@ module pdp_top (
     .mac_bytes    (mac1_bytes),
     .mac_data     (mac1_data),
     .tm_valid     (tm1_valid),
-    .tm_sop       (slice_tm_sop[1]),
+    .tm_sop       (tm1_sop),
     .tm_eop       (tm1_eop),
     .tm_bytes     (tm1_bytes),
     .tm_data      (tm1_data),
@@ -281,7 +267,7 @@ module pdp_top (
     .mac_bytes    (mac2_bytes),
     .mac_data     (mac2_data),
     .tm_valid     (tm2_valid),
-    .tm_sop       (slice_tm_sop[2]),
+    .tm_sop       (tm2_sop),
     .tm_eop       (tm2_eop),
     .tm_bytes     (tm2_bytes),
     .tm_data      (tm2_data),
@@ -312,7 +298,7 @@ module pdp_top (
     .mac_bytes    (mac3_bytes),
     .mac_data     (mac3_data),
     .tm_valid     (tm3_valid),
-    .tm_sop       (slice_tm_sop[3]),
+    .tm_sop       (tm3_sop),
     .tm_eop       (tm3_eop),
     .tm_bytes     (tm3_bytes),
     .tm_data      (tm3_data),
@@ -343,7 +329,7 @@ module pdp_top (
     .mac_bytes    (mac4_bytes),
     .mac_data     (mac4_data),
     .tm_valid     (tm4_valid),
-    .tm_sop       (slice_tm_sop[4]),
+    .tm_sop       (tm4_sop),
     .tm_eop       (tm4_eop),
     .tm_bytes     (tm4_bytes),
     .tm_data      (tm4_data),
@@ -374,7 +360,7 @@ module pdp_top (
     .mac_bytes    (mac5_bytes),
     .mac_data     (mac5_data),
     .tm_valid     (tm5_valid),
-    .tm_sop       (slice_tm_sop[5]),
+    .tm_sop       (tm5_sop),
     .tm_eop       (tm5_eop),
     .tm_bytes     (tm5_bytes),
     .tm_data      (tm5_data),
@@ -405,7 +391,7 @@ module pdp_top (
     .mac_bytes    (mac6_bytes),
     .mac_data     (mac6_data),
     .tm_valid     (tm6_valid),
-    .tm_sop       (slice_tm_sop[6]),
+    .tm_sop       (tm6_sop),
     .tm_eop       (tm6_eop),
     .tm_bytes     (tm6_bytes),
     .tm_data      (tm6_data),
@@ -436,7 +422,7 @@ module pdp_top (
     .mac_bytes    (mac7_bytes),
     .mac_data     (mac7_data),
     .tm_valid     (tm7_valid),
-    .tm_sop       (slice_tm_sop[7]),
+    .tm_sop       (tm7_sop),
     .tm_eop       (tm7_eop),
     .tm_bytes     (tm7_bytes),
     .tm_data      (tm7_data),
