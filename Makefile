@@ -9,6 +9,7 @@ include flow/top.mk
 include flow/eco.mk
 include flow/checks.mk
 include flow/gate_sims.mk
+include flow/handoff.mk
 
 .PHONY: test cases model-test slice-early top-early slice-place-checked
 
@@ -80,7 +81,7 @@ SIGNOFF_STEPS = \
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-final SLICE_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) slice-eco
+	$(MAKE) slice-eco ECO_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) slice-views
 	$(MAKE) top-final
 	@mkdir -p build/signoff

@@ -6,6 +6,8 @@ CHECKS_BAD = $(CHECKS)/bad
 CHECKS_THREADS = 4
 CHECKS_SLICE_ROUTED = $(SLICE_ECO_FINAL)
 CHECKS_TOP_ROUTED = $(TOP_RESULTS)/6_final.odb
+CHECKS_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+CHECKS_FLAT_DIR = $(CHECKS)
 
 # a level's flow settings: level, variable
 checks_setting = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
@@ -18,13 +20,13 @@ checks_targets = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
   TARGET_FREEZE_DB=$(SLICE_RESULTS)/1_synth.odb $(6)
 
 .PHONY: checks checks-targets checks-slice-targets checks-top-targets checks-slice-targets-placed \
-  checks-top-targets-placed checks-flat checks-bad checks-slice-bad checks-top-bad checks-flat-bad
+  checks-top-targets-placed checks-flat checks-bad checks-slice-bad checks-top-bad checks-flat-bad checks-flat-kit
 
 checks: checks-targets checks-flat
 
 checks-targets: checks-slice-targets checks-top-targets
 
-$(CHECKS) $(CHECKS_BAD):
+$(sort $(CHECKS) $(CHECKS_BAD) $(CHECKS_FLAT_DIR)):
 	mkdir -p $@
 
 # targets
@@ -60,37 +62,56 @@ write_spef $$::env(EXTRACT_SPEF)
 endef
 
 # database, level
-checks_extract = $(file > $(CHECKS)/extract.tcl,$(checks_extract_tcl)) \
-  EXTRACT_DB=$(1) EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-  EXTRACT_SPEF=$(CHECKS)/$(2).spef EXTRACT_NETLIST=$(CHECKS)/$(2).v \
-  openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS)/extract.tcl \
-  || { rm -f $(CHECKS)/$(2).spef $(CHECKS)/$(2).v; exit 1; }
+checks_extract = $(file > $(CHECKS_FLAT_DIR)/extract.tcl,$(checks_extract_tcl)) \
+  EXTRACT_DB=$(1) EXTRACT_RULES=$(CHECKS_RCX_RULES) \
+  EXTRACT_SPEF=$(CHECKS_FLAT_DIR)/$(2).spef EXTRACT_NETLIST=$(CHECKS_FLAT_DIR)/$(2).v \
+  openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS_FLAT_DIR)/extract.tcl \
+  || { rm -f $(CHECKS_FLAT_DIR)/$(2).spef $(CHECKS_FLAT_DIR)/$(2).v; exit 1; }
 
-$(CHECKS)/pdp_slice.spef $(CHECKS)/pdp_slice.v &: $(CHECKS_SLICE_ROUTED) | $(CHECKS)
+$(CHECKS_FLAT_DIR)/pdp_slice.spef $(CHECKS_FLAT_DIR)/pdp_slice.v &: $(CHECKS_SLICE_ROUTED) $(CHECKS_RCX_RULES) | $(CHECKS_FLAT_DIR)
 	$(call checks_extract,$<,pdp_slice)
 
-$(CHECKS)/pdp_top.spef $(CHECKS)/pdp_top.v &: $(CHECKS_TOP_ROUTED) | $(CHECKS)
+$(CHECKS_FLAT_DIR)/pdp_top.spef $(CHECKS_FLAT_DIR)/pdp_top.v &: $(CHECKS_TOP_ROUTED) $(CHECKS_RCX_RULES) | $(CHECKS_FLAT_DIR)
 	$(call checks_extract,$<,pdp_top)
 
 # flat timing, one session for each mode and corner
 # The top's list of libraries holds every VT that either level uses, and the slice's adds the
 # buffer macros.
 CHECKS_FLAT = $(foreach mode,func shift,$(foreach corner,slow fast,checks-flat-$(mode)-$(corner)))
-CHECKS_FLAT_INPUTS = $(CHECKS)/pdp_top.spef $(CHECKS)/pdp_top.v $(CHECKS)/pdp_slice.spef $(CHECKS)/pdp_slice.v
+CHECKS_FLAT_INPUTS = $(addprefix $(CHECKS_FLAT_DIR)/,pdp_top.spef pdp_top.v pdp_slice.spef pdp_slice.v)
 
 # mode, corner, report, extra settings
 checks_flat = libraries="$$($(call checks_setting,pdp_top,$(if $(filter slow,$(2)),WC,BC)_NLDM_LIB_FILES)) \
   $$($(call checks_setting,pdp_slice,ADDITIONAL_LIBS))" && \
   FLAT_TOP=pdp_top FLAT_BLOCK=pdp_slice FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libraries" \
-  FLAT_SDC=constraints/pdp_top_$(1).sdc FLAT_NETLISTS="$(CHECKS)/pdp_top.v $(CHECKS)/pdp_slice.v" \
-  FLAT_TOP_SPEF=$(CHECKS)/pdp_top.spef FLAT_BLOCK_SPEF=$(CHECKS)/pdp_slice.spef FLAT_REPORT=$(3) $(4) \
+  FLAT_SDC=constraints/pdp_top_$(1).sdc FLAT_NETLISTS="$(CHECKS_FLAT_DIR)/pdp_top.v $(CHECKS_FLAT_DIR)/pdp_slice.v" \
+  FLAT_TOP_SPEF=$(CHECKS_FLAT_DIR)/pdp_top.spef FLAT_BLOCK_SPEF=$(CHECKS_FLAT_DIR)/pdp_slice.spef FLAT_REPORT=$(3) $(4) \
   sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/scripts/flat_timing.tcl
 
 .PHONY: $(CHECKS_FLAT)
 checks-flat: $(CHECKS_FLAT)
 
 $(CHECKS_FLAT): checks-flat-%: $(CHECKS_FLAT_INPUTS)
-	$(call checks_flat,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECKS)/flat_$(subst -,_,$*).rpt)
+	$(call checks_flat,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECKS_FLAT_DIR)/flat_$(subst -,_,$*).rpt)
+
+# The same sessions on the kit ECO databases, with parasitics from the kit's scaled rules, under
+# build/checks/kit (make checks-flat-kit, checks-flat-kit-func-slow and so on, checks-flat-kit-bad).
+CHECKS_KIT_SETTINGS = CHECKS_FLAT_DIR=$(CHECKS)/kit CHECKS_BAD=$(CHECKS)/kit/bad \
+  CHECKS_SLICE_ROUTED=$(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb \
+  CHECKS_TOP_ROUTED=$(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb CHECKS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
+CHECKS_FLAT_KIT = $(CHECKS_FLAT:checks-flat-%=checks-flat-kit-%)
+
+.PHONY: $(CHECKS_FLAT_KIT) checks-flat-kit-bad checks-flat-kit-inputs
+checks-flat-kit: $(CHECKS_FLAT_KIT)
+
+# Netlists and parasitics come first, in one make of their own, so that sessions run side by
+# side do not extract the same level at once.
+checks-flat-kit-inputs:
+	$(MAKE) --no-print-directory $(addprefix $(CHECKS)/kit/,pdp_top.spef pdp_top.v pdp_slice.spef pdp_slice.v) \
+	  $(CHECKS_KIT_SETTINGS)
+
+$(CHECKS_FLAT_KIT) checks-flat-kit-bad: checks-flat-kit-%: checks-flat-kit-inputs
+	$(MAKE) --no-print-directory checks-flat-$* $(CHECKS_KIT_SETTINGS)
 
 # Each check once on a bad input: it must fail, and for the planted reason.
 # name, expected line, command
@@ -184,7 +205,7 @@ checks-flat-bad: $(CHECKS_FLAT_INPUTS) | $(CHECKS_BAD)
 	awk '/^\*D_NET/ {block = $$0 "\n"; inside = 1; port = 0; next} \
 	  inside {block = block $$0 "\n"; if (/^\*P /) port = 1; \
 	    if (/^\*END/) {inside = 0; if (done || port) printf "%s", block; else done = 1}; next} \
-	  {print}' $(CHECKS)/pdp_slice.spef > $(CHECKS_BAD)/pdp_slice_short.spef
+	  {print}' $(CHECKS_FLAT_DIR)/pdp_slice.spef > $(CHECKS_BAD)/pdp_slice_short.spef
 	$(call checks_expect_fail,flat_fast_clock,FAIL: setup slack,\
 	  $(call checks_flat,func,slow,$(CHECKS_BAD)/flat_fast_clock.rpt,FLAT_SDC=$(CHECKS_BAD)/fast_clock.sdc))
 	$(call checks_expect_fail,flat_short_spef,FAIL: 8 loaded nets without parasitics,\

@@ -1,0 +1,445 @@
+Bittern-PDP chip integration notes
+==================================
+
+Bittern-PDP reaches the chip as one hardened block, ``pdp_top``, 908.66 x 284.31 um. Its
+eight ``pdp_slice`` partitions, 102.384 x 203.04 um each (runs S9 to S12 eco4), stand in a row
+3 um above the south edge with channels of 9.936 um between them (run T14), and the 75 um logic
+strip runs above them along the north edge. The chip sees the MAC and traffic-manager buses on
+the south edge, the vector lanes and the clock on the north edge, and the AHB-Lite slave on the
+east edge. The block takes two clocks, ``core_clk`` at 1.0 GHz and
+``hclk`` at 400 MHz, one supply pair, and twelve scan chains.
+
+These notes give what chip integration needs from the block and where each figure comes from.
+Every figure names the run that made it, as in the run table of the run records. The
+behaviour at the ports is defined in the Bittern-PDP interface specification, and the
+floorplan and budgets are derived in the Bittern-PDP implementation plan.
+
+Pins
+----
+
+Top
+~~~
+
+Every ``mac<k>_*`` and ``tm<k>_*`` pin sits straight below the slice pin that it feeds, on the
+same layer, so these buses reach the slices on a 3 um wire and the chip routes them straight
+south. The lane pins share a 300 um span at the middle of the north edge. Top signals cross the
+slices only on M7, and M8 and M9 carry power only.
+
+.. list-table:: pdp_top pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - south
+     - M3
+     - ``mac<k>_*`` of port k below slice ``u_slice<k>``, k = 0 west to 7 east
+   * - south
+     - M5
+     - ``tm<k>_*``, interleaved with the MAC pins byte by byte
+   * - north, middle
+     - M5
+     - ``core_clk`` at the centre; ``pipe_tx0_*`` and ``pipe_tx1_*`` side by side in the order
+       of a slice's ``vec_tx`` pins (data 0 to 255, tag, port, valid, data 256 to 511), spread
+       over the 300 um span on even tracks; ``pipe_rx*`` on free tracks between them
+   * - north
+     - M5
+     - ``core_rst_n``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+   * - east, level with the strip
+     - M4
+     - ``hclk``, ``hresetn`` and the AHB-Lite slave (``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hwdata``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata``)
+   * - top surface
+     - M9
+     - ``VDD`` and ``VSS`` bumps (see Supplies)
+
+Slice
+~~~~~
+
+The slice is placed only by the top, so its pins matter to the chip only through the top's pins
+below them. They are listed here because the top's south pins repeat their order.
+
+.. list-table:: pdp_slice pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - south
+     - M3, M5
+     - byte lane j holds ``mac_data`` byte j on M3 beside ``tm_data`` byte j on M5, lanes 0 to 31
+       west of the centre and 32 to 63 east of it; the frame controls of both buses in a 4 um
+       group at the centre
+   * - north
+     - M5
+     - ``vec_tx_data[255:0]`` west and ``[511:256]`` east, with ``vec_tx_tag``, ``core_clk``,
+       ``vec_tx_valid`` and ``vec_tx_ready`` in the middle 2 um
+   * - north
+     - M3
+     - ``scan_in[7:0]`` at the west end, ``scan_out[7:0]`` at the east end, the returned fields
+       between them, and the table, statistics, ``core_rst_n`` and ``scan_en`` in the middle 16 um
+   * - top surface
+     - M6
+     - ``VDD`` and ``VSS`` straps, 5.4 um pitch
+
+Clocks
+------
+
+``core_clk`` and ``hclk`` are asynchronous. The bridge passes its request, acknowledge and
+core-ready flag through two-flop synchronizers, and holds the command and read data until the
+other side has seen them. The constraints bound every path between the clocks to one
+``core_clk`` period (1,000 ps, clock latency ignored) and check no hold between them. The chip
+can run the two clocks from unrelated sources, and nothing in the block relies on their phase.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - pin
+   * - ``core_clk``
+     - 1.0 ns at SS (0.63 V, 100 C)
+     - 10 ns
+     - north edge, centre, M5
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns, no fixed phase to ``core_clk``
+     - east edge, M4
+
+Both modes use 30 ps of setup and 8 ps of hold uncertainty and 5% early and late derates on
+cells and nets. The top builds its own clock trunk to the eight slice clock pins and its own
+taps, so the block needs one clean clock edge at each clock pin. For scale, the slice's
+insertion delay from its clock pin is 518 ps at SS in S12's routed views (run T13).
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of the port's clock at the block's own registers, not
+from the clock pin, so the chip's registers at these ports are taken to be clocked at that same
+arrival. An input budget of 400 ps means that the data may reach the pin up to 400 ps after it,
+and an output budget of 450 ps that the chip may use 450 ps from the pin to its capturing
+register, setup included. Every minimum delay is 0. The budgets assume a ``BUFx4_ASAP7_75t_L``
+driving each input and 5 fF on each output.
+
+.. list-table:: pdp_top budgets, functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (max)
+     - output (max)
+   * - ``mac*``
+     - ``core_clk``
+     - 400 ps
+     -
+   * - ``tm*``
+     - ``core_clk``
+     -
+     - 450 ps
+   * - ``pipe_tx*``
+     - ``core_clk``
+     -
+     - 550 ps
+   * - ``pipe_rx*``
+     - ``core_clk``
+     - 500 ps
+     -
+   * - ``core_rst_n``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``hresetn`` and the AHB-Lite slave
+     - ``hclk``
+     - 1,000 ps
+     - 1,000 ps
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``hclk``
+     - 1,250 ps
+     - 1,250 ps
+
+In the shift mode every port has 4.0 ns each way against its own clock. The slice's budgets
+(405 ps in and 455 ps out on its MAC and traffic-manager pins, 700 ps on ``vec_tx*``, 600 ps
+elsewhere) are derived from these in the implementation plan, section "Slice port budgets".
+
+The MAC buses carry no register in the top, so their hold margin at the chip is what the
+slice's input band leaves. Through the slice's views the top sees up to 85 ps less hold slack on
+these inputs than the slice's own run, because the view carries no common-path credit (Design
+review, third review, R3-3). The slice's fourth ECO round adds delay on the 17 MAC control
+inputs for that reason. On T14's routed top with that round's views, the MAC inputs read
++32.5 ps of hold at SS and +6.0 ps at FF (own STA), where T14's sign-off read -42.3 ps and
+-34.9 ps.
+
+Resets
+------
+
+Both resets are active low, synchronous to their own clocks at the block's pins, and asserted
+for at least 16 cycles of both clocks. Every flop is a scan flop without an asynchronous reset,
+so the block has no reset synchronizer and the chip must deliver each reset on its own clock.
+A reset of one domain leaves the other working.
+
+.. list-table:: First accepted cycle, with the reset first sampled high at edge e
+   :header-rows: 1
+
+   * - reset
+     - what is taken first
+   * - ``core_rst_n``
+     - the word on ``mac<k>_*`` sampled at edge e + 3 (two register stages in the top and one in
+       the slice); returned vectors on ``pipe_rx*`` from edge e + 2; the lanes carry nothing
+       before then
+   * - ``hresetn``
+     - the AHB-Lite transfer whose address phase is sampled at the first ``hclk`` edge with
+       ``hresetn`` high
+
+When ``core_rst_n`` is first sampled low at edge e, a vector granted before the arbiter clears
+can still leave in cycle e + 3, and no lane carries a vector from cycle e + 4 on. The match-action
+pipe shares ``core_rst_n`` and must return no vector that it took before a reset. While the core
+domain is in reset, and until ``STATUS`` bit 0 rises, counter and table accesses end with ERROR.
+The interface specification gives the details in its section "Resets and crossings".
+
+Scan
+----
+
+The block has twelve chains, all shifted with ``scan_en`` held at 1, which also opens every
+clock gate, and both clocks at 10 ns. ``scan_en`` must be 0 in functional mode. Chains are
+stitched by placement inside one clock domain and never end on a synchronizer's first stage.
+The flops are SDFH cells, which have only QN, so every link inverts, and whether a chain inverts
+as a whole follows from its length and link inverters. The gate-level runs write the polarity
+of each chain into their chain file (``make gate-sims``).
+
+.. list-table:: Scan chains of pdp_top
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - order
+     - length
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[i]``, then chain i of ``u_slice0`` to ``u_slice7`` west to east, then
+       ``scan_out[i]``
+     - eight times the slice's chain i; a slice chain has 1,925 or 1,926 flops (15,402 in all),
+       the longest 1,926 in the gate-level shift run on run S12 eco3
+   * - 8 to 10
+     - ``core_clk``
+     - the top's own ``core_clk`` flops in three groups west to east, each in a snake through
+       bands 5.4 um tall
+     - at most 1,600 flops a chain; the lengths are printed by the stitch but are in no run
+       record
+   * - 11
+     - ``hclk``
+     - the top's ``hclk`` flops in the same snake
+     - as chains 8 to 10
+
+All twelve chains shift end to end in the gate-level run on the placed top (run T4), and the
+slice's eight chains on the signed-off slice (run S12 eco3). No run has checked capture, and no
+gate-level run has used a routed top.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
+The slice grid uses M1 and M2 rails with M5 and M6 straps and exposes its supplies on M6. The top
+adds M7 straps at a tenth of the slice pitch (11.232 um, a strap pair 0.47 um either side of each
+slice's middle), M8 and M9, and is fed at 16 um bumps on M9.
+
+The bump map has a column over every channel, where the macro columns of two slices face each
+other, one over the middle of every slice and one at each end of the die. ``VDD`` and ``VSS``
+alternate every 30 um along a column, so each rail has a bump every 60 um, and neighbouring
+columns are staggered by half that. This gives 153 bumps on the 284.31 um die.
+
+The 3% static drop of each rail is shared out as 1.0% inside the slice and 2.0% in the top,
+because the drops of the two levels add. Both levels' analyses take the bumps as ideal
+sources, so the package and whatever feeds the bumps come on top of these figures.
+
+.. list-table:: Static IR drop and power
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - from
+   * - ``pdp_slice``
+     - 1.0%
+     - 0.76% on VDD, 0.68% on VSS; 100.8 mW on the ``basic`` run at TT
+     - sign-off, run S12 eco4
+   * - ``pdp_top``
+     - 2.0%
+     - 809% on VDD (the strip's lowest row outside the straps) and 2.55% on VSS at ``u_slice3``;
+       824 mW with each slice at 100.8 mW
+     - sign-off, run T14
+   * - ``pdp_top``, fixed grid
+     - 2.0%
+     - 1.01% on VDD and 1.23% on VSS at 0.70 V (not sign-off)
+     - own analysis on T14's database with the present ``pdn.tcl``
+   * - ``pdp_top``, routed with the fixed grid
+     - 2.0%
+     - not yet run
+     -
+
+IR analysis counts 3 mW for each 128x64 SRAM macro and 1.5 mW for each 64x64 macro.
+
+Kit update
+----------
+
+The late kit update bans every flip-flop of drive x1 and every AOI or OAI cell of the smallest
+size of its function, and raises wire capacitance per unit length by 12% on M1 to M4 and 6% on
+M5 to M7. ``eco/kit_update.py`` writes the banned cells and the scaled ``setRC.tcl`` and
+``rcx_patterns.rules`` under ``build/kit_update``. An ECO round on each closed routed database
+swaps the banned cells to the next size, repairs timing with the new RC and routes the changed
+nets. All 15,402 scan flops of the slice are SDFHx1, and SDFHx2 is one site wider, so the swap
+needs room in the rows beside most flops.
+
+.. list-table:: What has run with the kit update
+   :header-rows: 1
+
+   * - item
+     - corner
+     - result
+     - from
+   * - the strip's three long paths on T14's routed wire, extracted with the scaled rules
+     - SS, setup
+     - lane chain -437.9 ps, arbiter loop -236.5 ps, distributor -361.4 ps (-380.8, -190.1 and
+       -287.1 ps with the unscaled rules)
+     - path budget report on run T14
+   * - slice kit ECO round (``make slice-kit-eco``)
+     - SS and FF
+     - not yet run
+     -
+   * - top kit ECO round (``make top-kit-eco``)
+     - SS and FF
+     - not yet run
+     -
+   * - flat timing on both kit databases with the scaled RC (``make checks-flat-kit``)
+     - SS and FF, both modes
+     - not yet run
+     -
+   * - sign-off of either kit database
+     - SS, TT, FF
+     - not yet run
+     -
+   * - hand-off views from the kit databases (``make handoff``)
+     - SS, TT, FF
+     - not yet run
+     -
+
+The kit update takes 46 to 74 ps from the strip's paths, so each must close with at least that
+much left before the update (implementation plan, section "Timing across the strip").
+
+SRAM views
+----------
+
+The slice's nine SRAM macros (eight ``fakeregfile_128x64`` and one ``fakeregfile_64x64``) have a
+typical timing view only. That one view is read at SS, TT and FF, with a 10% early and late
+derate on its arcs, which the slice's constraints set and flat timing sets itself. Three things
+rest on it:
+
+* every path through a macro at every corner, in the slice's sign-off, in flat timing, and in
+  the slice's timing views and so in the top's,
+* the slice's power, of which the macros' stated power was 75.3 mW of 101.5 mW (sign-off, run
+  S8),
+* the static IR drop at both levels, which draws the stated 3 mW and 1.5 mW a macro.
+
+These figures are estimates, as the sign-off reports say.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from the kit ECO databases, each into
+``build/handoff/<level>``. ``make handoff-slice`` and ``make handoff-top`` write one level, and
+``HANDOFF_SLICE_DB`` and ``HANDOFF_TOP_DB`` name other databases (the GDS beside each, or
+``HANDOFF_SLICE_GDS`` and ``HANDOFF_TOP_GDS``). A view is written again when its database, GDS,
+rules or scripts change, and a missing input stops the target. At the end the command lists
+every file with its size and the time of its session. ``make handoff-bad`` runs it once on a
+missing database and once on an unrouted one, and both must fail.
+
+.. list-table:: Hand-off views of a level (``pdp_slice`` or ``pdp_top``)
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made from
+   * - ``<level>.gds``
+     - layout
+     - copy of the kit round's ``6_final.gds`` (the top's holds the slices' layout)
+   * - ``<level>.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers`` on the kit database
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - ``write_timing_model`` in one session for each corner, with the parasitics extracted
+       with the scaled rules, the functional constraints without ``set_driving_cell``, and a
+       source latency of 0; outputs that are tied get the constant as their function
+       (``tm_sop[1]`` and ``vec_tx_data[15]`` in the slice, the eight ``tm<k>_sop[1]`` in the top)
+   * - ``<level>.v``
+     - netlist
+     - ``write_verilog`` without taps and fillers; the top's netlist holds the slices as
+       ``pdp_slice`` instances
+   * - ``<level>.spef``
+     - parasitics
+     - OpenRCX with ``build/kit_update/rcx_patterns.rules``
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode
+     - ``write_sdc`` after the mode's constraints are read on the database with its SPEF, at SS
+
+The kit has a single RC table, so one extraction gives the parasitics of all three corners, and
+the corners differ only in their cell libraries. The top's SPEF holds the top's own nets. A flat
+analysis reads it first and then the slice's SPEF once for each of the eight instances, because a
+slice's file read before the top's leaves the nets that cross into that slice with only their
+inner part.
+
+The constraints in ``constraints/`` count every port budget from the mean clock arrival of the
+tree as built. The procedure ``at_mean_arrival``, which the installed sign-off command provides,
+finds it when the file is read and names the register clock pin whose arrival is nearest the
+mean. The hand-off SDC is therefore written from
+a session on the routed database with its SPEF, and each port delay stands in it with that pin
+as ``-reference_pin``. The file then reads in any tool, which times the pin's arrival at its own
+corner. The pin is chosen at SS, where the budgets are set.
+
+The top's timing views read the slice's hand-off views of the same corner, so the top's views
+follow the slice's kit round. No view has been written from a kit database yet.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - top setup and hold
+     - setup -380.8 ps at SS on the lane chain (arbiter loop -190.1 ps, distributor -287.1 ps),
+       hold -42.3 ps at SS and -34.9 ps at FF on the MAC inputs (sign-off, run T14). Run T17 reads
+       -74.1 ps with its global route's parasitics. The top has not been repaired with routed
+       parasitics, and its ECO round has not run
+   * - top slew and capacitance
+     - 5,886 pins over 320 ps at SS and 58 pins over the capacitance limit (run T14)
+   * - top routing, DRC and LVS
+     - 4,419 router violations after two capped iterations, 866 judged DRC markers and 310
+       shorts (run T14); a detailed route to the router's end has not run
+   * - top IR drop
+     - 809% on VDD and 2.55% on VSS (run T14); the fixed grid reads 1.01% and 1.23% in our own
+       analysis and has not been through a routed top
+   * - top clock slew
+     - 61.6 ps against 60 ps at TT on 3 pins (run T14); leaf clusters of 25 um since, not yet
+       routed
+   * - top global route with the ``tm<k>_sop[1]`` change
+     - run T18 had not reached its global route
+   * - lane chain and arbiter loop
+     - if they stay short with the kit update's share left, a register where each slice's bits
+       enter the chain, which costs a cycle on the lanes and needs more scan ports
+   * - flat timing
+     - on T14 with S12 eco3: functional setup -381.8 ps and hold -35.5 ps at SS, -30.6 ps hold
+       at FF; shift hold -30.3 ps at SS and -28.7 ps at FF (``make checks-flat``)
+   * - slice rebuild
+     - run S14 reached its routed GDS; its ECO rounds and sign-off had not finished
+   * - kit update
+     - the ECO rounds of both levels, their sign-off, flat timing with the scaled RC and the
+       hand-off views have not run. The top's kit round takes the top's own ECO round as its
+       input, which has not run either, and it merges and times the slice from the GDS and views
+       of the slice's fourth round unless ``SLICE_GDS`` and the slice views are pointed at the
+       slice's kit round
+   * - top scan chain lengths
+     - chains 8 to 11 are in no run record
+   * - SRAM views
+     - typical only; every figure through the macros is an estimate
