@@ -213,12 +213,17 @@ more cases. Each row names the run or test that shows it and the one that answer
      - Budgets of the three paths on the routed wire are in the plan (section "Timing across
        the strip"). Repairs at placement and after the tree use the strip's RC per placed
        micron and a 60 um wire limit; the merge cells go into six bands by bit; the arbiter's
-       registers sit in the middle and the grant registers get 90 ps of clock delay. If the
-       runs with bands leave the chain or the loop short at global routing, a register where
-       each slice's bits enter the chain is the RTL change that the plan names.
+       registers sit in the middle. The bands left all three paths short of the kit update's
+       share in run T17, so the RTL now registers each slice's vector above the slice in its
+       take cycle (the entry register), the grant flops stay beside the round robin in the
+       middle, and each half of the strip reads its own copy of the distributor's held
+       fields. Each vector leaves on ``pipe_tx`` one cycle later, and the round trip is
+       120 + Q.
      - ``flow/scripts/path_budget.tcl`` on T14 (and with the kit update's rules); run T17 at
        global routing: chain -45.0 ps, loop -10.6 ps, distributor -70.8 ps, worst -74.1 ps
-       against T14's -197.2 ps; not yet routed or repaired after routing
+       against T14's -197.2 ps, each short of the update's 46 to 74 ps. The top's functional
+       checks pass on the changed RTL (``top:reset_backlog`` with the later lane); the top has
+       not been placed or routed with it
    * - R3-2
      - The top's repair has no run-time plan. An ECO round with two full resistance-aware global
        routes (70 minutes each on T14) and a capped detailed route of two hours cannot be

@@ -625,9 +625,10 @@ Vector lanes
 
 The arbiter grants up to two slices in a cycle, in round-robin order, and a slice that was
 granted in one cycle is not granted in the next. A grant decided in cycle t is ``vec_tx_ready``
-in cycle t + 1, and the vector taken then leaves on a lane in cycle t + 2 with the slice's
-port number on ``pipe_tx<l>_port``. The first grant of a cycle uses lane 0 and the second lane
-1. A lane whose ``valid`` is low carries zeros.
+in cycle t + 1, and the vector taken then leaves on a lane in cycle t + 3 with the slice's
+port number on ``pipe_tx<l>_port``. A vector taken at edge e is thus on its lane in cycle
+e + 2. The first grant of a cycle uses lane 0 and the second lane 1. A lane whose ``valid`` is
+low carries zeros.
 
 A returned vector on ``pipe_rx<l>`` is passed to the slice that ``pipe_rx<l>_port`` names
 two cycles later, as ``vec_rx_valid``, ``vec_rx_tag`` and the returned fields taken from the
@@ -698,9 +699,9 @@ least 16 cycles of both clocks. A reset of one domain leaves the other domain wo
   top and one in the slice (K = 3): when ``core_rst_n`` is first sampled high at edge e,
   the first word taken on ``mac<k>_*`` is the one sampled at edge e + 3, and returned vectors
   on ``pipe_rx`` are taken from edge e + 2. The pipe lanes carry nothing before then. The
-  same two stages delay the start of a reset: when ``core_rst_n`` is first sampled low at
-  edge e, a vector granted before the arbiter clears can still leave in cycle e + 3, and no
-  lane carries a vector from cycle e + 4 on.
+  same two stages delay the start of a reset. When ``core_rst_n`` is first sampled low at
+  edge e, a vector granted before the arbiter clears can still be taken at edge e + 2 and
+  leave in cycle e + 4, and no lane carries a vector from cycle e + 5 on.
 * ``hresetn`` clears the AHB front end and the ``hclk`` side of the bridge directly, so a
   transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is
   taken. A core-domain write in flight when ``hresetn`` is asserted is carried out in full or

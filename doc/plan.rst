@@ -149,12 +149,13 @@ buffer. The round trip of a frame's first word is about
 
 .. math::
 
-   1\ (\text{write}) + 11\ (\text{parse}) + Q\ (\text{wait for a lane}) + 2\ (\text{grant})
-   + 100\ (\text{pipe}) + 2\ (\text{return}) + 3\ (\text{deparser start}) = 119 + Q
+   1\ (\text{write}) + 11\ (\text{parse}) + Q\ (\text{wait for a lane}) + 3\ (\text{grant})
+   + 100\ (\text{pipe}) + 2\ (\text{return}) + 3\ (\text{deparser start}) = 120 + Q
 
-cycles. At the full bus rate of one word a cycle, 128 words cover the round trip while Q stays
-at 9 cycles or less. At line rate (0.78 words a cycle for 188-byte frames), 128 words last
-164 cycles and Q can reach 45. The arbiter's fairness keeps Q small (see below), and the top
+cycles, where the grant's 3 cycles are the take and the top's entry and lane registers. At the
+full bus rate of one word a cycle, 128 words cover the round trip while Q stays at 8 cycles or
+less. At line rate (0.78 words a cycle for 188-byte frames), 128 words last 164 cycles and Q
+can reach 44. The arbiter's fairness keeps Q small (see below), and the top
 testbench's workload run measures it.
 
 The descriptor of a frame is written once, when its vector is taken on ``vec_tx``, so the
@@ -300,10 +301,11 @@ Top
      - function
    * - ``vector_arbiter``
      - round robin from the eight ``vec_tx`` onto ``pipe_tx0`` and ``pipe_tx1``, two grants a
-       cycle, with the port number added; ``vec_tx_ready`` is registered
+       cycle, with the port number added; ``vec_tx_ready`` is registered, and each slice's
+       vector is registered above the slice as it is taken
    * - ``vector_distributor``
      - sends the written-back fields of each ``pipe_rx`` lane to the slice that its port
-       number names
+       number names, from one copy of the held fields for each half of the strip
    * - ``ahb_regs``
      - AHB-Lite slave on ``hclk``: match tables of all eight slices, counters, status
    * - ``core_bridge``
@@ -314,11 +316,14 @@ Top
 
 Each lane is an AND-OR merge bus that runs along the strip past every slice, with one merge
 point above each slice, and the two halves meet at the lane register in the middle of the
-north edge. At each merge point the slice's tag and data bits are selected by that lane's
-grant flop for the slice, which is placed in the strip right above the slice, and only the
-lane's valid and port bits also wait for the slice's ``vec_tx_valid``. A granted slice holds
-its vector until the take, and its outputs are 0 while it is in reset, so the grant alone is
-enough for the data, and the late ``vec_tx_valid`` does not have to fan out to every bit.
+north edge. A slice's vector enters the bus through the slice's entry register, which is
+placed in the strip right above the slice and loads the tag and data in the take cycle. At
+each merge point the entry register's bits are selected by a copy of that lane's grant flop
+for the slice, registered beside the entry register, and only the lane's valid and port bits
+use a second copy that also took in the slice's ``vec_tx_valid``. A granted slice holds its
+vector until the take, and its outputs are 0 while it is in reset, so the grant alone is
+enough for the data, and the late ``vec_tx_valid`` does not have to fan out to every bit. The
+grant flops themselves stand beside the round robin in the middle.
 All eight ports at line rate with 188-byte frames offer 8 / 4.24 = 1.89 vectors a
 cycle against two lanes. A granted slice is not granted in the next cycle, because its next
 vector is not known when the grant is decided, so one slice can use at most half a lane. The
@@ -339,7 +344,12 @@ match table (13,900) and the vector builder with its eight 512-bit vector slots 
 that meets the 11-cycle parse bound. The top's own logic synthesizes to about 23,100 cells
 (3,348 flops) and places at about 28,100 cells with its repair buffers, against the estimate
 of 18,000 to 24,000. The locked size limits (60,000 cells a slice, 36,000 in the top) are
-under the sign-off ceiling of 1.5 times those figures at both levels.
+under the sign-off ceiling of 1.5 times those figures at both levels. The entry registers and
+the second distributor copy (see Entry registers) raise the top's own logic at synthesis to
+32,282 cells, 7,848 of them flops, and 4,562 um2. These figures come from the flow's synthesis
+script with the slice read as a black box from its RTL, which gives the frozen netlist's 23,084
+cells and 3,348 flops exactly for the RTL before the change. The top has not been placed with
+the change.
 
 RTL freeze
 ----------
@@ -376,6 +386,9 @@ the run record give.
    * - die
      - 102.384 x 203.04 um
      - follows from the slice (see Top below)
+
+The entry registers of the top came after the freeze. Their reason is the timing of run T17 with
+the kit update's share (section Timing across the strip).
 
 Floorplan
 ---------
@@ -453,7 +466,8 @@ budget and the uncertainty.
    * - ``vec_tx_*`` out
      - 700 ps
      - 270 ps after the flop
-     - the top's merge bus and lane register need most of the cycle
+     - set when the merge bus started at the slice pins; ``vec_tx_valid`` still crosses to the
+       round robin in the middle within the cycle
    * - ``vec_rx_*``, ``vec_tx_ready``, ``tbl_*``, ``stat_*``, ``core_rst_n``
      - 600 ps
      - 370 ps
@@ -482,7 +496,10 @@ that runs past every slice, every vertical cut through the strip carries the sam
 others, some 1,500 in all. M4 (48 nm pitch) and M6 (64 nm) give 20.8 + 15.6 = 36.5
 horizontal tracks a micron, or 25.5 at 70% use, so the strip needs about 60 um. It is planned
 at 75 um (278 rows) to leave room for the lane registers' pin escape, and global routing
-confirms it.
+confirms it. Each half of the strip has its own copy of the distributor's held fields (see
+below). Between a copy and the middle, the copy's feed from the ``pipe_rx`` pins runs beside
+its own broadcast, so those cuts carry 2 x 161 wires more, some 1,820 in all, which need
+about 71 um.
 
 Each top ``mac<k>_*`` and ``tm<k>_*`` pin sits directly below its slice pin on the same layer,
 the ``pipe_*`` pins and ``core_clk`` are at the middle of the north edge, and the AHB pins on
@@ -547,21 +564,86 @@ along the strip at its band's height. The arbiter's grant and pointer registers 
 middle of the strip with the table registers, and the grant registers above the slices get 90
 ps of clock delay, which the loop needs more than the chain.
 
-The loop cannot take a register, as said above. A register at the end of each half-lane would
-take only the final OR off the chain, since the chain reaches the middle from the end slice in
-one cycle. A register where each slice's bits enter the chain (2 x 8 x 522 flops, loaded in the
-take cycle) would take the grant registers' fan-out off the chain and let the grant registers
-move beside the arbiter, which shortens the loop as well. It costs one cycle on the lanes (a
-round trip of 120 + Q) and some 8,400 flops, which the top's three core scan chains cannot take
-at 1,600 flops a chain, so the top would need more scan ports. That is the change to make if
-the runs with the bands do not close the chain and the loop with the kit update's share left.
-
 Run T17 has the bands, the middle band for the arbiter's registers and the grant registers'
 clock delay. With its global route's parasitics it reads -45.0 ps on the chain, -10.6 ps on
 the loop, +64.6 ps on the grant registers and -70.8 ps on the distributor (worst -74.1 ps, TNS
 -2.4 ns), against T14's -197.2 ps and -109 ns at the same point. A hop now takes 140 to 160 ps.
-That is close enough to route and repair, but not yet with the kit update's share to spare, so
-the register at the chain's entry stays the fallback.
+The kit update then takes another 46 to 74 ps from each of the three paths, so none of them
+would close with the update's share left, and the 90 ps of clock delay that keeps the loop
+near zero is taken from the chain. The bands alone do not close the strip.
+
+Entry registers
+~~~~~~~~~~~~~~~
+
+The top therefore registers each slice's vector where it enters the chain. A register at the
+end of each half-lane would take only the final OR off the chain, since the chain reaches the
+middle from the end slice in one cycle anyway. In the take cycle (``vec_tx_ready`` high) the
+slice's tag and data, 518 bits, are loaded into the slice's entry register above the slice,
+which is clock gated by ``vec_tx_ready``. One register a slice is enough, because a slice is
+granted on at most one lane in a cycle. Beside it, four flops copy the two lanes' grant bits
+for the slice, one pair with the slice's ``vec_tx_valid`` for the valid and port bits and one
+pair without it for the tag and data bits. In the next cycle each lane's chain merges the entry
+registers as it merged the slice outputs before, in the same order from the ends to the
+middle, and the lane register loads. Every vector therefore leaves on ``pipe_tx`` one cycle
+later than before, and the round trip is 120 + Q.
+
+The round robin and its registers (the grant flops, ``vec_tx_ready`` and the pointer) are
+unchanged, and the grant flops now stand beside the round robin in the middle. For the three
+paths this means:
+
+* The loop ends in the middle, so it is one trip from a slice's ``vec_tx_valid`` to the grant
+  flops, and T14's 310 ps back over 427 um leave it. The grant flops' outputs still cross the
+  strip, to the slices' ``vec_tx_ready``, the entry registers' clock gates and the grant
+  copies, but each of these paths starts at a register and has a cycle of its own.
+* The chain starts at flops above the slice with no clock delay, and its tag and data bits no
+  longer wait for the slice's outputs. The grant copy still fans out to its slice's 522 merge
+  gates, so the fan-out and the three hops stay in the cycle. Registering the selected bits
+  for each lane instead (2 x 8 x 522 flops) would take the fan-out off as well, at twice the
+  flops.
+* The distributor's held fields have one copy for slices 0 to 3 and one for slices 4 to 7,
+  equal and loaded in the same cycle. The feed from the ``pipe_rx`` pins to each copy moves
+  into the input path, which has about 470 ps for it after the ``pipe_rx`` budget, so each
+  copy stands one slice pitch out from the middle, over the channel beside the middle slice of
+  its half. Its broadcast then runs at most about 280 um instead of 450 um, and its feed about
+  110 um. Synthesis would merge the two copies as equal flops, so their processes carry
+  ``keep``. The distributor's latency is unchanged.
+
+The change costs one cycle on the lanes and 4,500 flops: 8 x 518 entry bits, 32 grant copies,
+2 flops that enable the lane registers' clock gates and the 322 flops of the second distributor
+copy. The entry registers hold the vector inverted, so that the merge gates take the flops'
+inverted outputs straight. Held true, synthesis folded the flops' output inverters into gates
+that merged three slices at once (OA222 from the entry bits of slices 0 to 2), and the kept
+chain nets became unused copies, which would have run three buses where the chain runs one.
+
+Run T21 placed the change with the copies midway in each half, on views from the slice's
+tree stage, and compares with T19, the same flow and views without the change. With the
+flow's resistance-aware global route both have no overflow. A global route of their tree
+databases with two extra iterations gives at SS:
+
+.. list-table:: Global-route parasitics, slice views from the tree stage (SS, setup)
+   :header-rows: 1
+
+   * - path group
+     - T19, before the change
+     - T21, with the change
+   * - lane chain into ``lane_q``
+     - -60.2 ps
+     - -20.4 ps
+   * - arbiter loop into the grant flops
+     - +11.3 ps
+     - +44.6 ps
+   * - distributor field registers above the slices
+     - -68.6 ps
+     - -56.3 ps
+   * - distributor copies (T19: the held fields in the middle)
+     - +147.1 ps
+     - -64.9 ps, of which 105 ps is the copy flops' early clock
+   * - worst
+     - -104.5 ps (table address into ``u_slice0``)
+     - -64.9 ps (a distributor copy)
+
+The flow's own global route, with up to thirty extra iterations, read -4.1 ps for T19 and
+-16.4 ps for T21. The copies were then moved one slice pitch nearer the middle.
 
 Clock trees
 -----------
@@ -666,8 +748,12 @@ Scan uses SDFH flops swapped in by the project's own odb script, because the sto
 replacement fails on ASAP7. Chains are stitched by placement within each clock domain and
 never end on a synchronizer's first stage. A slice has eight chains. In the top, chain i of
 the eight slices is joined in series as top chain i, and the top's own flops form chains 8 to
-10 (``core_clk``) and 11 (``hclk``). Wide register banks are clock gated through the
-``clock_gate`` wrapper, whose test enable is ``scan_en``.
+10 (``core_clk``) and 11 (``hclk``). With the entry registers the top has 7,765 ``core_clk``
+flops at synthesis, about 4,500 more than before, so chains 8 to 10 hold about 2,590 flops
+each and chain 11 holds 83. Chains 0 to 7 pass eight slices of up to 1,926 flops each, some
+15,400 flops, and set the shift time, so the top keeps its three core chains and its scan
+ports. Wide register banks are clock gated through the ``clock_gate`` wrapper, whose test
+enable is ``scan_en``.
 
 Kit update
 ----------

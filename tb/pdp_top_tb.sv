@@ -19,6 +19,9 @@ module pdp_top_tb;
   // A waiting slice has at most seven others ahead of it in round-robin order, and at least
   // one of them is granted in every cycle.
   localparam int LANE_WAIT_LIMIT = 8;
+  // A grant decided in cycle g is taken at edge g + 1 and leaves on its lane in cycle g + 3.
+  localparam int GRANT_TO_LANE = 3;
+  localparam int TAKE_TO_LANE = 2;
   // admission limits of a slice
   localparam int QUEUE_LIMIT = 8;
   localparam int HELD_LIMIT = 64;
@@ -535,13 +538,16 @@ module pdp_top_tb;
   bit      core_reset_hold = 1'b1;
   longint  edge_count = 0;
   longint  quiet_from = 10;
+  longint  lane_quiet_from = 10;
   longint  quiet_to = NEVER;
   longint  abandon_at = NEVER;
   longint  junk_at = NEVER;
 
   // a core reset at a set edge, its quiet cycles and the ports it met waiting
   longint  reset_edge = NEVER;
+  longint  reset_low_edge = 0;
   int      reset_quiet = 6;
+  int      lane_quiet = 6;
   int      backlog_ports = -1;
 
   bit      range_request = 1'b0;
@@ -563,7 +569,7 @@ module pdp_top_tb;
   int      drop_expect [PORTS];
   int      error_expect [PORTS];
   bit      lane_used_last [PORTS];
-  longint  last_lane_cycle [PORTS];
+  longint  last_take_edge [PORTS];
   longint  due_edge [PORTS];
   int      refusals [PORTS];
   longint  max_lane_wait = 0;
@@ -608,7 +614,7 @@ module pdp_top_tb;
       drop_expect[k] = 0;
       error_expect[k] = 0;
       lane_used_last[k] = 1'b0;
-      last_lane_cycle[k] = -NEVER;
+      last_take_edge[k] = -NEVER;
       due_edge[k] = -NEVER;
       refusals[k] = 0;
       drive_active[k] = 1'b0;
@@ -636,6 +642,10 @@ module pdp_top_tb;
     return cycle_now >= quiet_from && cycle_now <= quiet_to;
   endfunction
 
+  function automatic bit in_lane_quiet_window();
+    return cycle_now >= lane_quiet_from && cycle_now <= quiet_to;
+  endfunction
+
   function automatic int next_forwarded(int port, int frame);
     int next = frame;
     while (next < range_end[port] && (outcome[port * MAX_RECORDS + next] != 0 ||
@@ -660,7 +670,7 @@ module pdp_top_tb;
     longint ready;
     ready = offer_bound(index);
     if (due_edge[port] > ready) ready = due_edge[port];
-    if (last_lane_cycle[port] > ready) ready = last_lane_cycle[port];
+    if (last_take_edge[port] + 1 > ready) ready = last_take_edge[port] + 1;
     return ready;
   endfunction
 
@@ -721,7 +731,7 @@ module pdp_top_tb;
       index = port * MAX_RECORDS + vector_next[port];
       if (start_edge[index] == NEVER || start_edge[index] >= cycle_now) return;
       if (!refusal_allowed(port, vector_next[port]) ||
-          cycle_now - 2 - ready_edge(port, index) < LANE_WAIT_LIMIT) return;
+          cycle_now - GRANT_TO_LANE - ready_edge(port, index) < LANE_WAIT_LIMIT) return;
       refuse(port, vector_next[port]);
     end
   endfunction
@@ -855,8 +865,10 @@ module pdp_top_tb;
     int due_distance [2];
     int lane_distance;
 
-    if (core_in_reset) return;
-    grant_cycle = cycle_now - 2;
+    // The arbiter clears two edges after the reset is sampled, so the grants of the cycle
+    // before still count.
+    grant_cycle = cycle_now - GRANT_TO_LANE;
+    if (core_in_reset && grant_cycle >= reset_low_edge + 2) return;
     due_count = 0;
     due_distance[0] = PORTS;
     due_distance[1] = PORTS;
@@ -902,7 +914,7 @@ module pdp_top_tb;
           fail($sformatf("pipe_tx%0d: port, tag or data not zero while the lane is idle", lane));
         continue;
       end
-      if (in_quiet_window()) begin
+      if (in_lane_quiet_window()) begin
         fail($sformatf("pipe_tx%0d_valid high while the core is in reset", lane));
         continue;
       end
@@ -949,24 +961,24 @@ module pdp_top_tb;
 
       // The grant needs the vector offered in its own cycle, which the pacing allows from the
       // due edge on.
-      if (cycle_now - 2 < due_edge[port])
+      if (cycle_now - GRANT_TO_LANE < due_edge[port])
         fail($sformatf("pipe_tx%0d: the vector of %s was granted in cycle %0d, before its due edge %0d",
-                       lane, frame_name(port, frame), cycle_now - 2, due_edge[port]));
+                       lane, frame_name(port, frame), cycle_now - GRANT_TO_LANE, due_edge[port]));
 
       // wait for a lane, from the latest of the parse bound, the due edge and the port's
       // previous vector
       ready_cycle = ready_edge(port, index);
-      lane_wait = cycle_now - 2 - ready_cycle;
+      lane_wait = cycle_now - GRANT_TO_LANE - ready_cycle;
       if (lane_wait > max_lane_wait) max_lane_wait = lane_wait;
       if (lane_wait > LANE_WAIT_LIMIT)
         fail($sformatf("pipe_tx%0d: %s waited %0d cycles for a lane, limit %0d", lane,
                        frame_name(port, frame), lane_wait, LANE_WAIT_LIMIT));
-      // the take, at the previous edge, moves the due edge to max(take, D + 1) + P - 1
-      take_edge[index] = cycle_now - 1;
+      // the take moves the due edge to max(take, D + 1) + P - 1
+      take_edge[index] = cycle_now - TAKE_TO_LANE;
       if (due_edge[port] + 1 < take_edge[index]) due_edge[port] = take_edge[index];
       else due_edge[port] = due_edge[port] + 1;
       due_edge[port] += pacing_cycles(index) - 1;
-      last_lane_cycle[port] = cycle_now;
+      last_take_edge[port] = take_edge[index];
       vector_next[port]++;
       tag_next[port] = (tag_next[port] + 1) % TAGS;
 
@@ -1153,7 +1165,7 @@ module pdp_top_tb;
       vector_next[k] = request_first[k];
       out_next[k] = request_first[k];
       out_open[k] = 1'b0;
-      last_lane_cycle[k] = -NEVER;
+      last_take_edge[k] = -NEVER;
       for (int j = request_first[k]; j < request_end[k]; j++) begin
         index = k * MAX_RECORDS + j;
         start_edge[index] = NEVER;
@@ -1236,7 +1248,9 @@ module pdp_top_tb;
     if (core_reset_hold && !core_in_reset) begin
       core_rst_n <= 1'b0;
       core_in_reset = 1'b1;
+      reset_low_edge = cycle_now;
       quiet_from = cycle_now + reset_quiet;
+      lane_quiet_from = cycle_now + lane_quiet;
       quiet_to = NEVER;
       abandon_at = cycle_now + 6;
       flush_pipe();
@@ -1254,7 +1268,7 @@ module pdp_top_tb;
 
     // ports that the arbiter would have granted in its first cycle in reset, counted before
     // this cycle's lanes move the scoreboard on
-    if (cycle_now == reset_edge + 4) begin
+    if (cycle_now == reset_edge + 5) begin
       backlog_ports = 0;
       for (int k = 0; k < PORTS; k++) backlog_ports += int'(port_certain(k, reset_edge + 2));
     end
@@ -2128,9 +2142,10 @@ module pdp_top_tb;
   endtask
 
   // A core reset while more vectors wait than the lanes can take. Sampled low at edge e, the
-  // reset clears the arbiter at e + 2 through the top's two stages, so the last grant is
-  // decided in cycle e + 1 and leaves in cycle e + 3. From cycle e + 4 on the lanes must be
-  // idle, and so must tm<k>_valid, since the slices' outputs clear at e + 3.
+  // reset clears the arbiter at e + 2 through the top's two stages, so the last grants are
+  // decided in cycle e + 1, when every slice must offer, taken at e + 2 and leave in cycle
+  // e + 4. From cycle e + 5 on the lanes must be idle, and from e + 4 on tm<k>_valid, since
+  // the slices' outputs clear at e + 3.
   task automatic run_reset_backlog();
     longint last_bound;
     int reset_cycles;
@@ -2145,13 +2160,13 @@ module pdp_top_tb;
     burst_count = 1;
     for (int k = 0; k < PORTS; k++) set_range(k, 0, 1);
     reset_quiet = 4;
+    lane_quiet = 5;
     launch(1'b0, 1'b0);
 
-    // The arbiter's first cycle in reset is the one by which every slice must offer.
     last_bound = 0;
     for (int k = 0; k < PORTS; k++)
       if (offer_bound(k * MAX_RECORDS) > last_bound) last_bound = offer_bound(k * MAX_RECORDS);
-    reset_edge = last_bound - 2;
+    reset_edge = last_bound - 1;
     while (!core_in_reset) @(posedge core_clk);
 
     reset_cycles = int'(16.0 * 2.5 / period_ns) + 8;

@@ -111,27 +111,6 @@ for { set round 0 } { $round < 8 } { incr round } {
   }
   estimate_parasitics -placement
 }
-# Useful skew on the lanes' grant registers
-# A grant register closes the arbiter's loop (a slice's vec_tx_valid to the middle of the strip
-# and back to the register above the slice) and starts the lane's merge chain. The loop has the
-# thinner budget (run T15 after the tree: -196 ps, against -141 ps on the chain), so each grant
-# register's clock gets TOP_SELECT_CLOCK_DELAY ps more through BUFx4f buffers at its pin. They
-# are not port registers, so the port-register skew limit does not apply.
-set select_delay [expr { [info exists ::env(TOP_SELECT_CLOCK_DELAY)] ? $::env(TOP_SELECT_CLOCK_DELAY) : 0 }]
-set select_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if { $select_delay <= 0 || ![regexp {^u_arbiter\.g_lane\\?\[[01]\\?\]\.select} [$inst getName]]
-       || ![[$inst getMaster] isSequential] } {
-    continue
-  }
-  set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
-  for { set step 0 } { $step < round($select_delay / 18.0) } { incr step } {
-    insert_buffer -buffer_cell $delay_master -load_pins [sta::find_pin [$inst getName]/CLK] -location $location \
-      -buffer_name clkdelay_select_$select_buffers -net_name clkdelay_select_net_$select_buffers
-    incr select_buffers
-  }
-}
-utl::info FLW 898 "$select_buffers delay buffers ahead of the lanes' grant registers"
 
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match clkdelay_* [$inst getName]] } {

@@ -46,7 +46,9 @@ export POST_PDN_TCL = flow/pdp_top/bumps.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/pdp_top/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 8 3 hclk 11 1
-export SCAN_CHAIN_MAX = 1600
+# The lanes' entry registers bring the top's own core_clk flops to about 7,800, so each of the
+# three core chains holds about 2,600. The joined slice chains are six times as long.
+export SCAN_CHAIN_MAX = 2600
 
 # placement
 # Each slice's lane merge cells are held in bands of rows above it during global placement,
@@ -59,6 +61,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pdp_top/place_guides.tcl
 export MERGE_BAND_COUNT = 6
 export MERGE_BAND_ROWS = 8
 export TABLE_BAND_WIDTH = 30
+export DISTRIBUTOR_BAND_WIDTH = 60
 export POST_GLOBAL_PLACE_TCL = flow/pdp_top/drop_guides.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pdp_top/pin_regions.tcl
 export IO_PLACER_H = M4

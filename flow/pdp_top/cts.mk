@@ -13,10 +13,5 @@ export POST_CTS_TCL = flow/pdp_top/clock_balance.tcl
 export TOP_CLOCK_SPAN = 120
 export CONSTRAINTS_SDC = constraints/pdp_top_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# Clock delay of the lanes' grant registers, taken from the merge chain that they start and
-# given to the arbiter's loop that they end (clock_balance.tcl). Run T15 after the tree read
-# -196 ps on the loop and -141 ps on the chain with the merge cells in one band; the bands by
-# bit should give the chain more than this back.
-export TOP_SELECT_CLOCK_DELAY = 90
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5

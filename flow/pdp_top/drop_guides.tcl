@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set dropped 0
 set members 0
 foreach region [$block getRegions] {
-  if { ![string match merge_band_* [$region getName]] && [$region getName] ne "table_band" } {
+  if { ![string match merge_band_* [$region getName]] && ![string match distributor_band_* [$region getName]]
+       && [$region getName] ne "table_band" } {
     continue
   }
   foreach group [$region getGroups] {
@@ -19,9 +20,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   incr dropped
 }
-set expected [expr { 8 * $::env(MERGE_BAND_COUNT) + 1 }]
+set expected [expr { 8 * $::env(MERGE_BAND_COUNT) + 3 }]
 if { $dropped != $expected } {
-  utl::error FLW 836 "found $dropped guides to drop, expected $expected merge bands and the table band"
+  utl::error FLW 836 "found $dropped guides to drop, expected $expected merge bands, the table band and two distributor bands"
 }
 utl::info FLW 837 "dropped the $dropped guides and released $members cells"
 

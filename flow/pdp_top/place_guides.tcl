@@ -210,15 +210,27 @@ for { set slice 0 } { $slice < 8 } { incr slice } {
     lappend groups [odb::dbGroup_create $region merge_band_${slice}_$band]
   }
 }
-# A lane's grant flop for slice k selects slice k's tag and data bits, so it goes into that
-# slice's middle band. Left with the arbiter in the middle, its select crossed half the strip before the chain
-# came back across it (run T6: four 80 ps wire buffers ahead of the merge).
+# entry registers above their slice
+# Slice k's entry register takes its vector in the take cycle, and its bits start the chain
+# above slice k in the next. Each bit goes to the band of its lane bit, beside its merge gate.
+# The registered grant copies that select the slice's bits go into the slice's middle band.
+set entry_flops 0
 foreach inst [$block getInsts] {
-  if { [regexp {^u_arbiter\.g_lane\\?\[[01]\\?\]\.select\\?\[([0-7])\\?\]} [$inst getName] -> slice]
-       && [[$inst getMaster] isSequential] } {
-    dict set owner [$inst getName] $slice
-    dict set level [$inst getName] [expr { $band_count / 2 }]
+  if { ![[$inst getMaster] isSequential]
+       || ![regexp {^u_arbiter\.g_entry\\?\[([0-7])\\?\]\.([a-z_]+)\\?\[([0-9]+)\\?\]} [$inst getName] -> slice field bit] } {
+    continue
   }
+  switch $field {
+    data_n_q { set lane_bit $bit }
+    tag_n_q { set lane_bit [expr { 512 + $bit }] }
+    default { set lane_bit [expr { $width / 2 }] }
+  }
+  dict set owner [$inst getName] $slice
+  dict set level [$inst getName] [expr { $lane_bit * $band_count / $width }]
+  incr entry_flops
+}
+if { $entry_flops != 8 * (518 + 4) } {
+  utl::error FLW 846 "found $entry_flops entry registers and grant copies, expected [expr { 8 * (518 + 4) }]"
 }
 
 # table registers in the middle of the strip
@@ -243,20 +255,50 @@ if { $table_flops != 29 } {
   utl::error FLW 839 "found $table_flops table address and data registers, expected 29"
 }
 
-# The arbiter's grant registers (vec_tx_ready) and round-robin pointer go there too. In run
+# The arbiter's grant registers (vec_tx_ready and the lanes' selects), its lane load flags and
+# round-robin pointer go there too, so the loop from vec_tx_valid ends in the middle. In run
 # T15 a grant register beside slice 1 was reached through 130 ps of wire after the arbiter
 # logic, while its output has the slice's 600 ps input budget to cross the strip.
 set arbiter_flops 0
 foreach inst [$block getInsts] {
-  if { [regexp {^u_arbiter\.(vec_tx_ready|pointer_mask)} [$inst getName]] && [[$inst getMaster] isSequential] } {
+  if { [regexp {^u_arbiter\.(vec_tx_ready|pointer_mask|lane_select|lane_load)} [$inst getName]] && [[$inst getMaster] isSequential] } {
     $table_group addInst $inst
     incr arbiter_flops
   }
 }
-if { $arbiter_flops != 16 } {
-  utl::error FLW 842 "found $arbiter_flops arbiter grant and pointer registers, expected 16"
+if { $arbiter_flops != 34 } {
+  utl::error FLW 842 "found $arbiter_flops arbiter grant, load and pointer registers, expected 34"
 }
 utl::info FLW 840 "table band of $table_flops table and $arbiter_flops arbiter registers in the middle of the strip"
+
+# distributor copies, one in each half
+# Each copy of the returned fields takes its lane from the pipe_rx pins in the middle and feeds
+# the four slices of its half. It sits over the channel one slice out from the middle slice's
+# outer edge, in a band twice as tall as a merge band between the lowest merge band and the next.
+# Midway in its half (run T21), the feed from the pins read -64.9 ps and the broadcast -56.3 ps
+# at global routing, and the pins' 500 ps input budget leaves the feed the shorter cycle.
+set distributor_flops 0
+for { set half 0 } { $half < 2 } { incr half } {
+  set west [[lindex $slices [expr { 2 + 2 * $half }] 1] getBBox]
+  set east [[lindex $slices [expr { 3 + 2 * $half }] 1] getBBox]
+  set centre [expr { ([$west xMax] + [$east xMin]) / 2 }]
+  set half_width [expr { int($::env(DISTRIBUTOR_BAND_WIDTH) * $dbu / 2) }]
+  set region [odb::dbRegion_create $block distributor_band_$half]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { $centre - $half_width }] $band_top [expr { $centre + $half_width }] \
+    [expr { $band_top + 2 * $::env(MERGE_BAND_ROWS) * $row_height }]
+  set group [odb::dbGroup_create $region distributor_band_$half]
+  foreach inst [$block getInsts] {
+    if { [regexp "^u_distributor\\.g_half\\\\?\\\[$half\\\\?\\\]\\." [$inst getName]] && [[$inst getMaster] isSequential] } {
+      $group addInst $inst
+      incr distributor_flops
+    }
+  }
+}
+if { $distributor_flops == 0 } {
+  utl::error FLW 847 "found no distributor copy registers (u_distributor.g_half)"
+}
+utl::info FLW 848 "$distributor_flops distributor copy registers in two bands"
 
 set counts [lrepeat 8 0]
 dict for {name slice} $owner {

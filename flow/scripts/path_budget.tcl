@@ -14,8 +14,9 @@ read_spef $::env(BUDGET_SPEF)
 set report [open $::env(BUDGET_REPORT) w]
 foreach {name endpoints} {
   lane {u_arbiter.g_lane*lane_q*/D}
-  grant {u_arbiter.g_lane*select*/D u_arbiter.vec_tx_ready*/D}
+  grant {u_arbiter.lane_select*/D u_arbiter.vec_tx_ready*/D}
   distributor {u_distributor.g_slice*/D}
+  entry {u_arbiter.g_entry*/D}
 } {
   sta::redirect_string_begin
   report_checks -path_delay max -to [get_pins $endpoints] -format full_clock_expanded \
