@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/eco_checks.mk
 include flow/checks.mk
 include flow/gate_sims.mk
 include flow/handoff.mk
@@ -66,17 +67,24 @@ slice-views:
 	$(MAKE) $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,$(if $(filter eco,$(SLICE_VIEW_STAGE)),slice-eco,slice-final))
 	$(MAKE) $(SLICE_VIEW_FILES)
 
-# Every level from its sources to GDS, then the sign-off command and our own scripts on the
-# routed databases. It takes hours and runs outside CI. Every step runs even when an earlier
+# Every level from its sources to GDS, its ECO rounds and the kit update's rounds, then the
+# sign-off command on all four configurations and our own scripts on the routed databases. It takes hours and runs outside CI. Every step runs even when an earlier
 # sign-off step fails, and the summary at the end names the ones that failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_STEPS = \
   "slice_signoff:signoff run signoff/pdp_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_slice" \
   "top_signoff:signoff run signoff/pdp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_top" \
+  "slice_kit_signoff:signoff run signoff/pdp_slice_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_slice_eco" \
+  "top_kit_signoff:signoff run signoff/pdp_top_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_top_eco" \
   "checks:$(MAKE) checks" \
   "checks_bad:$(MAKE) checks-bad" \
+  "checks_eco:$(MAKE) checks-eco" \
+  "checks_eco_bad:$(MAKE) checks-eco-bad" \
+  "checks_flat_kit:$(MAKE) checks-flat-kit" \
   "gate_sims:$(MAKE) gate-sims GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_STAGE=6_final" \
-  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_STAGE=6_final"
+  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_STAGE=6_final" \
+  "handoff:$(MAKE) handoff" \
+  "handoff_bad:$(MAKE) handoff-bad"
 
 .PHONY: signoff
 signoff:
@@ -84,6 +92,10 @@ signoff:
 	$(MAKE) slice-eco ECO_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) slice-views
 	$(MAKE) top-final
+	$(MAKE) top-eco ECO_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) slice-kit-eco ECO_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) slice-kit-views
+	$(MAKE) top-kit-eco ECO_THREADS=$(SIGNOFF_THREADS)
 	@mkdir -p build/signoff
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -84,8 +84,32 @@ $(SLICE_ECO_RESULTS)/eco3/6_final.odb: $(SLICE_ECO_RESULTS)/eco2/6_final.odb
 
 include flow/pdp_slice/eco_port_hold.mk
 
+# Kit rounds on the slice's last ECO round. The first swaps the banned cells and repairs with
+# the kit's RC. Its repair sees most nets through the global route's estimate, because every
+# swapped flop's nets are rerouted, and on the base route (trial) it left setup at -19.0 ps
+# after the reroute, so a second round repairs on the rerouted wires.
+SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT)
+SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
+KIT_SETTINGS = $(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt ECO_REPAIR_DESIGN=1
+
 slice-kit-eco: kit-update
-	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$(SLICE_ECO_FINAL),,$(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt)
+	@for round in $(SLICE_KIT_ROUNDS); do python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS),eco/kit_update.py; done
+	$(MAKE) --no-print-directory $(SLICE_KIT_FINAL)
+	@for round in $(SLICE_KIT_ROUNDS); do python3 flow/stage_inputs.py record $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS),eco/kit_update.py; done
+
+$(SLICE_ECO_RESULTS)/kit1/6_final.odb: $(SLICE_ECO_FINAL)
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit1 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit1,$<,,$(KIT_SETTINGS))
+
+$(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS))
+
+# The slice's views after the kit update, for the top's kit round and its sign-off
+KIT_VIEWS = build/views_kit
+.PHONY: slice-kit-views
+slice-kit-views: slice-kit-eco
+	$(MAKE) --no-print-directory $(KIT_VIEWS)/pdp_slice.lef $(KIT_VIEWS)/pdp_slice_slow.lib \
+	  $(KIT_VIEWS)/pdp_slice_typical.lib $(KIT_VIEWS)/pdp_slice_fast.lib VIEWS=$(KIT_VIEWS) SLICE_VIEW_STAGE=kit \
+	  SLICE_VIEW_DB=$(SLICE_KIT_FINAL) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
 
 # The round's two global routes only give the nets that the repair touches their guides, since
 # every other net keeps its extracted parasitics and gets its own wires and guides back. On the
@@ -93,8 +117,15 @@ slice-kit-eco: kit-update
 # the round routes with a few iterations, and the detailed router clears what overflows.
 TOP_ECO_ROUTE_ARGS ?= -congestion_iterations 5 -allow_congestion -verbose
 
-top-eco:
+top-eco: $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
+
+$(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb: $(TOP_ECO_INPUT)
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)")
 
-top-kit-eco: kit-update
-	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt)
+# The top's kit round takes the slice's kit views and GDS.
+top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
+
+$(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb: $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT_VIEWS)/pdp_slice_slow.lib
+	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)) \
+	  SLICE_LEF=$(KIT_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT_VIEWS)/pdp_slice_slow.lib \
+	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(KIT_SETTINGS))

@@ -123,6 +123,88 @@ foreach net [$block getNets] {
   set start_pins([$net getName]) [lsort $pins]
 }
 
+# free sites of each row, and the width that the swaps add there
+# Soft blockages count as free, since the placed slice has cells inside them.
+set kit_mode [env_var_exists_and_non_empty ECO_BANNED_CELLS]
+if { $kit_mode } {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_site [[lindex [$block getRows] 0] getSite]
+  set site_width [$row_site getWidth]
+  set row_height [$row_site getHeight]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    lappend row_span($y) [list $x [expr { $x + [$row getSiteCount] * $site_width }]]
+    incr row_sites($y) [$row getSiteCount]
+    set row_orient($y) [$row getOrient]
+    set row_used($y) 0
+    set row_swaps($y) 0
+    set row_added($y) 0
+  }
+
+  set tall {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      lappend tall [$blockage getBBox]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![info exists row_span([$box yMin])] } {
+      lappend tall $box
+      continue
+    }
+    set y [$box yMin]
+    incr row_used($y) [$box getDX]
+    if { [dict exists $swaps [$master getName]] } {
+      set larger [[ord::get_db] findMaster [dict get $swaps [$master getName]]]
+      incr row_swaps($y)
+      incr row_added($y) [expr { [$larger getWidth] - [$master getWidth] }]
+    }
+  }
+  foreach box $tall {
+    foreach y [array names row_span] {
+      if { $y >= [$box yMax] || $y + $row_height <= [$box yMin] } {
+        continue
+      }
+      foreach segment $row_span($y) {
+        lassign $segment row_left row_right
+        set overlap [expr { min([$box xMax], $row_right) - max([$box xMin], $row_left) }]
+        incr row_used($y) [expr { max($overlap, 0) }]
+      }
+    }
+  }
+
+  set free_total 0
+  set added_total 0
+  set crowded 0
+  set tightest ""
+  set rows_file [open $::env(REPORTS_DIR)/eco_kit_rows.rpt w]
+  puts $rows_file "| row y (um) | free sites | kit swaps | sites added | sites left |"
+  puts $rows_file "|------------|------------|-----------|-------------|------------|"
+  foreach y [lsort -integer [array names row_span]] {
+    set free [expr { $row_sites($y) - $row_used($y) / $site_width }]
+    set added_sites [expr { $row_added($y) / $site_width }]
+    set left [expr { $free - $added_sites }]
+    incr free_total $free
+    incr added_total $added_sites
+    if { $left < 0 } {
+      incr crowded
+    }
+    if { $tightest eq "" || $left < [lindex $tightest 1] } {
+      set tightest [list $y $left $free $added_sites]
+    }
+    puts $rows_file [format "| %10.3f | %10d | %9d | %11d | %10d |" [expr { $y / double($dbu) }] $free \
+      $row_swaps($y) $added_sites $left]
+  }
+  close $rows_file
+  lassign $tightest tight_y tight_left tight_free tight_added
+  set free_summary [format "%d rows hold %d free sites and the swaps add %d. The tightest row (y %.3f um)\
+    has %d free and gets %d, and %d rows get more than they have free" [array size row_span] $free_total \
+    $added_total [expr { $tight_y / double($dbu) }] $tight_free $tight_added $crowded]
+  puts "eco: $free_summary"
+}
+
 # banned cells to the next size
 set swapped 0
 foreach inst [$block getInsts] {
@@ -223,7 +305,271 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr { [array size start_master] + $added - [llength [$block getInsts]] }]
-log_cmd detailed_placement
+
+# kit legalization: shifts along each row first
+# Most rows get wider flops. In the south band of run S15's routed slice the rows are 95%
+# full, and there the detailed placer's nearest-site search pushed the last cells up to 22 um
+# away. So in kit mode each stretch of row between fixed cells keeps its cells in order and
+# shifts them just enough to close the overlaps, which moves a cell only as far as the
+# nearest gaps. The repair's new cells join the nearest row first. Where a stretch still
+# overflows, its new cells go to the nearest free sites as in an ordinary round, and cells of
+# the start that find no room go to the detailed placer with the cells around them unlocked.
+# Macros, taps and endcaps never move. A move of 2 um adds at most about 0.4 fF of M2 wire to
+# each net of the cell at the kit's capacitance, so that is the bound, for the placer too.
+if { $kit_mode } {
+  set window_sites [env_or ECO_KIT_WINDOW_SITES 8]
+  set window_rows [env_or ECO_KIT_WINDOW_ROWS 1]
+  set max_move [env_or ECO_KIT_MAX_MOVE 2]
+  foreach name $locked {
+    set was_placed($name) 1
+  }
+  set fixed_boxes {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      lappend fixed_boxes [$blockage getBBox]
+    }
+  }
+  set rows_y [lsort -integer [array names row_span]]
+  set left_over {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+
+    # The repair's new cells go to the nearest row and site, in the row's orientation.
+    if { ![info exists start_location($name)] && [$inst getPlacementStatus] eq "PLACED"
+         && ![$master isBlock] && [$box getDY] == $row_height } {
+      set y [lindex $rows_y 0]
+      foreach row_y $rows_y {
+        if { abs($row_y - [$box yMin]) < abs($y - [$box yMin]) } {
+          set y $row_y
+        }
+      }
+      set origin [lindex $row_span($y) 0 0]
+      set x [expr { $origin + round(double([$box xMin] - $origin) / $site_width) * $site_width }]
+      $inst setOrient $row_orient($y)
+      $inst setLocation $x $y
+      lappend row_cells($y) [list $x [[$inst getBBox] getDX] $inst]
+      continue
+    }
+
+    if { [$master isBlock] || ![info exists was_placed($name)]
+         || [regexp {^(CORE_WELLTAP|ENDCAP)} [$master getType]] } {
+      if { [$inst getPlacementStatus] eq "PLACED" && ![$master isBlock] } {
+        lappend [expr { [info exists start_location($name)] ? "left_over" : "spilled" }] $inst
+      } else {
+        lappend fixed_boxes $box
+      }
+      continue
+    }
+    if { ![info exists row_span([$box yMin])] } {
+      lappend left_over $inst
+      continue
+    }
+    lappend row_cells([$box yMin]) [list [$box xMin] [$box getDX] $inst]
+  }
+
+  # stretches of each row between fixed cells, macros and hard blockages
+  foreach box $fixed_boxes {
+    if { [$box getDY] == $row_height && [info exists row_span([$box yMin])] } {
+      lappend row_fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+      continue
+    }
+    foreach y [array names row_span] {
+      if { $y < [$box yMax] && $y + $row_height > [$box yMin] } {
+        lappend row_fixed($y) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set shifted_cells {}
+  set spilled {}
+  foreach y [array names row_cells] {
+    set stretches {}
+    foreach segment $row_span($y) {
+      lassign $segment from to
+      set fixed [expr { [info exists row_fixed($y)] ? [lsort -integer -index 0 $row_fixed($y)] : {} }]
+      foreach blocked $fixed {
+        lassign $blocked blocked_from blocked_to
+        if { $blocked_to <= $from || $blocked_from >= $to } {
+          continue
+        }
+        if { $blocked_from > $from } {
+          lappend stretches [list $from $blocked_from]
+        }
+        set from [expr { max($from, $blocked_to) }]
+      }
+      if { $from < $to } {
+        lappend stretches [list $from $to]
+      }
+    }
+
+    # each cell to the stretch that holds its left edge, else the nearest one
+    array unset members
+    if { [llength $stretches] == 0 } {
+      foreach cell $row_cells($y) {
+        set inst [lindex $cell 2]
+        if { [info exists start_location([$inst getName])] } {
+          lappend left_over $inst
+        } else {
+          lappend spilled $inst
+        }
+      }
+      continue
+    }
+    foreach cell $row_cells($y) {
+      set x [lindex $cell 0]
+      set best ""
+      set best_gap ""
+      foreach stretch $stretches {
+        lassign $stretch from to
+        set gap [expr { $x < $from ? $from - $x : ($x >= $to ? $x - $to + 1 : 0) }]
+        if { $best_gap eq "" || $gap < $best_gap } {
+          set best $stretch
+          set best_gap $gap
+        }
+      }
+      lappend members($best) $cell
+    }
+
+    # cells pushed right past their overlaps, then back left from the stretch's end
+    foreach stretch [array names members] {
+      lassign $stretch from to
+      set cells [lsort -integer -index 0 $members($stretch)]
+      set width 0
+      foreach cell $cells {
+        incr width [lindex $cell 1]
+      }
+
+      # Where a stretch overflows, the repair's new cells leave it first, then the narrowest.
+      if { $width > $to - $from } {
+        set new_cells {}
+        set old_cells {}
+        foreach cell [lsort -integer -index 1 $cells] {
+          if { [info exists start_location([[lindex $cell 2] getName])] } {
+            lappend old_cells $cell
+          } else {
+            lappend new_cells $cell
+          }
+        }
+        foreach cell [concat $new_cells $old_cells] {
+          if { $width <= $to - $from } {
+            break
+          }
+          set inst [lindex $cell 2]
+          if { [info exists start_location([$inst getName])] } {
+            lappend left_over $inst
+          } else {
+            lappend spilled $inst
+          }
+          set evicted($inst) 1
+          incr width -[lindex $cell 1]
+        }
+        set cells [lmap cell $cells { expr { [info exists evicted([lindex $cell 2])] ? [continue] : $cell } }]
+      }
+      set edge $from
+      set placed {}
+      foreach cell $cells {
+        lassign $cell x cell_width inst
+        set x [expr { max($x, $edge) }]
+        lappend placed [list $x $cell_width $inst]
+        set edge [expr { $x + $cell_width }]
+      }
+      set edge $to
+      foreach cell [lreverse $placed] {
+        lassign $cell x cell_width inst
+        set x [expr { min($x, $edge - $cell_width) }]
+        set edge $x
+        if { $x != [[$inst getBBox] xMin] } {
+          set status [$inst getPlacementStatus]
+          lassign [$inst getLocation] old_x old_y
+          $inst setPlacementStatus PLACED
+          $inst setLocation [expr { $old_x + $x - [[$inst getBBox] xMin] }] $old_y
+          $inst setPlacementStatus $status
+        }
+        lappend shifted_cells $inst
+      }
+    }
+  }
+  # what the shifts placed stays put
+  set relock {}
+  foreach inst [concat $shifted_cells $left_over] {
+    set name [$inst getName]
+    if { [info exists start_location($name)] && $start_location($name) ne [$inst getLocation]
+         && $start_master($name) eq [[$inst getMaster] getName] } {
+      set unlocked($name) 1
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend relock $inst
+    }
+  }
+
+  # The new cells that found no room go to the nearest free sites, as in an ordinary round.
+  if { [llength $spilled] > 0 } {
+    log_cmd detailed_placement
+  }
+
+  # Cells of the start that found no room may move up to the bound, and so may their neighbours.
+  set bin_width [expr { 40 * $site_width }]
+  foreach inst [concat $shifted_cells $spilled] {
+    set box [$inst getBBox]
+    for { set bin [expr { [$box xMin] / $bin_width }] } { $bin <= [$box xMax] / $bin_width } { incr bin } {
+      lappend lockable([$box yMin],$bin) $inst
+    }
+  }
+  foreach inst $spilled {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend relock $inst
+    }
+  }
+  set window_cells {}
+  foreach inst $left_over {
+    set name [$inst getName]
+    if { $start_master($name) eq [[$inst getMaster] getName] } {
+      set unlocked($name) 1
+    }
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    set left [expr { [$box xMin] - $window_sites * $site_width }]
+    set right [expr { [$box xMax] + $window_sites * $site_width }]
+    for { set row [expr { -$window_rows }] } { $row <= $window_rows } { incr row } {
+      set y [expr { [$box yMin] + $row * $row_height }]
+      for { set bin [expr { $left / $bin_width }] } { $bin <= $right / $bin_width } { incr bin } {
+        if { ![info exists lockable($y,$bin)] } {
+          continue
+        }
+        foreach other $lockable($y,$bin) {
+          set other_box [$other getBBox]
+          if { [$other_box xMax] > $left && [$other_box xMin] < $right
+               && [$other getPlacementStatus] eq "LOCKED" } {
+            $other setPlacementStatus PLACED
+            lappend window_cells $other
+            if { [info exists start_master([$other getName])]
+                 && $start_master([$other getName]) eq [[$other getMaster] getName] } {
+              set unlocked([$other getName]) 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set legalized_summary "[llength $shifted_cells] cells stayed in row stretches that fit them,\
+    [llength $spilled] new cells went to the nearest free sites, and [llength $left_over] cells of the\
+    start went to the detailed placer with [llength $window_cells] neighbours within $window_sites\
+    sites and $window_rows rows"
+  puts "eco: $legalized_summary"
+  if { [llength $left_over] > 0 } {
+    log_cmd detailed_placement -max_displacement $max_move
+  }
+  foreach inst $relock {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+} else {
+  log_cmd detailed_placement
+}
 check_placement -verbose
 foreach name $locked {
   set inst [$block findInst $name]
@@ -240,12 +586,49 @@ foreach inst [$block getInsts] {
     continue
   }
   incr moved
-  if { $start_master($name) eq [[$inst getMaster] getName] } {
+  if { $start_master($name) eq [[$inst getMaster] getName] && ![info exists unlocked($name)] } {
     lappend strays $name
   }
 }
 if { [llength $strays] > 0 } {
   error "detailed placement moved [llength $strays] unchanged cells: [lrange $strays 0 19]"
+}
+
+# displacement of the kit's legalization, new cells aside
+if { $kit_mode } {
+  set shifted 0
+  set total_move 0
+  set largest_move 0
+  set largest_cell ""
+  set far {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![info exists start_location($name)] || $start_location($name) eq [$inst getLocation] } {
+      continue
+    }
+    lassign $start_location($name) x y
+    lassign [$inst getLocation] new_x new_y
+    set move [expr { abs($new_x - $x) + abs($new_y - $y) }]
+    set total_move [expr { $total_move + $move }]
+    if { $move > $largest_move } {
+      set largest_move $move
+      set largest_cell $name
+    }
+    if { [info exists unlocked($name)] } {
+      incr shifted
+    }
+    if { $move > $max_move * $dbu } {
+      lappend far [format "%s (%.3f um)" $name [expr { $move / double($dbu) }]]
+    }
+  }
+  set mean_move [expr { $moved > 0 ? $total_move / double($moved) / $dbu : 0.0 }]
+  set move_summary [format "%d cells of the start moved (%d of them unchanged), largest %.3f um (%s),\
+    mean %.3f um, bound %s um" $moved $shifted [expr { $largest_move / double($dbu) }] $largest_cell \
+    $mean_move $max_move]
+  puts "eco: $move_summary"
+  if { [llength $far] > 0 } {
+    error "detailed placement moved [llength $far] cells more than $max_move um: [lrange $far 0 19]"
+  }
 }
 
 # Every net is routed again. The incremental route after detailed placement did not end on
@@ -391,5 +774,9 @@ puts $report "| cells added | cells resized | kit swaps | cells removed | cells 
 puts $report "|-------------|---------------|-----------|---------------|-------------|-------------|---------------------|------------------|"
 puts $report [format "| %11d | %13d | %9d | %13d | %11d | %11d | %19d | %16d |" $added $resized $swapped \
   $removed $moved $changed $rerouted $violations]
+if { $kit_mode } {
+  puts $report "\nBefore legalization, $free_summary. Each row is listed in eco_kit_rows.rpt."
+  puts $report "In legalization $legalized_summary. $move_summary."
+}
 close $report
 puts [file_text $::env(REPORTS_DIR)/eco.rpt]

@@ -610,3 +610,44 @@ router's last iteration. The four ECO rounds (``make slice-eco``, at the default
 started at once after it and had not finished when this pass closed, so S14 has no views from
 its last round and no sign-off run yet. The S13 checksums were lost with that folder, so S14's
 netlist was not compared with S12's.
+
+Rebuild and sign-off on a third machine (run S15)
+-------------------------------------------------
+
+The machine was replaced again with an empty build folder, so the slice was rebuilt from
+commit 91edd0d's files at the start of this working period, this time to its sign-off. The
+machine was faster than the last two, and the top's runs shared it from the tree stage on.
+
+.. list-table:: Run S15, times
+   :header-rows: 1
+
+   * - step
+     - threads
+     - time
+   * - ``make slice-final`` (synthesis to GDS)
+     - 8
+     - 47 min (detailed route 21.5 min, global route 10 min, tree 5 min)
+   * - ``make slice-eco`` (four ECO rounds)
+     - 8
+     - 89 min
+   * - ``make slice-views``
+     - 1
+     - 6 min
+   * - ``signoff run signoff/pdp_slice.toml -j 4 --record``
+     - 4
+     - 22 min
+
+The base route's ``6_final.v`` has the checksum that S14's had (md5 beginning 91aa934ce1bc), and
+every ECO round reads the figures of S12's rounds (first round -34.8 ps routed and -11.2 ps
+after it; the fourth adds 40 delay cells and reroutes 73 nets, with setup +13.2 ps and hold
+-4.5 ps at SS on our own extraction). Sign-off reads SIGNOFF PASS with 28 checks passed:
+
+::
+
+    SIGNOFF PASS pdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.006175 hold_slack_ns=0.002007 ... ir_drop_pct=0.759 ...
+
+The 13 figures that ``--record`` wrote into ``runs/signoff.csv`` are those of S12 eco4 to the
+last digit, so the file did not change. The ``record`` check itself reads N/A in a run with
+``--record``, and no second run without it was made in this pass. The rebuilt database is the
+start of the kit update's ECO.

@@ -616,3 +616,118 @@ rebuilt slice's tree stage gave (run S14, written to a folder of their own so th
 views do not restart it). Its timing from those views is not comparable with T17's and is not
 reported. When this pass closed, T18 was in its placement stage; its global route, which shows
 whether the eight nets are free of overflow, has not run.
+
+Runs T19 and T21: the top through its global route, before and after the entry registers
+-------------------------------------------------------------------------------------------
+
+T18 was lost with its machine. On the new machine the slice's tree stage (run S15) was ready 13
+minutes after the slice started, so T19 took the committed top (commit 91edd0d, with
+``tm<k>_sop`` from the slice pins) through ``make top-groute`` at 4 threads on views written
+from that stage (``build/views_cts``). This machine ran the top far faster than the earlier
+ones: synthesis 21 s, floorplan 1 min, placement 11 min, the tree and its repair 9.5 min, and
+the flow's resistance-aware global route 11 min (8 min in the router). The global route ended
+with no overflow on any layer, so the tie nets were T17's last overflow and the slice pins
+remove it:
+
+::
+
+    Layer     Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2         2588112   895017     34.58%       0 /  0 /  0
+    M4         2315139   781067     33.74%       0 /  0 /  0
+    M6         1560872   427935     27.42%       0 /  0 /  0
+    M7         1519623    26019      1.71%       0 /  0 /  0
+    worst slack max -4.1
+    worst slack min -53.3
+    tns max -10.7
+
+T19 then went on through ``make top-final`` (6 threads, with the slice's base GDS because the
+ECO rounds were still running). The detailed route ran to the router's end for the first time
+on the top and finished with 0 violations after its sixth iteration, in 1 h 23 min:
+
+.. list-table:: T19's detailed route
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 5
+     - 6
+   * - violations
+     - 16,907
+     - 3,334
+     - 2,249
+     - 37
+     - 4
+     - 0
+
+T14's route had 4,419 violations left after two capped iterations. Here the router met a strip
+whose merge cells lie in bands and whose last overflow was gone, and it cleared the rest
+without help.
+
+Because T19's global route is the flow's, with up to thirty extra iterations, its slack is not
+that of T17's own evaluation. The tree databases of T19 and of T21 (below) were therefore
+routed again by one script with two extra iterations, and the path groups read with those
+parasitics at SS (``build/pdp_top_t*/logs/.../eval_grt.log``):
+
+.. list-table:: Global-route parasitics, two extra iterations, SS setup
+   :header-rows: 1
+
+   * - path group
+     - T19 (91edd0d)
+     - T21 (entry registers)
+   * - lane chain into ``lane_q``
+     - -60.2 ps
+     - -20.4 ps
+   * - arbiter loop into the grant flops
+     - +11.3 ps
+     - +44.6 ps
+   * - entry registers and grant copies
+     - none
+     - +171.9 ps
+   * - distributor field registers above the slices
+     - -68.6 ps
+     - -56.3 ps
+   * - distributor held fields, or their copies
+     - +147.1 ps
+     - -64.9 ps
+   * - worst
+     - -104.5 ps (table address into ``u_slice0``)
+     - -64.9 ps
+   * - worst hold
+     - -63.4 ps
+     - -99.0 ps
+
+With the kit update's 46 to 74 ps still to come, T19 leaves the chain and the distributor
+60 to 70 ps short and the loop with 11 ps, which is what the plan set as the condition for the
+register where each slice's bits enter the chain. T21 is that change (the RTL of commit
+55d7e76 before its last placement edit), placed and routed globally with the same views and
+threads. Its tree stage read -149.3 ps and TNS -83.7 ns with the strip's RC against T19's
+-196.0 ps and -230.8 ns, and the flow's global route again ended with no overflow (M2 37.3%,
+M4 38.9%, M6 31.8%, M7 5.8%) and -16.4 ps. The chain gains 40 ps and the loop 33 ps.
+
+Two things in T21 were fixed before the next run. Synthesis first folded the entry flops'
+output inverters into OA222 gates that merged the bits of three slices at once, so that the
+kept chain nets became unused copies and the merge guides put three slices' gates above the
+fourth (``522/524/522/3579/3584/522/522/522 cells by slice``). That T21 was stopped in its
+placement. The entry registers now hold the vector inverted, and the chain is again one AO21
+a bit above each slice (``1674/1676/1674/1678/1684/1674/1674/1674``). The distributor copies
+stood midway in each half, and the feed from the ``pipe_rx`` pins, which starts 500 ps into the
+cycle, read -64.9 ps, 105 ps of it because the copies' flops were clocked that much before the
+mean arrival that the input budget counts from:
+
+::
+
+    Startpoint: pipe_rx1_data[170] (input port clocked by core_clk)
+    Endpoint: u_distributor.g_half[0].fields_q[265]$_DFF_P_
+              879.3  879.3   clock network delay (propagated)
+              500.0 1379.3 v input external delay
+    ... eleven buffers ...
+                    1784.9   data arrival time
+              774.0 1774.0   clock network delay (propagated)
+                     -64.9   slack (VIOLATED)
+
+The copies now stand one slice pitch out from the middle, where the feed is about 110 um and
+the broadcast at most 280 um. Run T20 is the change with that placement, built by ``make
+top-final`` on the views of the slice's last ECO round.
