@@ -222,8 +222,11 @@ more cases. Each row names the run or test that shows it and the one that answer
      - ``flow/scripts/path_budget.tcl`` on T14 (and with the kit update's rules); run T17 at
        global routing: chain -45.0 ps, loop -10.6 ps, distributor -70.8 ps, worst -74.1 ps
        against T14's -197.2 ps, each short of the update's 46 to 74 ps. The top's functional
-       checks pass on the changed RTL (``top:reset_backlog`` with the later lane); the top has
-       not been placed or routed with it
+       checks pass on the changed RTL (``top:reset_backlog`` with the later lane). Runs T19
+       and T21 on the slice's tree-stage views, global route with two extra iterations: chain
+       -60.2 ps before the change and -20.4 ps after it, loop +11.3 and +44.6 ps. Run T20
+       with the change on the signed-off slice's views: +64.2 ps at global routing, no
+       overflow
    * - R3-2
      - The top's repair has no run-time plan. An ECO round with two full resistance-aware global
        routes (70 minutes each on T14) and a capped detailed route of two hours cannot be
@@ -233,7 +236,10 @@ more cases. Each row names the run or test that shows it and the one that answer
        changed nets with five extra iterations and lets the detailed router clear the rest,
        because every untouched net keeps its extracted parasitics and its own wires. Stage times
        are in the run records.
-     - Stage times of runs T15 and T17 in the run records; the top's ECO round has not run yet
+     - Stage times of runs T15, T17, T19 and T20 in the run records. On T19 the tree took 9.5
+       minutes, the flow's global route 11 and the detailed route 1 h 23 min at 6 threads; the
+       ECO round's repair took 15 minutes and its reroute left 9,574 violations after its first
+       pass (40 minutes at 4 threads) when it was stopped, so no ECO round has reached its end
    * - R3-3
      - The MAC feed-throughs fail hold at the top (-42.3 ps at SS, -34.9 ps at FF) on the 17
        control bits of each slice, although the slice's own run passes them by 24.7 to 69.3 ps.
@@ -245,7 +251,7 @@ more cases. Each row names the run or test that shows it and the one that answer
        minimum input delay, with delay cells in the slice's input band, where the top has no
        rows.
      - T14's database with the round's views: worst MAC hold +32.5 ps at SS, +6.0 ps at FF;
-       the slice signed off again on its rebuilt database (pending)
+       the slice signed off again on its rebuilt database (run S15, SIGNOFF PASS)
    * - R3-4
      - The top's static IR drop misses: VDD 809% on the strip's lowest row, which lay inside the
        slices' grid halo and met no M5 strap, and VSS 2.55% at ``u_slice3`` against 2.0%.
@@ -267,8 +273,9 @@ more cases. Each row names the run or test that shows it and the one that answer
        did not route globally (44,244 overflow at the fifth extra iteration).
      - Run T17 at global routing: 2,852 overflow against T15's 44,244, all of it on the eight
        ``tm<k>_sop[1]`` tie nets, which crossed the slices from the strip. These ports now
-       come from the slice pin above them (run T18, through placement when this was written); a
-       detailed route to the end has not run yet
+       come from the slice pin above them, and T19's global route has no overflow. T19's
+       detailed route ran to the router's end with 0 violations after six iterations; its LVS
+       and DRC have not been judged by sign-off
    * - R3-6
      - Three distributor field registers see 61.6 ps of clock slew at TT against 60.
      - moderate

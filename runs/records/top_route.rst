@@ -731,3 +731,53 @@ mean arrival that the input budget counts from:
 The copies now stand one slice pitch out from the middle, where the feed is about 110 um and
 the broadcast at most 280 um. Run T20 is the change with that placement, built by ``make
 top-final`` on the views of the slice's last ECO round.
+
+The first ECO round on a routed top (T19)
+-----------------------------------------
+
+``make top-eco`` had never run. It ran on T19's routed database (4 threads, views from the
+slice's tree stage), first as a measure of its time on the top:
+
+::
+
+    | stage          | corner |     setup |   setup TNS |      hold |    hold TNS |
+    | extracted      | slow   |     -39.1 |      -729.5 |     -51.4 |     -4098.6 |
+    | extracted      | fast   |     229.0 |         0.0 |     -35.3 |     -6678.0 |
+    | repaired       | slow   |      10.4 |         0.0 |     -24.4 |       -77.2 |
+    | repaired       | fast   |     229.0 |         0.0 |      -9.0 |       -47.4 |
+    eco: 1195 cells added, 308 resized (0 by the kit swap), 0 removed, 6 moved, 2966 nets to route (1771 had wires)
+
+The routed T19 reads -39.1 ps at SS with extracted parasitics, against T14's -380.8 ps, and the
+repair closes setup. The hold that is left lies on the slice's inputs, where the tree-stage
+views lack the fourth round's delay cells. Extraction and the first global route took about 4
+minutes, setup repair 36 s, hold repair 12.5 minutes and the second global route 72 s. The
+detailed route of the changed nets then took its first pass over the whole top: 9,574
+violations after about 40 minutes at 4 threads. It was stopped in its second iteration to
+free its 19 GB for T20's detailed route, so no figure after the reroute exists. At that pace
+the top's ECO round takes one to two hours at 4 threads, within the six hours that the
+tree-to-signed-off plan allows (design review R3-2).
+
+Run T20: the entry registers on the slice's signed-off views
+------------------------------------------------------------
+
+T20 is commit 55d7e76's top built by ``make top-final`` (8 threads) on the views of S15's
+fourth ECO round, in the default build folder. The distributor copies now stand one slice
+pitch out from the middle. Its tree stage ends at +1.6 ps setup and +5.0 ps hold with the
+strip's RC (T21: -149.3 ps, T19: -196.0 ps), and its global route has no overflow and meets
+setup with 64.2 ps to spare:
+
+::
+
+    Layer     Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2         2480651   933238     37.62%       0 /  0 /  0
+    M4         2248028   877694     39.04%       0 /  0 /  0
+    M6         1508068   464779     30.82%       0 /  0 /  0
+    M7         1471641    42882      2.91%       0 /  0 /  0
+    worst slack max 64.2
+    worst slack min -53.5
+    tns max 0.0
+
+The hold misses are left for the ECO round, as on every top run, because the flow's repair
+after the global route is off (``flow/pdp_top/route.mk``). That is the point the plan set for
+starting the detailed route, with the kit update's 46 to 74 ps nearly covered, and T20's
+detailed route started at once.

@@ -47,4 +47,7 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T16 | 07cbcf7's bands with the table band of 29 registers, T15's floorplan | pdp_top | placement; stopped when the flow redid its floorplan after `pdn.tcl` changed | -341.7 (placed, strip RC) | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
 | T17 | 07cbcf7 (eco3 views; floorplan redone with the new M7 pitch) | pdp_top | tree and repair; the flow's global route stopped in its eighth extra iteration, then our own global route with two extra iterations judged timing | -243.6 (placed, strip RC), -177.2 (tree, strip RC), -74.1 (global-route parasitics) | -2,420 (global-route parasitics) | -43.8 (global-route parasitics) | 2,852 (the eight `tm<k>_sop[1]` tie nets) | not run | not read | [top route](records/top_route.rst) |
 | S14 | 076714c (new machine, empty build folder) | pdp_slice | GDS of the base route (2 h 3 min at 8 threads); ECO rounds running at the close | not read | not read | not read | not read | 0 router violations | not read | [slice route](records/slice_route.rst) |
-| T18 | b659512 (`tm<k>_sop` from the slice pins; views from S14's tree stage) | pdp_top | placement running at the close | not comparable (tree-stage views) | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
+| T18 | b659512 (`tm<k>_sop` from the slice pins; views from S14's tree stage) | pdp_top | placement; lost with its machine, repeated as T19 | not comparable (tree-stage views) | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
+| S15 | 91edd0d (third machine, empty build folder; ECO rounds at 8 threads) | pdp_slice | GDS in 47 min at 8 threads, four ECO rounds in 89 min, views, full sign-off run with `--record` (22 min at 4 threads), then again without it: SIGNOFF PASS, 28 and 29 checks | -34.8 (routed), +13.2 (own extraction, fourth round), +6.2 (sign-off, SS) | 0 | +2.0 at SS, +4.3 at FF (sign-off) | 0 | 0 router violations, DRC and LVS pass | 11,655 (sign-off's cell area) | [slice route](records/slice_route.rst) |
+| T19 | 91edd0d (views from S15's tree stage) | pdp_top | resistance-aware global route, detailed route to the router's end (0 violations after six iterations, 1 h 23 min at 6 threads), fill and GDS with the slice's base GDS; ECO round started | -196.0 (tree, strip RC), -4.1 (flow's global route), -60.2 on the chain and -104.5 worst (global route with two extra iterations), -39.1 (routed, own extraction) | -10.7 (flow's global route), -729.5 (routed) | -53.3 (flow's global route), -51.4 (routed) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
+| T21 | entry registers and distributor copies midway in each half (views from S15's tree stage) | pdp_top | resistance-aware global route | -149.3 (tree, strip RC), -16.4 (flow's global route), -20.4 on the chain and -64.9 worst (global route with two extra iterations) | -83,731 (tree), -97.6 (flow's global route) | -58.7 (flow's global route) | 0 | not run | not read | [top route](records/top_route.rst) |
