@@ -538,16 +538,16 @@ module pdp_top_tb;
   bit      core_reset_hold = 1'b1;
   longint  edge_count = 0;
   longint  quiet_from = 10;
-  longint  lane_quiet_from = 10;
+  longint  lane_quiet_from = 6;
   longint  quiet_to = NEVER;
   longint  abandon_at = NEVER;
   longint  junk_at = NEVER;
 
   // a core reset at a set edge, its quiet cycles and the ports it met waiting
   longint  reset_edge = NEVER;
-  longint  reset_low_edge = 0;
+  longint  reset_low_edge = 1;
   int      reset_quiet = 6;
-  int      lane_quiet = 6;
+  int      lane_quiet = 5;
   int      backlog_ports = -1;
 
   bit      range_request = 1'b0;
@@ -1277,6 +1277,10 @@ module pdp_top_tb;
       for (int k = 0; k < PORTS; k++) check_tm(k);
       check_lanes();
       if (!core_in_reset) for (int k = 0; k < PORTS; k++) settle_refusals(k);
+    end else if (in_lane_quiet_window()) begin
+      // The lane registers may power up holding a vector. Edge 1 is the first to sample
+      // core_rst_n low, so the lanes are checked from cycle 6, ahead of everything else.
+      check_lanes();
     end
 
     drive_pipe();
@@ -2160,7 +2164,6 @@ module pdp_top_tb;
     burst_count = 1;
     for (int k = 0; k < PORTS; k++) set_range(k, 0, 1);
     reset_quiet = 4;
-    lane_quiet = 5;
     launch(1'b0, 1'b0);
 
     last_bound = 0;

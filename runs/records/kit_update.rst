@@ -1,0 +1,86 @@
+Kit update ECO
+==============
+
+The late kit update bans every flip-flop of the lowest drive in each Vt and the AOI and OAI
+gates of the lowest drive of each function, and raises wire capacitance per unit length by 12%
+on M1 to M4 and 6% on M5 to M7. ``eco/kit_update.py`` lists 99 banned cells, 36 of them with a
+next size that keeps the pins, and writes the scaled ``setRC.tcl`` and ``rcx_patterns.rules``
+under ``build/kit_update``. Of the banned cells the slice holds only ``SDFHx1_ASAP7_75t_L``, all
+15,402 of its scan flops, and ``SDFHx2_ASAP7_75t_L`` is one site wider.
+
+Legalization
+------------
+
+The slice's rows are full in places. Before the swap, 744 rows hold 388,707 free sites on the
+signed-off database and the swaps add 15,402; the tightest row (y = 1.890 um, in the south
+band) has 63 free sites and gets 42 more cells' worth. A first design unlocked the neighbours
+within a window of each swapped flop and let the detailed placer place them again. On the
+placed database that worked, but on the routed base route it left 106 cells without a site at a
+2 um limit (DPL-0036), most of them in the south band, and it needed a 40 um limit to finish,
+where it moved 471 cells by more than 2 um and some by 22 um.
+
+So in a kit round each stretch of row between fixed cells keeps its cells in order and shifts
+them just enough to close the overlaps, which moves a cell only as far as the nearest gap. The
+repair's new cells join the nearest row first, cells of a stretch that still overflows go to
+the nearest free sites, and a cell of the start that finds no room goes to the detailed placer
+with the cells within 8 sites of it unlocked. No cell of the start may move more than 2 um on
+either axis (``ECO_KIT_MAX_MOVE``), and no macro, tap or endcap moves.
+
+Trial on the base route
+-----------------------
+
+One round ran on S15's base route (before its ECO rounds) in a build folder of its own, at 4
+threads, in 60 minutes: about 25 s of extraction, 52 s and 32 s of global route, 71 s of
+repair, 4 s of legalization and 47 minutes of detailed route, which ended with 0 violations.
+It moved 15,613 cells of the start (12,272 of them unchanged neighbours) by at most 1.62 um,
+0.094 um on average, and left setup at -19.0 ps at SS after the reroute. The repair sees most
+nets through the global route's estimate, because every swapped flop's nets are rerouted, so
+the kit update runs as two rounds, the second on the rerouted wires.
+
+Rounds on the signed-off slice (run S15)
+----------------------------------------
+
+The first start of ``make slice-kit-eco`` on S15's fourth round stopped at the move bound:
+
+::
+
+    eco: 73516 cells stayed in row stretches that fit them, 0 new cells went to the nearest free
+      sites, and 4 cells of the start went to the detailed placer with 28 neighbours within 8
+      sites and 1 rows
+    detailed_placement -max_displacement 2
+    Error: eco_repair.tcl, 632 detailed placement moved 1 cells more than 2 um:
+      {deparser/pack/_15566_ (2.862 um)}
+
+The placer holds each axis to the limit, and the check had summed both axes. The bound is now
+checked on each axis, as the placer counts it, and the round was started again. Its first
+round (``kit1``, 8 threads, 46 minutes):
+
+.. list-table:: First kit round on S15's fourth round (own extraction, kit rules)
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - start, with the kit's RC
+     - -11.4 ps
+     - -3.1 ps
+     - +123.7 ps
+     - +4.0 ps
+   * - repaired (estimated wires on the changed nets)
+     - +11.3 ps
+     - +5.8 ps
+     - +122.4 ps
+     - +5.0 ps
+   * - rerouted
+     - -17.3 ps
+     - -4.9 ps
+     - +118.5 ps
+     - -3.8 ps
+
+It swapped all 15,402 flops, added 36 cells, moved 15,027 cells of the start (11,800 of them
+unchanged neighbours) by 0.073 um on average, routed 45,939 nets, rerouted 323 others and ended
+with 0 route violations. The kit's RC alone takes about 25 ps of the slice's setup slack: our own
+extraction of the fourth round reads +13.2 ps with the kit's present rules and -11.4 ps with the
+scaled ones.

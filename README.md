@@ -70,9 +70,11 @@ register's clock-gate enable held on, which changes only data that the specifica
 free while `vec_tx_valid` is low); top 7 (the test enable of a distributor slice register's
 clock gate inverted, which holds that gate open in functional mode), 108 (a distributor slice
 gate's `hit1` held at 1, the same open gate) and 17 (`~rst_n` held at 0 in a lane register's
-clock-gate enable, so that reset no longer clears the lane register; this shows only from a
-start state with a vector in that register, and the testbench's flops start at 0, so it is a
-listed miss of the bench). The two
+clock-gate enable, so that reset no longer clears the lane register; it shows only when a lane
+register powers up holding port, tag or data with its valid bit low, and RTL simulation starts
+every flop at 0, which the testbench cannot change without reaching inside the design; the
+testbench now checks the lanes from the fifth cycle of the power-on reset, and a random start
+caught the mutant in 1 of 24 seeds by hand). The two
 distributor survivors change only the returned fields while `vec_rx_valid` is low, which the
 specification leaves free. Top 24 (the arbiter's lane select without reset) is caught by the top
 testbench's `reset_backlog` run, which resets the core while eight vectors wait for the lanes
