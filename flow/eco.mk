@@ -100,8 +100,13 @@ slice-kit-eco: kit-update
 $(SLICE_ECO_RESULTS)/kit1/6_final.odb: $(SLICE_ECO_FINAL)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit1 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit1,$<,,$(KIT_SETTINGS))
 
+# The repair reads the global route's estimate on the nets that it touches, and the reroute
+# then took 28.6 ps (first round) and 24.1 ps (second) of setup back on S15, so the second
+# round repairs with a margin that covers this.
+KIT_REROUTE_MARGIN ?= 35
+
 $(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
-	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS))
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS) ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN))
 
 # The slice's views after the kit update, for the top's kit round and its sign-off
 KIT_VIEWS = build/views_kit

@@ -216,6 +216,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped banned cells swapped to the next size"
 
+# Rows are shifted only where cells were swapped. A later kit round places its new cells as an
+# ordinary round does, because the shift moves cells under wires that stay: the second round
+# on S15 shifted 592 cells to fit 177 new ones, and the router ended with 183 violations, shorts
+# of kept wires with moved cells among them.
+set row_shift [expr { $kit_mode && $swapped > 0 }]
+
 # Wires are detached during the repair, because the resizer needs a global route of every
 # net and the global router skips nets with wires (RSZ-0074). Nets that the repair leaves
 # alone get their wires back later, with the guides that they were routed in.
@@ -318,7 +324,7 @@ set removed [expr { [array size start_master] + $added - [llength [$block getIns
 # each net of the cell at the kit's capacitance, so that is the bound on each axis, as the
 # detailed placer's -max_displacement counts it. On the slice's last ECO round the placer, held
 # to 2 um, moved one cell 2.862 um counted over both axes, which a bound on the sum stopped.
-if { $kit_mode } {
+if { $row_shift } {
   set window_sites [env_or ECO_KIT_WINDOW_SITES 8]
   set window_rows [env_or ECO_KIT_WINDOW_ROWS 1]
   set max_move [env_or ECO_KIT_MAX_MOVE 2]
@@ -597,7 +603,7 @@ if { [llength $strays] > 0 } {
 }
 
 # displacement of the kit's legalization, new cells aside
-if { $kit_mode } {
+if { $row_shift } {
   set shifted 0
   set total_move 0
   set largest_move 0
@@ -779,6 +785,8 @@ puts $report [format "| %11d | %13d | %9d | %13d | %11d | %11d | %19d | %16d |" 
   $removed $moved $changed $rerouted $violations]
 if { $kit_mode } {
   puts $report "\nBefore legalization, $free_summary. Each row is listed in eco_kit_rows.rpt."
+}
+if { $row_shift } {
   puts $report "In legalization $legalized_summary. $move_summary."
 }
 close $report

@@ -84,3 +84,33 @@ unchanged neighbours) by 0.073 um on average, routed 45,939 nets, rerouted 323 o
 with 0 route violations. The kit's RC alone takes about 25 ps of the slice's setup slack: our own
 extraction of the fourth round reads +13.2 ps with the kit's present rules and -11.4 ps with the
 scaled ones.
+
+Our own check (``make checks-eco-slice checks-eco-bad``) on the first round's database reads:
+
+::
+
+    PASS: 140742 instances of .../kit1/6_final.odb hold none of 99 banned cells, and its 9 macros
+      (1 fakeregfile_64x64, 8 fakeregfile_128x64) are where .../eco4/6_final.odb has them
+    check_eco.tcl fails on banned_cell: FAIL: 1 instances of banned cells, for example
+      {deparser/edit/_2629_ (AOI221xp5_ASAP7_75t_L)}
+    check_eco.tcl fails on moved_macro: FAIL: 1 macros moved or turned, for example
+      {descriptor_queue/ram/regfile at {1134 151968 MY}, was {1080 151968 MY}}
+
+The second round (``kit``, 8 threads, about 50 minutes) repaired to +10.1 ps and read -14.0 ps at SS
+after its reroute, with hold met at SS and -0.5 ps at FF. Its detailed route stopped at its 64th
+iteration with 183 violations (81 end-of-line keep-outs, 46 shorts, 31 metal spacing):
+
+::
+
+    violation type: Short
+        srcs: inst:deparser/pack/older\[26\]$_DFF_P_ net:deparser/pack/_13215_
+        bbox = (19.5430, 49.8600) - (19.6970, 49.8780) on Layer M2
+
+The round had no flops to swap, but it shifted rows as the first did, moving 592 cells of the
+start to fit 177 new ones. Nets that the repair left alone keep their wires, and some of those
+wires now ran over the moved cells' pins. The first round did not meet this, because it
+rerouted the nets of nearly every cell that it moved. Rows are now shifted only in a round that
+swaps cells, and a later round places its new cells as an ordinary ECO round does, with every
+other cell locked. The second round also repairs with a setup margin of 35 ps instead of 10,
+because the reroute took 28.6 and 24.1 ps of the repaired setup back in the two rounds. It was
+started again with both changes.
