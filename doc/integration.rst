@@ -224,12 +224,11 @@ of each chain into their chain file (``make gate-sims``).
      - ``core_clk``
      - the top's own ``core_clk`` flops in three groups west to east, each in a snake through
        bands 5.4 um tall
-     - at most 1,600 flops a chain; the lengths are printed by the stitch but are in no run
-       record
+     - 2,588, 2,588 and 2,589 flops (run T20's stitch, with the entry registers)
    * - 11
      - ``hclk``
      - the top's ``hclk`` flops in the same snake
-     - as chains 8 to 10
+     - 83 flops (run T20's stitch)
 
 All twelve chains shift end to end in the gate-level run on the placed top (run T4), and the
 slice's eight chains on the signed-off slice (run S12 eco3). No run has checked capture, and no
@@ -423,23 +422,24 @@ Open items
    * - top clock slew
      - 61.6 ps against 60 ps at TT on 3 pins (run T14); leaf clusters of 25 um since, not yet
        routed
-   * - top global route with the ``tm<k>_sop[1]`` change
-     - run T18 had not reached its global route
-   * - lane chain and arbiter loop
-     - if they stay short with the kit update's share left, a register where each slice's bits
-       enter the chain, which costs a cycle on the lanes and needs more scan ports
+   * - top global route and detailed route
+     - with ``tm<k>_sop`` from the slice pins the global route has no overflow (runs T19 and
+       T20), and T19's detailed route ends with 0 violations; the top with the entry registers
+       (run T20) was in its detailed route when these notes were last revised
+   * - lane latency
+     - the entry registers add one cycle on the lanes: a vector granted in cycle t leaves on
+       ``pipe_tx`` in cycle t + 3, and the round trip is 120 + Q (interface specification)
    * - flat timing
      - on T14 with S12 eco3: functional setup -381.8 ps and hold -35.5 ps at SS, -30.6 ps hold
        at FF; shift hold -30.3 ps at SS and -28.7 ps at FF (``make checks-flat``)
    * - slice rebuild
-     - run S14 reached its routed GDS; its ECO rounds and sign-off had not finished
+     - run S15 rebuilt the slice from the committed files and reads SIGNOFF PASS with the
+       figures of run S12 eco4
    * - kit update
      - the ECO rounds of both levels, their sign-off, flat timing with the scaled RC and the
        hand-off views have not run. The top's kit round takes the top's own ECO round as its
        input, which has not run either, and it merges and times the slice from the GDS and views
        of the slice's fourth round unless ``SLICE_GDS`` and the slice views are pointed at the
        slice's kit round
-   * - top scan chain lengths
-     - chains 8 to 11 are in no run record
    * - SRAM views
      - typical only; every figure through the macros is an estimate

@@ -33,9 +33,14 @@ the commits given in the run table (`runs/README.md`).
   found cause and a fix in the grid (our own analysis: 1.23% on VSS, 1.01% on VDD), not yet
   through a sign-off run.
 - The kit update's ECO (`make slice-kit-eco`) swaps all 15,402 of the slice's SDFHx1 flops to
-  SDFHx2 and shifts their neighbours along the rows by at most 2 um. A trial round on S15's base
-  route took 60 minutes at 4 threads with 0 route violations and left setup at -19.0 ps, so the
-  kit update has two rounds.
+  SDFHx2 and shifts their neighbours along the rows by at most 2 um on each axis. The kit's RC
+  alone takes about 25 ps of the slice's setup (our own extraction: +13.2 ps before, -11.4 ps
+  after). On S15's fourth round the first kit round swapped every flop in 46 minutes at 8
+  threads with 0 route violations and read -17.3 ps at SS after its reroute; our own check finds
+  no banned cell and every macro in place. The second round's first try read -14.0 ps and left
+  183 route violations where it had shifted cells under kept wires (record "Kit update ECO"),
+  and it was running again with that fixed at this commit. Neither kit database is signed off,
+  and the top's kit round has not run.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |

@@ -51,3 +51,5 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S15 | 91edd0d (third machine, empty build folder; ECO rounds at 8 threads) | pdp_slice | GDS in 47 min at 8 threads, four ECO rounds in 89 min, views, full sign-off run with `--record` (22 min at 4 threads), then again without it: SIGNOFF PASS, 28 and 29 checks | -34.8 (routed), +13.2 (own extraction, fourth round), +6.2 (sign-off, SS) | 0 | +2.0 at SS, +4.3 at FF (sign-off) | 0 | 0 router violations, DRC and LVS pass | 11,655 (sign-off's cell area) | [slice route](records/slice_route.rst) |
 | T19 | 91edd0d (views from S15's tree stage) | pdp_top | resistance-aware global route, detailed route to the router's end (0 violations after six iterations, 1 h 23 min at 6 threads), fill and GDS with the slice's base GDS; ECO round started | -196.0 (tree, strip RC), -4.1 (flow's global route), -60.2 on the chain and -104.5 worst (global route with two extra iterations), -39.1 (routed, own extraction) | -10.7 (flow's global route), -729.5 (routed) | -53.3 (flow's global route), -51.4 (routed) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
 | T21 | entry registers and distributor copies midway in each half (views from S15's tree stage) | pdp_top | resistance-aware global route | -149.3 (tree, strip RC), -16.4 (flow's global route), -20.4 on the chain and -64.9 worst (global route with two extra iterations) | -83,731 (tree), -97.6 (flow's global route) | -58.7 (flow's global route) | 0 | not run | not read | [top route](records/top_route.rst) |
+| S15 kit1 | 5232c86 with the per-axis bound of 7cd5336 (kit update, first round on S15's fourth round) | pdp_slice | kit ECO round: 15,402 flops swapped, 15,027 cells shifted (mean 0.073 um), 45,939 nets routed, GDS (46 min at 8 threads); the first start stopped at the 2 um move bound | -11.4 (start, kit rules), -17.3 (rerouted, own extraction) | -102.3 | -4.9 at SS, -3.8 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S15 kit | 7cd5336 (second kit round, first try) | pdp_slice | kit ECO round: 177 cells added, 592 shifted, route stopped at its 64th iteration | -14.0 (rerouted, own extraction) | -202.9 | +4.3 at SS, -0.5 at FF | not run | 183 router violations | not read | [kit update](records/kit_update.rst) |
