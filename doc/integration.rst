@@ -424,8 +424,8 @@ Open items
        routed
    * - top global route and detailed route
      - with ``tm<k>_sop`` from the slice pins the global route has no overflow (runs T19 and
-       T20), and T19's detailed route ends with 0 violations; the top with the entry registers
-       (run T20) was in its detailed route when these notes were last revised
+       T20), and the detailed routes of T19 and T20 end with 0 violations; T20's ECO round and
+       its sign-off have not run
    * - lane latency
      - the entry registers add one cycle on the lanes: a vector granted in cycle t leaves on
        ``pipe_tx`` in cycle t + 3, and the round trip is 120 + Q (interface specification)

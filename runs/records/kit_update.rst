@@ -114,3 +114,23 @@ swaps cells, and a later round places its new cells as an ordinary ECO round doe
 other cell locked. The second round also repairs with a setup margin of 35 ps instead of 10,
 because the reroute took 28.6 and 24.1 ps of the repaired setup back in the two rounds. It was
 started again with both changes.
+
+The second try placed the repair's 210 new cells as an ordinary round does and routed with 0
+violations, but its repair reached only +13.1 ps against the 35 ps margin, and the reroute left
+-39.4 ps at SS and two pins over the slew limit:
+
+::
+
+    | repaired       | slow   |      13.1 |         0.0 |       5.6 |         0.0 |
+    | rerouted       | slow   |     -39.4 |      -274.3 |       3.9 |         0.0 |
+    | rerouted       | fast   |     123.6 |         0.0 |       4.5 |         0.0 |
+    |         210 |           210 |         0 |             0 |          49 |         982 |                  31 |                0 |
+
+With every other cell locked, the new cells go to the nearest free sites, which in rows this
+full lie farther away than the shift put them, and their wires cost more than the estimate
+showed. So the first kit round (-17.3 ps, 0 violations) is the best kit database so far, and
+neither it nor the second round is signed off. The next step is a second round that shifts
+rows for its new cells and also removes the wires of untouched nets that cross a shifted cell,
+so that they are routed again. Not run in this pass: the slice's kit views, the top's kit
+round, sign-off of either kit configuration, flat timing with the scaled RC, and ``make
+handoff`` on a kit database.

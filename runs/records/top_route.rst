@@ -781,3 +781,29 @@ The hold misses are left for the ECO round, as on every top run, because the flo
 after the global route is off (``flow/pdp_top/route.mk``). That is the point the plan set for
 starting the detailed route, with the kit update's 46 to 74 ps nearly covered, and T20's
 detailed route started at once.
+
+T20 then ran its detailed route to the router's end in 1 h 23 min at 8 threads and ended with 0
+violations after its sixth iteration. ``make top-final`` took 2 h 24 min from synthesis to GDS.
+
+.. list-table:: T20's detailed route
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 5
+     - 6
+   * - violations
+     - 20,315
+     - 4,162
+     - 2,912
+     - 24
+     - 10
+     - 0
+
+.. image:: ../pictures/pdp_top_routed_t20.png
+
+The top's ECO round on T20 (``make top-eco``, 6 threads) was started at the close of this pass.
+T20 has not been timed on its extracted wires, signed off or timed flat in this pass.

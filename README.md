@@ -8,7 +8,7 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_slice as signed off, after its route and three ECO rounds (run S12 eco3; the fourth round adds 40 delay cells)](runs/pictures/pdp_slice_routed_eco3.png)
+![pdp_top after its detailed route (run T20): the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t20.png)
 
 ## Status
 
@@ -26,21 +26,23 @@ the commits given in the run table (`runs/README.md`).
   them, with setup +6.2 ps and hold +2.0 ps at SS, the figures of run S12 eco4 to the last
   digit. The routed GDS took 47 minutes and the four ECO rounds 89 minutes at 8 threads.
 - The top with the entry registers (run T20, on S15's views) meets setup with 64.2 ps to spare
-  at its global route, with no overflow, where run T17 read -74.1 ps and 2,852 overflow. Run T19,
-  the same flow before the entry registers, routed to the router's end with 0 violations in
-  1 h 23 min and reads -39.1 ps at SS on its extracted wires before its ECO round. The top has
-  not been signed off since run T14 (SIGNOFF OPEN, 22 checks passed). The static IR miss has a
-  found cause and a fix in the grid (our own analysis: 1.23% on VSS, 1.01% on VDD), not yet
-  through a sign-off run.
+  at its global route, with no overflow, where run T17 read -74.1 ps and 2,852 overflow, and its
+  detailed route ran to the router's end with 0 violations (`make top-final`, 2 h 24 min from
+  synthesis to GDS at 8 threads). Run T19, the same flow before the entry registers, also routed
+  with 0 violations and reads -39.1 ps at SS on its extracted wires before its ECO round. The
+  top's ECO round on T20 had just started at this commit, and the top has not been signed off
+  since run T14 (SIGNOFF OPEN, 22 checks passed). The static IR miss has a found cause and a
+  fix in the grid (our own analysis: 1.23% on VSS, 1.01% on VDD), not yet through a sign-off
+  run.
 - The kit update's ECO (`make slice-kit-eco`) swaps all 15,402 of the slice's SDFHx1 flops to
   SDFHx2 and shifts their neighbours along the rows by at most 2 um on each axis. The kit's RC
   alone takes about 25 ps of the slice's setup (our own extraction: +13.2 ps before, -11.4 ps
   after). On S15's fourth round the first kit round swapped every flop in 46 minutes at 8
   threads with 0 route violations and read -17.3 ps at SS after its reroute; our own check finds
   no banned cell and every macro in place. The second round's first try read -14.0 ps and left
-  183 route violations where it had shifted cells under kept wires (record "Kit update ECO"),
-  and it was running again with that fixed at this commit. Neither kit database is signed off,
-  and the top's kit round has not run.
+  183 route violations where it had shifted cells under kept wires, and its second try, which
+  places new cells without shifting rows, routed clean but read -39.4 ps (record "Kit update
+  ECO"). Neither kit database is signed off, and the top's kit round has not run.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
@@ -56,7 +58,7 @@ the commits given in the run table (`runs/README.md`).
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T20: M2 37.6%, M4 39.0%, M6 30.8%, M7 2.9%) | runs T19, T21, T20 |
 | slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S12 eco4 |
-| top routing | clean | 0 router violations after six iterations (1 h 23 min at 6 threads), before the entry registers; not yet judged by sign-off | run T19 |
+| top routing | clean | 0 router violations after six iterations, with the entry registers (1 h 23 min at 8 threads) and before them (T19, 1 h 23 min at 6 threads); not yet judged by sign-off | runs T20, T19 |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 809% on VDD (strip's lowest row outside the straps) and 2.55% on VSS in sign-off; with the fixed grid our own analysis reads 1.01% on VDD and 1.23% on VSS (not sign-off) | sign-off runs S12 eco4 and T14; own analysis on T14's database |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
