@@ -226,7 +226,7 @@ more cases. Each row names the run or test that shows it and the one that answer
        and T21 on the slice's tree-stage views, global route with two extra iterations: chain
        -60.2 ps before the change and -20.4 ps after it, loop +11.3 and +44.6 ps. Run T20
        with the change on the signed-off slice's views: +64.2 ps at global routing, no
-       overflow
+       overflow, and +49.2 ps at SS on its routed and extracted wires
    * - R3-2
      - The top's repair has no run-time plan. An ECO round with two full resistance-aware global
        routes (70 minutes each on T14) and a capped detailed route of two hours cannot be

@@ -806,4 +806,14 @@ violations after its sixth iteration. ``make top-final`` took 2 h 24 min from sy
 .. image:: ../pictures/pdp_top_routed_t20.png
 
 The top's ECO round on T20 (``make top-eco``, 6 threads) was started at the close of this pass.
-T20 has not been timed on its extracted wires, signed off or timed flat in this pass.
+Its first step times the routed top on its own extraction:
+
+::
+
+    | stage          | corner |     setup |   setup TNS |      hold |    hold TNS |
+    | routed         | slow   |      49.2 |         0.0 |     -52.5 |     -3794.9 |
+    | routed         | fast   |     173.5 |         0.0 |     -40.5 |     -5072.3 |
+
+Setup is met with 49.2 ps left at SS, where T14 read -380.8 ps and T19 -39.1 ps, before the
+kit update's share. The hold misses are the ECO round's to repair, as on T19. T20 has not been
+signed off or timed flat in this pass.

@@ -29,8 +29,9 @@ the commits given in the run table (`runs/README.md`).
   at its global route, with no overflow, where run T17 read -74.1 ps and 2,852 overflow, and its
   detailed route ran to the router's end with 0 violations (`make top-final`, 2 h 24 min from
   synthesis to GDS at 8 threads). Run T19, the same flow before the entry registers, also routed
-  with 0 violations and reads -39.1 ps at SS on its extracted wires before its ECO round. The
-  top's ECO round on T20 had just started at this commit, and the top has not been signed off
+  with 0 violations and reads -39.1 ps at SS on its extracted wires before its ECO round. On
+  its extracted wires T20 reads setup +49.2 ps at SS and +173.5 ps at FF, and hold -52.5 ps at
+  SS and -40.5 ps at FF, which its ECO round repairs; that round was running at this commit, and the top has not been signed off
   since run T14 (SIGNOFF OPEN, 22 checks passed). The static IR miss has a found cause and a
   fix in the grid (our own analysis: 1.23% on VSS, 1.01% on VDD), not yet through a sign-off
   run.
@@ -48,7 +49,7 @@ the commits given in the run table (`runs/README.md`).
 | target | limit | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off: setup +6.2 ps at SS, +124.4 ps at FF; hold +2.0 ps at SS, +4.3 ps at FF; both modes | run S12 eco4 |
-| clock, top | 1.0 GHz | global route of run T20 (entry registers, signed-off slice views): setup +64.2 ps, hold -53.5 ps before the ECO round; run T19 (before the entry registers) routed with extracted wires: setup -39.1 ps and hold -51.4 ps at SS, +10.4 ps setup after the ECO round's repair (its reroute was stopped); last sign-off -380.8 ps (T14) | runs T20, T19, T14 |
+| clock, top | 1.0 GHz | run T20 (entry registers, signed-off slice views), routed, our own extraction before its ECO round: setup +49.2 ps at SS and +173.5 ps at FF, hold -52.5 ps at SS and -40.5 ps at FF; +64.2 ps at its global route; last sign-off -380.8 ps (T14) | runs T20, T14 |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost (the same with the entry registers) | top testbench, commits 3e0c382 and 55d7e76 |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 73,444 standard cells routed | runs S12, S12 eco3 |

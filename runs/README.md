@@ -53,5 +53,5 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T21 | entry registers and distributor copies midway in each half (views from S15's tree stage) | pdp_top | resistance-aware global route | -149.3 (tree, strip RC), -16.4 (flow's global route), -20.4 on the chain and -64.9 worst (global route with two extra iterations) | -83,731 (tree), -97.6 (flow's global route) | -58.7 (flow's global route) | 0 | not run | not read | [top route](records/top_route.rst) |
 | S15 kit1 | 5232c86 with the per-axis bound of 7cd5336 (kit update, first round on S15's fourth round) | pdp_slice | kit ECO round: 15,402 flops swapped, 15,027 cells shifted (mean 0.073 um), 45,939 nets routed, GDS (46 min at 8 threads); the first start stopped at the 2 um move bound | -11.4 (start, kit rules), -17.3 (rerouted, own extraction) | -102.3 | -4.9 at SS, -3.8 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | S15 kit | 7cd5336 (second kit round, first try) | pdp_slice | kit ECO round: 177 cells added, 592 shifted, route stopped at its 64th iteration | -14.0 (rerouted, own extraction) | -202.9 | +4.3 at SS, -0.5 at FF | not run | 183 router violations | not read | [kit update](records/kit_update.rst) |
-| T20 | 55d7e76 (entry registers, distributor copies one pitch out; S15's fourth-round views) | pdp_top | GDS by `make top-final` in 2 h 24 min at 8 threads: tree, resistance-aware global route, detailed route to the router's end (0 violations after six iterations, 1 h 23 min); ECO round started | +1.6 (tree, strip RC), +64.2 (flow's global route) | 0 (global route) | +5.0 (tree, strip RC), -53.5 (global route) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
+| T20 | 55d7e76 (entry registers, distributor copies one pitch out; S15's fourth-round views) | pdp_top | GDS by `make top-final` in 2 h 24 min at 8 threads: tree, resistance-aware global route, detailed route to the router's end (0 violations after six iterations, 1 h 23 min); ECO round started | +1.6 (tree, strip RC), +64.2 (flow's global route), +49.2 (routed, own extraction; +173.5 at FF) | 0 (global route, routed) | +5.0 (tree, strip RC), -53.5 (global route), -52.5 at SS and -40.5 at FF (routed) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
 | S15 kit, second try | 567eea1 (second kit round without row shifts, 35 ps margin) | pdp_slice | kit ECO round: 210 cells added at the nearest free sites, GDS | +13.1 (repaired), -39.4 (rerouted, own extraction) | -274.3 | +3.9 at SS, +4.5 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
