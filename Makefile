@@ -68,8 +68,9 @@ slice-views:
 	$(MAKE) $(SLICE_VIEW_FILES)
 
 # Every level from its sources to GDS, its ECO rounds and the kit update's rounds, then the
-# sign-off command on all four configurations and our own scripts on the routed databases. It takes hours and runs outside CI. Every step runs even when an earlier
-# sign-off step fails, and the summary at the end names the ones that failed.
+# sign-off command on all four configurations and our own scripts on the routed databases. It
+# takes hours and runs outside CI. Every step runs even when an earlier sign-off step fails,
+# and the summary at the end names the ones that failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_STEPS = \
   "slice_signoff:signoff run signoff/pdp_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/pdp_slice" \

@@ -8,10 +8,13 @@ KIT_SLICE_START ?= $(SLICE_ECO_FINAL)
 KIT_TOP_DB ?= $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
 KIT_TOP_START ?= $(TOP_KIT_INPUT)
 
+# database, start
+check_eco_run = ECO_CHECK_DB=$(1) ECO_CHECK_START=$(2) ECO_CHECK_BANNED=$(KIT_BANNED) \
+  openroad -no_init -no_splash -exit flow/scripts/check_eco.tcl
+
 # database, start, log
 # The project's shell has no pipefail of its own, and without it tee would hide the check's exit.
-check_eco = mkdir -p $(dir $(3)) && set -o pipefail && ECO_CHECK_DB=$(1) ECO_CHECK_START=$(2) \
-  ECO_CHECK_BANNED=$(KIT_BANNED) openroad -no_init -no_splash -exit flow/scripts/check_eco.tcl 2>&1 | tee $(3)
+check_eco = mkdir -p $(dir $(3)) && set -o pipefail && $(call check_eco_run,$(1),$(2)) 2>&1 | tee $(3)
 
 .PHONY: checks-eco checks-eco-slice checks-eco-top checks-eco-bad
 
@@ -23,21 +26,14 @@ checks-eco-slice: kit-update
 checks-eco-top: kit-update
 	$(call check_eco,$(KIT_TOP_DB),$(KIT_TOP_START),$(ECO_CHECKS)/pdp_top.log)
 
-# The check once on each bad copy of the slice's kit database: it must fail, and for the planted reason.
-# name, expected line
-define eco_expect_fail
-	@if $(call check_eco,$(ECO_CHECKS_BAD)/$(1).odb,$(KIT_SLICE_START),$(ECO_CHECKS_BAD)/$(1).log) > /dev/null; then \
-	  echo "check_eco.tcl passed on $(1)"; exit 1; \
-	elif ! grep -q "$(2)" $(ECO_CHECKS_BAD)/$(1).log; then \
-	  echo "check_eco.tcl failed on $(1) without '$(2)', log $(ECO_CHECKS_BAD)/$(1).log"; exit 1; \
-	else \
-	  echo "check_eco.tcl fails on $(1): `grep -m1 "$(2)" $(ECO_CHECKS_BAD)/$(1).log`"; \
-	fi
-endef
-
+# The check once on each bad copy of the slice's kit database: it must fail, and for the
+# planted reason (checks_expect_fail in checks.mk, with its logs here).
+checks-eco-bad: CHECKS_BAD = $(ECO_CHECKS_BAD)
 checks-eco-bad: kit-update
 	mkdir -p $(ECO_CHECKS_BAD)
 	BREAK_ECO_DB=$(KIT_SLICE_DB) BREAK_ECO_OUT=$(ECO_CHECKS_BAD) BREAK_ECO_BANNED=$(KIT_BANNED) \
 	  openroad -no_init -no_splash -exit flow/scripts/break_eco.tcl > $(ECO_CHECKS_BAD)/break_eco.log 2>&1
-	$(call eco_expect_fail,banned_cell,FAIL: 1 instances of banned cells)
-	$(call eco_expect_fail,moved_macro,FAIL: 1 macros moved or turned)
+	$(call checks_expect_fail,banned_cell,FAIL: 1 instances of banned cells,\
+	  $(call check_eco_run,$(ECO_CHECKS_BAD)/banned_cell.odb,$(KIT_SLICE_START)))
+	$(call checks_expect_fail,moved_macro,FAIL: 1 macros moved or turned,\
+	  $(call check_eco_run,$(ECO_CHECKS_BAD)/moved_macro.odb,$(KIT_SLICE_START)))
