@@ -817,3 +817,24 @@ Its first step times the routed top on its own extraction:
 Setup is met with 49.2 ps left at SS, where T14 read -380.8 ps and T19 -39.1 ps, before the
 kit update's share. The hold misses are the ECO round's to repair, as on T19. T20 has not been
 signed off or timed flat in this pass.
+
+T20's worst paths on its routed wires, read with the ECO round's extraction (SPEF of the round's
+first step, ``report_checks`` at SS):
+
+::
+
+    Startpoint: u_bridge.command_port[1]$_DFFE_PP_ (core_clk)
+    Endpoint: u_bridge.done_data[17]$_DFFE_PP_ (core_clk)
+               611.9  611.9   clock network delay (propagated)
+    ... eleven buffers across the strip, OA211, five buffers, OR3, NAND2, OA211, AO21 ...
+                     1498.1   data arrival time
+                      49.2   slack (MET)
+
+    setup: u_bridge.done_data[17] 49.2, u_bridge.done_data[22] 52.7,
+           u_distributor.g_half[0].fields_q[61] 54.9, u_arbiter.pointer_mask[7] 55.1
+    hold:  u_counters.error_count[132]/SI -52.5, error_count[137]/SI -45.8,
+           error_count[141]/SI -44.4, drop_count[158]/SI -43.6
+
+The worst setup path is now the bridge's read of a table word, gathered across the strip, and
+the strip's three paths follow it with 55 ps or more. The worst hold misses are scan links
+between neighbouring counter flops, which the ECO round's hold repair is there to fix.
