@@ -122,10 +122,13 @@ slice-kit-views: slice-kit-eco
 # the round routes with a few iterations, and the detailed router clears what overflows.
 TOP_ECO_ROUTE_ARGS ?= -congestion_iterations 5 -allow_congestion -verbose
 
+# The top's hold repair stopped short on T20 (RSZ-0064), so its rounds mend what is left.
+TOP_HOLD_MEND = ECO_HOLD_MEND_PASSES=2
+
 top-eco: $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
 
 $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb: $(TOP_ECO_INPUT)
-	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)")
+	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)")
 
 # The top's kit round takes the slice's kit views and GDS.
 top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
@@ -133,4 +136,4 @@ top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
 $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb: $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT_VIEWS)/pdp_slice_slow.lib
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)) \
 	  SLICE_LEF=$(KIT_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT_VIEWS)/pdp_slice_slow.lib \
-	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(KIT_SETTINGS))
+	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(KIT_SETTINGS) $(TOP_HOLD_MEND))

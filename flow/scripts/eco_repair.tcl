@@ -216,11 +216,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped banned cells swapped to the next size"
 
-# Rows are shifted only where cells were swapped. A later kit round places its new cells as an
-# ordinary round does, because the shift moves cells under wires that stay: the second round
-# on S15 shifted 592 cells to fit 177 new ones, and the router ended with 183 violations, shorts
-# of kept wires with moved cells among them.
-set row_shift [expr { $kit_mode && $swapped > 0 }]
+# Every kit round shifts rows. Without the shift, the second round on S15 sent its new cells
+# to the nearest free sites, up to 14 um from where the repair put them (a port's hold buffer
+# then read setup -39.4 ps). The shift moves cells under wires that stay, so kept wires over a
+# moved or new cell are routed again below.
+set row_shift $kit_mode
 
 # Wires are detached during the repair, because the resizer needs a global route of every
 # net and the global router skips nets with wires (RSZ-0074). Nets that the repair leaves
@@ -294,6 +294,60 @@ if { [env_or ECO_REPAIR_DESIGN_AFTER_HOLD 0] } {
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
   lappend electrical_rows [electrical_row "design repaired"]
 }
+
+# hold that repair_timing leaves (RSZ-0064)
+# On T20 the repair stopped at -10.7 ps at FF, on scan links from the lane registers into the
+# counters, whose clocks arrive 120 ps later. With ECO_HOLD_MEND_PASSES set, each endpoint
+# still short of the hold margin gets a delay cell in front of its pin, when its setup slack
+# covers the largest delay cell at SS.
+set mended {}
+set mend_setup [env_or ECO_HOLD_MEND_SETUP 200]
+set mend_cells [env_or ECO_HOLD_CELLS ""]
+for { set pass 1 } { $pass <= [env_or ECO_HOLD_MEND_PASSES 0] } { incr pass } {
+  array unset short
+  foreach args [corner_args] {
+    foreach path [find_timing_paths -path_delay min {*}$args -slack_max $hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_property $path endpoint]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if { ![info exists short($name)] || $slack < $short($name) } {
+        set short($name) $slack
+      }
+    }
+  }
+  set skipped 0
+  set inserted 0
+  foreach name [array names short] {
+    set pin [get_pins $name]
+    if { [get_property $pin slack_max] < $mend_setup } {
+      incr skipped
+      continue
+    }
+
+    # about 10 ps of delay at FF for each step up from HB1
+    set deficit [expr { $hold_margin - $short($name) }]
+    set step [expr { min(int($deficit / 10.0), [llength $mend_cells] - 1) }]
+    set cell [lindex [get_lib_cells */[lindex $mend_cells $step]] 0]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set count [llength $mended]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name mend_hold_$count \
+      -net_name mend_hold_net_$count -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    lappend mended $name
+    incr inserted
+  }
+  puts "eco: hold mend pass $pass, [array size short] endpoints short of $hold_margin ps,\
+    $inserted delay cells, $skipped left for want of setup slack"
+  if { $inserted == 0 } {
+    break
+  }
+}
+
 lappend slack_table [slack_row "repaired"]
 puts [lindex $slack_table end]
 
@@ -690,8 +744,83 @@ foreach name [array names start_wire] {
   odb::dbWire_destroy $start_wire($name)
   incr destroyed
 }
+
+# Kept wires on M1 and M2 over a moved or new cell are destroyed and routed again. The second
+# kit round on S15 kept them and its router ended with 183 violations, shorts of such wires
+# with the shifted cells among them.
+set crossed 0
+if { $row_shift } {
+  set bloat [[[ord::get_db_tech] findLayer M2] getSpacing]
+  set bin_width [expr { 40 * $site_width }]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isBlock] || ([info exists start_location($name)]
+         && $start_location($name) eq [$inst getLocation] && $start_master($name) eq [[$inst getMaster] getName]) } {
+      continue
+    }
+    set box [$inst getBBox]
+    set cell_box [list [expr { [$box xMin] - $bloat }] [expr { [$box yMin] - $bloat }] \
+      [expr { [$box xMax] + $bloat }] [expr { [$box yMax] + $bloat }]]
+    for { set bin [expr { [lindex $cell_box 0] / $bin_width }] } { $bin <= [lindex $cell_box 2] / $bin_width } { incr bin } {
+      lappend cell_bins([expr { [$box yMin] / $row_height }],$bin) $cell_box
+    }
+  }
+  set low_layers {M1 M2}
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    set hit 0
+    $path_itr begin $wire
+    while { !$hit && [$path_itr getNextPath $path] } {
+      while { [$path_itr getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          set layer [expr { $via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer] }]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if { [lsearch -exact $low_layers [$layer getName]] < 0 } {
+          continue
+        }
+        set x_min [$shape xMin]
+        set y_min [$shape yMin]
+        set x_max [$shape xMax]
+        set y_max [$shape yMax]
+        for { set row [expr { $y_min / $row_height - 1 }] } { !$hit && $row <= $y_max / $row_height + 1 } { incr row } {
+          for { set bin [expr { $x_min / $bin_width }] } { !$hit && $bin <= $x_max / $bin_width } { incr bin } {
+            if { ![info exists cell_bins($row,$bin)] } {
+              continue
+            }
+            foreach cell_box $cell_bins($row,$bin) {
+              lassign $cell_box left bottom right top
+              if { $x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom } {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if { $hit } {
+          break
+        }
+      }
+    }
+    if { $hit } {
+      odb::dbWire_destroy $wire
+      incr crossed
+      incr changed
+    }
+  }
+  puts "eco: $crossed kept wires ran over a moved or new cell on [join $low_layers { or }] and were destroyed"
+}
 puts "eco: $added cells added, $resized resized ($swapped by the kit swap), $removed removed,\
-  $moved moved, $changed nets to route ($destroyed had wires)"
+  $moved moved, $changed nets to route ($destroyed had wires, $crossed crossed a moved cell)"
 
 # wire encodings, to count the nets that the router changes
 foreach net [$block getNets] {
@@ -783,6 +912,9 @@ puts $report "| cells added | cells resized | kit swaps | cells removed | cells 
 puts $report "|-------------|---------------|-----------|---------------|-------------|-------------|---------------------|------------------|"
 puts $report [format "| %11d | %13d | %9d | %13d | %11d | %11d | %19d | %16d |" $added $resized $swapped \
   $removed $moved $changed $rerouted $violations]
+if { [llength $mended] > 0 } {
+  puts $report "\nHold mend: [llength $mended] delay cells in front of endpoints that the repair left short."
+}
 if { $kit_mode } {
   puts $report "\nBefore legalization, $free_summary. Each row is listed in eco_kit_rows.rpt."
 }
