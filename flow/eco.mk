@@ -63,10 +63,10 @@ kit-update:
 # slew over the limit at the fast corner on one net of 39 loads, so the third round repairs
 # slew and capacitance as well. A round is redone when its input is newer or its scripts'
 # content has changed.
-SLICE_ECO_ROUNDS = eco eco2 eco3 eco4
-SLICE_ECO_FINAL = $(SLICE_ECO_RESULTS)/eco4/6_final.odb
+SLICE_ECO_ROUNDS = eco eco2 eco3 eco4 eco5
+SLICE_ECO_FINAL = $(SLICE_ECO_RESULTS)/eco5/6_final.odb
 ECO_STAGE_INPUTS = 6_final.odb=flow/scripts/eco_repair.tcl,flow/scripts/eco_extract.tcl
-eco_inputs = inputs=$(ECO_STAGE_INPUTS); [ $$round != eco4 ] || inputs=$$inputs,flow/pdp_slice/eco_port_hold.mk
+eco_inputs = inputs=$(ECO_STAGE_INPUTS); case $$round in eco4|eco5) inputs=$$inputs,flow/pdp_slice/eco_port_hold.mk;; esac
 
 slice-eco: slice-final
 	@for round in $(SLICE_ECO_ROUNDS); do $(eco_inputs); python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $$inputs; done
@@ -127,7 +127,8 @@ TOP_HOLD_MEND = ECO_HOLD_MEND_PASSES=2
 
 top-eco: $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
 
-$(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb: $(TOP_ECO_INPUT)
+# The round reads the slice's views and GDS, so a new slice round redoes it.
+$(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb: $(TOP_ECO_INPUT) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_GDS)
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)")
 
 # The top's kit round takes the slice's kit views and GDS.

@@ -3,8 +3,8 @@ design = "designs/pdp_slice.json"
 
 [files]
 synth = "build/pdp_slice/results/asap7/pdp_slice/base/1_2_yosys.v"
-odb = "build/pdp_slice/results/asap7/pdp_slice/eco4/6_final.odb"
-gds = "build/pdp_slice/results/asap7/pdp_slice/eco4/6_final.gds"
+odb = "build/pdp_slice/results/asap7/pdp_slice/eco5/6_final.odb"
+gds = "build/pdp_slice/results/asap7/pdp_slice/eco5/6_final.gds"
 
 # Port budgets of the slice, derived from the block's in the implementation plan. The top
 # adds only a few microns of wire on the MAC and traffic-manager buses, and registers every

@@ -10,7 +10,7 @@ gds = "build/pdp_slice/results/asap7/pdp_slice/kit/6_final.gds"
 # Against the closed slice, the ECO only resizes cells, adds buffers and moves cells by at
 # most 2 um, so placement and the clock tree's places are not kept.
 [frozen]
-start = "build/pdp_slice/results/asap7/pdp_slice/eco4/6_final.odb"
+start = "build/pdp_slice/results/asap7/pdp_slice/eco5/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
 
 # The kit's extraction rules with the update's wire capacitance, from eco/kit_update.py

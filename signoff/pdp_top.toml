@@ -35,7 +35,7 @@ sdc = ["constraints/pdp_top_shift.sdc"]
 [[macro]]
 name = "pdp_slice"
 lef = "build/views/pdp_slice.lef"
-gds = "build/pdp_slice/results/asap7/pdp_slice/eco4/6_final.gds"
+gds = "build/pdp_slice/results/asap7/pdp_slice/eco5/6_final.gds"
 lib = { slow = "build/views/pdp_slice_slow.lib", typical = "build/views/pdp_slice_typical.lib", fast = "build/views/pdp_slice_fast.lib" }
 
 [[macro]]

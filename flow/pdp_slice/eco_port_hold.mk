@@ -1,3 +1,16 @@
+# A round with the minimum input delay of some ports replaced in the round before's SDC:
+# $(1) the round, $(2) the ports (extended regular expression inside the braces), $(3) the
+# delay, $(4) the number of ports, $(5) the round's settings
+define port_hold_round
+	mkdir -p $(SLICE_ECO_RESULTS)/$(1)
+	sed -E '/ -min / s/^set_input_delay [-0-9.]+ (.*\[get_ports \{$(2)\}\])$$/set_input_delay $(3) \1/' \
+	  $(basename $<).sdc > $(SLICE_ECO_RESULTS)/$(1)/port_hold.sdc
+	@changed=$$(diff $(basename $<).sdc $(SLICE_ECO_RESULTS)/$(1)/port_hold.sdc | grep -c '^>'); \
+	  if [ $$changed -ne $(4) ]; then echo "port_hold.sdc: $$changed minimum input delays changed, expected $(4)"; exit 1; fi
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(1),$(SLICE_ECO_RESULTS)/$(1),$<,,$(ECO_SETTINGS) \
+	  ECO_INPUT_SDC=$(SLICE_ECO_RESULTS)/$(1)/port_hold.sdc $(5))
+endef
+
 # Fourth slice ECO round: hold margin on the MAC bus's control inputs for the top
 
 # The top checks the slice's MAC inputs against the slice's timing view, with the top's clock
@@ -14,10 +27,19 @@ SLICE_MAC_CONTROL_HOLD ?= -100
 SLICE_MAC_CONTROL = mac_valid|mac_sop|mac_eop|mac_bytes
 
 $(SLICE_ECO_RESULTS)/eco4/6_final.odb: $(SLICE_ECO_RESULTS)/eco3/6_final.odb
-	mkdir -p $(SLICE_ECO_RESULTS)/eco4
-	sed -E '/ -min / s/^set_input_delay [-0-9.]+ (.*\[get_ports \{($(SLICE_MAC_CONTROL))[][0-9]*\}\])$$/set_input_delay $(SLICE_MAC_CONTROL_HOLD) \1/' \
-	  $(basename $<).sdc > $(SLICE_ECO_RESULTS)/eco4/port_hold.sdc
-	@changed=$$(diff $(basename $<).sdc $(SLICE_ECO_RESULTS)/eco4/port_hold.sdc | grep -c '^>'); \
-	  if [ $$changed -ne 17 ]; then echo "port_hold.sdc: $$changed minimum input delays changed, expected 17"; exit 1; fi
-	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=eco4,$(SLICE_ECO_RESULTS)/eco4,$<,,$(ECO_SETTINGS) \
-	  ECO_INPUT_SDC=$(SLICE_ECO_RESULTS)/eco4/port_hold.sdc ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_AFTER_HOLD=1)
+	$(call port_hold_round,eco4,($(SLICE_MAC_CONTROL))[][0-9]*,$(SLICE_MAC_CONTROL_HOLD),17,ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_AFTER_HOLD=1)
+
+# Fifth slice ECO round: hold margin on the MAC data inputs for the top
+# On run T20 the slices' mac_data pins read hold -4.1 ps at FF at the top on 236 of 4,096 pins,
+# where the slice's own run of its fourth round leaves the weakest 87 bits 5 to 10 ps. The top's
+# trunk reaches the slices' clock pins up to 10 ps apart, and the launch counts from the top
+# registers' mean arrival. This round asks hold on the 512 data bits against a minimum input
+# delay of -20 ps, which adds about 20 ps to the bits that need it and nothing to the rest.
+# The flow's hold repair is left out, because on this round it also buffered vec_rx_data ports,
+# whose budget leaves no setup room (a first try read setup -23.7 ps after its reroute). Each
+# endpoint short of hold instead gets a delay cell in front of its pin when its setup slack
+# exceeds 200 ps, which the MAC inputs' 600 ps inside the slice gives.
+SLICE_MAC_DATA_HOLD ?= -20
+
+$(SLICE_ECO_RESULTS)/eco5/6_final.odb: $(SLICE_ECO_RESULTS)/eco4/6_final.odb
+	$(call port_hold_round,eco5,mac_data\[[0-9]+\],$(SLICE_MAC_DATA_HOLD),512,ECO_REPAIR_DESIGN=1 ECO_HOLD_REPAIR=0 ECO_HOLD_MEND_PASSES=2)

@@ -36,6 +36,28 @@ proc read_parasitics { entries } {
   }
 }
 
+# Cells of one row stretch in order: pushed right past their overlaps, then back left from
+# the stretch's end. Returns each cell's new left edge.
+proc pack_stretch { cells from to } {
+  set edge $from
+  set placed {}
+  foreach cell $cells {
+    lassign $cell x cell_width inst
+    set x [expr { max($x, $edge) }]
+    lappend placed [list $x $cell_width $inst]
+    set edge [expr { $x + $cell_width }]
+  }
+  set edge $to
+  set packed {}
+  foreach cell [lreverse $placed] {
+    lassign $cell x cell_width inst
+    set x [expr { min($x, $edge - $cell_width) }]
+    set edge $x
+    lappend packed [list $x $inst]
+  }
+  return $packed
+}
+
 proc slack_row { stage } {
   set row {}
   foreach args [corner_args] {
@@ -283,7 +305,9 @@ log_cmd repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 if { [env_var_exists_and_non_empty ECO_HOLD_CELLS] } {
   unset_dont_use [get_lib_cells [lmap cell $::env(ECO_HOLD_CELLS) { string cat */ $cell }]]
 }
-log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+if { [env_or ECO_HOLD_REPAIR 1] } {
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+}
 
 # Delay cells put on a port's net can leave it over the slew limit (the slice's fourth round:
 # six pins up to 342 ps against 320), so with ECO_REPAIR_DESIGN_AFTER_HOLD set slew is
@@ -320,6 +344,8 @@ for { set pass 1 } { $pass <= [env_or ECO_HOLD_MEND_PASSES 0] } { incr pass } {
     }
   }
   set skipped 0
+  set at_block 0
+  set failed {}
   set inserted 0
   foreach name [array names short] {
     set pin [get_pins $name]
@@ -328,21 +354,31 @@ for { set pass 1 } { $pass <= [env_or ECO_HOLD_MEND_PASSES 0] } { incr pass } {
       continue
     }
 
+    # A slice's pin is left to the slice, whose input band holds its delay cells.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] isBlock] } {
+      incr at_block
+      continue
+    }
+
     # about 10 ps of delay at FF for each step up from HB1
     set deficit [expr { $hold_margin - $short($name) }]
     set step [expr { min(int($deficit / 10.0), [llength $mend_cells] - 1) }]
     set cell [lindex [get_lib_cells */[lindex $mend_cells $step]] 0]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     set count [llength $mended]
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name mend_hold_$count \
-      -net_name mend_hold_net_$count -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    if { [catch { insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name mend_hold_$count \
+           -net_name mend_hold_net_$count -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] } message] } {
+      lappend failed "$name ($message)"
+      continue
+    }
     lappend mended $name
     incr inserted
   }
   puts "eco: hold mend pass $pass, [array size short] endpoints short of $hold_margin ps,\
-    $inserted delay cells, $skipped left for want of setup slack"
+    $inserted delay cells, $skipped left for want of setup slack, $at_block at slice pins,\
+    [llength $failed] refused: [lrange $failed 0 4]"
   if { $inserted == 0 } {
     break
   }
@@ -493,7 +529,7 @@ if { $row_shift } {
       lappend members($best) $cell
     }
 
-    # cells pushed right past their overlaps, then back left from the stretch's end
+    # each stretch's cells packed in their order
     foreach stretch [array names members] {
       lassign $stretch from to
       set cells [lsort -integer -index 0 $members($stretch)]
@@ -528,19 +564,37 @@ if { $row_shift } {
         }
         set cells [lmap cell $cells { expr { [info exists evicted([lindex $cell 2])] ? [continue] : $cell } }]
       }
-      set edge $from
-      set placed {}
-      foreach cell $cells {
-        lassign $cell x cell_width inst
-        set x [expr { max($x, $edge) }]
-        lappend placed [list $x $cell_width $inst]
-        set edge [expr { $x + $cell_width }]
+      set packed [pack_stretch $cells $from $to]
+
+      # New cells also leave a stretch whose shift would carry a cell of the start past the
+      # bound. The second kit round on S15 pushed 19 cells of the start up to 2.484 um to fit
+      # its new cells in full rows.
+      set too_far 0
+      foreach entry $packed {
+        lassign $entry x inst
+        if { [info exists start_location([$inst getName])] && abs($x - [[$inst getBBox] xMin]) > $max_move * $dbu } {
+          set too_far 1
+          break
+        }
       }
-      set edge $to
-      foreach cell [lreverse $placed] {
-        lassign $cell x cell_width inst
-        set x [expr { min($x, $edge - $cell_width) }]
-        set edge $x
+      if { $too_far } {
+        set kept {}
+        foreach cell $cells {
+          set inst [lindex $cell 2]
+          if { [info exists start_location([$inst getName])] } {
+            lappend kept $cell
+          } else {
+            lappend spilled $inst
+          }
+        }
+        if { [llength $kept] < [llength $cells] } {
+          set cells $kept
+          set packed [pack_stretch $cells $from $to]
+        }
+      }
+
+      foreach entry $packed {
+        lassign $entry x inst
         if { $x != [[$inst getBBox] xMin] } {
           set status [$inst getPlacementStatus]
           lassign [$inst getLocation] old_x old_y
