@@ -66,7 +66,8 @@ kit-update:
 SLICE_ECO_ROUNDS = eco eco2 eco3 eco4 eco5
 SLICE_ECO_FINAL = $(SLICE_ECO_RESULTS)/eco5/6_final.odb
 ECO_STAGE_INPUTS = 6_final.odb=flow/scripts/eco_repair.tcl,flow/scripts/eco_extract.tcl
-eco_inputs = inputs=$(ECO_STAGE_INPUTS); case $$round in eco4|eco5) inputs=$$inputs,flow/pdp_slice/eco_port_hold.mk;; esac
+eco_inputs = inputs=$(ECO_STAGE_INPUTS); case $$round in eco) inputs=$$inputs,@$(SLICE_ECO_INPUT);; \
+  eco4|eco5) inputs=$$inputs,flow/pdp_slice/eco_port_hold.mk;; esac
 
 slice-eco: slice-final
 	@for round in $(SLICE_ECO_ROUNDS); do $(eco_inputs); python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $$inputs; done
@@ -92,10 +93,12 @@ SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT)
 SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
 KIT_SETTINGS = $(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt ECO_REPAIR_DESIGN=1
 
+kit_inputs = inputs=$(ECO_STAGE_INPUTS),eco/kit_update.py; [ $$round != kit1 ] || inputs=$$inputs,@$(SLICE_ECO_FINAL)
+
 slice-kit-eco: kit-update
-	@for round in $(SLICE_KIT_ROUNDS); do python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS),eco/kit_update.py; done
+	@for round in $(SLICE_KIT_ROUNDS); do $(kit_inputs); python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $$inputs; done
 	$(MAKE) --no-print-directory $(SLICE_KIT_FINAL)
-	@for round in $(SLICE_KIT_ROUNDS); do python3 flow/stage_inputs.py record $(SLICE_ECO_RESULTS)/$$round $(ECO_STAGE_INPUTS),eco/kit_update.py; done
+	@for round in $(SLICE_KIT_ROUNDS); do $(kit_inputs); python3 flow/stage_inputs.py record $(SLICE_ECO_RESULTS)/$$round $$inputs; done
 
 $(SLICE_ECO_RESULTS)/kit1/6_final.odb: $(SLICE_ECO_FINAL)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit1 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit1,$<,,$(KIT_SETTINGS))

@@ -15,6 +15,10 @@ see them as newer than any source. It also keeps the digests it computed, and re
 those, not the files' content at record time: a file edited while the flow runs then counts
 as changed at the next check. A database without a digest is taken as it is and gets one at
 the next record.
+
+A file named with a leading @ is a database that another target builds, such as the slice's
+last ECO round for the first kit round. Its content counts, read when the check or the record
+runs, since the dates of results in other folders say nothing once a check has touched them.
 """
 import hashlib
 import os
@@ -25,9 +29,28 @@ import time
 def digest(files):
     total = hashlib.sha256()
     for name in files:
+        if name.startswith("@"):
+            continue
         with open(name, "rb") as handle:
             total.update(name.encode() + b"\0" + handle.read() + b"\0")
     return total.hexdigest()
+
+
+def upstream(files):
+    names = [name[1:] for name in files if name.startswith("@")]
+    if not names:
+        return ""
+    total = hashlib.sha256()
+    for name in names:
+        total.update(name.encode() + b"\0")
+        if not os.path.exists(name):
+            total.update(b"missing\0")
+            continue
+        with open(name, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 24), b""):
+                total.update(block)
+        total.update(b"\0")
+    return " " + total.hexdigest()
 
 
 def parse(arguments):
@@ -59,11 +82,12 @@ def main():
                 current = digest(files)
             if os.path.exists(database):
                 with open(stamp, "w") as handle:
-                    handle.write(current + "\n")
+                    handle.write(current + upstream(files) + "\n")
             continue
         current = digest(files)
         with open(pending, "w") as handle:
             handle.write(current + "\n")
+        current += upstream(files)
         if not os.path.exists(database) or not os.path.exists(stamp):
             continue
         with open(stamp) as handle:
