@@ -1,17 +1,17 @@
 name,figure,value
 pdp_slice,bench_parse_latency_cycles,9
-pdp_slice,cell_area_um2,11654.8
+pdp_slice,cell_area_um2,11669.4
 pdp_slice,core_area_um2,20133
 pdp_slice,die_area_um2,20788
 pdp_slice,excepted_endpoints,0
 pdp_slice,exceptions,2
-pdp_slice,hold_slack_ns,0.002007
+pdp_slice,hold_slack_ns,0.005008
 pdp_slice,period_ns,1
-pdp_slice,power_mw,100.769
-pdp_slice,setup_slack_ns,0.006175
+pdp_slice,power_mw,100.799
+pdp_slice,setup_slack_ns,0.006192
 pdp_slice,synth_cells,61378
 pdp_slice,timed_endpoints,65368
-pdp_slice,wire_length_um,610097
+pdp_slice,wire_length_um,610864
 pdp_top,bench_line_rate_pct,100
 pdp_top,bench_max_lane_wait_cycles,2
 pdp_top,bench_offered_gbps,400.09

@@ -651,3 +651,69 @@ The 13 figures that ``--record`` wrote into ``runs/signoff.csv`` are those of S1
 last digit, so the file did not change. The ``record`` check itself reads N/A in a run with
 ``--record``, and no second run without it was made in this pass. The rebuilt database is the
 start of the kit update's ECO.
+
+Fifth ECO round: hold margin on the MAC data inputs (run S15 eco5)
+-------------------------------------------------------------------
+
+The top's ECO round on run T20 (see the top route record) met hold everywhere inside the top
+but left 236 of the slices' 4,096 ``mac_data`` pins at -4.0 ps at FF. The launch counts from
+the top registers' mean clock arrival, and the trunk reaches the eight slices' clock pins up to
+11 ps apart (214.6 ps at ``u_slice3``, 225.8 ps at ``u_slice7``, FF). In the slice's own run the
+weakest 87 data bits had only 5 to 10 ps of hold, so the slices with the latest clock pins fell
+short at the top.
+
+The fifth round (``flow/pdp_slice/eco_port_hold.mk``) times the 512 data bits against a
+minimum input delay of -20 ps. Its first try used the flow's hold repair as the fourth round
+does. That repair also buffered ``vec_rx_data`` ports, whose 600 ps input budget leaves no
+setup room, and an HB4 placed 14 um from its load read setup -23.7 ps after the reroute:
+
+::
+
+    vec_rx_data[64] (in)                 1020.5
+    hold20159/Y (HB4xp67_ASAP7_75t_L)    1211.4   (15.0 fF, slew 284.9 ps)
+    input1497/Y (BUFx2_ASAP7_75t_L)      1286.5
+    slack (VIOLATED)                      -23.7
+
+The second try leaves the flow's hold repair out and puts a delay cell in front of each
+endpoint that is still short of hold, only where the endpoint's setup slack exceeds 200 ps
+(``ECO_HOLD_MEND_PASSES``). It took 21 minutes at 8 threads:
+
+::
+
+    eco: hold mend pass 1, 183 endpoints short of 5 ps, 180 delay cells, 3 left for want of setup slack
+    eco: hold mend pass 2, 48 endpoints short of 5 ps, 45 delay cells, 3 left for want of setup slack
+    | rerouted       | slow   |      13.2 |         0.0 |       1.2 |         0.0 |
+    | rerouted       | fast   |     129.4 |         0.0 |       2.9 |         0.0 |
+    |         225 |             0 |         0 |             0 |           0 |         405 |                   2 |                0 |
+
+``signoff run signoff/pdp_slice.toml -j 4 --record`` on the fifth round (24 minutes, commit
+7c283d7's configuration) reads SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS pdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=11669 ... setup_slack_ns=0.006192 hold_slack_ns=0.005008 ...
+
+.. list-table:: Fourth and fifth rounds, sign-off
+   :header-rows: 1
+
+   * - figure
+     - S15 eco4
+     - S15 eco5
+   * - setup at SS
+     - +6.2 ps
+     - +6.2 ps
+   * - hold
+     - +2.0 ps
+     - +5.0 ps
+   * - cell area
+     - 11,654.8 um2
+     - 11,669.4 um2
+   * - wire length
+     - 610,097 um
+     - 610,864 um
+
+The rounds eco to eco4 of this database were built from commit 91edd0d's ECO script. The script
+has changed since (kit rows, hold mend), with the ordinary round's path left as it was, so the
+next ``make slice-eco`` redoes the five rounds by content and should reproduce them; that was
+not run in this pass.
