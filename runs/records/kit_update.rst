@@ -134,3 +134,30 @@ rows for its new cells and also removes the wires of untouched nets that cross a
 so that they are routed again. Not run in this pass: the slice's kit views, the top's kit
 round, sign-off of either kit configuration, flat timing with the scaled RC, and ``make
 handoff`` on a kit database.
+
+Kept wires over moved cells, and the move bound in full rows
+-----------------------------------------------------------
+
+On the second try's database, 2,054 kept nets have wires on M1 or M2 over a cell that the round
+moved or added. Every kit round now shifts rows again, and after the wires come back each kept
+net whose M1 or M2 wire (or a V1 or V2 via) overlaps a moved or new cell, grown by the M2
+spacing, loses its wire and is routed again. The test walks 1.5 million wire shapes in 15 s.
+
+The first round was run again with the change (``make slice-kit-eco``, 8 threads, on S15
+eco4). It destroyed the wires of 3,200 kept nets besides the 45,903 that it rerouted anyway,
+routed with 0 violations and read -17.6 ps at SS after the reroute (-17.3 ps before the
+change). The second round then stopped before its route:
+
+::
+
+    eco: 73723 cells stayed in row stretches that fit them, 31 new cells went to the nearest free
+      sites, and 0 cells of the start went to the detailed placer
+    Error: eco_repair.tcl, 695 detailed placement moved 19 cells more than 2 um:
+      {load_slew9254 (2.484 um)} {load_slew9242 (2.052 um)} {output2151 (2.052 um)} ...
+
+The shift had carried 19 cells of the start up to 2.484 um to fit the repair's new cells into
+full stretches. The new cells of such a stretch now go to the nearest free sites instead, as
+in an ordinary round, and the stretch keeps its cells within the bound.
+
+Both kit rounds were then started again on the slice's fifth ECO round (run S15 eco5), since
+the kit update starts from the slice that the top signs off with.

@@ -838,3 +838,71 @@ first step, ``report_checks`` at SS):
 The worst setup path is now the bridge's read of a table word, gathered across the strip, and
 the strip's three paths follow it with 55 ps or more. The worst hold misses are scan links
 between neighbouring counter flops, which the ECO round's hold repair is there to fix.
+
+The top's ECO round on T20
+--------------------------
+
+The round started at the close of the last pass did not survive the machine's stop. Two more
+starts failed before the round ran through, and both failures changed the script:
+
+* The ECO script was edited in place while the round ran. OpenROAD reads its script as it goes,
+  so the round stopped on a garbled line (``invalid bareword "tes"``) after its hold repair.
+  Scripts that a run may be reading are now replaced by a new file, never rewritten in place.
+* That hold repair had stopped short, as on every top round:
+
+  ::
+
+      [INFO RSZ-0046] Found 845 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -52.458 | -5072.274 | u_counters.error_count[132]$_SDFF_PP0_/SI
+      final |       0 |      26 |            0 |    +0.0% | -10.730 | -314.154 | u_counters.drop_count[158]$_SDFF_PP0_/SI
+      [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+  The worst misses are scan links from the lane registers (clock arrival 485 ps at SS) into
+  the counters (607 ps). The round now mends what the repair leaves: each endpoint still short
+  of the margin gets a delay cell in front of its pin when its setup slack exceeds 200 ps
+  (``ECO_HOLD_MEND_PASSES=2`` for the top's rounds). Its first start stopped on a slice's pin
+  (``RSZ-3017 ... load pin 'u_slice7/mac_data[327]'``), so a slice's pins are now left to the
+  slice and counted.
+
+The third start (``make top-eco``, 8 threads, on S15 eco4's views) ran through in 78 minutes:
+extraction 1 minute, the first global route 2.4 minutes, repair 9 minutes (hold 8.3 of them),
+the second global route 1.5 minutes, the detailed route 50 minutes (peak 24.5 GB), the final
+report 8 minutes and the GDS merge 21 minutes.
+
+::
+
+    | stage          | corner |     setup |   setup TNS |      hold |    hold TNS |
+    | routed         | slow   |      49.2 |         0.0 |     -52.5 |     -3794.9 |
+    | routed         | fast   |     173.5 |         0.0 |     -40.5 |     -5072.3 |
+    | repaired       | slow   |      20.4 |         0.0 |       5.2 |         0.0 |
+    | repaired       | fast   |     162.5 |         0.0 |      -4.1 |      -303.4 |
+    | rerouted       | slow   |      19.1 |         0.0 |      -2.7 |        -2.7 |
+    | rerouted       | fast   |     161.3 |         0.0 |      -4.0 |      -294.1 |
+    |         867 |             0 |         0 |             0 |           0 |        1605 |                 477 |                0 |
+    eco: hold mend pass 1, 238 endpoints short of 5 ps, 2 delay cells, 0 left for want of setup slack, 236 at slice pins
+
+.. list-table:: The round's detailed route
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5 to 6
+     - 7
+   * - violations
+     - 4,686
+     - 725
+     - 636
+     - 16
+     - 2
+     - 1
+     - 0
+
+Inside the top, setup and hold are met. What is left is hold at FF on 236 of the slices' 4,096
+``mac_data`` pins (worst -4.0 ps), whose delay cells belong in the slice's input band: the
+top has no rows along its south edge. The slice's fifth ECO round (slice route record, run S15
+eco5) adds them, and the round was run again on its views. This database was kept outside the
+build folder and was not signed off.
