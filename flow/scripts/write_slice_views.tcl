@@ -24,9 +24,16 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The extraction reaches the timer only through a SPEF. Without it the views of runs S12 to
+# S15 eco5 timed every wire as zero, which put the slice's clock latency 110 ps early at SS
+# (251 ps against 361 ps to vec_tx_valid's register), and flat timing of the top read setup
+# -129.3 ps where sign-off on those views read +19 ps.
 if { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(SLICE_VIEW_LIB)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
