@@ -82,8 +82,8 @@ SIGNOFF_STEPS = \
   "checks_eco:$(MAKE) checks-eco" \
   "checks_eco_bad:$(MAKE) checks-eco-bad" \
   "checks_flat_kit:$(MAKE) checks-flat-kit" \
-  "gate_sims:$(MAKE) gate-sims GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_DB=$(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb" \
-  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_DB=$(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb" \
+  "gate_sims:$(MAKE) gate-sims GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_DB=$(TOP_ECO_FINAL)" \
+  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_DB=$(TOP_ECO_FINAL)" \
   "handoff:$(MAKE) handoff" \
   "handoff_bad:$(MAKE) handoff-bad"
 
@@ -116,5 +116,5 @@ slice-picture:
 	  PICTURE_RESOLUTION=0.25 openroad -no_init -no_splash -exit flow/scripts/routed_picture.tcl
 
 top-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb PICTURE_FILE=$(TOP_WORK)/pdp_top_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_ECO_FINAL) PICTURE_FILE=$(TOP_WORK)/pdp_top_routed.png \
 	  PICTURE_RESOLUTION=1.0 openroad -no_init -no_splash -exit flow/scripts/routed_picture.tcl

@@ -239,7 +239,10 @@ more cases. Each row names the run or test that shows it and the one that answer
      - Stage times of runs T15, T17, T19 and T20 in the run records. On T19 the tree took 9.5
        minutes, the flow's global route 11 and the detailed route 1 h 23 min at 6 threads; the
        ECO round's repair took 15 minutes and its reroute left 9,574 violations after its first
-       pass (40 minutes at 4 threads) when it was stopped, so no ECO round has reached its end
+       pass (40 minutes at 4 threads) when it was stopped. On T20 the ECO round ran to its end
+       in 78 to 85 minutes at 8 threads (repair 9, detailed route 50 to 55, GDS merge 21), with
+       0 route violations, so the top goes from its tree (2 h 24 min from synthesis to GDS) to a
+       repaired GDS in under four hours of machine time
    * - R3-3
      - The MAC feed-throughs fail hold at the top (-42.3 ps at SS, -34.9 ps at FF) on the 17
        control bits of each slice, although the slice's own run passes them by 24.7 to 69.3 ps.
@@ -251,7 +254,11 @@ more cases. Each row names the run or test that shows it and the one that answer
        minimum input delay, with delay cells in the slice's input band, where the top has no
        rows.
      - T14's database with the round's views: worst MAC hold +32.5 ps at SS, +6.0 ps at FF;
-       the slice signed off again on its rebuilt database (run S15, SIGNOFF PASS)
+       the slice signed off again on its rebuilt database (run S15, SIGNOFF PASS). On T20 the
+       data bits then read -4.0 ps at FF on 236 of 4,096 slice pins, since the trunk reaches
+       the slices' clock pins up to 11 ps apart. A fifth slice round asks the 512 data bits for
+       a -20 ps minimum input delay (225 delay cells, run S15 eco5, SIGNOFF PASS with hold +5.0
+       ps), and the top's round on its views has no miss at a slice pin
    * - R3-4
      - The top's static IR drop misses: VDD 809% on the strip's lowest row, which lay inside the
        slices' grid halo and met no M5 strap, and VSS 2.55% at ``u_slice3`` against 2.0%.

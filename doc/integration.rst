@@ -168,7 +168,10 @@ these inputs than the slice's own run, because the view carries no common-path c
 review, third review, R3-3). The slice's fourth ECO round adds delay on the 17 MAC control
 inputs for that reason. On T14's routed top with that round's views, the MAC inputs read
 +32.5 ps of hold at SS and +6.0 ps at FF (own STA), where T14's sign-off read -42.3 ps and
--34.9 ps.
+-34.9 ps. On T20 the data bits then fell short by up to 4.0 ps at FF on the slices whose clock
+pins the trunk reaches last, so the fifth round asks the 512 data bits for 20 ps more (run S15
+eco5). Chip integration must keep the MAC's clock-to-output at least at the minimum input delay
+of 0 ps that the top's SDC assumes, counted from the top registers' mean clock arrival.
 
 Resets
 ------

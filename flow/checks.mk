@@ -5,7 +5,7 @@ CHECKS = build/checks
 CHECKS_BAD = $(CHECKS)/bad
 CHECKS_THREADS = 4
 CHECKS_SLICE_ROUTED = $(SLICE_ECO_FINAL)
-CHECKS_TOP_ROUTED = $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
+CHECKS_TOP_ROUTED = $(TOP_ECO_FINAL)
 CHECKS_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 CHECKS_FLAT_DIR = $(CHECKS)
 
@@ -187,16 +187,29 @@ lassign [$$east getLocation] x y
 $$east setPlacementStatus PLACED
 $$east setLocation [expr {$$x + 6 * [$$block getDbUnitsPerMicron]}] $$y
 write_db $$::env(BREAK_OUT)/top_wide_channel.odb
+$$east setLocation $$x $$y
+$$east setPlacementStatus FIRM
+set port [$$block findBTerm pipe_rx0_valid]
+foreach iterm [[$$port getNet] getITerms] {
+  set inst [$$iterm getInst]
+  if {[string match BUF* [[$$inst getMaster] getName]]} {
+    $$inst swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+    break
+  }
+}
+write_db $$::env(BREAK_OUT)/top_port_inverter.odb
 endef
 
 checks-top-bad: $(TOP_RESULTS)/3_place.odb | $(CHECKS_BAD)
 	$(file > $(CHECKS_BAD)/break_top.tcl,$(checks_break_top_tcl))
 	BREAK_DB=$< BREAK_OUT=$(CHECKS_BAD) openroad -no_init -no_splash -exit $(CHECKS_BAD)/break_top.tcl \
 	  > $(CHECKS_BAD)/break_top.log 2>&1
-	$(call checks_expect_fail,top_wide_channel,FAIL: channel of 16,\
+	$(call checks_expect_fail,top_wide_channel,FAIL: channel of 15.936,\
 	  $(call checks_targets,pdp_top,$(CHECKS_BAD)/top_wide_channel.odb,place,$(CHECKS_BAD),top_wide_channel))
 	$(call checks_expect_fail,top_settings,FAIL: routing layer settings M2 to M8,\
 	  $(call checks_targets,pdp_top,$<,place,$(CHECKS_BAD),top_settings,MAX_ROUTING_LAYER=M8))
+	$(call checks_expect_fail,top_port_inverter,FAIL: .* ports without a buffer or a slice pin.*pipe_rx0_valid,\
+	  $(call checks_targets,pdp_top,$(CHECKS_BAD)/top_port_inverter.odb,place,$(CHECKS_BAD),top_port_inverter))
 
 # Flat timing on a clock cut to 300 ps, and with one of the slice's inner nets left out of its SPEF.
 checks-flat-bad: $(CHECKS_FLAT_INPUTS) | $(CHECKS_BAD)

@@ -166,6 +166,39 @@ if {$design eq "pdp_top"} {
   both [format "widest channel %.3f um, limit %.0f um" $widest $channel_max]
 }
 
+# port buffers
+# Sign-off's electrical check wants a buffer at each port that switches and reads a hardened
+# slice's pin as logic. A top port may reach a slice pin directly, since the slice's own
+# sign-off holds a buffer at every slice port. Anything else at a port must be a buffer.
+proc port_buffer {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] || [string match {BUF*} [$master getName]] || [string match {HB*} [$master getName]]}]
+}
+set unbuffered {}
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+    continue
+  }
+  incr port_count
+  foreach iterm [$net getITerms] {
+    # Before the tree a clock port reaches its registers directly.
+    if {$stage eq "place" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set output [$iterm isOutputSignal]
+    if {([$bterm getIoType] eq "INPUT") != $output && ![port_buffer $iterm]} {
+      lappend unbuffered "[$bterm getName] ([[$iterm getInst] getName], [[[$iterm getInst] getMaster] getName])"
+      break
+    }
+  }
+}
+both "ports with a buffer or a slice pin: [expr {$port_count - [llength $unbuffered]}] of $port_count"
+if {[llength $unbuffered] > 0} {
+  fail "[llength $unbuffered] ports without a buffer or a slice pin, for example [lrange $unbuffered 0 4]"
+}
+
 # routing layers
 proc via_layers {via} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]

@@ -161,3 +161,39 @@ in an ordinary round, and the stretch keeps its cells within the bound.
 
 Both kit rounds were then started again on the slice's fifth ECO round (run S15 eco5), since
 the kit update starts from the slice that the top signs off with.
+
+Rounds on the fifth slice round
+-------------------------------
+
+On S15 eco5 (``make slice-kit-eco``, 8 threads) the first round swapped the 15,402 flops,
+moved 15,421 cells of the start by 0.076 um on average, rerouted 49,626 nets (3,224 of them for
+kept wires over moved cells) and routed with 0 violations:
+
+::
+
+    | routed         | slow   |     -11.4 |       -61.2 |       1.4 |         0.0 |
+    | repaired       | slow   |      11.3 |         0.0 |       5.8 |         0.0 |
+    | rerouted       | slow   |     -22.1 |     -1418.5 |      -2.2 |        -2.2 |
+    | rerouted       | fast   |     119.6 |         0.0 |      -5.9 |       -90.1 |
+
+The second round repaired to +25.5 ps with its 35 ps margin, added 285 cells, resized 199 and
+shifted 1,184 cells of the start (at most 1.674 um, 68 new cells to the nearest free sites).
+Its route stopped with 489 violations, unchanged from the fourth iteration to the 64th:
+
+::
+
+    | rerouted       | slow   |     -13.4 |      -156.0 |       2.2 |         0.0 |
+    | rerouted       | fast   |     119.7 |         0.0 |      -1.2 |        -1.9 |
+    violations: 230 end-of-line keep-outs, 80 shorts, 74 metal spacing, 53 rechecks,
+      26 cut spacing, 25 end-of-line spacing; 295 on M2, 131 on M3
+
+They cluster at x 60 to 90 um, y 80 to 160 um. With only 4,716 nets rerouted, kept M3 wires
+over the shifted cells block the pins' access through V2, where the first round, which rerouted
+nearly every net, routed clean. The worst path after the reroute is a wire-bound parser path
+into ``vector_builder/g_slot[3].l4_entry[34]`` (a 38-load AND2 with 230 ps of slew at its far
+load), so the reroute took 39 ps of the repaired setup back. A try that also destroys kept M3
+wires (and V3 vias) over moved cells was running when this record was written. Its first
+iteration left 1,075 violations; its result belongs to the next record.
+
+None of these kit databases is signed off. The kit rounds also start from a slice whose views
+were written without wires (top route record), which does not change the slice's own timing.

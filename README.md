@@ -8,7 +8,7 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_top after its detailed route (run T20): the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t20.png)
+![pdp_top after its ECO round on run T20: the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t20_eco.png)
 
 ## Status
 
@@ -16,40 +16,40 @@ The RTL is frozen (commit 9f1ce39, see the implementation plan, section "RTL fre
 changes came after the freeze, both in the top: `tm<k>_sop[1]` comes from the slice pin instead
 of a tie of its own, which changes no value at any port, and each slice's vector is registered
 above the slice as it is taken (the entry registers, commit 55d7e76), which delays every vector
-on `pipe_tx` by one cycle and makes the round trip 120 + Q. The reason for the second is the
-timing of runs T14 to T19 across the strip (plan, section "Timing across the strip"). The slice
-is signed off. The top is not, and its closure is under way. Figures are from the runs named, at
+on `pipe_tx` by one cycle and makes the round trip 120 + Q. The slice is signed off. The top is
+not, and the kit update is not signed off at either level. Figures are from the runs named, at
 the commits given in the run table (`runs/README.md`).
 
-- The slice reads SIGNOFF PASS on its fourth ECO round, rebuilt from the committed files into an
-  empty build folder on a new machine (run S15): 29 checks passed, the `record` check among
-  them, with setup +6.2 ps and hold +2.0 ps at SS, the figures of run S12 eco4 to the last
-  digit. The routed GDS took 47 minutes and the four ECO rounds 89 minutes at 8 threads.
-- The top with the entry registers (run T20, on S15's views) meets setup with 64.2 ps to spare
-  at its global route, with no overflow, where run T17 read -74.1 ps and 2,852 overflow, and its
-  detailed route ran to the router's end with 0 violations (`make top-final`, 2 h 24 min from
-  synthesis to GDS at 8 threads). Run T19, the same flow before the entry registers, also routed
-  with 0 violations and reads -39.1 ps at SS on its extracted wires before its ECO round. On
-  its extracted wires T20 reads setup +49.2 ps at SS and +173.5 ps at FF, and hold -52.5 ps at
-  SS and -40.5 ps at FF, which its ECO round repairs; that round was running at this commit, and the top has not been signed off
-  since run T14 (SIGNOFF OPEN, 22 checks passed). The static IR miss has a found cause and a
-  fix in the grid (our own analysis: 1.23% on VSS, 1.01% on VDD), not yet through a sign-off
-  run.
-- The kit update's ECO (`make slice-kit-eco`) swaps all 15,402 of the slice's SDFHx1 flops to
-  SDFHx2 and shifts their neighbours along the rows by at most 2 um on each axis. The kit's RC
-  alone takes about 25 ps of the slice's setup (our own extraction: +13.2 ps before, -11.4 ps
-  after). On S15's fourth round the first kit round swapped every flop in 46 minutes at 8
-  threads with 0 route violations and read -17.3 ps at SS after its reroute; our own check finds
-  no banned cell and every macro in place. The second round's first try read -14.0 ps and left
-  183 route violations where it had shifted cells under kept wires, and its second try, which
-  places new cells without shifting rows, routed clean but read -39.4 ps (record "Kit update
-  ECO"). Neither kit database is signed off, and the top's kit round has not run.
+- The slice reads SIGNOFF PASS on its fifth ECO round (run S15 eco5): 28 checks passed, setup
+  +6.2 ps and hold +5.0 ps at SS. The fifth round adds 225 delay cells on the MAC data inputs
+  (a -20 ps minimum input delay), one at each endpoint short of hold.
+- The slice's timing views had been written without wires: `extract_parasitics` alone never
+  reached the timer, so each view put the slice's clock about 110 ps early at SS (251 ps
+  against 361 ps to `vec_tx_valid`'s register). Sign-off of the top times the slices through
+  these views and could not see it, and flat timing found it: setup -129.3 ps and hold
+  -14.6 ps at SS on the top's ECO round on T20 (`make checks-flat`, functional mode), on paths
+  from a slice's `vec_tx_valid` into the arbiter. The views now read their extraction back
+  (commit 4719f53). Every top run so far balanced its tree to the wrong views, so the top is
+  being built again on the fixed views (run T23, started at this commit and not finished).
+- The top's ECO round on T20 (S15 eco5's views) routed with 0 violations in 85 minutes at 8
+  threads. Its sign-off on those views (`--record`) passes setup, LVS, static IR, routing,
+  power, bench, coverage, mutants, gate-level simulation and equivalence. It fails hold on two
+  scan links (-2.7 ps at SS, -0.1 ps at FF) and the buffer-at-port item, which reads a slice's
+  pin as logic (pending row with reason `tool:`). Its `[[allow]]` and `[[crossing]]` entries
+  for `tm<k>_sop[1]` are mended (commit of this record). Our target check finds `scan_en`
+  reaching one register without a buffer.
+- The kit update's ECO on S15 eco5: the first round swaps all 15,402 SDFHx1 flops to SDFHx2 and
+  routes with 0 violations, with setup -22.1 ps at SS on its own extraction. The second round
+  stops with route violations where it shifts rows for its new cells (489 with M1 and M2 wires
+  rerouted over them; a try with M3 as well was running at this commit). No kit database is
+  signed off, and the top's kit round, the kit configurations' sign-off, flat timing with the
+  kit's RC and `make handoff` on the kit databases have not run.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off: setup +6.2 ps at SS, +124.4 ps at FF; hold +2.0 ps at SS, +4.3 ps at FF; both modes | run S12 eco4 |
-| clock, top | 1.0 GHz | run T20 (entry registers, signed-off slice views), routed, our own extraction before its ECO round: setup +49.2 ps at SS and +173.5 ps at FF, hold -52.5 ps at SS and -40.5 ps at FF; +64.2 ps at its global route; last sign-off -380.8 ps (T14) | runs T20, T14 |
+| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off: setup +6.2 ps at SS, +124.8 ps at FF; hold +7.8 ps at SS, +5.0 ps at FF; both modes | run S15 eco5 |
+| clock, top | 1.0 GHz | sign-off through the slice views (which had no wires, see status): setup +14.3 ps at SS and +159.3 ps at FF, hold -2.7 ps at SS and -0.1 ps at FF on two scan links; flat timing, which sees the slices as routed, reads setup -129.3 ps and hold -14.6 ps at SS | run T20 ECO round on S15 eco5 (sign-off and `make checks-flat-func-slow`) |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost (the same with the entry registers) | top testbench, commits 3e0c382 and 55d7e76 |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 73,444 standard cells routed | runs S12, S12 eco3 |
@@ -58,18 +58,19 @@ the commits given in the run table (`runs/README.md`).
 | slice outline | twice as tall as wide; locked die area 20,700 to 20,800 um2 | 102.384 x 203.04 um die, 20,788 um2 (goals check passes) | runs S9 to S12 eco4 |
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T20: M2 37.6%, M4 39.0%, M6 30.8%, M7 2.9%) | runs T19, T21, T20 |
-| slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S12 eco4 |
-| top routing | clean | 0 router violations after six iterations, with the entry registers (1 h 23 min at 8 threads) and before them (T19, 1 h 23 min at 6 threads); not yet judged by sign-off | runs T20, T19 |
+| slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S15 eco5 |
+| top routing | clean | 0 router violations after the ECO round's reroute; the routing check and LVS pass in sign-off | run T20 ECO round on S15 eco5 |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 809% on VDD (strip's lowest row outside the straps) and 2.55% on VSS in sign-off; with the fixed grid our own analysis reads 1.01% on VDD and 1.23% on VSS (not sign-off) | sign-off runs S12 eco4 and T14; own analysis on T14's database |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -381.8 ps and hold -35.5 ps at SS, +109.5 ps and -30.6 ps at FF; shift mode: setup +5,178.4 ps and hold -30.3 ps at SS, +5,494.0 ps and -28.7 ps at FF | `make checks-flat` on T14 with S12 eco3 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode at SS: setup -129.3 ps, hold -14.6 ps (slice `vec_tx_valid` into the arbiter); the other three sessions were not run on this database | `make checks-flat` on the T20 ECO round with S15 eco5 |
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.1% branches, mutants 96.7% (control 90.0%); top with the entry registers: 15 bench items pass, coverage passes (lines 96.8%, branches 94.9%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | sign-off run S15 (slice); `signoff run signoff/pdp_top.toml --only lock,design,bench,coverage,mutants` on commit 55d7e76's RTL (top) |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,926 flops) and four-state reset passes on the signed-off database; top: 12 chains shift and four-state reset passes on the placed database | `make slice-scan-sim slice-four-state` on run S12 eco3; `make gate-sims` on run T4 |
 
-Open: the top's detailed route and ECO round on T20, then its sign-off and flat timing; the
-kit update's rounds at both levels, their sign-off and flat timing with the scaled RC, and the
-hand-off views built from them (`make handoff`, which has run only on the slice's base route).
+Open: the top built again on the fixed slice views (run T23), its ECO rounds, sign-off and flat
+timing in both modes; the kit update's second slice round, the top's kit round, both kit
+configurations' sign-off and flat timing with the scaled RC, and the hand-off views built from
+them (`make handoff`, which has run only on the slice's base route).
 
 Mutants that survived the `mutants` checks of runs S15 (slice) and of the top's functional
 checks on commit 55d7e76's RTL: slice 6 (the saturation of a waiting event count at 255, which

@@ -55,3 +55,8 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S15 kit | 7cd5336 (second kit round, first try) | pdp_slice | kit ECO round: 177 cells added, 592 shifted, route stopped at its 64th iteration | -14.0 (rerouted, own extraction) | -202.9 | +4.3 at SS, -0.5 at FF | not run | 183 router violations | not read | [kit update](records/kit_update.rst) |
 | T20 | 55d7e76 (entry registers, distributor copies one pitch out; S15's fourth-round views) | pdp_top | GDS by `make top-final` in 2 h 24 min at 8 threads: tree, resistance-aware global route, detailed route to the router's end (0 violations after six iterations, 1 h 23 min); ECO round started | +1.6 (tree, strip RC), +64.2 (flow's global route), +49.2 (routed, own extraction; +173.5 at FF) | 0 (global route, routed) | +5.0 (tree, strip RC), -53.5 (global route), -52.5 at SS and -40.5 at FF (routed) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
 | S15 kit, second try | 567eea1 (second kit round without row shifts, 35 ps margin) | pdp_slice | kit ECO round: 210 cells added at the nearest free sites, GDS | +13.1 (repaired), -39.4 (rerouted, own extraction) | -274.3 | +3.9 at SS, +4.5 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S15 kit1, rerun | 3b32c57 (kept M1 and M2 wires over moved cells rerouted; on S15's fourth round) | pdp_slice | kit ECO round: 15,402 flops swapped, 3,200 more nets rerouted, GDS; its second round stopped at the 2 um move bound (19 cells up to 2.484 um) | -17.6 (rerouted, own extraction) | -187.6 | -3.1 at SS, -5.5 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S15 eco5 | f981f35 (fifth slice round: -20 ps minimum input delay on mac_data, per-endpoint delay cells; on S15 eco4) | pdp_slice | ECO round in 21 min at 8 threads (225 delay cells), views, sign-off with `--record` (24 min at 4 threads): SIGNOFF PASS, 28 checks; a first try with the flow's hold repair read -23.7 ps after its reroute | +13.2 (own extraction), +6.2 (sign-off, SS) | 0 | +1.2 at SS, +2.9 at FF (own); +5.0 (sign-off) | 0 | 0 router violations, DRC and LVS pass | 11,669 (sign-off's cell area) | [slice route](records/slice_route.rst) |
+| T20 ECO round | f981f35 (hold mend; S15 eco4's views, then S15 eco5's) | pdp_top | ECO round on T20's base route, 78 min at 8 threads on eco4's views (236 slice pins short at FF, -4.0 ps), then 85 min on eco5's views; sign-off with `--record` on the second: slack (hold) and electrical open, structure and crossings mended in the configuration afterwards; flat timing fails | +19.1 (rerouted, own extraction), +14.3 (sign-off, SS; views without wires), -129.3 (flat, SS) | 0 (sign-off) | -2.7 at SS, -0.1 at FF (sign-off); -14.6 at SS (flat) | 0 | 0 router violations; routing, LVS and IR pass in sign-off | not read | [top route](records/top_route.rst) |
+| S15 kit1 and kit, on eco5 | 7c283d7 (kit rounds on S15 eco5) | pdp_slice | first round: 15,402 swaps, 0 router violations; second round: 285 cells added, 1,184 shifted, 854 kept wires rerouted, route stuck at 489 violations to its 64th iteration | -22.1 (first, rerouted), +25.5 (second, repaired), -13.4 (second, rerouted) | -1,418.5 (first), -156.0 (second) | -2.2 at SS, -5.9 at FF (first); +2.2 at SS, -1.2 at FF (second) | not run | 0 (first), 489 (second) | not read | [kit update](records/kit_update.rst) |
+| T23 | 4719f53 (slice views that time their wires) | pdp_top | `make top-final` from synthesis, started at this commit and not finished | not read | not read | not read | not read | not read | not read | [top route](records/top_route.rst) |
