@@ -264,20 +264,15 @@ sources, so the package and whatever feeds the bumps come on top of these figure
    * - ``pdp_slice``
      - 1.0%
      - 0.76% on VDD, 0.68% on VSS; 100.8 mW on the ``basic`` run at TT
-     - sign-off, run S12 eco4
+     - sign-off, run S15 eco5
    * - ``pdp_top``
      - 2.0%
-     - 809% on VDD (the strip's lowest row outside the straps) and 2.55% on VSS at ``u_slice3``;
-       824 mW with each slice at 100.8 mW
-     - sign-off, run T14
+     - 1.07% on VDD, 1.28% on VSS
+     - sign-off, run T20's ECO round
    * - ``pdp_top``, fixed grid
      - 2.0%
      - 1.01% on VDD and 1.23% on VSS at 0.70 V (not sign-off)
      - own analysis on T14's database with the present ``pdn.tcl``
-   * - ``pdp_top``, routed with the fixed grid
-     - 2.0%
-     - not yet run
-     -
 
 IR analysis counts 3 mW for each 128x64 SRAM macro and 1.5 mW for each 64x64 macro.
 
@@ -410,39 +405,43 @@ Open items
    * - item
      - state
    * - top setup and hold
-     - setup -380.8 ps at SS on the lane chain (arbiter loop -190.1 ps, distributor -287.1 ps),
-       hold -42.3 ps at SS and -34.9 ps at FF on the MAC inputs (sign-off, run T14). Run T17 reads
-       -74.1 ps with its global route's parasitics. The top has not been repaired with routed
-       parasitics, and its ECO round has not run
-   * - top slew and capacitance
-     - 5,886 pins over 320 ps at SS and 58 pins over the capacitance limit (run T14)
+     - T20's ECO round: sign-off through the slice views passes setup (+14.3 ps at SS) and
+       misses hold by 2.7 ps at SS and 0.1 ps at FF on two scan links; flat timing reads setup
+       -129.3 ps and hold -14.6 ps at SS, because those views timed no wires. The top is being
+       built again on fixed views (run T23)
+   * - top slew, capacitance and port buffers
+     - slew and capacitance pass in sign-off (T20's ECO round). The MAC and traffic-manager
+       ports reach the slices' pins on wire alone, and sign-off's port-buffer item reads a slice
+       pin as logic; the slice holds a buffer at each of its own ports. ``scan_en`` reaches one
+       register without a buffer (``make checks-top-targets``)
    * - top routing, DRC and LVS
-     - 4,419 router violations after two capped iterations, 866 judged DRC markers and 310
-       shorts (run T14); a detailed route to the router's end has not run
+     - routing and LVS pass in sign-off (T20's ECO round); its DRC had not finished when these
+       notes were written (T14: 866 judged markers after a capped route)
    * - top IR drop
-     - 809% on VDD and 2.55% on VSS (run T14); the fixed grid reads 1.01% and 1.23% in our own
-       analysis and has not been through a routed top
+     - 1.07% on VDD and 1.28% on VSS in sign-off (T20's ECO round), within the top's 2.0%
    * - top clock slew
-     - 61.6 ps against 60 ps at TT on 3 pins (run T14); leaf clusters of 25 um since, not yet
-       routed
+     - 61.6 ps against 60 ps at TT on 3 pins (run T14); not yet read on T20's ECO round
    * - top global route and detailed route
      - with ``tm<k>_sop`` from the slice pins the global route has no overflow (runs T19 and
-       T20), and the detailed routes of T19 and T20 end with 0 violations; T20's ECO round and
-       its sign-off have not run
+       T20), and T20's ECO round routes with 0 violations; its sign-off passes setup, LVS,
+       routing and static IR and fails hold on two scan links by up to 2.7 ps. Every top run so
+       far timed the slices through views that had no wires (the slice's clock about 110 ps
+       early at SS), and the top is being built again on fixed views (run T23)
    * - lane latency
      - the entry registers add one cycle on the lanes: a vector granted in cycle t leaves on
        ``pipe_tx`` in cycle t + 3, and the round trip is 120 + Q (interface specification)
    * - flat timing
-     - on T14 with S12 eco3: functional setup -381.8 ps and hold -35.5 ps at SS, -30.6 ps hold
-       at FF; shift hold -30.3 ps at SS and -28.7 ps at FF (``make checks-flat``)
+     - on T20's ECO round with S15 eco5: functional setup -129.3 ps and hold -14.6 ps at SS,
+       from a slice's ``vec_tx_valid`` into the arbiter (``make checks-flat``); the other
+       sessions were not run on that database
    * - slice rebuild
      - run S15 rebuilt the slice from the committed files and reads SIGNOFF PASS with the
-       figures of run S12 eco4
+       figures of run S12 eco4; its fifth ECO round (S15 eco5) reads SIGNOFF PASS with hold
+       +5.0 ps
    * - kit update
-     - the ECO rounds of both levels, their sign-off, flat timing with the scaled RC and the
-       hand-off views have not run. The top's kit round takes the top's own ECO round as its
-       input, which has not run either, and it merges and times the slice from the GDS and views
-       of the slice's fourth round unless ``SLICE_GDS`` and the slice views are pointed at the
-       slice's kit round
+     - the slice's first kit round routes clean at setup -22.1 ps (own extraction, kit rules)
+       and its second stops with route violations; the top's kit round, both kit sign-offs,
+       flat timing with the scaled RC and the hand-off views from the kit databases have not
+       run
    * - SRAM views
      - typical only; every figure through the macros is an estimate
