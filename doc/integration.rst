@@ -415,12 +415,13 @@ Open items
        pin as logic; the slice holds a buffer at each of its own ports. ``scan_en`` reaches one
        register without a buffer (``make checks-top-targets``)
    * - top routing, DRC and LVS
-     - routing and LVS pass in sign-off (T20's ECO round); its DRC had not finished when these
-       notes were written (T14: 866 judged markers after a capped route)
+     - routing, LVS and DRC pass in sign-off (T20's ECO round; DRC on 528 of 2,639 windows,
+       no judged marker)
    * - top IR drop
      - 1.07% on VDD and 1.28% on VSS in sign-off (T20's ECO round), within the top's 2.0%
-   * - top clock slew
-     - 61.6 ps against 60 ps at TT on 3 pins (run T14); not yet read on T20's ECO round
+   * - top clocks
+     - the clock checks pass in sign-off on T20's ECO round (T14 read 61.6 ps of slew against
+       60 ps at TT on 3 pins)
    * - top global route and detailed route
      - with ``tm<k>_sop`` from the slice pins the global route has no overflow (runs T19 and
        T20), and T20's ECO round routes with 0 violations; its sign-off passes setup, LVS,

@@ -33,7 +33,7 @@ the commits given in the run table (`runs/README.md`).
   being built again on the fixed views (run T23, started at this commit and not finished).
 - The top's ECO round on T20 (S15 eco5's views) routed with 0 violations in 85 minutes at 8
   threads. Its sign-off on those views (`--record`) passes setup, LVS, static IR, routing,
-  power, bench, coverage, mutants, gate-level simulation and equivalence. It fails hold on two
+  clocks, DRC, power, bench, coverage, mutants, gate-level simulation and equivalence. It fails hold on two
   scan links (-2.7 ps at SS, -0.1 ps at FF) and the buffer-at-port item, which reads a slice's
   pin as logic (pending row with reason `tool:`). Its `[[allow]]` and `[[crossing]]` entries
   for `tm<k>_sop[1]` are mended (commit of this record). Our target check finds `scan_en`
