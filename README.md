@@ -37,7 +37,9 @@ the commits given in the run table (`runs/README.md`).
   scan links (-2.7 ps at SS, -0.1 ps at FF) and the buffer-at-port item, which reads a slice's
   pin as logic (pending row with reason `tool:`). Its `[[allow]]` and `[[crossing]]` entries
   for `tm<k>_sop[1]` are mended (commit of this record). Our target check finds `scan_en`
-  reaching one register without a buffer.
+  reaching one register without a buffer. The run's own verdict was SIGNOFF FAIL: five of its
+  failures were pending rows that nothing failed under any more (now removed) and two were the
+  `tm<k>_sop[1]` entries.
 - The kit update's ECO on S15 eco5: the first round swaps all 15,402 SDFHx1 flops to SDFHx2 and
   routes with 0 violations, with setup -22.1 ps at SS on its own extraction. The second round
   stops with route violations where it shifts rows for its new cells (489 with M1 and M2 wires
