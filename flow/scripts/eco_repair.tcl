@@ -799,10 +799,10 @@ foreach name [array names start_wire] {
   incr destroyed
 }
 
-# Kept wires on M1 to M3 over a moved or new cell are destroyed and routed again, since the
-# cells' pins are reached through V1 and V2. The second kit round on S15 kept them and its
-# router ended with 183 violations, shorts of such wires with the shifted cells among them. With
-# M1 and M2 alone it ended with 489, most of them end-of-line keep-outs on M2 and M3.
+# Kept wires on M1 and M2 over a moved or new cell are destroyed and routed again. The second
+# kit round on S15 kept them and its router ended with 183 violations, shorts of such wires
+# with the shifted cells among them. On S15 eco5 it ended with 489 this way, and with 1,308
+# when M3 wires went as well, so M3 stays.
 set crossed 0
 if { $row_shift } {
   set bloat [[[ord::get_db_tech] findLayer M2] getSpacing]
@@ -820,7 +820,7 @@ if { $row_shift } {
       lappend cell_bins([expr { [$box yMin] / $row_height }],$bin) $cell_box
     }
   }
-  set low_layers {M1 M2 M3}
+  set low_layers {M1 M2}
   set path_itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]

@@ -197,3 +197,18 @@ iteration left 1,075 violations; its result belongs to the next record.
 
 None of these kit databases is signed off. The kit rounds also start from a slice whose views
 were written without wires (top route record), which does not change the slice's own timing.
+
+The try that also destroyed kept M3 wires and V3 vias over moved cells (4,128 nets, 7,990 to
+route) stopped twice on pin access (``DRT-1231``, ``vector_builder/net9227`` and
+``parser/net9104``, whose wires were destroyed and the route run again) and ended worse, with
+1,308 violations from its fourth iteration to its 64th, and setup -16.2 ps at SS:
+
+::
+
+    | rerouted       | slow   |     -16.2 |      -242.0 |       2.0 |         0.0 |
+    | rerouted       | fast   |     120.4 |         0.0 |      -1.8 |        -2.5 |
+    |         285 |           199 |         0 |             0 |        1184 |        7990 |                 196 |             1308 |
+
+So the stall is not the kept wires alone, and the round keeps destroying M1 and M2 wires only.
+The shifted cells' pin access in these full rows is the next thing to read; the first round,
+which reroutes nearly every net, is the only kit round that routes clean.
