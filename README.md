@@ -43,7 +43,7 @@ the commits given in the run table (`runs/README.md`).
 - The kit update's ECO on S15 eco5: the first round swaps all 15,402 SDFHx1 flops to SDFHx2 and
   routes with 0 violations, with setup -22.1 ps at SS on its own extraction. The second round
   stops with route violations where it shifts rows for its new cells (489 with M1 and M2 wires
-  rerouted over them; a try with M3 as well was running at this commit). No kit database is
+  rerouted over them, 1,308 with M3 as well), at setup -13.4 ps. No kit database is
   signed off, and the top's kit round, the kit configurations' sign-off, flat timing with the
   kit's RC and `make handoff` on the kit databases have not run.
 - Every miss stands in `signoff/pending` with its figure.
