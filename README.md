@@ -30,7 +30,8 @@ the commits given in the run table (`runs/README.md`).
   -14.6 ps at SS on the top's ECO round on T20 (`make checks-flat`, functional mode), on paths
   from a slice's `vec_tx_valid` into the arbiter. The views now read their extraction back
   (commit 4719f53). Every top run so far balanced its tree to the wrong views, so the top is
-  being built again on the fixed views (run T23, started at this commit and not finished).
+  being built again on the fixed views (run T23). After its tree and repair it reads setup
+  -54.9 ps with the strip's RC, where T20 read +1.6 ps on the old views; it had not finished.
 - The top's ECO round on T20 (S15 eco5's views) routed with 0 violations in 85 minutes at 8
   threads. Its sign-off on those views (`--record`) passes setup, LVS, static IR, routing,
   clocks, DRC, power, bench, coverage, mutants, gate-level simulation and equivalence. It fails hold on two
