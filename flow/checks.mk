@@ -184,11 +184,12 @@ foreach inst [$$block getInsts] {
   }
 }
 lassign [$$east getLocation] x y
+set status [$$east getPlacementStatus]
 $$east setPlacementStatus PLACED
 $$east setLocation [expr {$$x + 6 * [$$block getDbUnitsPerMicron]}] $$y
 write_db $$::env(BREAK_OUT)/top_wide_channel.odb
 $$east setLocation $$x $$y
-$$east setPlacementStatus FIRM
+$$east setPlacementStatus $$status
 set port [$$block findBTerm pipe_rx0_valid]
 foreach iterm [[$$port getNet] getITerms] {
   set inst [$$iterm getInst]

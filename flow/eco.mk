@@ -128,18 +128,19 @@ TOP_ECO_ROUTE_ARGS ?= -congestion_iterations 5 -allow_congestion -verbose
 
 # The top's hold repair stopped short on T20 (RSZ-0064), so its rounds mend what is left.
 TOP_HOLD_MEND = ECO_HOLD_MEND_PASSES=2
+TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
 
 top-eco: $(TOP_ECO_FINAL)
 
 # The round reads the slice's views and GDS, so a new slice round redoes it.
 $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb: $(TOP_ECO_INPUT) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_GDS)
-	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)")
+	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(ECO_VARIANT),$(TOP_ECO_RESULTS)/$(ECO_VARIANT),$(TOP_ECO_INPUT),$(TOP_ECO_SPEF),$(TOP_ECO_SETTINGS))
 
 # The first round on T20 left hold at -2.7 ps at SS and -1.3 ps at FF on two scan links after
 # its reroute, where its repair had met 5 ps on estimated wires, so a second round repairs on
 # the rerouted wires.
 $(TOP_ECO_FINAL): $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
-	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=eco2,$(TOP_ECO_RESULTS)/eco2,$<,,$(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)")
+	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=eco2,$(TOP_ECO_RESULTS)/eco2,$<,,$(TOP_ECO_SETTINGS))
 
 # The top's kit round takes the slice's kit views and GDS.
 top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb

@@ -89,6 +89,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # parasitics of the routed design, from eco_extract.tcl or sign-off
 if { ![env_var_exists_and_non_empty ECO_SPEF_FILES] } {
@@ -149,7 +150,6 @@ foreach net [$block getNets] {
 # Soft blockages count as free, since the placed slice has cells inside them.
 set kit_mode [env_var_exists_and_non_empty ECO_BANNED_CELLS]
 if { $kit_mode } {
-  set dbu [$block getDbUnitsPerMicron]
   set row_site [[lindex [$block getRows] 0] getSite]
   set site_width [$row_site getWidth]
   set row_height [$row_site getHeight]
@@ -366,7 +366,6 @@ for { set pass 1 } { $pass <= [env_or ECO_HOLD_MEND_PASSES 0] } { incr pass } {
     set step [expr { min(int($deficit / 10.0), [llength $mend_cells] - 1) }]
     set cell [lindex [get_lib_cells */[lindex $mend_cells $step]] 0]
     lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
     set count [llength $mended]
     if { [catch { insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name mend_hold_$count \
            -net_name mend_hold_net_$count -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] } message] } {

@@ -31,7 +31,7 @@ foreach net [[ord::get_db_block] getNets] {
 if { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(SLICE_VIEW_LIB)].spef
+  set spef $::env(OBJECTS_DIR)/[file rootname [file tail $::env(SLICE_VIEW_LIB)]].spef
   write_spef $spef
   read_spef $spef
 } else {
