@@ -31,8 +31,10 @@ the commits given in the run table (`runs/README.md`).
   from a slice's `vec_tx_valid` into the arbiter. The views now read their extraction back
   (commit 4719f53). Every top run so far balanced its tree to the wrong views, so the top is
   being built again on the fixed views (run T23). After its tree and repair it reads setup
-  -54.9 ps with the strip's RC, where T20 read +1.6 ps on the old views. The pass's stop ends
-  it in its global route, so its routed figures, ECO rounds and sign-off were not run.
+  -54.9 ps with the strip's RC, where T20 read +1.6 ps on the old views, and its global route
+  has no overflow and meets setup with 29.7 ps to spare (T20: +64.2 ps; hold -66.1 ps is left
+  for the ECO round). The pass's stop ends it in its detailed route, so its routed figures, ECO
+  rounds and sign-off were not run.
 - The top's ECO round on T20 (S15 eco5's views) routed with 0 violations in 85 minutes at 8
   threads. Its sign-off on those views (`--record`) passes setup, LVS, static IR, routing,
   clocks, DRC, power, bench, coverage, mutants, gate-level simulation and equivalence. It fails hold on two
