@@ -35,8 +35,10 @@ TOP_ECO_FLOW = $(if $(FLOW_HOME),,$(error FLOW_HOME is not set))$(MAKE) --no-pri
 # route's estimate read setup 51 ps better than extraction and showed no setup miss at all.
 ECO_REPAIR_PARASITICS ?= extracted
 
-ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+# hold margin
+eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(1) \
   "ECO_HOLD_CELLS=$(ECO_HOLD_CELLS)" ECO_REPAIR_PARASITICS=$(ECO_REPAIR_PARASITICS)
+ECO_SETTINGS = $(call eco_settings,$(ECO_HOLD_MARGIN))
 
 # The kit's RC goes to the ECO session and to the final report alike.
 kit_rc = LAYER_PARASITICS_FILE=$(1)/setRC.tcl RCX_RULES=$(1)/rcx_patterns.rules
@@ -92,7 +94,8 @@ include flow/pdp_slice/eco_port_hold.mk
 # after the reroute, so a second round repairs on the rerouted wires.
 SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT)
 SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
-KIT_SETTINGS = $(ECO_SETTINGS) ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt ECO_REPAIR_DESIGN=1
+KIT_CHANGES = ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt ECO_REPAIR_DESIGN=1
+KIT_SETTINGS = $(ECO_SETTINGS) $(KIT_CHANGES)
 
 kit_inputs = inputs=$(ECO_STAGE_INPUTS),eco/kit_update.py; [ $$round != kit1 ] || inputs=$$inputs,@$(SLICE_ECO_FINAL)
 
@@ -110,7 +113,7 @@ $(SLICE_ECO_RESULTS)/kit1/6_final.odb: $(SLICE_ECO_FINAL)
 KIT_REROUTE_MARGIN ?= 35
 
 $(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
-	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS) ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN))
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS) ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN) ECO_REROUTE_ALL=1)
 
 # The slice's views after the kit update, for the top's kit round and its sign-off
 KIT_VIEWS = build/views_kit
@@ -126,9 +129,13 @@ slice-kit-views: slice-kit-eco
 # the round routes with a few iterations, and the detailed router clears what overflows.
 TOP_ECO_ROUTE_ARGS ?= -congestion_iterations 5 -allow_congestion -verbose
 
-# The top's hold repair stopped short on T20 (RSZ-0064), so its rounds mend what is left.
-TOP_HOLD_MEND = ECO_HOLD_MEND_PASSES=2
-TOP_ECO_SETTINGS = $(ECO_SETTINGS) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
+# The top's hold repair stopped short on T20 (RSZ-0064), so its rounds mend what is left, and
+# they buffer scan_en's last load on the port net (T20's port-buffer target check).
+TOP_HOLD_MEND = ECO_HOLD_MEND_PASSES=2 ECO_PORT_BUFFERS=1
+# The reroute after T20's round took 7.9 ps of hold back on two scan links (+5.2 ps repaired,
+# -2.7 ps routed), so the top repairs hold to 15 ps.
+TOP_HOLD_MARGIN ?= 15
+TOP_ECO_SETTINGS = $(call eco_settings,$(TOP_HOLD_MARGIN)) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
 
 top-eco: $(TOP_ECO_FINAL)
 
@@ -148,4 +155,4 @@ top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
 $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb: $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT_VIEWS)/pdp_slice_slow.lib
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)) \
 	  SLICE_LEF=$(KIT_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT_VIEWS)/pdp_slice_slow.lib \
-	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(KIT_SETTINGS) $(TOP_HOLD_MEND))
+	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) $(TOP_HOLD_MEND))

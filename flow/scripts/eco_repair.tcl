@@ -288,6 +288,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# input port buffers
+# Under the functional case analysis the resizer leaves scan_en's net alone, and on T20 one
+# scan-enable pin stayed on the port's own net. With ECO_PORT_BUFFERS set, every input whose
+# net reaches a pin other than a buffer's or a slice's gets a buffer at its pin for those loads.
+set port_buffers {}
+if { [env_or ECO_PORT_BUFFERS 0] } {
+  set port_buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+  set core [$block getCoreArea]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] || [regexp {^(BUF|HB)} [$master getName]] } {
+        continue
+      }
+      lappend loads [get_pins [$iterm getName]]
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr { min(max($x, [$core xMin]), [$core xMax]) / double($dbu) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax]) / double($dbu) }]
+    set count [llength $port_buffers]
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_buffer_eco_$count \
+      -net_name port_buffer_eco_net_$count -location [list $x $y]
+    lappend port_buffers "$name ([llength $loads] loads)"
+  }
+  puts "eco: [llength $port_buffers] input ports buffered: $port_buffers"
+}
+
 # slew and capacitance
 # Only with ECO_REPAIR_DESIGN set. With the extracted parasitics it visits the slice's 75,000
 # nets in under a minute.
@@ -754,6 +791,11 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.
   {*}[env_or GLOBAL_ROUTE_ARGS ""]
 
 # wires back, or destroyed where pins changed or moved
+# With ECO_REROUTE_ALL set, every net keeps its guides and loses its wires. On S15 eco5 the
+# second kit round kept the wires of the nets that it left alone, and its router stalled at
+# 489 violations between kept and new wires in the analyzers, where the first round, which
+# routed 49,626 of the nets again, ended clean.
+set reroute_all [env_or ECO_REROUTE_ALL 0]
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -778,8 +820,10 @@ foreach net [$block getNets] {
   if { $touched || ![info exists start_pins($name)] || $start_pins($name) ne [lsort $pins] } {
     incr changed
   } elseif { [info exists start_wire($name)] } {
-    $start_wire($name) attach $net
-    unset start_wire($name)
+    if { !$reroute_all } {
+      $start_wire($name) attach $net
+      unset start_wire($name)
+    }
     $net clearGuides
     foreach guide $start_guides($name) {
       lassign $guide layer via_layer box congested on_term jumper
@@ -968,6 +1012,9 @@ puts $report [format "| %11d | %13d | %9d | %13d | %11d | %11d | %19d | %16d |" 
   $removed $moved $changed $rerouted $violations]
 if { [llength $mended] > 0 } {
   puts $report "\nHold mend: [llength $mended] delay cells in front of endpoints that the repair left short."
+}
+if { [llength $port_buffers] > 0 } {
+  puts $report "\nInput ports buffered: [join $port_buffers {, }]."
 }
 if { $kit_mode } {
   puts $report "\nBefore legalization, $free_summary. Each row is listed in eco_kit_rows.rpt."
