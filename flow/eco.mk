@@ -109,7 +109,10 @@ $(SLICE_ECO_RESULTS)/kit1/6_final.odb: $(SLICE_ECO_FINAL)
 
 # The repair reads the global route's estimate on the nets that it touches, and the reroute
 # then took 28.6 ps (first round) and 24.1 ps (second) of setup back on S15, so the second
-# round repairs with a margin that covers this.
+# round repairs with a margin that covers this. It routes every net again inside its guides:
+# keeping the wires of the nets that it left alone, it stalled at 489 violations on S15 eco5.
+# A third round on its wires ended no better (-17.4 ps keeping wires, -4.8 ps routing all
+# again, against -3.5 ps), so the kit update ends here.
 KIT_REROUTE_MARGIN ?= 35
 
 $(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb

@@ -1,10 +1,14 @@
 include = "signoff/pdp_top.limits.toml"
 design = "designs/pdp_top.json"
 
+# the top's ECO round that is signed off (make top-eco ends on eco2)
+[vars]
+round = "eco2"
+
 [files]
 synth = "build/pdp_top/results/asap7/pdp_top/base/1_2_yosys.v"
-odb = "build/pdp_top/results/asap7/pdp_top/eco2/6_final.odb"
-gds = "build/pdp_top/results/asap7/pdp_top/eco2/6_final.gds"
+odb = "build/pdp_top/results/asap7/pdp_top/$round/6_final.odb"
+gds = "build/pdp_top/results/asap7/pdp_top/$round/6_final.gds"
 
 # Budgets of the top's ports that the specification's limits leave open, as the SDC gives
 # them: the core reset comes from the chip's reset controller on a core_clk edge, and the

@@ -288,43 +288,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# input port buffers
-# Under the functional case analysis the resizer leaves scan_en's net alone, and on T20 one
-# scan-enable pin stayed on the port's own net. With ECO_PORT_BUFFERS set, every input whose
-# net reaches a pin other than a buffer's or a slice's gets a buffer at its pin for those loads.
-set port_buffers {}
-if { [env_or ECO_PORT_BUFFERS 0] } {
-  set port_buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-  set core [$block getCoreArea]
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if { [$master isBlock] || [regexp {^(BUF|HB)} [$master getName]] } {
-        continue
-      }
-      lappend loads [get_pins [$iterm getName]]
-    }
-    if { [llength $loads] == 0 } {
-      continue
-    }
-    lassign [$bterm getFirstPinLocation] found x y
-    set x [expr { min(max($x, [$core xMin]), [$core xMax]) / double($dbu) }]
-    set y [expr { min(max($y, [$core yMin]), [$core yMax]) / double($dbu) }]
-    set count [llength $port_buffers]
-    insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_buffer_eco_$count \
-      -net_name port_buffer_eco_net_$count -location [list $x $y]
-    lappend port_buffers "$name ([llength $loads] loads)"
-  }
-  puts "eco: [llength $port_buffers] input ports buffered: $port_buffers"
-}
-
 # slew and capacitance
 # Only with ECO_REPAIR_DESIGN set. With the extracted parasitics it visits the slice's 75,000
 # nets in under a minute.
@@ -418,6 +381,46 @@ for { set pass 1 } { $pass <= [env_or ECO_HOLD_MEND_PASSES 0] } { incr pass } {
   if { $inserted == 0 } {
     break
   }
+}
+
+# input port buffers
+# Under the functional case analysis the resizer leaves scan_en's net alone, and on T20 13
+# scan-enable pins stayed on the port's own net. With ECO_PORT_BUFFERS set, every input whose
+# net reaches a pin other than a buffer's or a slice's gets a buffer at the middle of those
+# loads. It comes after the repair, because before it insert_buffer stopped in the placer
+# (SIGFPE in pointOffMacro) and a buffer made in odb left the parasitics inconsistent (EST-0104).
+set port_buffers {}
+if { [env_or ECO_PORT_BUFFERS 0] } {
+  set port_buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set loads {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master isBlock] || [regexp {^(BUF|HB)} [$master getName]] } {
+        continue
+      }
+      lappend loads [get_pins [$iterm getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set count [llength $port_buffers]
+    set location [list [expr { $x_sum / [llength $loads] / double($dbu) }] [expr { $y_sum / [llength $loads] / double($dbu) }]]
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_buffer_eco_$count \
+      -net_name port_buffer_eco_net_$count -location $location
+    lappend port_buffers "$name ([llength $loads] loads)"
+  }
+  puts "eco: [llength $port_buffers] input ports buffered: $port_buffers"
 }
 
 lappend slack_table [slack_row "repaired"]

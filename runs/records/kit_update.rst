@@ -212,3 +212,53 @@ route) stopped twice on pin access (``DRT-1231``, ``vector_builder/net9227`` and
 So the stall is not the kept wires alone, and the round keeps destroying M1 and M2 wires only.
 The shifted cells' pin access in these full rows is the next thing to read; the first round,
 which reroutes nearly every net, is the only kit round that routes clean.
+
+The second round, routing every net again
+-----------------------------------------
+
+The first round routes clean because it reroutes nearly every net. So the second round now
+detaches every wire, keeps each net's guides, and routes all nets again inside them
+(``ECO_REROUTE_ALL=1``, commit 309f843). Its repair is unchanged (285 cells added, 199 resized,
+1,184 shifted). Run at 4 threads beside the top's detailed route, the round took 75 minutes, and
+its route ended with 0 violations after five iterations (22,896 in the first):
+
+::
+
+    | repaired       | slow   |      25.5 |         0.0 |       5.0 |         0.0 |
+    | repaired       | fast   |     119.6 |         0.0 |       2.6 |         0.0 |
+    | rerouted       | slow   |      -3.5 |       -15.2 |       1.0 |         0.0 |
+    | rerouted       | fast   |     118.6 |         0.0 |       1.8 |         0.0 |
+
+Against the round that kept wires (-13.4 ps, 489 violations) this is 9.9 ps better, with no
+router violation. For the third-round tries below it was renamed ``kit2``, and renamed back
+afterwards.
+
+A third round then repaired on these wires with a 15 ps margin and kept every wire that it did
+not touch. Its repair was small (59 cells added, 232 shifted by at most 0.594 um, 946 nets to
+route), but the route stopped once on pin access (``DRT-1231`` on
+``deparser/pack/word[458]$_DFF_P_/SE``, whose net was destroyed and the route run again) and
+then stalled at 71 violations from its fourth iteration to its 64th, and the reroute took 33 ps
+of setup back:
+
+::
+
+    | repaired       | slow   |      15.6 |         0.0 |       5.2 |         0.0 |
+    | rerouted       | slow   |     -17.4 |       -90.9 |       5.9 |         0.0 |
+    | rerouted       | fast   |     118.4 |         0.0 |       4.0 |         0.0 |
+
+So in these full rows a kit round that keeps wires stalls however small its change is. The
+third round was then run routing every net again, with the second round's 35 ps margin, in
+57 minutes at 4 threads. It routed clean but ended no better:
+
+::
+
+    | repaired       | slow   |      26.2 |         0.0 |       5.2 |         0.0 |
+    | rerouted       | slow   |      -4.8 |        -7.2 |       1.9 |         0.0 |
+    | rerouted       | fast   |     120.8 |         0.0 |       2.5 |         0.0 |
+    |          64 |            35 |         0 |             0 |         265 |         998 |                   0 |                0 |
+
+Each reroute takes about 30 ps of what the repair met on the global route's estimate, so
+another round of the same kind would end near where it starts. The kit update stays at two
+rounds, the second routing every net again (``kit``, the renamed database above at -3.5 ps,
+TNS -15.2 ps). It is the best routed kit database, and the setup miss stays in the pending
+list with it. Both third-round databases were moved out of the build folder.

@@ -59,5 +59,8 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S15 eco5 | f981f35 (fifth slice round: -20 ps minimum input delay on mac_data, per-endpoint delay cells; on S15 eco4) | pdp_slice | ECO round in 21 min at 8 threads (225 delay cells), views, sign-off with `--record` (24 min at 4 threads): SIGNOFF PASS, 28 checks; a first try with the flow's hold repair read -23.7 ps after its reroute | +13.2 (own extraction), +6.2 (sign-off, SS) | 0 | +1.2 at SS, +2.9 at FF (own); +5.0 (sign-off) | 0 | 0 router violations, DRC and LVS pass | 11,669 (sign-off's cell area) | [slice route](records/slice_route.rst) |
 | T20 ECO round | f981f35 (hold mend; S15 eco4's views, then S15 eco5's) | pdp_top | ECO round on T20's base route, 78 min at 8 threads on eco4's views (236 slice pins short at FF, -4.0 ps), then 85 min on eco5's views; sign-off with `--record` on the second: slack (hold) and electrical open, structure and crossings mended in the configuration afterwards; flat timing fails | +19.1 (rerouted, own extraction), +14.3 (sign-off, SS; views without wires), -129.3 (flat, SS) | 0 (sign-off) | -2.7 at SS, -0.1 at FF (sign-off); -14.6 at SS (flat) | 0 | 0 router violations; routing, LVS and IR pass in sign-off | not read | [top route](records/top_route.rst) |
 | S15 kit1 and kit, on eco5 | 7c283d7 (kit rounds on S15 eco5) | pdp_slice | first round: 15,402 swaps, 0 router violations; second round: 285 cells added, 1,184 shifted, 854 kept wires rerouted, route stuck at 489 violations to its 64th iteration | -22.1 (first, rerouted), +25.5 (second, repaired), -13.4 (second, rerouted) | -1,418.5 (first), -156.0 (second) | -2.2 at SS, -5.9 at FF (first); +2.2 at SS, -1.2 at FF (second) | not run | 0 (first), 489 (second) | not read | [kit update](records/kit_update.rst) |
-| T23 | 4719f53 (slice views that time their wires) | pdp_top | `make top-final` from synthesis; tree, repair and global route done; ended by the pass's stop in its detailed route | -206.9 (tree, before repair), -54.9 (after repair, strip RC), +29.7 (flow's global route) | -21,290.5 (tree), 0 (global route) | +5.0 (after repair), -66.1 (global route) | 0 | not run | not read | [top route](records/top_route.rst) |
+| T23 | 4719f53 (slice views that time their wires); detailed route onward at 26ada28 | pdp_top | GDS by `make top-final` (8 threads): synthesis 52 s, floorplan 2 min, placement 32 min, tree and repair 16 min, global route 14 min; ended by the stop in its detailed route, then taken up again from its global route: detailed route 81 min (0 violations after five iterations, 20.5 GB), final report 10 min, GDS 28 s; 2 h 36 min in all | -206.9 (tree, before repair), -54.9 (after repair, strip RC), +29.7 (flow's global route), +30.8 (routed, own extraction; +170.7 at FF) | -21,290.5 (tree), 0 (global route, routed) | +5.0 (after repair), -66.1 (global route), -75.4 at SS and -56.7 at FF (routed) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
 | S15 kit, M3 try | 7c283d7 with M3 in the kept-wire test (second kit round on S15 eco5) | pdp_slice | 4,128 kept nets rerouted besides the changed ones, two restarts on pin access (DRT-1231), route stuck at 1,308 violations | -16.2 (rerouted, own extraction) | -242.0 | +2.0 at SS, -1.8 at FF | not run | 1,308 router violations | not read | [kit update](records/kit_update.rst) |
+| S15 kit (reroute of every net) | 309f843 (second kit round routes every net again inside its guides; on S15 eco5's kit1) | pdp_slice | kit ECO round in 75 min at 4 threads: 285 cells added, 199 resized, 1,184 shifted, every net routed again, 0 violations after five iterations | +25.5 (repaired), -3.5 (rerouted, own extraction; +118.6 at FF) | -15.2 | +1.0 at SS, +1.8 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S15 kit, kept-wire third round | 309f843 with a third round that keeps wires (15 ps margin; on the second round) | pdp_slice | 59 cells added, 232 shifted, 946 nets routed, one restart on pin access (DRT-1231), route stuck at 71 violations to its 64th iteration | +15.6 (repaired), -17.4 (rerouted, own extraction) | -90.9 | +5.9 at SS, +4.0 at FF | not run | 71 router violations | not read | [kit update](records/kit_update.rst) |
+| S15 kit, third round routing every net | 309f843 with a third round like the second (35 ps margin; on the second round) | pdp_slice | 57 min at 4 threads: 64 cells added, 35 resized, 265 shifted, 0 violations | +26.2 (repaired), -4.8 (rerouted, own extraction; +120.8 at FF) | -7.2 | +1.9 at SS, +2.5 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
