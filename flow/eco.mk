@@ -138,7 +138,9 @@ TOP_HOLD_MEND = ECO_HOLD_MEND_PASSES=2 ECO_PORT_BUFFERS=1
 # The reroute after T20's round took 7.9 ps of hold back on two scan links (+5.2 ps repaired,
 # -2.7 ps routed), so the top repairs hold to 15 ps.
 TOP_HOLD_MARGIN ?= 15
-TOP_ECO_SETTINGS = $(call eco_settings,$(TOP_HOLD_MARGIN)) ECO_REPAIR_DESIGN=1 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
+# Its router stopped three times on pin access beside new delay cells (T23), so kept wires
+# within 0.3 um of a new cell are routed again.
+TOP_ECO_SETTINGS = $(call eco_settings,$(TOP_HOLD_MARGIN)) ECO_REPAIR_DESIGN=1 ECO_LOW_WIRE_CLEARANCE=0.3 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
 
 top-eco: $(TOP_ECO_FINAL)
 

@@ -849,9 +849,17 @@ foreach name [array names start_wire] {
 # kit round on S15 kept them and its router ended with 183 violations, shorts of such wires
 # with the shifted cells among them. On S15 eco5 it ended with 489 this way, and with 1,308
 # when M3 wires went as well, so M3 stays.
+# ECO_LOW_WIRE_CLEARANCE (um) widens the test around each new cell and turns it on outside the
+# kit rounds. The top's round on T23 placed 3,168 delay cells beside the strip's registers and
+# its router stopped three times on a register pin whose kept wire ended where the new
+# neighbour left no access point (DRT-1231), each time on another pin.
 set crossed 0
-if { $row_shift } {
-  set bloat [[[ord::get_db_tech] findLayer M2] getSpacing]
+set clearance [env_or ECO_LOW_WIRE_CLEARANCE 0]
+if { $row_shift || $clearance > 0 } {
+  set row_site [[lindex [$block getRows] 0] getSite]
+  set site_width [$row_site getWidth]
+  set row_height [$row_site getHeight]
+  set bloat [expr { max([[[ord::get_db_tech] findLayer M2] getSpacing], round($clearance * $dbu)) }]
   set bin_width [expr { 40 * $site_width }]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -943,7 +951,8 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did
-# not touch. That net's wires are destroyed as well and the route is run again.
+# not touch. That net's wires are destroyed as well and the route is run again. The top's
+# round on T23 (3,168 new cells) stopped twice this way, so up to five restarts are allowed.
 set route_log $::env(LOG_DIR)/eco_detailed_route.log
 file delete $route_log
 for { set attempt 1 } { 1 } { incr attempt } {
@@ -958,7 +967,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
       lappend blocked [[$iterm getNet] getName]
     }
   }
-  if { $attempt >= 3 || [llength $blocked] == 0 } {
+  if { $attempt >= 6 || [llength $blocked] == 0 } {
     error "detailed route failed: $message"
   }
   puts "eco: route attempt $attempt stopped on pin access, wires of [lsort -unique $blocked] destroyed"
