@@ -259,8 +259,9 @@ more cases. Each row names the run or test that shows it and the one that answer
        the slices' clock pins up to 11 ps apart. A fifth slice round asks the 512 data bits for
        a -20 ps minimum input delay (225 delay cells, run S15 eco5, SIGNOFF PASS with hold +5.0
        ps), and the top's round on its views has no miss at a slice pin. Those views timed no
-       wires (fixed in commit 4719f53), so the check is to be repeated on the top built on the
-       fixed views (run T23)
+       wires (fixed in commit 4719f53). On the top built on the fixed views (run T23), timed
+       at its global route with placement parasitics, no slice pin misses hold at SS or FF;
+       the ECO round and sign-off of T23 have not confirmed it yet
    * - R3-4
      - The top's static IR drop misses: VDD 809% on the strip's lowest row, which lay inside the
        slices' grid halo and met no M5 strap, and VSS 2.55% at ``u_slice3`` against 2.0%.

@@ -262,3 +262,21 @@ another round of the same kind would end near where it starts. The kit update st
 rounds, the second routing every net again (``kit``, the renamed database above at -3.5 ps,
 TNS -15.2 ps). It is the best routed kit database, and the setup miss stays in the pending
 list with it. Both third-round databases were moved out of the build folder.
+
+Sign-off of the kit slice
+-------------------------
+
+``signoff run signoff/pdp_slice_eco.toml -j 4 --record`` on that database (23 minutes) reads
+SIGNOFF OPEN: 28 checks pass, among them frozen, routing, DRC, LVS, electrical, corners and
+the functional checks, and only the slack row is open:
+
+::
+
+    fail setup/func/SS: -0.00346 ns (at least 0), parser/g_stage[2].stage/out_region[28]$_SDFF_PN0_/QN
+      to vector_builder/g_slot[3].l4_entry[34]$_DFF_P_/D; 7 of 31601 endpoints miss, by 0.01522 ns in all
+    SIGNOFF OPEN pdp_slice_eco (not signed off): 28 passed; open: slack
+
+A first run without ``--record`` had also failed routing, on the pending row for the old
+second round's router violations, which nothing fails under now; that row was removed. The
+slice's kit views were written from this database (``build/views_kit``, three one-corner
+sessions with the kit's extraction rules), for the top's kit round, which has not run.
