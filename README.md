@@ -35,7 +35,9 @@ the commits given in the run table (`runs/README.md`).
   few endpoints) with 3,168 delay cells, and buffered `scan_en`. Its detailed route then
   stopped three times on register pins left without an access point beside the new cells
   (`DRT-1231`), and the round ended without a database. The round now also reroutes kept
-  wires within 0.3 um of a new cell. So the top on the fixed views has no ECO database, no
+  wires within 0.3 um of a new cell, and a second start routed with 0 violations, at setup
+  -11.5 ps at SS and hold -8.1 ps at FF after the reroute, with 9 pins over the slew limit; the
+  close of the pass ended it before its final report. So the top on the fixed views has no ECO database, no
   sign-off and no flat timing after an ECO round yet. The sign-off figures below for the top
   are T20's, on the views without wires.
 - The buffer-at-port item of sign-off still reads a slice's pin as logic with `signoff` 1.6d
