@@ -146,13 +146,15 @@ foreach net [$block getNets] {
   set start_pins([$net getName]) [lsort $pins]
 }
 
+# row site
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_width [$row_site getWidth]
+set row_height [$row_site getHeight]
+
 # free sites of each row, and the width that the swaps add there
 # Soft blockages count as free, since the placed slice has cells inside them.
 set kit_mode [env_var_exists_and_non_empty ECO_BANNED_CELLS]
 if { $kit_mode } {
-  set row_site [[lindex [$block getRows] 0] getSite]
-  set site_width [$row_site getWidth]
-  set row_height [$row_site getHeight]
   foreach row [$block getRows] {
     lassign [$row getOrigin] x y
     lappend row_span($y) [list $x [expr { $x + [$row getSiteCount] * $site_width }]]
@@ -856,9 +858,6 @@ foreach name [array names start_wire] {
 set crossed 0
 set clearance [env_or ECO_LOW_WIRE_CLEARANCE 0]
 if { $row_shift || $clearance > 0 } {
-  set row_site [[lindex [$block getRows] 0] getSite]
-  set site_width [$row_site getWidth]
-  set row_height [$row_site getHeight]
   set bloat [expr { max([[[ord::get_db_tech] findLayer M2] getSpacing], round($clearance * $dbu)) }]
   set bin_width [expr { 40 * $site_width }]
   foreach inst [$block getInsts] {
@@ -952,7 +951,7 @@ append_env_var route_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did
 # not touch. That net's wires are destroyed as well and the route is run again. The top's
-# round on T23 (3,168 new cells) stopped twice this way, so up to five restarts are allowed.
+# round on T23 (3,168 new cells) stopped three times this way, so up to five restarts are allowed.
 set route_log $::env(LOG_DIR)/eco_detailed_route.log
 file delete $route_log
 for { set attempt 1 } { 1 } { incr attempt } {
