@@ -67,7 +67,7 @@ the commits given in the run table (`runs/README.md`).
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T20: M2 37.6%, M4 39.0%, M6 30.8%, M7 2.9%) | runs T19, T21, T20 |
 | slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S15 eco5 |
-| top routing | clean | T23: 0 router violations after five iterations; its ECO round stopped on pin access (`DRT-1231`) three times. T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T23, T20 ECO round |
+| top routing | clean | T23: 0 router violations after five iterations; its ECO round stopped on pin access (`DRT-1231`) three times, then with the wider wire clearance routed with 0 violations. T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T23, T20 ECO round |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
