@@ -195,10 +195,11 @@ A reset of one domain leaves the other working.
        ``hresetn`` high
 
 When ``core_rst_n`` is first sampled low at edge e, a vector granted before the arbiter clears
-can still leave in cycle e + 3, and no lane carries a vector from cycle e + 4 on. The match-action
-pipe shares ``core_rst_n`` and must return no vector that it took before a reset. While the core
-domain is in reset, and until ``STATUS`` bit 0 rises, counter and table accesses end with ERROR.
-The interface specification gives the details in its section "Resets and crossings".
+can still be taken at edge e + 2 and leave in cycle e + 4, and no lane carries a vector from
+cycle e + 5 on. The match-action pipe shares ``core_rst_n`` and must return no vector that it
+took before a reset. While the core domain is in reset, and until ``STATUS`` bit 0 rises,
+counter and table accesses end with ERROR. The interface specification gives the details in its
+section "Resets and crossings".
 
 Scan
 ----

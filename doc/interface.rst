@@ -61,8 +61,8 @@ On ``tm_*`` the same rules hold, with these additions:
   and the whole word is zero while ``valid`` is low.
 * The slice starts every frame in region 0, so region 1 of the word in which a frame ends in
   region 0 is idle.
-* ``tm_valid`` can be low between words of one frame when the frame is sent before its end
-  has arrived (cut-through).
+* ``tm_valid`` can be low between words of a frame whose vector returned before its end
+  arrived (cut-through).
 
 Line rate counts the frame with its 4-byte FCS plus 20 bytes of preamble and gap. A 188-byte
 bus frame (192 bytes with FCS) takes 4.24 cycles at 400 Gb/s.
@@ -96,8 +96,9 @@ frame that already has an error gets no second one, so a runt that also ends wit
 counts once. A start in region 0 that cuts an open frame and then ends in region 0 as a runt
 counts twice, once for each frame.
 
-A discarded frame that has not yet started on ``tm_*`` is removed without trace. One that has
-started (cut-through) ends with a byte count of 0 in the region after its last sent bytes.
+A discarded frame can still begin on ``tm_*`` up to 9 cycles after the edge that samples its
+error. One that has begun (cut-through) ends with a byte count of 0 in the region after its
+last sent bytes, and one that has not is removed without trace.
 
 Slice ``pdp_slice``
 -------------------
@@ -189,7 +190,8 @@ Ports
      - 8, 8
      - scan chains; ``scan_out`` is held at 0 until the chains are stitched
 
-Every output is driven by a flop, except ``scan_out`` after stitching.
+Every output is driven by a flop, except ``scan_out`` after stitching. ``vec_rx_tag`` and
+``vec_rx_data`` are ignored while ``vec_rx_valid`` is low.
 
 Parsing
 ~~~~~~~
@@ -479,7 +481,8 @@ and q the pushes:
 
 #. If the drop bit is set, the frame is dropped (one drop event).
 #. If p > n or n - p + q > 2, the edit is invalid and the frame is discarded (one error
-   event).
+   event). A frame discarded for a MAC error or a full-buffer cut counts no event for its
+   vector's drop bit or invalid edit, even when the vector returns first.
 #. Otherwise the frame keeps n' = n - p + q tags. The output is the returned destination and
    source MAC addresses, then the n' tags, then the original frame from byte 12 + 4n on. The
    tags are the n - p inner original tags, with the q pushed tags outside them. A pushed tag's
@@ -504,7 +507,7 @@ at its start when all of these hold, and is otherwise dropped whole (one drop ev
 
 * fewer than 8 admitted frames have not yet had their vector taken on ``vec_tx`` (a second
   start in the same word counts the first, and a vector taken at the edge that samples the
-  start still counts as not taken),
+  start counts as taken),
 * fewer than 64 admitted frames are still held (their tags are in use), and
 * the hold buffer (128 words) has a free word.
 
@@ -536,9 +539,9 @@ concerned:
      - the vector is discarded, one error
    * - a vector arrives while the return queue is full
      - the vector is discarded, one error
-   * - the head frame has waited 256 cycles for its vector, counted from the later of the
-       cycle in which its vector was taken on ``vec_tx`` and the cycle in which it became the
-       head
+   * - no vector for the head frame has been sampled on ``vec_rx`` by edge s + 255, where s
+       is the later of the edge at which its vector was taken on ``vec_tx`` and the edge four
+       cycles before the last ``tm_*`` word of the frames ahead of it
      - the frame is dropped, one drop event
 
 A frame dropped in front of a later vector counts as one whose vector never came, so its own
@@ -562,8 +565,8 @@ event and table entry is cleared, and every output is 0 except ``scan_out``. The
 registers ``core_rst_n`` once, so when ``core_rst_n`` is first sampled high at edge e, the
 first ``mac_*`` word taken is the one sampled at edge e + 1. ``vec_rx`` and ``tbl_wr``
 likewise act from edge e + 1. A frame that is open on ``mac_*`` across the end of reset is
-not taken: the slice waits for the next start, and the end of that frame is not counted as an
-error.
+not taken, because the slice waits for the next start. Until the first start after the reset,
+an end is ignored without an error.
 
 Top ``pdp_top``
 ---------------
@@ -630,6 +633,7 @@ port number on ``pipe_tx<l>_port``. A vector taken at edge e is thus on its lane
 e + 2. The first grant of a cycle uses lane 0 and the second lane 1. A lane whose ``valid`` is
 low carries zeros.
 
+``pipe_rx<l>_port``, ``_tag`` and ``_data`` are ignored while ``pipe_rx<l>_valid`` is low.
 A returned vector on ``pipe_rx<l>`` is passed to the slice that ``pipe_rx<l>_port`` names
 two cycles later, as ``vec_rx_valid``, ``vec_rx_tag`` and the returned fields taken from the
 vector layout: the MAC addresses, the two TCIs, bits 239:232 and 247:240, and the edit field
@@ -683,8 +687,10 @@ The slave answers ERROR (two cycles, ``hresp`` high, ``hreadyout`` low in the fi
 * an access to a counter or a table entry while ``STATUS`` bit 0 is 0, and
 * such an access that is waiting when ``STATUS`` bit 0 falls.
 
-Other transfers end with OKAY. ``hrdata`` changes only in the data phase of a read, and in
-the last cycle of a read that ends with OKAY it holds the register's value. An IDLE or BUSY transfer, or one with ``hsel`` low, gets a
+The ERROR response starts in the first data-phase cycle, except for an access that was already
+waiting when ``STATUS`` bit 0 fell. Other transfers end with OKAY. ``hrdata`` changes only in
+the data phase of a read to this slave, and in the last cycle of a read that ends with OKAY it
+holds the register's value. An IDLE or BUSY transfer, or one with ``hsel`` low, gets a
 zero-wait OKAY. A table write reaches the slice as one ``tbl_wr`` and takes effect as given
 above for the slice.
 

@@ -72,12 +72,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
-# constant and unread ports
-[[allow]]
-what = "constant_output"
-names = ["tm*_sop[1]"]
-reason = "held at 0 by the interface specification, since the slice starts every frame in region 0"
-
+# unread ports
 # The check takes no bit ranges, so the returned vector's unread bits are listed one by one,
 # grouped by the vector field that they carry.
 [[allow]]
@@ -214,6 +209,11 @@ reason = "read word loaded before ack rises and held until the next command, whi
 scheme = "static"
 from = ["u_slice*.vec_tx_data[15]"]
 reason = "tied low inside the slice because vector bit 15 is unused, so it never changes and the slice's timing view gives the pin no clock"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.tm_sop[1]"]
+reason = "tied low inside the slice, since the slice starts every frame in region 0 (interface specification), so it never changes and the slice's timing view gives the pin no clock"
 
 [[inserted]]
 hold = { scan_en = 0 }
