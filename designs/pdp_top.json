@@ -46,6 +46,7 @@
     "plusargs": [
       "+test=workload",
       "+test=line_rate",
+      "+test=line_rate_region1",
       "+test=registers",
       "+test=counters",
       "+test=edits",

@@ -1106,6 +1106,34 @@ CASES = [basic, ipv4_options, vlan_edits, checksum, bus_errors, back_to_back_188
         [functools.partial(line_rate, phase) for phase in range(len(LINE_RATE_PHASES))]
 
 
+# line rate from region 1: one case for each bus length, which the top testbench plays over
+# and over and places itself
+REGION_1_LENGTHS = [225, 200, 209, 218, 227, 231, 240, 251, 263]
+# More frames than the 64 tags, so a source address is unique among the frames in flight when
+# the case is repeated.
+REGION_1_FRAMES = 128
+
+
+def region_1(position):
+    length = REGION_1_LENGTHS[position]
+    case = Case(f"region1_{length}", seed=300 + position, mac_prefix=0x40 + position)
+    rng = case.rng
+
+    # Records start every frame in region 1 with no idle words, and the testbench spaces the
+    # starts to line rate. Random valid VLAN edits let some frames grow by 8 bytes.
+    for _ in range(REGION_1_FRAMES):
+        tags = random_tags(rng, rng.randrange(3))
+        frame = build_frame(rng, case.source(), length, tags, *rng.choice(IP_STACKS))
+        pop = rng.randrange(len(tags) + 1)
+        push = rng.randrange(3 - len(tags) + pop)
+        case.add(frame, case.returned(frame, pop=pop, push=push), idle=0, region=1,
+                 outcome=FORWARDED)
+    return case
+
+
+CASES += [functools.partial(region_1, position) for position in range(len(REGION_1_LENGTHS))]
+
+
 def generate(only=None):
     files = {}
     for make in CASES:

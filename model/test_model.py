@@ -383,6 +383,8 @@ CASE_NAMES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
 LINE_RATE_NAMES = {f"line_rate_{length or 'mix'}": (length, frame_times)
                    for length, frame_times in gen_cases.LINE_RATE_PHASES}
 CASE_NAMES += list(LINE_RATE_NAMES)
+REGION_1_NAMES = {f"region1_{length}": length for length in gen_cases.REGION_1_LENGTHS}
+CASE_NAMES += list(REGION_1_NAMES)
 
 # cases whose every frame must be admitted with vec_tx_ready high
 PACED_CASES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
@@ -485,6 +487,15 @@ class CaseFileTest(unittest.TestCase):
                 self.assertGreaterEqual(starts[-1] // 2, 2400)
                 self.assertEqual({record.input_length for record in records}, {188})
                 self.assertEqual({record.outcome for record in records}, {FORWARDED})
+
+    def test_region_1_cases(self):
+        for name, length in REGION_1_NAMES.items():
+            records = read_case(name)[2]
+            self.assertEqual(len(records), gen_cases.REGION_1_FRAMES, name)
+            for record in records:
+                self.assertEqual((record.input_length, record.start_region, record.idle_words),
+                                 (length, 1, 0), name)
+                self.assertEqual(record.outcome, FORWARDED, name)
 
     def test_record_layout(self):
         layout = {"vector": "511:0", "returned": "662:512", "input_offset": "687:664",

@@ -321,6 +321,8 @@ module pdp_top_tb;
   longint        sent_edge [PORTS * MAX_RECORDS];
   longint        out_start_edge [PORTS * MAX_RECORDS];
   bit            refused [PORTS * MAX_RECORDS];
+  bit            cut [PORTS * MAX_RECORDS];
+  int            early_grant [PORTS * MAX_RECORDS];
 
   function automatic int count_hex_lines(string path);
     int fd;
@@ -433,6 +435,8 @@ module pdp_top_tb;
     sent_edge[index] = NEVER;
     out_start_edge[index] = NEVER;
     refused[index] = 1'b0;
+    cut[index] = 1'b0;
+    early_grant[index] = 0;
   endfunction
 
   // A port whose case an earlier port has read takes that port's copy, because reading the
@@ -461,6 +465,30 @@ module pdp_top_tb;
       clear_progress(base + i);
     end
     record_count[port] = record_count[source];
+  endfunction
+
+  // A port plays its case over and over until it has count frames. The frames repeat unchanged,
+  // so a case must hold more frames than can be in flight at once.
+  function automatic void repeat_case(int port, int count);
+    int base;
+    int frames;
+    base = port * MAX_RECORDS;
+    frames = record_count[port];
+    if (count > MAX_RECORDS)
+      give_up($sformatf("port %0d: %0d frames are more than the bench's arrays", port, count));
+    for (int i = frames; i < count; i++) begin
+      vector_want[base + i] = vector_want[base + i % frames];
+      returned[base + i] = returned[base + i % frames];
+      in_offset[base + i] = in_offset[base + i % frames];
+      in_length[base + i] = in_length[base + i % frames];
+      idle_words[base + i] = idle_words[base + i % frames];
+      start_region[base + i] = start_region[base + i % frames];
+      outcome[base + i] = outcome[base + i % frames];
+      out_offset[base + i] = out_offset[base + i % frames];
+      out_length[base + i] = out_length[base + i % frames];
+      clear_progress(base + i);
+    end
+    if (count > frames) record_count[port] = count;
   endfunction
 
   // expected results
@@ -572,6 +600,8 @@ module pdp_top_tb;
   longint  last_take_edge [PORTS];
   longint  due_edge [PORTS];
   int      refusals [PORTS];
+  int      cuts [PORTS];
+  bit      count_cuts = 1'b0;
   longint  max_lane_wait = 0;
   int      last_granted = PORTS - 1;
 
@@ -586,6 +616,7 @@ module pdp_top_tb;
   int      start_gap = 0;
   int      start_delay [PORTS];
   bit      drive_line_rate = 1'b0;
+  bit      drive_region_1 = 1'b0;
   longint  wire_next [PORTS];
   int      burst_count = 0;
   logic [PORTS-1:0] burst_ports [MAX_BURSTS];
@@ -617,6 +648,7 @@ module pdp_top_tb;
       last_take_edge[k] = -NEVER;
       due_edge[k] = -NEVER;
       refusals[k] = 0;
+      cuts[k] = 0;
       drive_active[k] = 1'b0;
       drive_immediate[k] = 1'b0;
       drive_packed[k] = 1'b0;
@@ -649,7 +681,8 @@ module pdp_top_tb;
   function automatic int next_forwarded(int port, int frame);
     int next = frame;
     while (next < range_end[port] && (outcome[port * MAX_RECORDS + next] != 0 ||
-                                      refused[port * MAX_RECORDS + next])) next++;
+                                      refused[port * MAX_RECORDS + next] ||
+                                      cut[port * MAX_RECORDS + next])) next++;
     return next;
   endfunction
 
@@ -749,6 +782,32 @@ module pdp_top_tb;
     return vector_next[port];
   endfunction
 
+  // A stored frame that the slice cuts never appears on tm<k>_*. When a frame starts there that
+  // is not the one expected, its source address (output bytes 6 to 11, unique among the frames
+  // in flight) names it, and the forwarded frames ahead of it count as cut, one drop event each.
+  function automatic void skip_cut_frames(int port);
+    int index;
+    bit found;
+    for (int j = out_next[port]; j < range_end[port]; j++) begin
+      index = port * MAX_RECORDS + j;
+      if (refused[index] || outcome[index] != 0) continue;
+      if (take_edge[index] == NEVER) return;
+      found = 1'b1;
+      for (int b = 6; b < 12; b++)
+        if (tm_data[port][8 * b +: 8] != expected_byte(port, index, b)) found = 1'b0;
+      if (!found) continue;
+      for (int i = out_next[port]; i < j; i++) begin
+        index = port * MAX_RECORDS + i;
+        if (refused[index] || outcome[index] != 0) continue;
+        cut[index] = 1'b1;
+        drop_expect[port]++;
+        cuts[port]++;
+      end
+      out_next[port] = j;
+      return;
+    end
+  endfunction
+
   // traffic-manager buses
   function automatic void check_tm(int port);
     int index;
@@ -773,6 +832,7 @@ module pdp_top_tb;
     end
     if (!out_open[port]) begin
       out_next[port] = next_forwarded(port, out_next[port]);
+      if (count_cuts) skip_cut_frames(port);
       if (out_next[port] >= range_end[port]) begin
         fail($sformatf("tm%0d: a word arrived when no frame was expected (sop %b)", port, tm_sop[port]));
         return;
@@ -960,10 +1020,18 @@ module pdp_top_tb;
       if (pipe_tx_data[lane] != want) report_vector(lane, port, frame, pipe_tx_data[lane], want);
 
       // The grant needs the vector offered in its own cycle, which the pacing allows from the
-      // due edge on.
-      if (cycle_now - GRANT_TO_LANE < due_edge[port])
-        fail($sformatf("pipe_tx%0d: the vector of %s was granted in cycle %0d, before its due edge %0d",
-                       lane, frame_name(port, frame), cycle_now - GRANT_TO_LANE, due_edge[port]));
+      // due edge on. A frame that the hold buffer cut before its take is paced by its stored
+      // bytes, which the bench learns only when the frames behind it leave on tm<k>_*. Where
+      // cuts are counted, an early grant therefore moves the due edge back to the grant and is
+      // judged after the phase, when the frame before it must have been cut.
+      if (cycle_now - GRANT_TO_LANE < due_edge[port]) begin
+        if (count_cuts) begin
+          early_grant[port * MAX_RECORDS + frame] = int'(due_edge[port] - (cycle_now - GRANT_TO_LANE));
+          due_edge[port] = cycle_now - GRANT_TO_LANE;
+        end else
+          fail($sformatf("pipe_tx%0d: the vector of %s was granted in cycle %0d, before its due edge %0d",
+                         lane, frame_name(port, frame), cycle_now - GRANT_TO_LANE, due_edge[port]));
+      end
 
       // wait for a lane, from the latest of the parse bound, the due edge and the port's
       // previous vector
@@ -1060,12 +1128,28 @@ module pdp_top_tb;
     return start;
   endfunction
 
+  // Frame i of a range starts in region 1 of word ceil(t0 + T i), T being the line time of its
+  // length and t0 the port's stagger, so it shares the word of an end in region 0.
+  function automatic longint region_1_start(int port, longint previous_end);
+    int index;
+    longint start;
+    index = port * MAX_RECORDS + drive_next[port];
+    start = 2 * ((wire_next[port] + 2 * WIRE_REGION_BYTES - 1) / (2 * WIRE_REGION_BYTES)) + 1;
+    if (start <= previous_end)
+      give_up($sformatf("%s: a region-1 start at line rate overlaps the frame before",
+                        frame_name(port, drive_next[port])));
+    start_region[index] = 1;
+    wire_next[port] += in_length[index] + WIRE_EXTRA_BYTES;
+    return start;
+  endfunction
+
   function automatic longint next_start(int port, longint previous_end, int idle, int region);
     longint start;
     longint end_word;
     int burst;
 
     if (drive_line_rate) return arrival_start(port, previous_end);
+    if (drive_region_1) return region_1_start(port, previous_end);
 
     // bursts: a port starts its frames in region 0 of the first word of its own bursts
     if (burst_count != 0) begin
@@ -1172,6 +1256,8 @@ module pdp_top_tb;
         take_edge[index] = NEVER;
         sent_edge[index] = NEVER;
         refused[index] = 1'b0;
+        cut[index] = 1'b0;
+        early_grant[index] = 0;
         if (burst_count != 0) start_region[index] = 0;
         empty_table[index] = range_request_empty_table;
         if (empty_table[index] && (outcome[index] != 0 || returned[index][148:144] != 0))
@@ -1812,6 +1898,124 @@ module pdp_top_tb;
     if (lossy.len() != 0) fail($sformatf("frames lost at line rate:%s", lossy));
   endtask
 
+  // Every start in region 1 at line rate, first with 225-byte frames on every port, then with
+  // each port at its own length. Nothing may be lost at these lengths, and a loss or a counter
+  // that misses its count fails the run once both phases have given their figures.
+  localparam int REGION_1_PHASES = 2;
+  localparam int REGION_1_FRAMES [REGION_1_PHASES] = '{2600, 2250};
+  localparam int REGION_1_LENGTHS [PORTS] = '{200, 209, 218, 227, 231, 240, 251, 263};
+
+  task automatic run_line_rate_region1();
+    string misses;
+    string phase_name;
+    int offered_before [PORTS];
+    int delivered_before [PORTS];
+    int refused_before [PORTS];
+    int cut_before [PORTS];
+    int frames;
+    int index;
+    int lost;
+    int lost_total;
+    int first_lost;
+    int drop_read;
+    int error_read;
+    int early;
+    int unexplained;
+    int first_unexplained;
+    int previous;
+    longint longest;
+    real line_total;
+
+    misses = "";
+    lost_total = 0;
+    drive_region_1 = 1'b1;
+    count_cuts = 1'b1;
+    for (int phase = 0; phase < REGION_1_PHASES; phase++) begin
+      phase_name = (phase == 0) ? "225 bytes on every port" : "a length for each port";
+      for (int k = 0; k < PORTS; k++)
+        case_name[k] = $sformatf("region1_%0d", (phase == 0) ? 225 : REGION_1_LENGTHS[k]);
+      load_cases();
+      if (phase == 0) begin
+        service(SERVICE_LOAD_VALID_ENTRIES, "table load");
+        core_cycles(20);
+      end
+
+      frames = REGION_1_FRAMES[phase];
+      line_total = 0.0;
+      for (int k = 0; k < PORTS; k++) begin
+        repeat_case(k, frames);
+        offered_before[k] = offered[k];
+        delivered_before[k] = delivered[k];
+        refused_before[k] = refusals[k];
+        cut_before[k] = cuts[k];
+        set_range(k, 0, frames);
+        if (frames * line_cycles(k * MAX_RECORDS) > line_total)
+          line_total = frames * line_cycles(k * MAX_RECORDS);
+      end
+      max_lane_wait = 0;
+      launch(1'b0, 1'b0);
+      wait_drained(int'(line_total) + 1000);
+
+      // counters are read as figures and judged with the rest
+      item_count = 0;
+      for (int k = 0; k < PORTS; k++) begin
+        ahb_queue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, drop_address(k), '0, CHECK_NONE);
+        ahb_queue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, error_address(k), '0, CHECK_NONE);
+      end
+      service(SERVICE_QUEUE, "counters after line rate from region 1");
+
+      $display("line rate from region 1, %s: %0d frames a port, %0.1f cycles of line time, longest lane wait %0d",
+               phase_name, frames, line_total, max_lane_wait);
+      for (int k = 0; k < PORTS; k++) begin
+        longest = 0;
+        first_lost = -1;
+        early = 0;
+        unexplained = 0;
+        first_unexplained = 0;
+        for (int j = 0; j < frames; j++) begin
+          index = k * MAX_RECORDS + j;
+          if (take_edge[index] != NEVER && take_edge[index] - start_edge[index] > longest)
+            longest = take_edge[index] - start_edge[index];
+          if (first_lost < 0 && sent_edge[index] == NEVER) first_lost = j;
+
+          // a grant before the due edge needs a cut frame just ahead of it
+          if (early_grant[index] == 0) continue;
+          early++;
+          previous = j - 1;
+          while (previous >= 0 && take_edge[k * MAX_RECORDS + previous] == NEVER) previous--;
+          if (previous >= 0 && cut[k * MAX_RECORDS + previous]) continue;
+          if (unexplained == 0) first_unexplained = j;
+          unexplained++;
+        end
+        if (unexplained != 0)
+          misses = {misses, $sformatf(" port %0d had %0d vectors granted before their due edge with no cut frame ahead, the first of frame %0d by %0d cycles;",
+                                      k, unexplained, first_unexplained,
+                                      early_grant[k * MAX_RECORDS + first_unexplained])};
+        lost = offered[k] - offered_before[k] - (delivered[k] - delivered_before[k]);
+        lost_total += lost;
+        drop_read = item_resp[2 * k] ? -1 : int'(item_rdata[2 * k]);
+        error_read = item_resp[2 * k + 1] ? -1 : int'(item_rdata[2 * k + 1]);
+        $display("  port %0d, %0d bytes: offered %0d, delivered %0d, dropped %0d (%0d cut after admission, %0d refused), DROP%0d %0d, ERROR%0d %0d, longest delay from start to take %0d cycles%s%s",
+                 k, in_length[k * MAX_RECORDS], offered[k] - offered_before[k],
+                 delivered[k] - delivered_before[k], lost, cuts[k] - cut_before[k],
+                 refusals[k] - refused_before[k], k, drop_read, k, error_read, longest,
+                 (first_lost < 0) ? "" : $sformatf(", first loss at frame %0d", first_lost),
+                 (early == 0) ? "" : $sformatf(", grants before the due edge %0d", early));
+        if (offered[k] - offered_before[k] != frames || lost != 0)
+          misses = {misses, $sformatf(" port %0d lost %0d of %0d frames at %0d bytes;", k, lost,
+                                      frames, in_length[k * MAX_RECORDS])};
+        if (!item_done[2 * k] || !item_done[2 * k + 1] || drop_read != drop_expect[k] ||
+            error_read != error_expect[k])
+          misses = {misses, $sformatf(" DROP%0d read %0d and ERROR%0d %0d, expected %0d and %0d;",
+                                      k, drop_read, k, error_read, drop_expect[k], error_expect[k])};
+      end
+    end
+    drive_region_1 = 1'b0;
+    count_cuts = 1'b0;
+    $display("FIGURE region1_frames_lost %0d", lost_total);
+    if (misses.len() != 0) fail({"line rate from region 1:", misses});
+  endtask
+
   task automatic run_registers();
     expect_read(ADDR_ID, ID_VALUE, "ID");
     expect_status(1'b1, "after reset");
@@ -2195,6 +2399,7 @@ module pdp_top_tb;
     case (test)
       "workload": run_workload();
       "line_rate": run_line_rate();
+      "line_rate_region1": run_line_rate_region1();
       "registers": run_registers();
       "counters": run_counters();
       "edits": run_edits();
@@ -2206,8 +2411,9 @@ module pdp_top_tb;
       default: give_up($sformatf("unknown test %s", test));
     endcase
 
+    // BENCH FAIL stays the last line when a run has already failed
     for (int k = 0; k < PORTS; k++)
-      if (refusals[k] != 0) $display("port %0d: %0d frames refused at admission", k, refusals[k]);
+      if (refusals[k] != 0 && !stopping) $display("port %0d: %0d frames refused at admission", k, refusals[k]);
     if (error_count == 0) $display("BENCH PASS");
     else if (!stopping) $display("BENCH FAIL");
     $finish;
