@@ -1134,6 +1134,71 @@ def region_1(position):
 CASES += [functools.partial(region_1, position) for position in range(len(REGION_1_LENGTHS))]
 
 
+# discarded frames that the deparser meets late
+
+def late_discard():
+    case = Case("late_discard", seed=19, mac_prefix=0x38)
+    rng = case.rng
+
+    def add(length, idle, region, fault=NO_FAULT, edit=None):
+        # edit: tags on the frame, pops and pushes, else a random valid one
+        if edit is None:
+            tag_count = rng.randrange(3)
+            pop = rng.randrange(tag_count + 1)
+            edit = (tag_count, pop, rng.randrange(3 - tag_count + pop))
+        tag_count, pop, push = edit
+        frame = build_frame(rng, case.source(), length, random_tags(rng, tag_count),
+                            *rng.choice(IP_STACKS))
+        outcome = BUS_ERROR if fault != NO_FAULT or length < 60 else FORWARDED
+        case.add(frame, case.returned(frame, pop=pop, push=push), idle=idle, region=region,
+                 fault=fault, outcome=outcome)
+
+    def later(count):
+        for _ in range(count):
+            add(rng.randrange(60, 300), rng.randrange(8, 13), rng.getrandbits(1))
+
+    # Frames ahead that leave the deparser's stream reading ahead of what it sends: first one
+    # with a pop, and last one that starts in region 1 of the word in which the frame before
+    # it ends, so it stores fewer words than it sends. Each is (length, region, edit).
+    def ahead(count):
+        frames = [(64 * rng.randrange(5, 8) + rng.randrange(5, 61), 0),
+                  (64 * rng.randrange(5, 8) + rng.randrange(5, 33), 0),
+                  (64 * rng.randrange(5, 8) + rng.randrange(9, 33), 1)][3 - count:]
+        edits = [(1, 1, 0)] + [None] * (count - 1)
+        return [frame + (edit,) for frame, edit in zip(frames, edits)]
+
+    # The frames ahead of a discarded frame B, then B one idle word after them, C in the
+    # region after B and D, then later frames at least 8 idle words apart. A testbench
+    # returns the vectors of the frames ahead one a cycle, then those of B, C and D, so the
+    # deparser reaches B with C's vector back and C's first word read.
+    def cluster(frames, bad, c_length=None, d_length=None):
+        for index, (length, region, edit) in enumerate(frames):
+            add(length, 40 if index == 0 else 0, region, edit=edit)
+        length, region, fault = bad
+        add(length, 1, region, fault, (0, 0, rng.randrange(3)) if length < 22 else None)
+        add(c_length or rng.randrange(64, 160), 0, case.next_region())
+        add(d_length or rng.randrange(60, 200), 5, 0)
+        later(4)
+
+    # B in region 0, cut by C in region 1 of its word
+    cluster([(369, 0, (1, 1, 0)), (454, 0, (0, 0, 0)), (460, 1, None)], (32, 0, NO_END), 77, 155)
+    cluster(ahead(2), (32, 0, NO_END))
+
+    # a runt B of 14 to 32 bytes that ends in region 0, with C in region 1 of its word
+    for count, length in ((3, 14), (2, 20), (3, 27), (2, 32)):
+        cluster(ahead(count), (length, 0, NO_FAULT))
+
+    # B cut after two regions, from either region, with one to three frames ahead
+    for region in (0, 1):
+        for count in (3, 2, 1):
+            cluster(ahead(count), (64, region, NO_END))
+    later(6)
+    return case
+
+
+CASES.append(late_discard)
+
+
 def generate(only=None):
     files = {}
     for make in CASES:

@@ -385,6 +385,7 @@ LINE_RATE_NAMES = {f"line_rate_{length or 'mix'}": (length, frame_times)
 CASE_NAMES += list(LINE_RATE_NAMES)
 REGION_1_NAMES = {f"region1_{length}": length for length in gen_cases.REGION_1_LENGTHS}
 CASE_NAMES += list(REGION_1_NAMES)
+CASE_NAMES += ["late_discard"]
 
 # cases whose every frame must be admitted with vec_tx_ready high
 PACED_CASES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",

@@ -25,6 +25,7 @@ module pdp_slice_tb;
   localparam int HOLD_WORDS = 128;
   localparam int BURST_DELAY = 40;
   localparam int ADMIT_SLACK = 8;
+  localparam int GROUP_GAP = 8;
 
   // record outcomes
   localparam int FORWARDED = 0;
@@ -99,6 +100,7 @@ module pdp_slice_tb;
   bit    pass_cut [MAX_PASSES];
   bit    pass_burst [MAX_PASSES];
   longint pass_burst_edge [MAX_PASSES];
+  bit    pass_grouped [MAX_PASSES];
   int    pass_stall [MAX_PASSES];
   int    pass_stall_bytes [MAX_PASSES];
   int    pass_record [MAX_PASSES + 1];
@@ -184,6 +186,7 @@ module pdp_slice_tb;
   int          slot_frame [SLOTS];
   int          returns_pending;
   longint      last_return;
+  int          held_frames [$];
 
   // inputs for the next edge, applied a quarter period before it
   step_t        staged_step;
@@ -529,6 +532,17 @@ module pdp_slice_tb;
   function automatic bit in_burst(int f);
     return frame_record[f] >= 0 && pass_burst[frame_pass[f]] &&
            rec_outcome(frame_record[f]) == MAY_DROP;
+  endfunction
+
+  // A grouped pass holds the vectors of each group and returns them one a cycle. A group ends
+  // before a frame discarded for a bus error and before a frame that follows GROUP_GAP idle
+  // words or more.
+  function automatic bit group_end(int f);
+    int r;
+    r = frame_record[f];
+    if (r < 0 || r + 1 >= pass_record[frame_pass[f] + 1])
+      return 1'b1;
+    return rec_outcome(r + 1) == BUS_ERROR || rec_idle(r + 1) >= GROUP_GAP;
   endfunction
 
   function automatic int record_pass(int record);
@@ -1091,6 +1105,28 @@ module pdp_slice_tb;
       slot_busy[s] = 1'b0;
     returns_pending = 0;
     last_return = -1;
+    held_frames.delete();
+  endtask
+
+  // A group that begins with a discarded frame comes back from the pass latency after that
+  // frame's take, so the vectors behind it come early. Any other group waits for the take of
+  // its last vector. The deparser then meets the discarded frame with the frames around it
+  // back to back.
+  task automatic release_group(int latency);
+    longint at;
+    at = edge_count + latency;
+    if (rec_outcome(frame_record[held_frames[0]]) == BUS_ERROR)
+      at = take_at[held_frames[0]] + latency;
+    foreach (held_frames[i]) begin
+      if (at <= edge_count)
+        at = edge_count + 1;
+      if (at <= last_return)
+        at = last_return + 1;
+      schedule(at, 6'(frame_tag[held_frames[i]]), rec_return(frame_record[held_frames[i]]),
+               held_frames[i]);
+      at++;
+    end
+    held_frames.delete();
   endtask
 
   task automatic take_vector(int f);
@@ -1105,6 +1141,12 @@ module pdp_slice_tb;
     if (!core_rst_n || frame_record[f] < 0 || frame_lost[f])
       return;
     fields = rec_return(frame_record[f]);
+    if (pass_grouped[frame_pass[f]]) begin
+      held_frames.push_back(f);
+      if (group_end(f))
+        release_group(latency);
+      return;
+    end
     at = edge_count + latency;
     if (in_burst(f))
       at = (pass_burst_edge[frame_pass[f]] > last_return) ? pass_burst_edge[frame_pass[f]]
@@ -1364,6 +1406,12 @@ module pdp_slice_tb;
     outcome = rec_outcome(frame_record[f]);
     if (outcome == PIPE_DROP || outcome == BAD_EDIT)
       fail($sformatf("%s must not appear on tm_* (outcome %0d)", frame_text(f), outcome));
+
+    // found bad before its vector left, so it cannot have started and leaves no trace
+    if (pass_grouped[frame_pass[f]] && outcome == BUS_ERROR && end_at[f] >= 0 &&
+        end_at[f] < take_at[f])
+      fail($sformatf("%s appears on tm_*, but its bus error came before its vector was taken",
+                     frame_text(f)));
   endtask
 
   task automatic compare_region(logic [255:0] region, int count);
@@ -1791,6 +1839,7 @@ module pdp_slice_tb;
     pass_cut[pass_count] = 1'b0;
     pass_burst[pass_count] = 1'b0;
     pass_burst_edge[pass_count] = 0;
+    pass_grouped[pass_count] = 1'b0;
     pass_stall[pass_count] = 0;
     pass_stall_bytes[pass_count] = 0;
     pass_edge[pass_count] = 0;
@@ -1856,6 +1905,8 @@ module pdp_slice_tb;
         fault_run = 1'b1;
         add_pass("return_burst", 20, READY_ALWAYS);
         pass_burst[1] = 1'b1;
+        add_pass("late_discard", 20, READY_ALWAYS);
+        pass_grouped[2] = 1'b1;
       end
       "reset": begin
         add_pass("basic", 20, READY_ALWAYS);
@@ -1870,6 +1921,7 @@ module pdp_slice_tb;
       pass_case[0] = case_text;
       pass_cut[0] = 1'b0;
       pass_burst[0] = 1'b0;
+      pass_grouped[0] = 1'b0;
     end
     if (!$value$plusargs("cases=%s", cases_dir))
       cases_dir = "tests/cases";
