@@ -75,6 +75,9 @@ module deparser_stream
   logic [7:0] emit_ptr [RING];
   logic [RING-1:0] bump;
 
+  // words read from each entry, exact until the emitter reaches it
+  logic [1:0] reads [RING];
+
   // write, emit, read and end pointers, each with a wrap bit
   logic [2:0] write_index;
   logic [2:0] emit_index;
@@ -106,6 +109,7 @@ module deparser_stream
 
   // words read and not yet taken by an emit, 0 to 2
   logic [1:0] lead;
+  logic [1:0] lead_kept;
 
   // read side
 
@@ -184,6 +188,13 @@ module deparser_stream
   assign tail_count = last_pos[e] - {units[e], 2'b0} + (past_end ? 7'd0 : 7'd64);
   assign depth = lead + {1'b0, read_now} - takes;
 
+  // A bad frame takes only its own words out of the lead. While the reader is still in the
+  // frame, that is the whole lead. Once the reader has moved on, they are the words read from
+  // the frame before its fault was known, and the words read for later frames stay. A word
+  // that the bad frame read and shares with a region-1 start counts as its own, because the
+  // next frame is then marked shared and takes that word as already used.
+  assign lead_kept = (read_index == emit_index) ? 2'd0 : lead - reads[e];
+
   // reader moves: on to the next entry, at once if it is there
 
   logic read_leave;
@@ -234,6 +245,7 @@ module deparser_stream
         limit[i] <= live_new ? write_ptr : job_start;
         emitted[i] <= 1'b0;
         emit_ptr[i] <= job_start;
+        reads[i] <= 2'd0;
       end else begin
         // A lag frame's first output word needs its second word. The entry cannot be
         // emitted in the cycle after its write, so the pointer is moved on then.
@@ -245,6 +257,8 @@ module deparser_stream
           shared[i] <= share_next;
         if (enter_waiting & (r == i))
           shared[i] <= share_waiting;
+        if (read_now & (r == i))
+          reads[i] <= reads[i] + 2'd1;
         if (emit_now & (e == i)) begin
           emitted[i] <= 1'b1;
           emit_ptr[i] <= emit_ptr[i] + 8'd1;
@@ -306,7 +320,8 @@ module deparser_stream
       end
       if (read_now)
         last_read_valid <= 1'b1;
-      lead <= emit_stop ? {1'b0, read_now} : lead + {1'b0, read_now} - (emit_now ? takes : 2'd0);
+      lead <= emit_stop ? lead_kept + {1'b0, read_now}
+                        : lead + {1'b0, read_now} - (emit_now ? takes : 2'd0);
     end
   end
 
