@@ -392,39 +392,53 @@ at edge e, D moves on to
 
 .. math::
 
-   D \leftarrow \max(e,\ D + 1) + P(F) - 1, \qquad
-   P(F) = \left\lceil \frac{L + 8 + 24 s}{64} \right\rceil
+   D \leftarrow \max(e - 4,\ D) + P(F), \qquad
+   P(F) = \max\left(2,\ \left\lceil \frac{L + 8 + 24 s}{64} \right\rceil\right)
 
 L is the length of F in bytes on ``mac_*`` (for a frame that was cut short or oversized, the
-bytes that were stored), and s is the region in which F started (0 or 1). P(F) is the number
-of cycles that the deparser may need for F, that is its words in the hold buffer and its
-words on ``tm_*`` after two pushed tags. After reset, D holds back no vector until the first
-take.
+bytes that were stored). s is 1 when F started in region 1 and 0 when it started in region 0.
+s is also 0 when F started in region 1 of the word in which the admitted frame before it ended
+in region 0, stored to its end and with no bus error, because F then shares that word with it.
+P(F) is the number of cycles that the deparser may need for F, that is its own words in the
+hold buffer and its words on ``tm_*`` after two pushed tags. After reset, D holds back no
+vector until the first take.
 
-A vector that is complete and waits only for the pacing is offered from edge D on, so a top
-that takes a vector one cycle after it is first offered at the earliest takes a waiting
-port's vectors exactly P apart. When ``vec_tx_ready`` is high as soon as a vector
-is offered, one take can follow the one before after P - 1 cycles, but every run of
-consecutive takes spans at least the sum of the P of its frames less one cycle.
+A vector that is complete and waits only for the pacing is offered from edge D on. A take up
+to 4 edges after D still moves D on from D itself, so a top that takes every offered vector
+within 4 edges takes a waiting port's vectors P apart on average. A later take moves D on from
+e - 4. Every run of consecutive takes spans at least the sum of the P of its frames less 4
+cycles.
 
 .. list-table:: Pacing examples
    :header-rows: 1
 
    * - frame
      - P
+   * - 56 bytes or less, either region
+     - 2
    * - 60 bytes, either region
      - 2
    * - 188 bytes, either region
      - 4
+   * - 225 bytes from region 0, or from region 1 in the word where the frame before ended
+     - 4
+   * - 225 bytes from region 1, any other case
+     - 5
    * - 1,500 bytes, either region
      - 24
    * - 9,212 bytes, either region
      - 145
 
-A 188-byte frame lasts 4.24 cycles at line rate, so the pacing keeps up with 188-byte frames
-at line rate. A vector that the pacing holds stays in the vector queue, so a lasting
-backlog drops frames at admission (see Holding and ordering), counted, and never a frame that
-is already stored. With a pipe that meets its requirements, the vectors come back with the
+For frames of 188 bytes and longer, P is no larger than the frame's own words on the bus or its
+time at line rate, whichever is larger, so the takes keep up with such frames at line rate
+whatever their start regions. For example, 225-byte frames that all start in region 1 at line
+rate arrive 4.98 cycles apart, and one in 50 starts in the word where the one before ends. That
+frame has P = 4 and the others P = 5.
+
+A vector that the pacing or a late take holds stays in the vector queue, and a lasting backlog
+drops frames at admission (see Holding and ordering), counted. With a top that takes every
+offered vector within 4 edges, as ``pdp_top`` does, no frame that is already stored is cut
+short for a backlog. With a pipe that meets its requirements, the vectors come back with the
 same spacing and the return queue never overflows. The derivation is in the Bittern-PDP
 implementation plan, section Vector pacing.
 
@@ -508,8 +522,13 @@ at its start when all of these hold, and is otherwise dropped whole (one drop ev
 * fewer than 8 admitted frames have not yet had their vector taken on ``vec_tx`` (a second
   start in the same word counts the first, and a vector taken at the edge that samples the
   start counts as taken),
-* fewer than 64 admitted frames are still held (their tags are in use), and
-* the hold buffer (128 words) has a free word.
+* fewer than 64 admitted frames are still held (their tags are in use),
+* the hold buffer (128 words) has a free word, and
+* the backlog is short. With t the edge that samples the start, B + max(0, D - t) must be
+  less than 15. B is the number of stored words sampled up to edge t - 2, counted from the
+  start word of the oldest admitted frame whose vector was not taken by edge t - 1 (0 when
+  there is none). D is the due edge after the takes up to edge t - 1 (see Vector pacing), with
+  the frame last taken counted by its bytes sampled up to edge t - 3.
 
 A word is stored in the hold buffer when it carries bytes of an admitted frame. When a word
 arrives while the buffer is full, the open frame is cut short (one drop event), its

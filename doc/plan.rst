@@ -139,7 +139,8 @@ vector a cycle, while the top grants each slice a quarter of the lanes when all 
 loaded. Ingress therefore admits a new frame only while fewer than 8 admitted frames wait to
 leave on ``vec_tx``, and drops it whole otherwise. A vector is never lost after its frame is
 stored, and the queue can never overflow. The vector pacing (below) also holds vectors in the
-queue, and a lasting backlog from it likewise ends in drops at admission.
+queue. Its backlog is stopped earlier, by a limit that keeps the hold buffer from filling under
+a stored frame (see Vector pacing).
 
 Hold buffer and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,60 +233,103 @@ while 64-byte frames follow it at line rate, one every 1.68 cycles. With the pip
 cycles, about 11 vectors come back while the long frame's 24 words are being sent, and the
 8-entry return queue overflows.
 
-The vector builder therefore spaces its takes by P(F) = ceil((L + 8 + 24 s) / 64) cycles for
-each frame F, where L is the frame's stored length and s its start region. P covers the
-deparser's cycles S(F) for the frame. From region 0 it covers both R = ceil(L / 64) and
-E = ceil((L + 8) / 64), and from region 1 R = ceil((L + 32) / 64) is the larger of the two.
-A frame of one output word gets P = 2 against the 1.5 cycles that the edit slots allow it,
-and a skipped frame uses one cycle of its P. A discarded frame that has started on ``tm_*``
-ends with a zero-count word, which P also covers. The stream cannot send the frame's last
-stored word before the fault is known unless that word is full, and then P has a cycle to
-spare for a frame from region 0, while a frame from region 1 always sends one word fewer than
-it stored.
+The vector builder therefore spaces its takes by P(F) = max(2, ceil((L + 8 + 24 s) / 64))
+cycles for each frame F, where L is the frame's stored length. s is 1 when the frame's first
+word is its own region 1, and 0 otherwise. P covers the deparser's cycles S(F) for the frame.
+From region 0 it covers both R = ceil(L / 64) and E = ceil((L + 8) / 64), and from region 1
+R = ceil((L + 32) / 64) is the larger of the two. A frame that starts in region 1 of the word
+in which the frame before it ended shares that word, which the stream has already read for the
+frame before. Its R is then one less, and the region-0 value of P still covers R and E. Ingress
+takes s = 0 there only when region 0 of the word holds an error-free end of the admitted frame
+before, so that frame is either read to its end or skipped. A frame of one output word gets
+P = 2 against the 1.5 cycles that the edit slots allow it, and a skipped frame uses one cycle
+of its P. The floor of 2 only concerns runts, and the derivation below needs it.
 
-P is 4 for a 188-byte frame from either region, which is under its 4.24 cycles of line time.
-Every frame of 188 bytes or more gets a P within its line time except a 225-byte frame from
-region 1 (5 cycles against 4.98). If a MAC sent all such frames in region 1 at exactly line
-rate, about one frame in 250 would be dropped at admission.
+For frames of 188 bytes and longer, E fits into the frame's time at line rate, (L + 24) / 50
+cycles, as ceil((L + 8) / 64) does for every frame over 125 bytes. R counts only the words that
+the frame alone takes on the bus, which carries one word a cycle. P is the larger of the two,
+so the takes keep up with such frames at line rate whatever their start regions. For
+example, 225-byte frames that all start in region 1 at line rate arrive 4.98 cycles apart. Of
+every 50, 49 start 5 cycles after the frame before and take 5 words of their own (P = 5), and
+one starts 4 cycles after it, in the word where it ends, and gets P = 4. The takes then follow
+the frames exactly. Were the shared word counted for both frames, the takes would fall one
+cycle behind every 50 frames.
 
 The spacing is kept with a due edge D, before which no vector is offered. Taking the vector of
-frame F at edge e moves D to max(e, D + 1) + P(F) - 1. The top grants a vector one cycle after
-it first sees it offered, so a rule of one take every P cycles after the previous take would
-space a waiting port's takes P + 1 apart, 5 cycles for 188-byte frames against their 4.24 at
-line rate. With the due edge, the vector is offered one cycle before its take can fall due,
-and the top's takes come exactly P apart. A pipe whose ready is high at once can take one
-vector a cycle early, but any run of takes spans at least the sum of its P less one cycle, and
-the derivation below allows for that cycle.
+frame F at edge e moves D to max(e - 4, D) + P(F). The top grants a vector one cycle after it
+first sees it offered, and with all eight ports waiting its round robin reaches each port within
+four cycles. A take up to four edges after D therefore moves D on from D itself, and a waiting
+port's takes come P apart on average, as fast as its frames arrive. A rule that moved D on from
+the take would lose every such cycle for good. Where P equals the frames' time at line rate, as
+for 226-byte frames from region 1 (5 cycles), the vector queue would then fall further behind
+with each wait for a lane, and the hold buffer would fill. A take later than D + 4 loses the
+excess. After an idle spell a top that takes at once may take a few vectors up to 4 cycles
+sooner than their P, but any run of takes spans at least the sum of its P less 4 cycles, and
+the derivation below allows for that.
 
-The ingress reports, for every stored region, the region's number inside its frame and the
-frame's start region. The vector builder keeps P - 1 of each frame in the frame's vector slot,
-follows the value of the frame last taken until that frame has ended, and counts the cycles
-since its take, with a flag for a take that came at the due edge itself. A frame that is still
-arriving when its vector is taken thus ends with its full length, before the next frame can
-have a vector.
+The ingress reports, for every stored region, the region's number inside its frame and whether
+the frame's first word is its own region 1. The vector builder keeps P - 1 of each frame in the
+frame's vector slot, follows the value of the frame last taken until that frame has ended, and
+counts the cycles since its take. At each take it keeps how many edges after D the take came,
+up to 4. From these it registers, for the coming edge, whether a load there keeps to D, how late
+a take there would be and how far D lies ahead, and ``vec_tx_ready`` only selects between the
+values for a take and for no take. A frame that is still arriving when its vector is taken thus
+ends with its full length, before the next frame can have a vector.
+
+The pacing holds a vector only while frames come faster than the deparser can take them, and
+at one bus word a cycle the hold buffer has little room for that. A frame's first word is
+covered while its vector is taken within 19 cycles of its start (the 11-cycle parse and Q of 8
+cycles, see Hold buffer and descriptors), whereas the vector queue holds 8 vectors, some 40
+cycles of 225-byte frames. With the vector-queue limit alone, a backlog fills the buffer and
+cuts the frame then arriving before admission refuses anything. Ingress therefore also refuses
+a frame while the backlog ahead of it is long. It adds the words stored since the start word of
+the oldest frame whose vector has not been taken and the cycles until D, and admits a frame
+only while the sum is below 15. The frames ahead still owe about one cycle of pacing for each
+of their words, so the sum estimates how far after its start the new frame's due edge lies. The
+sum is registered and misses the words of the last two or three cycles before the start, which
+are still in the ingress pipeline, and one cycle for each frame ahead whose P exceeds its words
+(frames from region 0 that end 57 to 64 bytes past a multiple of 64, and runts). With a sum
+of 14 at most and the top's wait of up to 4 cycles for a lane, the vector is taken within about
+the 19 cycles, so the margin is thin on this side. At line rate a vector waits only for its
+parse and its lane, the words counted are those of one or two frames, and the sum stays near
+10, which leaves a similar margin on the other side. A lasting backlog, from frames faster
+than line rate or from a top that leaves vectors waiting, is thus dropped at admission. A
+single wait of many cycles for ``vec_tx_ready`` can still fill the buffer under a frame that was
+admitted before it began.
 
 The return queue then never overflows when the pipe meets its requirements. Let vector i be
 sampled on ``vec_rx`` at edge a(i), and let frame i leave the stream in cycle c(i). The pipe
-keeps the spacing of the takes, so the arrivals obey the same rule as the takes. With
-b(1) = a(1) and b(i+1) = max(a(i+1), b(i) + P(i)), the rule gives a(i) >= b(i) - 1. When the
-stream is idle, a frame's first output step comes at most X = 6 cycles after its vector is
-sampled (3 cycles normally, 4 from region 1, and 6 when the pipe answers within two cycles and
-the frame's descriptor is still being read). Suppose c(i-1) <= b(i) + X. Frame i then starts
-by b(i) + X, and
+keeps the spacing of the takes, so the arrivals obey the same rule as the takes, and
+a(j) >= a(i) + P(i) + ... + P(j - 1) - 4 for i < j. With b(1) = a(1) and
+b(i+1) = max(a(i+1), b(i) + P(i)), this gives b(i) - 4 <= a(i) <= b(i). When the stream is
+idle, a frame's first output step comes at most X = 6 cycles after its vector is sampled (3
+cycles normally, 4 from region 1, and 6 when the pipe answers within two cycles and the frame's
+descriptor is still being read), so frame i starts by max(c(i-1), a(i) + X).
+
+A frame that is sent after its end has arrived takes S(i) <= P(i) cycles, with one exception.
+When a frame paced as sharing its first word follows a skipped frame, the stream reads that word
+for it, so S(i) <= P(i) + 1, but the skipped frame used one cycle of its P of at least 2, so
+S(i-1) <= P(i-1) - 1. We show that c(i) <= b(i+1) + X + 1 for every frame. Suppose it holds for
+the frames before i. Frame i then starts by b(i) + X + 1, and in the usual case
 
 .. math::
 
-   c(i) \le b(i) + X + S(i) \le b(i+1) + X - (P(i) - S(i)) \le a(i+1) + X + 1
+   c(i) \le b(i) + X + 1 + S(i) \le b(i+1) + X + 1 - (P(i) - S(i)) \le b(i+1) + X + 1
 
-A frame that is sent before its end has arrived leaves the stream at most 15 cycles after its
-last word is sampled on ``mac_*`` (ingress, buffer write, status read, the stream's read and
-emit). The next frame's vector is taken at least 8 cycles after that word, because it must be
-parsed first, and comes back at least one cycle later, so c(i) <= a(i+1) + 6 holds for such a
-frame too. By induction every frame has left the stream no more than X + 1 = 7 cycles after
-the next vector arrives. The ring of four and the four edit slots then hold nothing older than
-the frame of that vector, so every vector leaves the return queue within 7 cycles of its
-arrival. At most one vector arrives in a cycle, so at most 7 vectors wait, and at most 4 when
-every frame has P >= 2 (57 bytes or more). The queue has 8 entries.
+In the exception the skipped frame has left by b(i-1) + X + 1 + P(i-1) - 1 <= b(i) + X, so
+frame i starts by b(i) + X, and c(i) <= b(i) + X + P(i) + 1 <= b(i+1) + X + 1 again. A frame
+that is sent before its end has arrived leaves the stream at most 15 cycles after its last word
+is sampled on ``mac_*`` (ingress, buffer write, status read, the stream's read and emit). The
+next frame's vector is taken at least 8 cycles after that word, because it must be parsed
+first, and comes back at least one cycle later, so c(i) <= a(i+1) + 6 <= b(i+1) + X holds for
+such a frame too. Only such frames can end with a zero count, since a fault that is known
+before a frame starts on ``tm_*`` has it dropped quietly.
+
+A vector leaves the return queue once the frame before its own has left the stream, because
+the ring of four and the four edit slots then hold nothing older than the frame of that vector.
+Vector j thus leaves by b(j) + 7, and a vector still waiting at edge t has
+t - 7 < b(j) <= a(j) + 4 <= t + 4. The b(j) lie at least P >= 2 apart, so at most 6 of them
+fit into these 11 cycles. At most 6 vectors wait, and the queue has 8 entries.
 
 The figures X = 6 and 15 cycles come from the RTL's pipeline and were measured in
 simulation, not proven. The slice testbench checks the outcome in every run: with a pipe that

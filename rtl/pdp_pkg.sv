@@ -17,6 +17,10 @@ package pdp_pkg;
   localparam int RETURN_QUEUE_DEPTH = 8;
   localparam int VECTOR_TIMEOUT_CYCLES = 256;
 
+  // vector pacing and admission
+  localparam int PACE_CREDIT = 4;        // cycles of a late take that the due edge keeps
+  localparam int BACKLOG_LIMIT = 15;     // words and cycles of backlog that stop admission
+
   // match table
   localparam int TABLE_ENTRIES = 16;
   localparam int TABLE_ENTRY_BITS = 25;

@@ -3,10 +3,10 @@
 // The MAC word is registered once and judged in the next cycle, region 0 before
 // region 1. We track the frame open on the bus whether or not it was admitted, so bus
 // errors are counted for every frame, and a frame is admitted at its start when a vector
-// slot, a tag and a hold-buffer word are free. Every word carrying bytes of an admitted
-// frame is stored, and each stored region rewrites its frame's end fields in frame_status.
-// A frame that is cut short before the first region of a word has no region in it, so it
-// is marked through the separate cut port.
+// slot, a tag and a hold-buffer word are free and the backlog behind the pacing is short.
+// Every word carrying bytes of an admitted frame is stored, and each stored region rewrites
+// its frame's end fields in frame_status. A frame that is cut short before the first region
+// of a word has no region in it, so it is marked through the separate cut port.
 module ingress
   import pdp_pkg::*;
 (
@@ -25,6 +25,7 @@ module ingress
   input  logic [7:0]         hold_release_ptr,
   input  logic               frame_release,
   input  logic               vec_taken,
+  input  logic [3:0]         pace_lead,
 
   // hold buffer
   output logic               hold_wr_en,
@@ -48,7 +49,7 @@ module ingress
   output logic               status_cut_en,
   output logic [5:0]         status_cut_tag,
 
-  // region number inside the frame and the frame's start region, with each end write
+  // region number inside the frame and whether its first word is its own region 1
   output logic [1:0][8:0]    pace_index,
   output logic [1:0]         pace_start,
 
@@ -80,6 +81,7 @@ module ingress
   logic [3:0]  untaken;
   logic [6:0]  in_use;
   logic [7:0]  write_ptr;
+  logic        backlogged;
 
   // judgement of the word
   logic        buffer_full;
@@ -112,6 +114,7 @@ module ingress
   logic        limit_next;
   logic        limit_after;
   logic        first_next;
+  logic        shared;
 
   // bus word register
   always_ff @(posedge clk) begin
@@ -186,8 +189,12 @@ module ingress
 
       // admission
       room = !buffer_full
+             && !backlogged
              && ({1'b0, untaken} + {3'd0, admits} < 5'd8)
              && ({1'b0, in_use} + {6'd0, admits} < 8'd64);
+      // A region-1 start after an error-free end in region 0 shares that word with the frame
+      // before, which the deparser reads for that frame, so it is paced like a start in region 0.
+      shared = r == 1 && status_end_seen[0] && !status_end_bad[0];
       if (start) begin
         waiting_next = 1'b0;
         open_next = 1'b1;
@@ -195,7 +202,7 @@ module ingress
         storing_next = room;
         error_next = 1'b0;
         index_next = 9'd0;
-        region_next = 1'(r);
+        region_next = 1'(r) & ~shared;
         started = 1'b1;
         if (room) begin
           tag_next = allocate;
@@ -321,6 +328,32 @@ module ingress
   always_ff @(posedge clk) begin
     hold_wr_addr <= write_ptr[6:0];
     open_region <= region_next;
+  end
+
+  // Backlog guard. The words stored since the start word of the oldest frame whose vector is
+  // untaken, plus the cycles until the pacing's due edge, estimate how long the next frame's
+  // vector will wait. The sum is registered, so a start sees the state of the edge before.
+  logic [7:0][7:0] start_words;
+  logic [2:0]      oldest;
+  logic [7:0]      uncovered;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < REGIONS; r++) begin
+      if (status_clear_en[r]) begin
+        start_words[status_clear_tag[r][2:0]] <= write_ptr;
+      end
+    end
+  end
+
+  assign oldest = next_tag[2:0] - untaken[2:0];
+  assign uncovered = (untaken == 4'd0) ? 8'd0 : write_ptr - start_words[oldest];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlogged <= 1'b0;
+    end else begin
+      backlogged <= {1'b0, uncovered} + {5'd0, pace_lead} >= 9'(BACKLOG_LIMIT);
+    end
   end
 
   // The stored copy of the word doubles as the first step of the parser's data line,

@@ -60,6 +60,7 @@ module pdp_slice
   logic [7:0]             hold_release_ptr;
   logic                   frame_release;
   logic                   vec_taken;
+  logic [3:0]             pace_lead;
   logic [1:0]             front_drop_events;
   logic [2:0]             front_error_events;
   logic [1:0]             status_clear_en;
@@ -91,6 +92,7 @@ module pdp_slice
     .hold_release_ptr  (hold_release_ptr),
     .frame_release     (frame_release),
     .vec_taken         (vec_taken),
+    .pace_lead         (pace_lead),
     .hold_wr_en        (hold_wr_en),
     .hold_wr_addr      (hold_wr_addr),
     .hold_wr_data      (hold_wr_data),
@@ -232,6 +234,7 @@ module pdp_slice
     .vec_tx_tag   (vec_tx_tag),
     .vec_tx_data  (vec_tx_data),
     .vec_taken    (vec_taken),
+    .pace_lead    (pace_lead),
     .desc_wr_en   (desc_wr_en),
     .desc_wr_tag  (desc_wr_tag),
     .desc_wr_data (desc_wr_data)

@@ -7,7 +7,7 @@
 // A header that was not parsed keeps its flag low, so its fields read as zero without
 // clearing the slot. The head slot moves to the output register once it is ready, or in
 // the cycle its end fields arrive when the queue is empty, and the descriptor is written
-// when the vector is taken. Takes are spaced by the previous frame's length, so that the
+// when the vector is taken. Takes are spaced by the words of the previous frame, so that the
 // deparser keeps up with the vectors that come back.
 module vector_builder
   import pdp_pkg::*;
@@ -53,6 +53,7 @@ module vector_builder
   output logic [TAG_BITS-1:0]              vec_tx_tag,
   output logic [VEC_BITS-1:0]              vec_tx_data,
   output logic                             vec_taken,
+  output logic [3:0]                       pace_lead,
 
   // descriptor queue
   output logic                             desc_wr_en,
@@ -326,14 +327,17 @@ module vector_builder
     end
   end
 
-  // Pacing. Each take moves the due edge D to max(take, D + 1) + P - 1, P being the cycles
-  // that the deparser may need for the frame taken, and no vector is offered before D. The
-  // top takes a vector one cycle after it is first offered at the earliest, so takes then
-  // come exactly P apart, and a run of takes is never more than one cycle ahead of its P.
-  // Every stored region rewrites P - 1 of its frame in the frame's slot. The value of the
-  // frame last taken also follows that frame's own writes after its take, so a frame still
-  // arriving when it is taken ends up with its full length before the next frame can have a
-  // vector.
+  // Pacing. Each take moves the due edge D to max(take - PACE_CREDIT, D) + P, P being the
+  // cycles that the deparser may need for the frame taken, and no vector is offered before D.
+  // A take that comes up to PACE_CREDIT edges after D thus costs the port no time, which
+  // covers the top's wait for a lane, and any run of takes spans at least the sum of its P
+  // less PACE_CREDIT. Every stored region rewrites P - 1 of its frame in the frame's slot. The
+  // value of the frame last taken also follows that frame's own writes after its take, so a
+  // frame still arriving when it is taken ends up with its full length before the next frame
+  // can have a vector.
+  localparam logic [2:0] CREDIT = 3'(PACE_CREDIT);
+  localparam logic signed [9:0] MOST_LATE = -10'(PACE_CREDIT);
+
   logic [1:0]                 pace_write_q;
   logic [1:0][TAG_BITS-1:0]   pace_tag_q;
   logic [1:0][8:0]            pace_index_q;
@@ -342,11 +346,13 @@ module vector_builder
   logic [SLOTS-1:0][7:0]      wait_store;
   logic [TAG_BITS-1:0]        paced_tag;
   logic [7:0]                 paced_wait;
-  logic                       credit;
+  logic [2:0]                 credit;
   logic [7:0]                 elapsed;
   logic [7:0]                 taken_wait;
   logic [7:0]                 wait_next;
-  logic                       at_due;
+  logic [2:0]                 late;
+  logic signed [9:0]          ahead_next;
+  logic signed [9:0]          ahead_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -364,10 +370,11 @@ module vector_builder
     end
   end
 
-  // P - 1 = floor(index / 2), plus 1 for an odd index when the frame started in region 1
-  // or the region holds more than 24 bytes
+  // P - 1 = floor(index / 2), plus 1 for an odd index when the frame's first word is its own
+  // region 1 or the region holds more than 24 bytes, and at least 1
   for (genvar r = 0; r < 2; r++) begin : g_pace
-    assign pace_wait[r] = pace_index_q[r][8:1] + {7'd0, pace_index_q[r][0] & pace_long_q[r]};
+    assign pace_wait[r] = pace_index_q[r][8:1]
+                        + {7'd0, (pace_index_q[r][0] & pace_long_q[r]) | ~|pace_index_q[r][8:1]};
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_wait
@@ -394,32 +401,37 @@ module vector_builder
     end
   end
 
-  // D after the last take is that take's edge + P - 1 + credit, where credit marks a take at
-  // the old D itself.
-  assign taken_short = {1'b0, taken_wait} + {8'd0, at_due} <= 9'd1;
+  // D after the last take is that take's edge + P - credit, where credit is how many edges
+  // after the old D the take came, at most PACE_CREDIT. ahead is D less the coming edge.
+  assign ahead_taken = 10'(taken_wait) - 10'(late);
+  assign ahead_next = 10'(wait_next) - 10'(credit) - 10'(elapsed);
+  assign taken_short = ahead_taken <= 10'sd0;
 
-  // flags for the coming edge: paced when a load there keeps to D, if no take comes there,
-  // and at_due when the edge is D itself
+  // flags for the coming edge: paced when a load there keeps to D, late for the credit that a
+  // take there would keep, and pace_lead, the cycles to D up to 15, for the admission guard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       paced_tag <= '1;
       paced_wait <= 8'd0;
-      credit <= 1'b0;
+      credit <= 3'd0;
       elapsed <= 8'hFF;
       paced <= 1'b1;
-      at_due <= 1'b0;
+      late <= CREDIT;
+      pace_lead <= 4'd0;
     end else if (vec_taken) begin
       paced_tag <= vec_tx_tag;
       paced_wait <= taken_wait;
-      credit <= at_due;
+      credit <= late;
       elapsed <= 8'd1;
-      paced <= {1'b0, taken_wait} + {8'd0, at_due} <= 9'd2;
-      at_due <= {1'b0, taken_wait} + {8'd0, at_due} == 9'd1;
+      paced <= ahead_taken <= 10'sd1;
+      late <= ahead_taken < 10'sd0 ? 3'(-ahead_taken) : 3'd0;
+      pace_lead <= ahead_taken > 10'sd15 ? 4'd15 : ahead_taken > 10'sd0 ? 4'(ahead_taken) : 4'd0;
     end else begin
       paced_wait <= wait_next;
       elapsed <= elapsed + {7'd0, ~&elapsed};
-      paced <= {1'b0, elapsed} + 9'd2 >= {1'b0, wait_next} + {8'd0, credit};
-      at_due <= {1'b0, elapsed} + 9'd1 == {1'b0, wait_next} + {8'd0, credit};
+      paced <= ahead_next <= 10'sd1;
+      late <= ahead_next < MOST_LATE ? CREDIT : ahead_next < 10'sd0 ? 3'(-ahead_next) : 3'd0;
+      pace_lead <= ahead_next > 10'sd15 ? 4'd15 : ahead_next > 10'sd0 ? 4'(ahead_next) : 4'd0;
     end
   end
 
