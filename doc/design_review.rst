@@ -157,7 +157,7 @@ fifth was already handled and now has a directed test.
      - serious
      - The slice paces its vectors on ``vec_tx`` by the cycles that the deparser may need
        for the frame before (a due edge per slice), so the returns never outrun the deparser
-       and at most 7 vectors wait. A backlog is dropped at admission, never after the frame is
+       and at most 6 vectors wait. A backlog is dropped at admission, never after the frame is
        stored.
      - ``slice:bursts`` (case ``paced_1500``; the old RTL lost vectors and counted errors),
        and the due-edge check in every slice run
@@ -298,3 +298,44 @@ more cases. Each row names the run or test that shows it and the one that answer
      - It was stopped by the close of a working pass, not by the check. Run on its own it takes
        23 minutes at 4 threads (hold -28.7 ps, the MAC feed-throughs of R3-3).
      - ``make checks-flat-shift-fast`` on T14
+
+Faults found after the layout
+-----------------------------
+
+Two faults of the slice's RTL were found after both levels had been laid out. Each has a
+failing test, and the RTL was changed after the freeze for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - Every port at line rate with 225-byte frames, all started in region 1. The pacing
+       counted the word that such a frame shares with the frame before for both frames, and a
+       take that waited for a lane moved every later due edge on, so the vector queue fell one
+       cycle behind every 50 frames and the hold buffer cut stored frames (122 of 20,800; at
+       227 and 231 bytes 94 of 18,000), although the specification allows drops only at
+       admission.
+     - serious
+     - A shared first word is paced as a region-0 start, a take up to 4 edges after the due
+       edge keeps its credit, and ingress refuses a frame while the untaken backlog's stored
+       words and the cycles to the due edge reach 15 (specification, Vector pacing and Holding
+       and ordering; plan, Vector pacing).
+     - ``top:line_rate_region1`` (225 bytes on every port, then 200 to 263 bytes, one size a
+       port); the due-edge and admission checks of both benches
+   * - F-2
+     - A frame B that turns out bad (cut by a start in region 1 of its word, a runt, or cut
+       after two regions) while the deparser is still sending older frames, with the vectors
+       returned close together. The stream dropped from its read-ahead count the words it had
+       already read for the next frame, so C, D and every later frame of the port left
+       corrupted until reset.
+     - serious
+     - The stream counts the words read from each frame in its ring, and a bad frame takes only
+       its own words out of the read-ahead count.
+     - ``slice:vector_faults`` (phase ``late_discard``, twelve sequences after the failing
+       case)

@@ -560,8 +560,9 @@ Three structures of the top cross the strip within one cycle, and wire sets thei
   (112 um) and the final OR.
 * The arbiter's loop. Every slice's ``vec_tx_valid`` goes to the arbiter in the middle, and
   its grants come back to the grant registers above every slice, about 800 um of wire in all.
-  The slice's pacing offers a vector one cycle before it may be taken, so the loop cannot take
-  a register without slowing a 192-byte port below line rate (P + 1 = 5 cycles against 4.24).
+  The slice's pacing keeps its credit for a take at most 4 edges after the due edge, and the
+  round robin's wait for a lane uses all of it, so a register in the loop would slow a port
+  whose P equals its line time below line rate.
 * The distributor's broadcast, from the returned fields held in the middle to the field
   registers above every slice, up to 450 um away.
 
