@@ -1171,12 +1171,12 @@ def late_discard():
     # region after B and D, then later frames at least 8 idle words apart. A testbench
     # returns the vectors of the frames ahead one a cycle, then those of B, C and D, so the
     # deparser reaches B with C's vector back and C's first word read.
-    def cluster(frames, bad, c_length=None, d_length=None):
+    def cluster(frames, bad, c_length=None, d_length=None, c_idle=0):
         for index, (length, region, edit) in enumerate(frames):
             add(length, 40 if index == 0 else 0, region, edit=edit)
         length, region, fault = bad
         add(length, 1, region, fault, (0, 0, rng.randrange(3)) if length < 22 else None)
-        add(c_length or rng.randrange(64, 160), 0, case.next_region())
+        add(c_length or rng.randrange(64, 160), c_idle, 0 if c_idle else case.next_region())
         add(d_length or rng.randrange(60, 200), 5, 0)
         later(4)
 
@@ -1192,6 +1192,17 @@ def late_discard():
     for region in (0, 1):
         for count in (3, 2, 1):
             cluster(ahead(count), (64, region, NO_END))
+
+    # A long B that ends with a count of 0, with C 8 idle words behind it, so B's vector comes
+    # back on its own while the frames ahead are still being sent. At 39 words B's end arrives
+    # just after the stream has read B's first word and before the emitter gets there, a
+    # window of one cycle. The lengths either side keep it covered if the deparser's timing
+    # moves by a cycle.
+    fixed_ahead = [(369, 0, (1, 1, 0)), (454, 0, (0, 0, 0)), (460, 1, (0, 0, 0))]
+    for region in (0, 1):
+        for words in (38, 39, 40):
+            length = 64 * (words - region) - 24
+            cluster(fixed_ahead, (length, region, ZERO_COUNT_END), c_idle=8)
     later(6)
     return case
 
