@@ -26,6 +26,9 @@ module pdp_top_tb;
   localparam int QUEUE_LIMIT = 8;
   localparam int HELD_LIMIT = 64;
   localparam int HOLD_WORDS = 128;
+  localparam int BACKLOG_LIMIT = 15;
+  // A take up to this many edges after the due edge still moves it on from the due edge.
+  localparam int TAKE_CREDIT = 4;
   // The cycle in which a frame's tag and hold-buffer words are freed is not given, so a frame
   // counts as held until this many cycles after its end has left on tm_*.
   localparam int RELEASE_MARGIN = 4;
@@ -322,7 +325,7 @@ module pdp_top_tb;
   longint        out_start_edge [PORTS * MAX_RECORDS];
   bit            refused [PORTS * MAX_RECORDS];
   bit            cut [PORTS * MAX_RECORDS];
-  int            early_grant [PORTS * MAX_RECORDS];
+  longint        due_before [PORTS * MAX_RECORDS];
 
   function automatic int count_hex_lines(string path);
     int fd;
@@ -436,7 +439,7 @@ module pdp_top_tb;
     out_start_edge[index] = NEVER;
     refused[index] = 1'b0;
     cut[index] = 1'b0;
-    early_grant[index] = 0;
+    due_before[index] = -NEVER;
   endfunction
 
   // A port whose case an earlier port has read takes that port's copy, because reading the
@@ -599,6 +602,7 @@ module pdp_top_tb;
   bit      lane_used_last [PORTS];
   longint  last_take_edge [PORTS];
   longint  due_edge [PORTS];
+  longint  range_due [PORTS];
   int      refusals [PORTS];
   int      cuts [PORTS];
   bit      count_cuts = 1'b0;
@@ -647,6 +651,7 @@ module pdp_top_tb;
       lane_used_last[k] = 1'b0;
       last_take_edge[k] = -NEVER;
       due_edge[k] = -NEVER;
+      range_due[k] = -NEVER;
       refusals[k] = 0;
       cuts[k] = 0;
       drive_active[k] = 1'b0;
@@ -690,11 +695,44 @@ module pdp_top_tb;
     return $sformatf("port %0d case %s frame %0d", port, case_name[port], frame);
   endfunction
 
-  // vector pacing: P = ceil((L + 8 + 24 s) / 64), at least 1
-  function automatic int pacing_cycles(int index);
+  // frame extent on the bus, which has no idle words inside a frame
+  function automatic longint end_edge(int index);
+    return start_edge[index] + (start_region[index] + (in_length[index] + 31) / 32 - 1) / 2;
+  endfunction
+
+  function automatic int bytes_by(int index, longint edge_limit);
+    longint regions;
+    if (edge_limit < start_edge[index]) return 0;
+    regions = 2 * (edge_limit - start_edge[index] + 1) - start_region[index];
+    return (32 * regions < in_length[index]) ? int'(32 * regions) : in_length[index];
+  endfunction
+
+  // A region-1 start in the word where the admitted frame before it ended shares that word.
+  // Frames ahead must be settled. A frame ahead that the hold buffer cut is not known here.
+  function automatic bit shares_word(int port, int frame);
+    int index;
+    int previous;
+    index = port * MAX_RECORDS + frame;
+    if (start_region[index] == 0) return 1'b0;
+    for (int i = frame - 1; i >= range_first[port]; i--) begin
+      previous = port * MAX_RECORDS + i;
+      if (refused[previous]) continue;
+      return end_edge(previous) == start_edge[index];
+    end
+    return 1'b0;
+  endfunction
+
+  // vector pacing: P = max(2, ceil((L + 8 + 24 s) / 64)), s = 0 for a shared word
+  function automatic int pacing_cycles(int port, int frame, int length);
+    int index;
     int cycles;
-    cycles = (in_length[index] + 8 + 24 * start_region[index] + 63) / 64;
-    return (cycles < 1) ? 1 : cycles;
+    index = port * MAX_RECORDS + frame;
+    cycles = (length + 8 + ((start_region[index] == 1 && !shares_word(port, frame)) ? 24 : 0) + 63) / 64;
+    return (cycles < 2) ? 2 : cycles;
+  endfunction
+
+  function automatic longint due_after(longint due, longint take, int cycles);
+    return ((take - TAKE_CREDIT > due) ? take - TAKE_CREDIT : due) + cycles;
   endfunction
 
   // Latest edge at which the frame's vector is offered, if the frame was admitted: its parse
@@ -724,6 +762,56 @@ module pdp_top_tb;
     return count;
   endfunction
 
+  // Backlog at the frame's start edge t, B + max(0, D - t). B counts the stored words sampled
+  // up to t - 2 from the start word of the oldest admitted frame not taken by t - 1. D is the
+  // due edge after the takes up to t - 1, the last of them paced by its bytes up to t - 3.
+  // Frames ahead must be settled, and every take up to t - 1 seen.
+  function automatic longint backlog(int port, int frame);
+    int index;
+    int oldest;
+    longint start;
+    longint due;
+    longint words;
+    longint counted_to;
+    longint first;
+    longint last;
+
+    start = start_edge[port * MAX_RECORDS + frame];
+    due = range_due[port];
+    oldest = frame;
+    for (int i = frame - 1; i >= range_first[port]; i--) begin
+      index = port * MAX_RECORDS + i;
+      if (refused[index]) continue;
+      if (take_edge[index] <= start - 1) begin
+        due = due_after(due_before[index], take_edge[index],
+                        pacing_cycles(port, i, bytes_by(index, start - 3)));
+        break;
+      end
+      oldest = i;
+    end
+
+    // a shared word counts once
+    words = 0;
+    counted_to = -NEVER;
+    for (int i = oldest; i < frame; i++) begin
+      index = port * MAX_RECORDS + i;
+      if (refused[index]) continue;
+      first = (start_edge[index] > counted_to + 1) ? start_edge[index] : counted_to + 1;
+      last = (end_edge(index) < start - 2) ? end_edge(index) : start - 2;
+      if (last >= first) begin
+        words += last - first + 1;
+        counted_to = last;
+      end
+    end
+    return words + ((due > start) ? due - start : 0);
+  endfunction
+
+  // The frame must be refused: 8 admitted vectors wait at its start (a take at the start edge
+  // counts as taken), or its backlog has reached the limit.
+  function automatic bit refusal_required(int port, int frame);
+    return vectors_waiting(port, frame, 1'b1) >= QUEUE_LIMIT || backlog(port, frame) >= BACKLOG_LIMIT;
+  endfunction
+
   // Whether the slice may refuse a frame at its start. Frames ahead count as held, and their
   // words as stored, until their end has left on tm_*, so the tag and buffer limits are upper
   // bounds. Dropped frames ahead of the last frame that left are gone, since frames leave in
@@ -733,7 +821,8 @@ module pdp_top_tb;
     int words = 0;
     int index;
     longint start;
-    if (vectors_waiting(port, frame, 1'b0) >= QUEUE_LIMIT) return 1'b1;
+    if (vectors_waiting(port, frame, 1'b0) >= QUEUE_LIMIT || backlog(port, frame) >= BACKLOG_LIMIT)
+      return 1'b1;
     start = start_edge[port * MAX_RECORDS + frame];
     for (int i = frame - 1; i >= range_first[port]; i--) begin
       index = port * MAX_RECORDS + i;
@@ -756,17 +845,30 @@ module pdp_top_tb;
     vector_next[port]++;
   endfunction
 
-  // A frame that the slice may refuse and whose vector would now be past the lane-wait limit
-  // is taken as refused. Frames are settled in order.
+  // A frame that the slice must refuse is settled once every take up to its start edge is
+  // seen. One that it may refuse is taken as refused once its vector would be past the
+  // lane-wait limit. Frames are settled in order.
   function automatic void settle_refusals(int port);
     int index;
     while (vector_next[port] < range_end[port]) begin
       index = port * MAX_RECORDS + vector_next[port];
-      if (start_edge[index] == NEVER || start_edge[index] >= cycle_now) return;
-      if (!refusal_allowed(port, vector_next[port]) ||
-          cycle_now - GRANT_TO_LANE - ready_edge(port, index) < LANE_WAIT_LIMIT) return;
+      if (start_edge[index] == NEVER || start_edge[index] + TAKE_TO_LANE > cycle_now) return;
+      if (!refusal_required(port, vector_next[port]) &&
+          (!refusal_allowed(port, vector_next[port]) ||
+           cycle_now - GRANT_TO_LANE - ready_edge(port, index) < LANE_WAIT_LIMIT)) return;
       refuse(port, vector_next[port]);
     end
+  endfunction
+
+  // A vector for a frame that the bench settled as refused, found by its source address
+  function automatic int refused_frame(int port, logic [511:0] data);
+    int index;
+    for (int j = vector_next[port] - 1; j >= range_first[port]; j--) begin
+      index = port * MAX_RECORDS + j;
+      if (!refused[index]) break;
+      if (expected_vector(index)[135:88] == data[135:88]) return j;
+    end
+    return -1;
   endfunction
 
   // The frame that a vector belongs to, found by its source address among the frames that
@@ -913,10 +1015,10 @@ module pdp_top_tb;
   endfunction
 
   // Round robin must grant every port that is certainly offering. A port is certain when its
-  // next frame cannot have been refused and the frame's ready edge has passed. A vector held
-  // by the pacing is offered at the due edge, since a waiting port's takes come exactly P
-  // apart. The real candidates can only be more, so lane 0 may not be later in the order than
-  // the first certain port and lane 1 not later than the second.
+  // next frame cannot have been refused and the frame's ready edge has passed. A vector that
+  // waits only for the pacing is offered from the due edge on. The real candidates can only be
+  // more, so lane 0 may not be later in the order than the first certain port and lane 1 not
+  // later than the second.
   function automatic void check_grants();
     longint grant_cycle;
     int distance;
@@ -1001,17 +1103,25 @@ module pdp_top_tb;
       end
 
       // frames skipped over were refused at admission, and the frame of the vector was admitted
+      frame = refused_frame(port, pipe_tx_data[lane]);
+      if (frame >= 0) begin
+        fail($sformatf("pipe_tx%0d: %s was admitted, but the slice had to refuse it (%0d vectors waiting, backlog %0d)",
+                       lane, frame_name(port, frame), vectors_waiting(port, frame, 1'b1),
+                       backlog(port, frame)));
+        continue;
+      end
       frame = vector_frame(port, pipe_tx_data[lane]);
       while (vector_next[port] < frame) begin
         if (!refusal_allowed(port, vector_next[port]))
-          fail($sformatf("pipe_tx%0d: %s has no vector, but the slice had to admit it (%0d vectors waiting at its start)",
+          fail($sformatf("pipe_tx%0d: %s has no vector, but the slice had to admit it (%0d vectors waiting, backlog %0d at its start)",
                          lane, frame_name(port, vector_next[port]),
-                         vectors_waiting(port, vector_next[port], 1'b0)));
+                         vectors_waiting(port, vector_next[port], 1'b0), backlog(port, vector_next[port])));
         refuse(port, vector_next[port]);
       end
-      if (vectors_waiting(port, frame, 1'b1) >= QUEUE_LIMIT)
-        fail($sformatf("pipe_tx%0d: %s was admitted while %0d admitted vectors waited for vec_tx", lane,
-                       frame_name(port, frame), vectors_waiting(port, frame, 1'b1)));
+      if (refusal_required(port, frame))
+        fail($sformatf("pipe_tx%0d: %s was admitted, but the slice had to refuse it (%0d vectors waiting, backlog %0d)",
+                       lane, frame_name(port, frame), vectors_waiting(port, frame, 1'b1),
+                       backlog(port, frame)));
       index = port * MAX_RECORDS + frame;
       want = expected_vector(index);
       if (int'(pipe_tx_tag[lane]) != tag_next[port])
@@ -1020,18 +1130,11 @@ module pdp_top_tb;
       if (pipe_tx_data[lane] != want) report_vector(lane, port, frame, pipe_tx_data[lane], want);
 
       // The grant needs the vector offered in its own cycle, which the pacing allows from the
-      // due edge on. A frame that the hold buffer cut before its take is paced by its stored
-      // bytes, which the bench learns only when the frames behind it leave on tm<k>_*. Where
-      // cuts are counted, an early grant therefore moves the due edge back to the grant and is
-      // judged after the phase, when the frame before it must have been cut.
-      if (cycle_now - GRANT_TO_LANE < due_edge[port]) begin
-        if (count_cuts) begin
-          early_grant[port * MAX_RECORDS + frame] = int'(due_edge[port] - (cycle_now - GRANT_TO_LANE));
-          due_edge[port] = cycle_now - GRANT_TO_LANE;
-        end else
-          fail($sformatf("pipe_tx%0d: the vector of %s was granted in cycle %0d, before its due edge %0d",
-                         lane, frame_name(port, frame), cycle_now - GRANT_TO_LANE, due_edge[port]));
-      end
+      // due edge on. A frame that the hold buffer cut before its take would be paced by its
+      // stored bytes, which the bench does not know, so a cut frame ahead fails this too.
+      if (cycle_now - GRANT_TO_LANE < due_edge[port])
+        fail($sformatf("pipe_tx%0d: the vector of %s was granted in cycle %0d, before its due edge %0d",
+                       lane, frame_name(port, frame), cycle_now - GRANT_TO_LANE, due_edge[port]));
 
       // wait for a lane, from the latest of the parse bound, the due edge and the port's
       // previous vector
@@ -1041,11 +1144,11 @@ module pdp_top_tb;
       if (lane_wait > LANE_WAIT_LIMIT)
         fail($sformatf("pipe_tx%0d: %s waited %0d cycles for a lane, limit %0d", lane,
                        frame_name(port, frame), lane_wait, LANE_WAIT_LIMIT));
-      // the take moves the due edge to max(take, D + 1) + P - 1
+      // the take moves the due edge to max(take - 4, D) + P
       take_edge[index] = cycle_now - TAKE_TO_LANE;
-      if (due_edge[port] + 1 < take_edge[index]) due_edge[port] = take_edge[index];
-      else due_edge[port] = due_edge[port] + 1;
-      due_edge[port] += pacing_cycles(index) - 1;
+      due_before[index] = due_edge[port];
+      due_edge[port] = due_after(due_edge[port], take_edge[index],
+                                 pacing_cycles(port, frame, in_length[index]));
       last_take_edge[port] = take_edge[index];
       vector_next[port]++;
       tag_next[port] = (tag_next[port] + 1) % TAGS;
@@ -1250,6 +1353,7 @@ module pdp_top_tb;
       out_next[k] = request_first[k];
       out_open[k] = 1'b0;
       last_take_edge[k] = -NEVER;
+      range_due[k] = due_edge[k];
       for (int j = request_first[k]; j < request_end[k]; j++) begin
         index = k * MAX_RECORDS + j;
         start_edge[index] = NEVER;
@@ -1257,7 +1361,7 @@ module pdp_top_tb;
         sent_edge[index] = NEVER;
         refused[index] = 1'b0;
         cut[index] = 1'b0;
-        early_grant[index] = 0;
+        due_before[index] = -NEVER;
         if (burst_count != 0) start_region[index] = 0;
         empty_table[index] = range_request_empty_table;
         if (empty_table[index] && (outcome[index] != 0 || returned[index][148:144] != 0))
@@ -1919,10 +2023,6 @@ module pdp_top_tb;
     int first_lost;
     int drop_read;
     int error_read;
-    int early;
-    int unexplained;
-    int first_unexplained;
-    int previous;
     longint longest;
     real line_total;
 
@@ -1969,38 +2069,21 @@ module pdp_top_tb;
       for (int k = 0; k < PORTS; k++) begin
         longest = 0;
         first_lost = -1;
-        early = 0;
-        unexplained = 0;
-        first_unexplained = 0;
         for (int j = 0; j < frames; j++) begin
           index = k * MAX_RECORDS + j;
           if (take_edge[index] != NEVER && take_edge[index] - start_edge[index] > longest)
             longest = take_edge[index] - start_edge[index];
           if (first_lost < 0 && sent_edge[index] == NEVER) first_lost = j;
-
-          // a grant before the due edge needs a cut frame just ahead of it
-          if (early_grant[index] == 0) continue;
-          early++;
-          previous = j - 1;
-          while (previous >= 0 && take_edge[k * MAX_RECORDS + previous] == NEVER) previous--;
-          if (previous >= 0 && cut[k * MAX_RECORDS + previous]) continue;
-          if (unexplained == 0) first_unexplained = j;
-          unexplained++;
         end
-        if (unexplained != 0)
-          misses = {misses, $sformatf(" port %0d had %0d vectors granted before their due edge with no cut frame ahead, the first of frame %0d by %0d cycles;",
-                                      k, unexplained, first_unexplained,
-                                      early_grant[k * MAX_RECORDS + first_unexplained])};
         lost = offered[k] - offered_before[k] - (delivered[k] - delivered_before[k]);
         lost_total += lost;
         drop_read = item_resp[2 * k] ? -1 : int'(item_rdata[2 * k]);
         error_read = item_resp[2 * k + 1] ? -1 : int'(item_rdata[2 * k + 1]);
-        $display("  port %0d, %0d bytes: offered %0d, delivered %0d, dropped %0d (%0d cut after admission, %0d refused), DROP%0d %0d, ERROR%0d %0d, longest delay from start to take %0d cycles%s%s",
+        $display("  port %0d, %0d bytes: offered %0d, delivered %0d, dropped %0d (%0d cut after admission, %0d refused), DROP%0d %0d, ERROR%0d %0d, longest delay from start to take %0d cycles%s",
                  k, in_length[k * MAX_RECORDS], offered[k] - offered_before[k],
                  delivered[k] - delivered_before[k], lost, cuts[k] - cut_before[k],
                  refusals[k] - refused_before[k], k, drop_read, k, error_read, longest,
-                 (first_lost < 0) ? "" : $sformatf(", first loss at frame %0d", first_lost),
-                 (early == 0) ? "" : $sformatf(", grants before the due edge %0d", early));
+                 (first_lost < 0) ? "" : $sformatf(", first loss at frame %0d", first_lost));
         if (offered[k] - offered_before[k] != frames || lost != 0)
           misses = {misses, $sformatf(" port %0d lost %0d of %0d frames at %0d bytes;", k, lost,
                                       frames, in_length[k * MAX_RECORDS])};
@@ -2173,7 +2256,7 @@ module pdp_top_tb;
   // Bus packing as the cases give it, with no spreading, on few enough ports that the lanes
   // keep up: 188-byte frames at line rate, starts in either region and pairs of short frames.
   // Port 7 plays its frames with no idle words, faster than the pacing lets its vectors out,
-  // so its slice must refuse frames at admission.
+  // so its backlog reaches the limit and its slice must refuse frames at admission.
   task automatic run_packing();
     for (int k = 0; k < PORTS; k++) case_name[k] = (k == 5) ? "basic" : "back_to_back_188";
     load_cases();
