@@ -222,21 +222,23 @@ of each chain into their chain file (``make gate-sims``).
      - ``core_clk``
      - ``scan_in[i]``, then chain i of ``u_slice0`` to ``u_slice7`` west to east, then
        ``scan_out[i]``
-     - eight times the slice's chain i; a slice chain has 1,925 or 1,926 flops (15,402 in all),
-       the longest 1,926 in the gate-level shift run on run S12 eco3
+     - eight times the slice's chain i; a slice chain has 1,935 or 1,936 flops (15,483 in all),
+       so these chains have 15,480 or 15,488 flops (run S16's placed slice)
    * - 8 to 10
      - ``core_clk``
      - the top's own ``core_clk`` flops in three groups west to east, each in a snake through
        bands 5.4 um tall
-     - 2,588, 2,588 and 2,589 flops (run T20's stitch, with the entry registers)
+     - 2,588, 2,588 and 2,589 flops (the stitch of runs T20 and T24, with the entry registers)
    * - 11
      - ``hclk``
      - the top's ``hclk`` flops in the same snake
-     - 83 flops (run T20's stitch)
+     - 83 flops (runs T20 and T24)
 
-All twelve chains shift end to end in the gate-level run on the placed top (run T4), and the
-slice's eight chains on the signed-off slice (run S12 eco3). No run has checked capture, and no
-gate-level run has used a routed top.
+All twelve chains shift end to end, and no control output is unknown after reset, in the
+gate-level runs (``make gate-sims``) on the placed top of run T24 with the placed slice of run
+S16, which carry the entry registers and the present RTL of both levels. The slice's own runs
+pass on the same placed slice. No run has checked capture, and no gate-level run has used a
+routed top or a routed slice of the present RTL.
 
 Supplies
 --------

@@ -67,3 +67,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T23 ECO round | 309f843 to 7060025 (hold margin 15 ps, `scan_en` buffer after the repair; on T23's base route) | pdp_top | ECO round, 8 threads: extraction, repair (hold 35 min, 1,773 endpoints), 3,168 cells added; detailed route stopped three times on pin access (DRT-1231) and the round wrote no database; 2 h 35 min | +30.8 (routed, own extraction), +13.9 (repaired); flat before the round +8.2 | 0 | -75.4 at SS, -56.7 at FF (routed); +20.4 at SS, -2.6 at FF (repaired); flat before the round -81.6 | not read | route not finished (24,726 and 26,701 violations after the first iteration of the second and third attempts) | not read | [top route](records/top_route.rst) |
 | S15 kit sign-off | 7060025 | pdp_slice | `signoff run signoff/pdp_slice_eco.toml --record` on S15 kit: SIGNOFF OPEN, 28 passed, slack open | -3.5 (sign-off, SS) | -15.2 | +1.8 | not run | 0 (routing, DRC and LVS pass) | 11,929 cells (um2) | [kit update](records/kit_update.rst) |
 | T23 ECO round, second start | 7060025 (kept M1 and M2 wires within 0.3 um of a new cell routed again) | pdp_top | ECO round, 8 threads: same repair, 22,445 nets routed, 0 router violations after seven iterations, final report and GDS written; not signed off; eco2 started and ended by the pass's close | +13.9 (repaired), -11.5 (rerouted, own extraction; +143.1 at FF) | -12.5 | +18.7 at SS, -8.1 at FF (rerouted) | not read | 0 router violations; 9 pins over the slew limit | not read | [top route](records/top_route.rst) |
+| T24 | e99251f (top RTL as in 55d7e76; views of the slice's placed database at 4472653) | pdp_top | placement in 16 min at 6 threads, for the gate-level runs: with run S16's placed slice, 12 chains shift end to end (longest 15,488 flops) and four-state reset passes (28 control outputs) | not read | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
