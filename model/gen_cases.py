@@ -9,10 +9,10 @@ import random
 import sys
 
 from pdp_model import (
-    BUS_ERROR, ETHERNET, FORWARDED, INVALID_EDIT, IPV4, IPV6, LONE_END, MAX_FRAME_BYTES,
-    MAY_DROP, NO_END, NO_FAULT, REGION_BYTES, STANDARD_TABLE, TCP, UDP, VECTOR_LOST,
-    ZERO_COUNT_END, Record, Returned, Vector, expect, ipv4_checksum, number, parse, put_word,
-    table_entry, vector_spacing, word,
+    BACKLOG_LIMIT, BUS_ERROR, ETHERNET, FORWARDED, INVALID_EDIT, IPV4, IPV6, LONE_END,
+    MAX_FRAME_BYTES, MAY_DROP, NO_END, NO_FAULT, REGION_BYTES, STANDARD_TABLE, TCP, UDP,
+    VECTOR_LOST, VECTOR_QUEUE, ZERO_COUNT_END, Record, Returned, Vector, expect, ipv4_checksum,
+    next_due, number, parse, put_word, table_entry, vector_spacing, word,
 )
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -41,8 +41,10 @@ class FrameRecord(Record):
 # admission
 
 STAGES = 3
-# A case that must pass whole keeps two vectors of margin below the 8 that stop admission.
-ADMISSION_MARGIN = 6
+# A case that must pass whole keeps two vectors of margin below the 8 that stop admission,
+# and three below the backlog limit.
+ADMISSION_MARGIN = VECTOR_QUEUE - 2
+BACKLOG_MARGIN = BACKLOG_LIMIT - 3
 
 
 def header_end_byte(vector, length):
@@ -71,15 +73,38 @@ def frame_word(start, byte, gaps=0, gap_words=1):
 
 class VectorQueue:
     """Vectors taken late with vec_tx_ready high: at the latency bound, or P cycles after the
-    one before when that is later. The pacing allows P - 1 after a take that came late."""
+    one before when that is later, which the due edge never makes later. At each start this
+    gives the admitted frames that may wait for vec_tx and an estimate of the backlog sum."""
 
     def __init__(self):
         self.takes = []
-        self.previous = (0, 0)
+        self.spacings = []
+        self.dues = []
+        self.first_words = []
+        self.word_bytes = []
+        self.regions = []
+        self.stored_words = []
+        self.last_end = None
 
     def waiting(self, start):
         """Admitted frames that may still wait for vec_tx at a start in region start."""
         return len(self.takes) - bisect.bisect_left(self.takes, start // 2)
+
+    def backlog(self, start):
+        """Stored words since the oldest untaken start plus the cycles to the due edge."""
+        edge = start // 2
+        oldest = bisect.bisect_left(self.takes, edge)
+        stored = 0
+        if oldest < len(self.takes):
+            first = bisect.bisect_left(self.stored_words, self.first_words[oldest])
+            stored = bisect.bisect_right(self.stored_words, edge - 2) - first
+        due = None
+        last = oldest - 1
+        if last >= 0:
+            sampled = sum(count for word, count in self.word_bytes[last] if word <= edge - 3)
+            spacing = vector_spacing(sampled, *self.regions[last])
+            due = next_due(self.dues[last - 1] if last else None, self.takes[last], spacing)
+        return stored + (0 if due is None else max(0, due - edge))
 
     def take(self, record, start):
         length = min(record.input_length, MAX_FRAME_BYTES)
@@ -87,16 +112,37 @@ class VectorQueue:
                           record.gap_words)
         take = last + 2 + 2 * STAGES
         if self.takes:
-            take = max(take, self.takes[-1] + vector_spacing(*self.previous))
+            take = max(take, self.takes[-1] + self.spacings[-1])
+
+        # bytes by word, and a region-1 start behind a clean end in region 0 of its word
+        regions = -(-record.input_length // REGION_BYTES)
+        word_bytes = []
+        for region in range(regions):
+            count = min(REGION_BYTES, record.input_length - REGION_BYTES * region)
+            word = frame_word(start, REGION_BYTES * region, record.gaps, record.gap_words)
+            word_bytes.append((word, count))
+            if not self.stored_words or self.stored_words[-1] < word:
+                self.stored_words.append(word)
+        shared = start % 2 == 1 and self.last_end == start - 1
+        clean = record.outcome != BUS_ERROR and record.fault == NO_FAULT
+        end = word_bytes[-1][0] * 2 + (start + regions - 1) % 2
+        self.last_end = end if clean and end % 2 == 0 else None
+
+        spacing = vector_spacing(length, start % 2, shared)
         self.takes.append(take)
-        self.previous = (length, start % 2)
+        self.spacings.append(spacing)
+        self.dues.append(next_due(self.dues[-1] if self.dues else None, take, spacing))
+        self.first_words.append(start // 2)
+        self.word_bytes.append(word_bytes)
+        self.regions.append((start % 2, shared))
 
 
 def vector_backlog(records, starts):
+    """Frames that may wait for vec_tx and the backlog sum at each start."""
     queue = VectorQueue()
     backlog = []
     for record, start in zip(records, starts):
-        backlog.append(queue.waiting(start))
+        backlog.append((queue.waiting(start), queue.backlog(start)))
         queue.take(record, start)
     return backlog
 
@@ -198,9 +244,11 @@ def new_byte(rng, old):
 class Case:
     """Frames of one case, placed on the bus as the testbench will drive them."""
 
-    def __init__(self, name, seed, table=STANDARD_TABLE, mac_prefix=0x02, paced=False):
+    def __init__(self, name, seed, table=STANDARD_TABLE, mac_prefix=0x02, paced=False,
+                 backlog_paced=None):
         self.name = name
         self.paced = paced
+        self.backlog_paced = paced if backlog_paced is None else backlog_paced
         self.starts = []
         self.vector_queue = VectorQueue()
         self.table = table
@@ -275,10 +323,12 @@ class Case:
             record.outcome = VECTOR_LOST
             expected.output = None
 
-        # bus position, counted in regions; a paced case waits while the vector queue may be full
+        # bus position, counted in regions; a paced case waits while the vector queue may be
+        # full or the backlog long
         start = self.next_start(idle, region)
         if self.paced:
-            while self.vector_queue.waiting(start) > ADMISSION_MARGIN:
+            while (self.vector_queue.waiting(start) > ADMISSION_MARGIN or
+                   self.backlog_paced and self.vector_queue.backlog(start) > BACKLOG_MARGIN):
                 if self.last_fault == NO_END or together:
                     raise ValueError(f"{self.name}: frame {self.frame_count} may be refused")
                 idle += 1
@@ -855,7 +905,10 @@ def hold_full():
 
 
 def oversize():
-    case = Case("oversize", seed=13, mac_prefix=0x18, paced=True)
+    # Each oversized frame and the good frame behind it take up to a few cycles more of pacing
+    # than of bus time, and the backlog limit refuses a frame, which the testbench holds to
+    # the admission rule.
+    case = Case("oversize", seed=13, mac_prefix=0x18, paced=True, backlog_paced=False)
     rng = case.rng
 
     def good(**placement):
@@ -996,6 +1049,84 @@ def paced_1500():
     return case
 
 
+def due_edges():
+    case = Case("due_edges", seed=21, table=END_TABLE, mac_prefix=0x3A)
+    rng = case.rng
+
+    def add(length, idle, region, fault=NO_FAULT, end=None):
+        if end:
+            frame = ethernet_end_frame(rng, case.source(), *end, rng.randrange(3), length)
+        else:
+            frame = build_frame(rng, case.source(), length, random_tags(rng, rng.randrange(3)),
+                                *rng.choice(IP_STACKS))
+        bad = fault != NO_FAULT or length < 60
+        case.add(frame, case.returned(frame), idle=idle, region=region, fault=fault,
+                 may_drop=not bad, outcome=BUS_ERROR if bad else None)
+
+    # Trains of region-1 starts, each in the word where the frame before ends, so that P
+    # counts them as region-0 starts. Each length ends in region 0 and has P one less than
+    # a region-1 start alone would have, equal to its words on the bus.
+    for length in (100, 225, 290, 360, 100, 225):
+        add(length, 30, 1)
+        for _ in range(11):
+            add(length, 0, 1)
+
+    # the same lengths from region 1 one idle word apart, and from region 0 back to back
+    for length in (100, 225):
+        add(length, 30, 1)
+        for _ in range(7):
+            add(length, 1, 1)
+    for length in (100, 164):
+        add(length, 30, 0)
+        for _ in range(9):
+            add(length, 0, 0)
+
+    # Short frames one a word, so vectors queue up for the pacing, then a region-1 start in
+    # the word where a frame with a bus error ends, which counts as a region-1 start, and a
+    # train behind it.
+    for bad_length, fault in ((32, NO_FAULT), (100, ZERO_COUNT_END), (96, NO_END)):
+        add(60, 30, 0)
+        for _ in range(4):
+            add(60, 0, 0)
+        add(bad_length, 0 if fault == NO_END else 1, 1 if fault == ZERO_COUNT_END else 0, fault)
+        add(100, 0, 1)
+        for _ in range(5):
+            add(100, 0, 1)
+
+    # Parses that end after Ethernet with TCP or UDP as the end protocol, in region-1 trains
+    # behind short frames, so that their vectors wait for the pacing. The TCP or UDP header
+    # behind the Ethernet header crosses into the next word, and a stage that parsed it would
+    # write its fields before the waiting vector leaves.
+    for end in ((0x88B5, "tcp"), (0x88B6, "udp")):
+        add(60, 30, 0)
+        for _ in range(4):
+            add(60, 0, 0)
+        for _ in range(8):
+            add(100, 0, 1, end=end)
+    return case
+
+
+def backlog_1017():
+    case = Case("backlog_1017", seed=22, mac_prefix=0x3C)
+    rng = case.rng
+
+    # 1,017-byte frames back to back from region 0 take 16 words each against P = 17, so the
+    # due edge falls one cycle further behind with every frame until the backlog sum reaches
+    # the limit and a frame is refused
+    for index in range(40):
+        frame = build_frame(rng, case.source(), 1017, random_tags(rng, rng.randrange(2)),
+                            *rng.choice(IP_STACKS))
+        case.add(frame, case.returned(frame), idle=40 if index == 0 else 0, region=0,
+                 may_drop=True)
+
+    # once the queues have drained, a tail at line rate that must pass whole
+    for index in range(20):
+        idle = 300 if index == 0 else (index + 1) * 124 // 100 - index * 124 // 100
+        frame = build_frame(rng, case.source(), 188, (), *rng.choice(IP_STACKS))
+        case.add(frame, case.returned(frame), idle=idle, region=0, outcome=FORWARDED)
+    return case
+
+
 # The standard entries, then next protocols that the following stage does not parse: TCP,
 # UDP, MPLS (code 8) and Ethernet straight after Ethernet, and IP in IP.
 END_TABLE = STANDARD_TABLE[:7] + [
@@ -1008,14 +1139,29 @@ END_TABLE = STANDARD_TABLE[:7] + [
 ] + [0] * 3
 
 
+def ethernet_end_frame(rng, source, ethertype, shape, tag_count, length=None):
+    """A frame whose parse ends after Ethernet, with a TCP or UDP header behind the Ethernet
+    header where shape names one. length is drawn from 60 to 300 when not given."""
+    stack = [(tpid, rng.getrandbits(16)) for tpid in random_tags(rng, tag_count)]
+    frame = bytearray(ethernet_header(random_mac(rng), source, stack, ethertype))
+    offset = len(frame)
+    if length is None:
+        length = rng.randrange(60, 301)
+    if shape == "tcp":
+        frame += tcp_header(rng, rng.randrange(5, 16))
+    elif shape == "udp":
+        frame += udp_header(rng, length - offset)
+    frame += random_bytes(rng, max(0, length - len(frame)))
+    return bytes(frame[:length])
+
+
 def end_protocols():
     case = Case("end_protocols", seed=18, table=END_TABLE, mac_prefix=0x22, paced=True)
     rng = case.rng
 
     # After Ethernet, with bytes behind the header that would pass for the header the code
     # names, so that a stage that took them would write its fields. A region-1 frame follows
-    # at once a frame whose parse ends in its third word, so the pacing after that frame's
-    # vector holds the frame's own vector for a few cycles after its parse has ended.
+    # at once a frame whose parse ends in its third word.
     ends = [(0x88B5, "tcp"), (0x88B6, "udp"), (0x8847, None), (0x6558, None)]
     for _ in range(2):
         for ethertype, shape in ends:
@@ -1028,17 +1174,7 @@ def end_protocols():
                         lead = with_fragment(lead, 22, 0x4000)
                         case.add(lead, case.returned(lead), idle=4, region=1, outcome=FORWARDED)
                         idle = 0
-                    stack = [(tpid, rng.getrandbits(16)) for tpid in random_tags(rng, tag_count)]
-                    frame = bytearray(ethernet_header(random_mac(rng), case.source(), stack,
-                                                      ethertype))
-                    offset = len(frame)
-                    length = rng.randrange(60, 301)
-                    if shape == "tcp":
-                        frame += tcp_header(rng, rng.randrange(5, 16))
-                    elif shape == "udp":
-                        frame += udp_header(rng, length - offset)
-                    frame += random_bytes(rng, max(0, length - len(frame)))
-                    frame = bytes(frame[:length])
+                    frame = ethernet_end_frame(rng, case.source(), ethertype, shape, tag_count)
                     case.add(frame, case.returned(frame), idle=idle, region=region,
                              outcome=FORWARDED)
 
@@ -1102,7 +1238,7 @@ def line_rate(phase):
 CASES = [basic, ipv4_options, vlan_edits, checksum, bus_errors, back_to_back_188, short_64,
          drop_bit, jumbo] + [functools.partial(workload, port) for port in range(8)] + \
         [fast_return, held_64, hold_full, oversize, return_burst, idle_headers, lost_188,
-         paced_1500, end_protocols] + \
+         paced_1500, end_protocols, due_edges, backlog_1017] + \
         [functools.partial(line_rate, phase) for phase in range(len(LINE_RATE_PHASES))]
 
 

@@ -362,12 +362,28 @@ def ingress_errors(driven, fault):
     return discarded, errors
 
 
-# vector pacing
+# vector pacing and admission
 
-def vector_spacing(length, region=0):
+PACE_CREDIT = 4
+BACKLOG_LIMIT = 15
+VECTOR_QUEUE = 8
+
+
+def vector_spacing(length, region=0, shared=False):
     """P of the vector pacing: the cycles that the deparser may need for a frame of length
-    bytes that started in the given region."""
-    return max(1, -(-(length + 8 + 24 * region) // 64))
+    stored bytes that started in the given region. shared marks a region-1 start in the word
+    where the admitted frame before it ended in region 0, stored whole and without a bus
+    error, which counts as a region-0 start."""
+    s = 0 if shared else region
+    return max(2, -(-(length + 8 + 24 * s) // 64))
+
+
+def next_due(due, take, spacing):
+    """Due edge after a take at edge take of a vector with the given P. due is None before
+    the first take after reset, when nothing holds a vector back."""
+    if due is None:
+        return take - PACE_CREDIT + spacing
+    return max(take - PACE_CREDIT, due) + spacing
 
 
 # whole frame

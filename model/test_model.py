@@ -10,7 +10,7 @@ from pdp_model import (
     BUS_ERROR, DROPPED, ETHERNET, FORWARDED, INVALID_EDIT, IPV4, LONE_END, MAY_DROP,
     NO_END, NO_FAULT, STANDARD_TABLE, TCP, UDP, VECTOR_LOST, ZERO_COUNT_END, Returned, Vector,
     checksum_update, expect, ingress_errors, ipv4_checksum, known_bytes, parse, put_word,
-    rebuild, table_entry, vector_spacing, word,
+    next_due, rebuild, table_entry, vector_spacing, word,
 )
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -300,16 +300,36 @@ class EditTest(unittest.TestCase):
 
 class PacingTest(unittest.TestCase):
     def test_spacing(self):
-        rows = [(1, 0, 1), (56, 0, 1), (57, 0, 2), (60, 0, 2), (60, 1, 2), (120, 0, 2),
-                (120, 1, 3), (121, 0, 3), (188, 0, 4), (188, 1, 4), (1500, 0, 24),
-                (1500, 1, 24), (9212, 0, 145), (9212, 1, 145)]
+        rows = [(1, 0, 2), (56, 0, 2), (56, 1, 2), (57, 0, 2), (60, 0, 2), (60, 1, 2),
+                (120, 0, 2), (120, 1, 3), (121, 0, 3), (188, 0, 4), (188, 1, 4), (225, 0, 4),
+                (225, 1, 5), (1500, 0, 24), (1500, 1, 24), (9212, 0, 145), (9212, 1, 145)]
         for length, region, cycles in rows:
             self.assertEqual(vector_spacing(length, region), cycles, (length, region))
 
-    def test_line_rate_188(self):
-        # 188-byte frames at line rate take 4.24 cycles each
-        for region in (0, 1):
-            self.assertLessEqual(vector_spacing(188, region), (188 + 24) / 50)
+    def test_shared_word(self):
+        # a region-1 start in the word of a clean end counts as a region-0 start
+        for length, cycles in ((225, 4), (100, 2), (290, 5), (360, 6), (60, 2), (1017, 17)):
+            self.assertEqual(vector_spacing(length, 1, shared=True), cycles, length)
+            self.assertEqual(vector_spacing(length, 1, shared=True), vector_spacing(length, 0))
+
+    def test_keeps_up_with_line_rate(self):
+        # from 188 bytes on, P is at most the frame's own words on the bus or its time at line
+        # rate, whichever is larger
+        for length in range(188, 9213):
+            line_rate = (length + 24) / 50
+            for region in (0, 1):
+                words = -(-(length + 32 * region) // 64)
+                self.assertLessEqual(vector_spacing(length, region), max(words, line_rate),
+                                     (length, region))
+            words = -(-(length + 32) // 64) - 1
+            self.assertLessEqual(vector_spacing(length, 1, shared=True), max(words, line_rate),
+                                 length)
+
+    def test_due_edge(self):
+        # the first take after reset and a take up to 4 edges late keep the credit
+        self.assertEqual(next_due(None, 100, 5), 101)
+        for take, due in ((96, 105), (100, 105), (104, 105), (105, 106), (110, 111)):
+            self.assertEqual(next_due(100, take, 5), due, take)
 
 
 class BusErrorTest(unittest.TestCase):
@@ -358,6 +378,11 @@ def read_case(name):
             records)
 
 
+def region_end(start, record):
+    gap_words = record.gap_words * bin(record.gaps).count("1")
+    return start - 1 - (-record.input_length // 32) + 2 * gap_words
+
+
 def region_starts(records):
     last, starts = -1, []
     for record in records:
@@ -367,8 +392,7 @@ def region_starts(records):
         else:
             start = 2 * (end_word + 1 + record.idle_words) + record.start_region
         starts.append(start)
-        last = start - 1 - (-record.input_length // 32)
-        last += 2 * record.gap_words * bin(record.gaps).count("1")
+        last = region_end(start, record)
     return starts
 
 
@@ -385,7 +409,7 @@ LINE_RATE_NAMES = {f"line_rate_{length or 'mix'}": (length, frame_times)
 CASE_NAMES += list(LINE_RATE_NAMES)
 REGION_1_NAMES = {f"region1_{length}": length for length in gen_cases.REGION_1_LENGTHS}
 CASE_NAMES += list(REGION_1_NAMES)
-CASE_NAMES += ["late_discard"]
+CASE_NAMES += ["late_discard", "due_edges", "backlog_1017"]
 
 # cases whose every frame must be admitted with vec_tx_ready high
 PACED_CASES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",
@@ -458,7 +482,31 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(len(together), 8)
             if name in PACED_CASES:
                 backlog = gen_cases.vector_backlog(records, starts)
-                self.assertLessEqual(max(backlog), gen_cases.ADMISSION_MARGIN, name)
+                self.assertLessEqual(max(waiting for waiting, _ in backlog),
+                                     gen_cases.ADMISSION_MARGIN, name)
+                if name != "oversize":
+                    self.assertLessEqual(max(total for _, total in backlog),
+                                         gen_cases.BACKLOG_MARGIN, name)
+            if name == "backlog_1017":
+                # back to back from region 0, 16 words against P = 17
+                train = [(record, start) for record, start in zip(records, starts)
+                         if record.input_length == 1017]
+                self.assertEqual(len(train), 40)
+                for (record, start), (_, following) in zip(train, train[1:]):
+                    self.assertEqual((following - start, start % 2), (32, 0), name)
+                self.assertEqual(vector_spacing(1017, 0), 17)
+            if name == "due_edges":
+                # region-1 starts in the word of the end before, with P equal to their words
+                shared = [record for index, record in enumerate(records[1:], 1)
+                          if records[index - 1].fault == NO_FAULT and
+                          records[index - 1].outcome == MAY_DROP and
+                          starts[index] == region_end(starts[index - 1], records[index - 1]) + 1
+                          and starts[index] % 2 == 1]
+                self.assertGreaterEqual(len(shared), 60, name)
+                for record in shared:
+                    words = -(-(record.input_length + 32) // 64) - 1
+                    self.assertEqual(vector_spacing(record.input_length, 1, shared=True), words)
+                    self.assertEqual(vector_spacing(record.input_length, 1), words + 1)
             if name in ("lost_188", "back_to_back_188"):
                 # never more than 4 regions ahead of line rate, at 25 bytes a region
                 line_bytes = 0

@@ -14,7 +14,7 @@ module pdp_slice_tb;
   localparam int QUIET_CYCLES = 300;
   localparam int RUNAWAY_CYCLES = 50000;
   localparam int PACE_BURST = 256;
-  localparam int STALL_CYCLES = 30;
+  localparam int STALL_CYCLES = 60;
   localparam int MAX_FRAME_BYTES = 9212;
   localparam int MAX_PASSES = 3;
   localparam int PASS_GAP = 300;
@@ -26,6 +26,10 @@ module pdp_slice_tb;
   localparam int BURST_DELAY = 40;
   localparam int ADMIT_SLACK = 8;
   localparam int GROUP_GAP = 8;
+  localparam int PACE_CREDIT = 4;
+  localparam int BACKLOG_LIMIT = 15;
+  localparam int MIN_SPACING = 2;
+  localparam int EVENT_SLACK = 8;
 
   // record outcomes
   localparam int FORWARDED = 0;
@@ -45,6 +49,19 @@ module pdp_slice_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_QUARTER = 1;
   localparam int READY_BURST = 2;
+  localparam int READY_LATE = 3;
+
+  // admission: what the rule calls for, and what the ports showed
+  localparam int ADMIT = 0;
+  localparam int REFUSE = 1;
+  localparam int EITHER = 2;
+  localparam int UNKNOWN = 0;
+  localparam int ADMITTED = 1;
+  localparam int REFUSED = 2;
+
+  // Takes of READY_LATE come this many edges after the vector is first offered, in turn.
+  localparam int LATE_STEPS = 16;
+  localparam int LATE_EDGES [LATE_STEPS] = '{0, 1, 0, 0, 2, 0, 3, 0, 0, 4, 0, 5, 0, 0, 7, 0};
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -96,6 +113,8 @@ module pdp_slice_tb;
   bit    pass_pace [MAX_PASSES];
   bit    pass_bubbles [MAX_PASSES];
   bit    pass_admission [MAX_PASSES];
+  bit    pass_boundary [MAX_PASSES];
+  int    pass_waited [MAX_PASSES];
   bit    pass_refuse [MAX_PASSES];
   bit    pass_cut [MAX_PASSES];
   bit    pass_burst [MAX_PASSES];
@@ -130,6 +149,11 @@ module pdp_slice_tb;
   int     frame_fault [MAX_FRAMES];
   int     frame_gaps [MAX_FRAMES];
   int     frame_gap_words [MAX_FRAMES];
+  int     frame_start_word [MAX_FRAMES];
+  int     frame_end_word [MAX_FRAMES];
+  int     frame_end_region [MAX_FRAMES];
+  int     frame_limit_word [MAX_FRAMES];
+  int     admit_status [MAX_FRAMES];
   bit     frame_lost [MAX_FRAMES];
   bit     lost_alone [MAX_FRAMES];
   bit     frame_cut [MAX_FRAMES];
@@ -140,6 +164,7 @@ module pdp_slice_tb;
   longint offer_at [MAX_FRAMES];
   longint take_at [MAX_FRAMES];
   longint return_at [MAX_FRAMES];
+  longint out_start_at [MAX_FRAMES];
   longint out_end_at [MAX_FRAMES];
   int     frame_tag [MAX_FRAMES];
   int     received [MAX_FRAMES];
@@ -207,6 +232,7 @@ module pdp_slice_tb;
   int     out_next;
   int     next_tag;
   bit     offer_open;
+  longint offer_first;
   int     offer_frame;
   logic [5:0]   offer_tag;
   logic [511:0] offer_data;
@@ -214,6 +240,30 @@ module pdp_slice_tb;
   bit     due_set;
   longint due_early;
   longint due_late;
+  longint epoch_start;
+  longint ended_epoch_start;
+  longint ended_epoch_reset;
+  int     admit_either;
+  int     admit_refused;
+  int     boundary_admitted;
+  int     boundary_refused;
+
+  // for each frame, the first take of a later frame, whether a later frame had a vector, and
+  // the first end on tm_* of it or a later frame
+  longint later_take [MAX_FRAMES];
+  bit     later_offer [MAX_FRAMES];
+  longint next_left [MAX_FRAMES];
+
+  // the frame on tm_* after each edge and its bytes sent so far
+  int     sent_frame_at [$];
+  int     sent_bytes_at [$];
+
+  // every take since reset, with the due edge before it, for the admission rule
+  longint take_edges [$];
+  int     take_frames [$];
+  bit     take_due_set [$];
+  longint take_due_early [$];
+  longint take_due_late [$];
   int     take_count;
   int     take_number [MAX_FRAMES];
   bit     out_open;
@@ -630,7 +680,10 @@ module pdp_slice_tb;
       if (done == 0) begin
         step.sop[region] = 1'b1;
         step.first[region] = 1'b1;
+        frame_start_word[f] = word;
       end
+      if (done <= MAX_FRAME_BYTES && done + chunk > MAX_FRAME_BYTES)
+        frame_limit_word[f] = word;
       done += chunk;
       if (done == frame_length[f]) begin
         step.last[region] = 1'b1;
@@ -642,6 +695,8 @@ module pdp_slice_tb;
       script[word] = step;
       last_word = word;
       last_region = region;
+      frame_end_word[f] = word;
+      frame_end_region[f] = region;
 
       // idle words inside the frame, as its record gives them or as bubbles
       if (region == 1 && done < frame_length[f]) begin
@@ -833,11 +888,7 @@ module pdp_slice_tb;
   endfunction
 
   function automatic int start_word(int f);
-    for (int w = traffic_base; w < script.size(); w++)
-      if ((script[w].first[0] && script[w].owner0 == 16'(f + 1)) ||
-          (script[w].first[1] && script[w].owner1 == 16'(f + 1)))
-        return w;
-    return -1;
+    return frame_start_word[f];
   endfunction
 
   // A bare frame is parsed with the empty table left by a reset: Ethernet only, then a miss.
@@ -891,8 +942,15 @@ module pdp_slice_tb;
     return outcome == MAY_DROP || (outcome == FORWARDED && pass_refuse[frame_pass[f]]);
   endfunction
 
+  // In a case held to the admission rule any frame may be refused, and the rule judges it. So
+  // may any frame of the reset run that a later reset leaves behind.
+  function automatic bit refusable(int f);
+    return may_refuse(f) || (frame_record[f] >= 0 && pass_admission[frame_pass[f]]) ||
+           (reset_run && f < phase_first[2]);
+  endfunction
+
   function automatic bit needs_vector(int f);
-    return f >= first_checked && frame_record[f] >= 0 && (!may_refuse(f) || frame_cut[f]);
+    return f >= first_checked && frame_record[f] >= 0 && (!refusable(f) || frame_cut[f]);
   endfunction
 
   // Every admitted frame must leave unless the pipe lost its vector, the return queue of a
@@ -904,7 +962,7 @@ module pdp_slice_tb;
     outcome = rec_outcome(frame_record[f]);
     if (outcome != FORWARDED && outcome != MAY_DROP)
       return 1'b0;
-    return !may_refuse(f) || offer_at[f] >= 0;
+    return !refusable(f) || offer_at[f] >= 0;
   endfunction
 
   // Expected output byte j of frame f; known is 0 where the case does not fix it.
@@ -1036,42 +1094,95 @@ module pdp_slice_tb;
   endfunction
 
   // P of frame f, the cycles that the deparser may need for it, from the bytes of f that the
-  // slice stored and its start region. Where the bench cannot tell the stored bytes exactly,
-  // upper selects their upper bound instead of the lower one.
-  function automatic int vector_spacing(int f, bit upper = 1'b0);
+  // slice stored and its start region. Where the bench cannot tell the stored bytes or the
+  // shared start exactly, upper selects the larger P. Only the words sampled up to edge last_edge
+  // count when last_edge is not negative.
+  function automatic int vector_spacing(int f, bit upper = 1'b0, longint last_edge = -1);
+    int s;
     int cycles;
     if (f < 0)
-      return upper ? (MAX_FRAME_BYTES + 64 + 8 + 24 + 63) / 64 : 1;
-    cycles = (stored_bytes(f, upper) + 8 + 24 * frame_region[f] + 63) / 64;
-    return (cycles < 1) ? 1 : cycles;
+      return upper ? (MAX_FRAME_BYTES + 64 + 8 + 24 + 63) / 64 : MIN_SPACING;
+    s = (frame_region[f] == 1 && !(upper ? shares_word(f, 1'b0) : shares_word(f, 1'b1))) ? 1 : 0;
+    cycles = (stored_bytes(f, upper, last_edge) + 8 + 24 * s + 63) / 64;
+    return (cycles < MIN_SPACING) ? MIN_SPACING : cycles;
   endfunction
 
-  // The pacing's due edge D after a take of frame f at the current edge. The bench follows D
-  // for the fewest and for the most bytes the slice may have stored.
+  // A region-1 start in the word where the admitted frame before it ended in region 0, stored
+  // whole and without a bus error, counts as a region-0 start. Whether a frame cut by the
+  // full hold buffer was stored whole is unknown, so possible selects the bound.
+  function automatic bit shares_word(int f, bit possible);
+    int previous;
+    previous = f - 1;
+    if (frame_region[f] != 1 || previous < first_checked || frame_end_region[previous] != 0 ||
+        frame_end_word[previous] != frame_start_word[f] || offer_at[previous] < 0)
+      return 1'b0;
+    if (frame_fault[previous] != NO_FAULT ||
+        (frame_record[previous] >= 0 && rec_outcome(frame_record[previous]) == BUS_ERROR))
+      return 1'b0;
+    return possible || !frame_cut[previous];
+  endfunction
+
+  // The due edge D after a take of frame f at the current edge. The bench follows D for the
+  // fewest and for the most bytes the slice may have stored, and keeps every take for the
+  // admission rule. Before the first take after reset D holds nothing back, so the first take
+  // moves it on from e - 4 like any late take.
   task automatic advance_due(int f);
-    longint from;
-    from = (due_set && due_early + 1 > edge_count) ? due_early + 1 : edge_count;
-    due_early = from + vector_spacing(f) - 1;
-    from = (due_set && due_late + 1 > edge_count) ? due_late + 1 : edge_count;
-    due_late = from + vector_spacing(f, 1'b1) - 1;
+    take_edges.push_back(edge_count);
+    take_frames.push_back(f);
+    take_due_set.push_back(due_set);
+    take_due_early.push_back(due_early);
+    take_due_late.push_back(due_late);
+    if (trace && due_set)
+      $display("edge %0d: take %0d edges after the due edge %0d", edge_count,
+               edge_count - due_late, due_late);
+    due_early = due_after(due_set, due_early, edge_count, vector_spacing(f));
+    due_late = due_after(due_set, due_late, edge_count, vector_spacing(f, 1'b1));
     due_set = 1'b1;
+    if (trace)
+      $display("edge %0d: due edge %0d to %0d", edge_count, due_early, due_late);
   endtask
 
-  // The bytes of a frame ended with a count of 0 are those before its last region, but the
-  // slice may keep that region too. A frame cut by the full hold buffer or oversized keeps
-  // what arrived up to the cut.
-  function automatic int stored_bytes(int f, bit upper);
+  function automatic longint due_after(bit set, longint due, longint take, int spacing);
+    longint from;
+    from = take - PACE_CREDIT;
+    if (set && due > from)
+      from = due;
+    return from + spacing;
+  endfunction
+
+  // Bytes of frame f that the slice keeps, from the words sampled up to edge last_edge (all when
+  // last_edge is negative). A region that ends a frame with a count of 0 holds none of its bytes,
+  // but the slice may keep it. An oversized frame keeps its first 9,212 bytes, and perhaps
+  // the rest of the word that holds its 9,213th. A frame cut by the full hold buffer keeps
+  // what arrived up to the cut, which the bench does not know.
+  function automatic int stored_bytes(int f, bit upper, longint last_edge = -1);
     int length;
-    length = frame_length[f];
-    if (frame_cut[f] && !upper)
-      return 0;
-    if (frame_fault[f] == ZERO_COUNT && !upper)
-      length = 32 * ((length + 31) / 32 - 1);
-    if (frame_fault[f] == ZERO_COUNT && upper)
-      length = 32 * ((length + 31) / 32);
-    if (length > MAX_FRAME_BYTES)
-      length = upper ? MAX_FRAME_BYTES + 64 : MAX_FRAME_BYTES;
+    int chunk;
+    int last;
+    length = 0;
+    last = frame_end_word[f];
+    if (last_edge >= 0 && last_edge < last)
+      last = int'(last_edge);
+    for (int w = frame_start_word[f]; w <= last && w >= 0; w++)
+      for (int r = 0; r < 2; r++) begin
+        if (!script[w].valid || (r == 0 ? script[w].owner0 : script[w].owner1) != 16'(f + 1))
+          continue;
+        chunk = int'(r == 0 ? script[w].count0 : script[w].count1);
+        length += kept_bytes(f, length, chunk, script[w].last[r], w, upper);
+      end
     return length;
+  endfunction
+
+  function automatic int kept_bytes(int f, int done, int chunk, bit last, int word, bit upper);
+    if (frame_cut[f] || (frame_fault[f] == ZERO_COUNT && last))
+      return upper ? chunk : 0;
+    if (frame_limit_word[f] < 0)
+      return chunk;
+    if (upper)
+      return (word <= frame_limit_word[f]) ? chunk : 0;
+    if (done >= MAX_FRAME_BYTES)
+      return 0;
+    return (done + chunk > MAX_FRAME_BYTES) ? MAX_FRAME_BYTES - done : chunk;
   endfunction
 
   // pipe model
@@ -1181,6 +1292,13 @@ module pdp_slice_tb;
 
   task automatic enter_reset();
     resets++;
+    if (resets > 1)
+      check_ended_epoch();
+    take_edges.delete();
+    take_frames.delete();
+    take_due_set.delete();
+    take_due_early.delete();
+    take_due_late.delete();
     first_checked = (resets <= 3) ? phase_first[resets - 1] : frame_count;
     if (resets > 1) begin
       early_drops += drops;
@@ -1226,7 +1344,7 @@ module pdp_slice_tb;
       if (rec_outcome(r) == BAD_EDIT || r == wrong_tag_frame || r == duplicate_frame ||
           in_burst(f))
         pass_error_limit[p]++;
-      if (rec_outcome(r) == PIPE_DROP || may_refuse(f) || frame_lost[f])
+      if (rec_outcome(r) == PIPE_DROP || refusable(f) || frame_lost[f])
         pass_drop_limit[p]++;
     end
   endtask
@@ -1286,6 +1404,7 @@ module pdp_slice_tb;
     int word_count;
     int latency_now;
     int bound;
+    longint released;
     logic [511:0] want;
     f = find_vector_owner(vec_tx_data[135:88]);
     offer_frame = f;
@@ -1309,25 +1428,35 @@ module pdp_slice_tb;
     if (vec_tx_data != want)
       fail($sformatf("%s: vector differs:%s", frame_text(f), vector_diff(vec_tx_data, want)));
 
-    // parse latency when neither an older vector nor the pacing held this one back
-    if (frame_fault[f] == NO_FAULT && (last_take < 0 || edge_count > last_take + 1) &&
-        (!due_set || edge_count > due_late)) begin
+    // Parse latency once neither the take before nor the pacing holds the vector back. A
+    // vector that was complete while it waited for the pacing must thus be offered at its due
+    // edge, and one offered later fails here.
+    if (frame_fault[f] == NO_FAULT) begin
       word_count = int'(needed_edge(f) - start_at[f]);
       bound = 2 + 2 * STAGES + word_count;
       latency_now = int'(edge_count - start_at[f]);
-      measured++;
-      if (trace)
-        $display("edge %0d: %s parse latency %0d, bound %0d", edge_count, frame_text(f),
-                 latency_now, bound);
-      if (!mac_paced(f, needed_edge(f))) begin
-        if (latency_now > worst_idle_latency)
-          worst_idle_latency = latency_now;
-      end else if (latency_now > worst_latency) begin
-        worst_latency = latency_now;
+      released = (last_take < 0) ? -1 : last_take + 1;
+      if (due_set && due_late > released)
+        released = due_late;
+      if (due_set && edge_count == due_late && due_early == due_late && latency_now > bound &&
+          edge_count > last_take + 1)
+        pass_waited[frame_pass[f]]++;
+      if (edge_count > released) begin
+        measured++;
+        if (trace)
+          $display("edge %0d: %s parse latency %0d, bound %0d", edge_count, frame_text(f),
+                   latency_now, bound);
+        if (!mac_paced(f, needed_edge(f))) begin
+          if (latency_now > worst_idle_latency)
+            worst_idle_latency = latency_now;
+        end else if (latency_now > worst_latency) begin
+          worst_latency = latency_now;
+        end
+        if (latency_now > bound)
+          fail($sformatf("%s: first offered at edge %0d, %0d cycles after its start, bound %0d (W = %0d); released at edge %0d by the due edge %0d and the take before at edge %0d",
+                         frame_text(f), edge_count, latency_now, bound, word_count, released,
+                         due_set ? due_late : -1, last_take));
       end
-      if (latency_now > bound)
-        fail($sformatf("%s: parse latency %0d cycles, bound %0d (W = %0d)", frame_text(f),
-                       latency_now, bound, word_count));
     end
   endtask
 
@@ -1341,6 +1470,7 @@ module pdp_slice_tb;
     last_activity = edge_count;
     if (!offer_open) begin
       offer_open = 1'b1;
+      offer_first = edge_count;
       offer_tag = vec_tx_tag;
       offer_data = vec_tx_data;
       if (due_set && edge_count < due_early)
@@ -1395,6 +1525,7 @@ module pdp_slice_tb;
       fail($sformatf("tm_* frame with source MAC %012h belongs to no frame that has started", key));
       return;
     end
+    out_start_at[f] = edge_count;
     if (trace)
       $display("edge %0d: %s starts on tm_*", edge_count, frame_text(f));
     if (return_at[f] < 0 || return_at[f] >= edge_count)
@@ -1624,6 +1755,8 @@ module pdp_slice_tb;
     else case (pass_ready[edge_pass(at)])
       READY_QUARTER: staged_ready = (at % 4 == 0);
       READY_BURST: staged_ready = (at % 32 >= 12);
+      READY_LATE: staged_ready = (offer_open ? at - offer_first : 0) >=
+                                 LATE_EDGES[take_count % LATE_STEPS];
       default: staged_ready = 1'b1;
     endcase
     if (slot_busy[slot] && slot_edge[slot] == at) begin
@@ -1681,32 +1814,220 @@ module pdp_slice_tb;
     apply_inputs();
   end
 
-  // A frame may be refused at its start only while 8 admitted frames wait for vec_tx or 64 are
-  // held. The bench sees both counts only at the ports, so a frame counts until ADMIT_SLACK
-  // edges after its vector was taken or its end left on tm_*.
-  task automatic check_admission();
-    int r;
-    int held;
-    int waiting;
-    for (int g = first_checked; g < frame_count; g++) begin
-      r = frame_record[g];
-      if (r < 0 || !pass_admission[frame_pass[g]] || !may_refuse(g) || offer_at[g] >= 0 ||
-          start_at[g] < 0)
+  // Admission. Every start is held to the four conditions of the rule, from what the ports
+  // showed: the takes, the due edge and which frames had vectors. Where the ports leave a
+  // count open (a frame discarded before its vector left, a frame cut by the full hold buffer,
+  // the release of a held frame), the bench works with its lowest and highest value and
+  // decides only when both agree.
+  function automatic bit frame_bad(int f);
+    return frame_fault[f] == ZERO_COUNT || frame_fault[f] == NO_END ||
+           (frame_record[f] >= 0 && rec_outcome(frame_record[f]) == BUS_ERROR);
+  endfunction
+
+  // whether the vector of f was not taken by edge at, surely or possibly
+  function automatic bit untaken(int f, longint at, bit possible);
+    if (offer_at[f] >= 0)
+      return take_at[f] < 0 || take_at[f] > at;
+    if (!frame_bad(f))
+      return 1'b1;
+    return possible && (later_take[f] < 0 || later_take[f] > at);
+  endfunction
+
+  function automatic bit admitted(int f, bit possible);
+    return possible ? admit_status[f] != REFUSED : admit_status[f] == ADMITTED;
+  endfunction
+
+  // Frames leave in order, so every frame ahead of one that has left is no longer held.
+  function automatic bit released(int f, longint at);
+    return next_left[f] >= 0 && next_left[f] + ADMIT_SLACK < at;
+  endfunction
+
+  function automatic bit word_stored(int w, int first, longint from, bit possible);
+    int o;
+    for (int r = 0; r < 2; r++) begin
+      o = int'(r == 0 ? script[w].owner0 : script[w].owner1) - 1;
+      if (!script[w].valid || o < first || start_at[o] < from || !admitted(o, possible))
         continue;
-      held = 0;
-      waiting = 0;
-      for (int f = first_checked; f < g; f++) begin
-        if (offer_at[f] < 0 || start_at[f] > start_at[g])
-          continue;
-        if (out_end_at[f] < 0 || out_end_at[f] + ADMIT_SLACK >= start_at[g])
-          held++;
-        if (take_at[f] < 0 || take_at[f] + ADMIT_SLACK >= start_at[g])
-          waiting++;
-      end
-      if (held < TAGS && waiting < VECTOR_QUEUE)
-        fail($sformatf("%s was not admitted at edge %0d with %0d frames held and %0d waiting for vec_tx",
-                       frame_text(g), start_at[g], held, waiting));
+      if (frame_limit_word[o] >= 0 && w > frame_limit_word[o])
+        continue;
+      if (possible || !(frame_cut[o] || (frame_fault[o] == ZERO_COUNT && script[w].last[r])))
+        return 1'b1;
     end
+    return 1'b0;
+  endfunction
+
+  // Words of f in the hold buffer at edge t at most. A word counts as free once the bytes it
+  // carried have been on tm_* for ADMIT_SLACK edges; a pushed tag moves them by up to 8.
+  function automatic int held_words(int f, longint t);
+    longint sent_edge;
+    int words;
+    int freed;
+    words = ((frame_end_word[f] < t - 1) ? frame_end_word[f] : int'(t - 1)) -
+            frame_start_word[f] + 1;
+    sent_edge = t - 1 - ADMIT_SLACK;
+    freed = 0;
+    if (sent_edge >= 0 && sent_edge < sent_frame_at.size() && sent_frame_at[sent_edge] == f &&
+        sent_bytes_at[sent_edge] > 8)
+      freed = (sent_bytes_at[sent_edge] - 8) / 64;
+    return (words > freed) ? words - freed : 0;
+  endfunction
+
+  task automatic admission_verdict(int g, int first, longint from, output int verdict,
+                                   output string detail);
+    longint t;
+    int waiting [2];
+    int held [2];
+    int words;
+    int stored [2];
+    int oldest [2];
+    longint ahead [2];
+    longint due;
+    int j;
+    t = start_at[g];
+    waiting = '{0, 0};
+    held = '{0, 0};
+    stored = '{0, 0};
+    oldest = '{-1, -1};
+    ahead = '{0, 0};
+    words = 0;
+
+    // vectors waiting, frames held and hold-buffer words; index 0 is the lowest count
+    for (int f = first; f < g; f++) begin
+      if (start_at[f] < from || start_at[f] > t)
+        continue;
+      for (int b = 0; b < 2; b++) begin
+        if (!admitted(f, b == 1))
+          continue;
+        if (untaken(f, t, b == 1))
+          waiting[b]++;
+        if (oldest[b] < 0 && untaken(f, t - 1, b == 1))
+          oldest[b] = f;
+      end
+      if (admitted(f, 1'b0) && start_at[f] < t && offer_at[f] >= 0 && !frame_bad(f) &&
+          !frame_lost[f] && ((return_at[f] < 0 || return_at[f] >= t) ||
+                             (sent[f] && out_start_at[f] > t + ADMIT_SLACK)))
+        held[0]++;
+      if (admitted(f, 1'b1) && !released(f, t)) begin
+        held[1]++;
+        words += held_words(f, t);
+      end
+    end
+
+    // backlog: stored words since the oldest untaken start, and the cycles to D
+    for (int b = 0; b < 2; b++)
+      if (oldest[b] >= 0)
+        for (longint w = frame_start_word[oldest[b]]; w <= t - 2; w++)
+          stored[b] += int'(word_stored(int'(w), first, from, b == 1));
+    j = -1;
+    foreach (take_edges[k])
+      if (take_edges[k] <= t - 1)
+        j = k;
+    if (j >= 0) begin
+      due = due_after(take_due_set[j], take_due_early[j], take_edges[j],
+                      vector_spacing(take_frames[j], 1'b0, t - 3));
+      ahead[0] = (due > t) ? due - t : 0;
+      due = due_after(take_due_set[j], take_due_late[j], take_edges[j],
+                      vector_spacing(take_frames[j], 1'b1, t - 3));
+      ahead[1] = (due > t) ? due - t : 0;
+    end
+
+    if (waiting[0] >= VECTOR_QUEUE || held[0] >= TAGS || stored[0] + ahead[0] >= BACKLOG_LIMIT)
+      verdict = REFUSE;
+    else if (waiting[1] < VECTOR_QUEUE && held[1] < TAGS && words < HOLD_WORDS &&
+             stored[1] + ahead[1] < BACKLOG_LIMIT)
+      verdict = ADMIT;
+    else
+      verdict = EITHER;
+    detail = $sformatf("%0d to %0d waiting, %0d to %0d held, up to %0d words, backlog %0d + %0d to %0d + %0d",
+                       waiting[0], waiting[1], held[0], held[1], words, stored[0], ahead[0],
+                       stored[1], ahead[1]);
+
+    // the backlog limit met exactly, with nothing else in the way
+    if (pass_boundary[frame_pass[g]] && stored[0] + ahead[0] == stored[1] + ahead[1] &&
+        waiting[1] < VECTOR_QUEUE && held[1] < TAGS && words < HOLD_WORDS) begin
+      if (stored[0] + ahead[0] == BACKLOG_LIMIT - 1 && offer_at[g] >= 0)
+        boundary_admitted++;
+      if (stored[0] + ahead[0] == BACKLOG_LIMIT && offer_at[g] < 0)
+        boundary_refused++;
+    end
+  endtask
+
+  // Holds the starts of frames first to the last one started, sampled from edge from on, to
+  // the rule. An epoch that a reset ends leaves the fate of its last frames open, so starts
+  // from edge cut on are not judged and a frame with no vector takes the rule's verdict.
+  task automatic check_admission(int first, longint from, longint cut);
+    int last;
+    int verdict;
+    string detail;
+    last = first;
+    while (last < frame_count && start_at[last] >= 0)
+      last++;
+
+    // the earliest take of a later frame, and the earliest end on tm_* from each frame on
+    for (int f = last - 1; f >= first; f--) begin
+      later_take[f] = (f + 1 < last) ? later_take[f + 1] : -1;
+      later_offer[f] = (f + 1 < last) ? later_offer[f + 1] : 1'b0;
+      if (f + 1 < last && take_at[f + 1] >= 0 &&
+          (later_take[f] < 0 || take_at[f + 1] < later_take[f]))
+        later_take[f] = take_at[f + 1];
+      if (f + 1 < last && offer_at[f + 1] >= 0)
+        later_offer[f] = 1'b1;
+      next_left[f] = (f + 1 < last) ? next_left[f + 1] : -1;
+      if (out_end_at[f] >= 0 && (next_left[f] < 0 || out_end_at[f] < next_left[f]))
+        next_left[f] = out_end_at[f];
+    end
+
+    for (int g = first; g < last; g++) begin
+      if (start_at[g] < from || (cut >= 0 && start_at[g] >= cut)) begin
+        admit_status[g] = REFUSED;
+        continue;
+      end
+      admission_verdict(g, first, from, verdict, detail);
+      if (offer_at[g] >= 0)
+        admit_status[g] = ADMITTED;
+      else if ((later_offer[g] || cut < 0) && !frame_bad(g))
+        admit_status[g] = REFUSED;
+      else
+        admit_status[g] = (verdict == ADMIT) ? ADMITTED : (verdict == REFUSE) ? REFUSED : UNKNOWN;
+      if (trace)
+        $display("admission of %s at edge %0d: %s, %s", frame_text(g), start_at[g],
+                 (verdict == ADMIT) ? "admit" : (verdict == REFUSE) ? "refuse" : "either",
+                 detail);
+      if (admit_status[g] == ADMITTED && verdict == REFUSE)
+        fail($sformatf("%s was admitted at edge %0d, which the rule refuses: %s", frame_text(g),
+                       start_at[g], detail));
+      if (admit_status[g] == REFUSED && verdict == ADMIT)
+        fail($sformatf("%s was refused at edge %0d, which the rule admits: %s", frame_text(g),
+                       start_at[g], detail));
+      if (verdict == EITHER)
+        admit_either++;
+      if (admit_status[g] == REFUSED)
+        admit_refused++;
+    end
+  endtask
+
+  // A reset ends the epoch before it. The rule's refusals there must have counted their drops,
+  // except those too close to the reset for the event to leave before it.
+  task automatic check_ended_epoch();
+    int least;
+    int most;
+    check_admission(first_checked, ended_epoch_start, ended_epoch_reset - 1);
+    least = 0;
+    most = 0;
+    for (int f = first_checked; f < frame_count && start_at[f] >= 0; f++) begin
+      if (start_at[f] < ended_epoch_start || start_at[f] >= ended_epoch_reset - 1)
+        continue;
+      if (admit_status[f] == REFUSED && start_at[f] + EVENT_SLACK < ended_epoch_reset)
+        least++;
+      if (admit_status[f] != ADMITTED || (frame_record[f] >= 0 &&
+                                          rec_outcome(frame_record[f]) != FORWARDED))
+        most++;
+    end
+    $display("reset at edge %0d: %0d drops before it, %0d to %0d from the admission rule",
+             ended_epoch_reset, drops, least, most);
+    if (drops < least || drops > most)
+      fail($sformatf("%0d drops before the reset at edge %0d, where the admission rule gives %0d to %0d",
+                     drops, ended_epoch_reset, least, most));
   endtask
 
   function automatic string case_list();
@@ -1739,11 +2060,13 @@ module pdp_slice_tb;
   task automatic finish_run();
     longint want_drops [MAX_PASSES];
     longint want_errors [MAX_PASSES];
+    longint open_drops [MAX_PASSES];
     longint early_limit;
     int r;
     int p;
     int outcome;
     int offered_may_drop;
+    bit refused;
 
     if (out_open)
       fail($sformatf("%s never ended on tm_*", frame_text(out_frame)));
@@ -1753,8 +2076,10 @@ module pdp_slice_tb;
     for (p = 0; p < pass_count; p++) begin
       want_drops[p] = 0;
       want_errors[p] = 0;
+      open_drops[p] = 0;
     end
     offered_may_drop = 0;
+    check_admission(first_checked, epoch_start, -1);
     for (int f = first_checked; f < frame_count; f++) begin
       r = frame_record[f];
       if (r < 0)
@@ -1765,12 +2090,19 @@ module pdp_slice_tb;
         fail($sformatf("%s never had a vector on vec_tx", frame_text(f)));
       if (must_send(f) && !sent[f])
         fail($sformatf("%s never left on tm_*", frame_text(f)));
-      want_errors[p] += rec_errors(r) + (outcome == BAD_EDIT ? 1 : 0);
-      want_drops[p] += (outcome == PIPE_DROP) ? 1 : 0;
+
+      // a frame refused at admission costs one drop and none of its own events but its bus errors
+      refused = admit_status[f] == REFUSED;
+      want_errors[p] += rec_errors(r) + ((outcome == BAD_EDIT && !refused) ? 1 : 0);
+      want_drops[p] += (outcome == PIPE_DROP && !refused) ? 1 : 0;
       if (outcome == MAY_DROP)
         offered_may_drop++;
       if (may_refuse(f) && !sent[f])
         want_drops[p]++;
+      else if (refused)
+        want_drops[p]++;
+      else if (admit_status[f] == UNKNOWN && outcome != MAY_DROP)
+        open_drops[p]++;
 
       // a frame of the burst lost to a full return queue costs one error and one drop
       if (in_burst(f) && offer_at[f] >= 0 && !sent[f])
@@ -1788,31 +2120,45 @@ module pdp_slice_tb;
       if (r == wrong_tag_frame || r == duplicate_frame)
         want_errors[p]++;
     end
-    check_admission();
     check_burst_losses();
     for (p = 0; p < pass_count; p++) begin
-      if (pass_drops[p] != want_drops[p])
-        fail($sformatf("case %s: stat_drop counted %0d drops, expected %0d", pass_case[p],
-                       pass_drops[p], want_drops[p]));
+      if (pass_drops[p] < want_drops[p] || pass_drops[p] > want_drops[p] + open_drops[p])
+        fail($sformatf("case %s: stat_drop counted %0d drops, expected %0d to %0d", pass_case[p],
+                       pass_drops[p], want_drops[p], want_drops[p] + open_drops[p]));
       if (pass_errors[p] != want_errors[p])
         fail($sformatf("case %s: stat_error counted %0d errors, expected %0d", pass_case[p],
                        pass_errors[p], want_errors[p]));
     end
 
-    // before a mid-run reset only an upper bound is known
+    // before a mid-run reset only an upper bound on the errors is known
     if (resets > 1) begin
       early_limit = 0;
       for (int f = 0; f < first_checked; f++)
         if (frame_record[f] >= 0)
           early_limit += rec_errors(frame_record[f]) + 1;
-      if (early_drops + early_errors > early_limit)
-        fail($sformatf("%0d drops and %0d errors before the last reset", early_drops,
-                       early_errors));
+      if (early_errors > early_limit)
+        fail($sformatf("%0d errors before the last reset, at most %0d expected", early_errors,
+                       early_limit));
+    end
+
+    // the new checks must have met what they check
+    for (p = 0; p < pass_count; p++) begin
+      if (pass_ready[p] == READY_LATE && pass_waited[p] == 0)
+        fail($sformatf("case %s: no vector waited for its due edge", pass_case[p]));
+      if (pass_boundary[p] && (boundary_admitted == 0 || boundary_refused == 0))
+        fail($sformatf("case %s: %0d starts admitted with a backlog of %0d and %0d refused at %0d, where both are needed",
+                       pass_case[p], boundary_admitted, BACKLOG_LIMIT - 1, boundary_refused,
+                       BACKLOG_LIMIT));
     end
 
     $display("run %s: %s, %0d frames driven, %0d vectors, %0d frames sent, %0d of %0d load frames forwarded, %0d drops, %0d errors, %0d edges",
              test_name, case_list(), frame_count, vectors_seen, frames_sent, forwarded_may_drop,
              offered_may_drop, drops, error_events, edge_count);
+    $display("admission: %0d starts refused by the rule, %0d left open by what the ports show; %0d vectors offered at the due edge they waited for",
+             admit_refused, admit_either, pass_waited[0] + pass_waited[1] + pass_waited[2]);
+    if (boundary_admitted + boundary_refused > 0)
+      $display("backlog limit: %0d starts admitted at %0d, %0d refused at %0d",
+               boundary_admitted, BACKLOG_LIMIT - 1, boundary_refused, BACKLOG_LIMIT);
     if (measured > 0)
       $display("FIGURE parse_latency_cycles %0d", worst_latency);
     if (worst_idle_latency > 0)
@@ -1835,6 +2181,8 @@ module pdp_slice_tb;
     pass_pace[pass_count] = 1'b0;
     pass_bubbles[pass_count] = 1'b0;
     pass_admission[pass_count] = 1'b0;
+    pass_boundary[pass_count] = 1'b0;
+    pass_waited[pass_count] = 0;
     pass_refuse[pass_count] = 1'b0;
     pass_cut[pass_count] = 1'b0;
     pass_burst[pass_count] = 1'b0;
@@ -1874,13 +2222,18 @@ module pdp_slice_tb;
       end
       "bus_errors": begin
         add_pass("bus_errors", 20, READY_ALWAYS);
+        pass_admission[0] = 1'b1;
         add_pass("oversize", 20, READY_ALWAYS);
+        pass_admission[1] = 1'b1;
       end
       "short_64": begin
         add_pass("short_64", 20, READY_QUARTER);
         pass_admission[0] = 1'b1;
         add_pass("held_64", 100, READY_ALWAYS);
         pass_admission[1] = 1'b1;
+        add_pass("backlog_1017", 20, READY_ALWAYS);
+        pass_admission[2] = 1'b1;
+        pass_boundary[2] = 1'b1;
       end
       "jumbo": begin
         add_pass("jumbo", 20, READY_ALWAYS);
@@ -1899,6 +2252,8 @@ module pdp_slice_tb;
         pass_admission[1] = 1'b1;
         pass_stall[1] = 40;
         pass_stall_bytes[1] = 1000;
+        add_pass("due_edges", 20, READY_LATE);
+        pass_admission[2] = 1'b1;
       end
       "vector_faults": begin
         add_pass("basic", 20, READY_ALWAYS);
@@ -1930,6 +2285,7 @@ module pdp_slice_tb;
         "always": ready_mode = READY_ALWAYS;
         "quarter": ready_mode = READY_QUARTER;
         "burst": ready_mode = READY_BURST;
+        "late": ready_mode = READY_LATE;
         default: abort({"unknown ready pattern ", ready_text});
       endcase
       for (int p = 0; p < pass_count; p++)
@@ -1964,6 +2320,11 @@ module pdp_slice_tb;
       frame_fault[f] = 0;
       frame_gaps[f] = 0;
       frame_gap_words[f] = 0;
+      frame_start_word[f] = -1;
+      frame_end_word[f] = -1;
+      frame_end_region[f] = 0;
+      frame_limit_word[f] = -1;
+      admit_status[f] = UNKNOWN;
       frame_lost[f] = 1'b0;
       lost_alone[f] = 1'b0;
       take_number[f] = -1;
@@ -1979,6 +2340,7 @@ module pdp_slice_tb;
       lost_drops[f] = 0;
       frame_cut[f] = 1'b0;
       frame_pass[f] = 0;
+      out_start_at[f] = -1;
       out_end_at[f] = -1;
     end
     for (int s = 0; s < SLOTS; s++) begin
@@ -2006,6 +2368,7 @@ module pdp_slice_tb;
     out_next = 0;
     next_tag = 0;
     offer_open = 1'b0;
+    offer_first = -1;
     offer_frame = -1;
     offer_tag = '0;
     offer_data = '0;
@@ -2013,6 +2376,13 @@ module pdp_slice_tb;
     due_set = 1'b0;
     due_early = 0;
     due_late = 0;
+    epoch_start = 0;
+    ended_epoch_start = 0;
+    ended_epoch_reset = 0;
+    admit_either = 0;
+    admit_refused = 0;
+    boundary_admitted = 0;
+    boundary_refused = 0;
     take_count = 0;
     out_open = 1'b0;
     out_frame = -1;
@@ -2090,8 +2460,14 @@ module pdp_slice_tb;
 
     update_table(now);
     note_inputs(now);
-    if (!now.rst_n)
+    if (!now.rst_n) begin
+      if (rst_prev1) begin
+        ended_epoch_start = epoch_start;
+        ended_epoch_reset = edge_count;
+      end
+      epoch_start = edge_count + 2;
       flush_pipe();
+    end
     drive_pipe(next);
     drive(next);
     rst_prev2 = rst_prev1;
@@ -2100,6 +2476,8 @@ module pdp_slice_tb;
     if (edge_count >= script.size() && returns_pending == 0 &&
         edge_count - last_activity >= QUIET_CYCLES)
       finish_run();
+    sent_frame_at.push_back(out_open ? out_frame : -1);
+    sent_bytes_at.push_back(out_sent);
     if (edge_count > script.size() + RUNAWAY_CYCLES) begin
       fail("watchdog: the run did not settle");
       finish_run();
