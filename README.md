@@ -59,7 +59,7 @@ the commits given in the run table (`runs/README.md`).
 | clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off: setup +6.2 ps at SS, +124.8 ps at FF; hold +7.8 ps at SS, +5.0 ps at FF; both modes | run S15 eco5 |
 | clock, top | 1.0 GHz | on the fixed views, routed before its ECO round (own extraction): setup +30.8 ps at SS and +170.7 ps at FF, hold -75.4 ps at SS and -56.7 ps at FF inside the strip; the ECO round repaired to setup +13.9 ps and hold +20.4 ps at SS (-2.6 ps at FF) and, started again, routed clean at setup -11.5 ps at SS and hold -8.1 ps at FF. Last sign-off (T20 ECO round, views without wires): setup +14.3 ps at SS, hold -2.7 ps at SS and -0.1 ps at FF | run T23 and its ECO round; sign-off of the T20 ECO round on S15 eco5 |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
-| throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost (the same with the entry registers) | top testbench, commits 3e0c382 and 55d7e76 |
+| throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost; `line_rate_region1` run with every start in region 1 on all eight ports: 2,600 frames of 225 bytes a port, then 2,250 frames a port at 200, 209, 218, 227, 231, 240, 251 and 263 bytes, no frame refused or cut (the RTL before the pacing mend cut 122 and 94) | top testbench, commit 3050cee (RTL of e99251f) |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 73,444 standard cells routed | runs S12, S12 eco3 |
 | top cells | about 18,000 planned (limit file 36,000) | 31,612 at synthesis with the entry registers (own logic, slices as blocks; 23,084 before), 56,715 placed with the repair buffers | run T20 |
 | slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco4, `make checks-slice-targets` on S12 eco3 |
