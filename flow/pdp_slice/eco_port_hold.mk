@@ -11,6 +11,12 @@ define port_hold_round
 	  ECO_INPUT_SDC=$(SLICE_ECO_RESULTS)/$(1)/port_hold.sdc $(5))
 endef
 
+# The last two rounds repair setup to 25 ps instead of 10. On run S16 each reroute took back
+# what the repair had met on estimated wires (+10.3 to -36.1 ps, +6.5 to -3.4 ps and +8.1 to
+# +0.1 ps in the first three rounds), and sign-off reads about 7 ps below our extraction (run
+# S15 eco5: +13.2 and +6.2 ps), so a 10 ps margin left the slice at about zero.
+SLICE_LAST_ROUNDS_SETUP_MARGIN ?= 25
+
 # Fourth slice ECO round: hold margin on the MAC bus's control inputs for the top
 
 # The top checks the slice's MAC inputs against the slice's timing view, with the top's clock
@@ -27,7 +33,8 @@ SLICE_MAC_CONTROL_HOLD ?= -100
 SLICE_MAC_CONTROL = mac_valid|mac_sop|mac_eop|mac_bytes
 
 $(SLICE_ECO_RESULTS)/eco4/6_final.odb: $(SLICE_ECO_RESULTS)/eco3/6_final.odb
-	$(call port_hold_round,eco4,($(SLICE_MAC_CONTROL))[][0-9]*,$(SLICE_MAC_CONTROL_HOLD),17,ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_AFTER_HOLD=1)
+	$(call port_hold_round,eco4,($(SLICE_MAC_CONTROL))[][0-9]*,$(SLICE_MAC_CONTROL_HOLD),17,ECO_REPAIR_DESIGN=1 ECO_REPAIR_DESIGN_AFTER_HOLD=1 \
+  ECO_SETUP_MARGIN=$(SLICE_LAST_ROUNDS_SETUP_MARGIN))
 
 # Fifth slice ECO round: hold margin on the MAC data inputs for the top
 # On run T20 the slices' mac_data pins read hold -4.1 ps at FF at the top on 236 of 4,096 pins,
@@ -42,4 +49,5 @@ $(SLICE_ECO_RESULTS)/eco4/6_final.odb: $(SLICE_ECO_RESULTS)/eco3/6_final.odb
 SLICE_MAC_DATA_HOLD ?= -20
 
 $(SLICE_ECO_RESULTS)/eco5/6_final.odb: $(SLICE_ECO_RESULTS)/eco4/6_final.odb
-	$(call port_hold_round,eco5,mac_data\[[0-9]+\],$(SLICE_MAC_DATA_HOLD),512,ECO_REPAIR_DESIGN=1 ECO_HOLD_REPAIR=0 ECO_HOLD_MEND_PASSES=2)
+	$(call port_hold_round,eco5,mac_data\[[0-9]+\],$(SLICE_MAC_DATA_HOLD),512,ECO_REPAIR_DESIGN=1 ECO_HOLD_REPAIR=0 ECO_HOLD_MEND_PASSES=2 \
+  ECO_SETUP_MARGIN=$(SLICE_LAST_ROUNDS_SETUP_MARGIN))
