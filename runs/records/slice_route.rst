@@ -717,3 +717,96 @@ The rounds eco to eco4 of this database were built from commit 91edd0d's ECO scr
 has changed since (kit rows, hold mend), with the ordinary round's path left as it was, so the
 next ``make slice-eco`` redoes the five rounds by content and should reproduce them; that was
 not run in this pass.
+
+Run S16: the slice from the mended RTL
+--------------------------------------
+
+The pacing mend (commit e99251f) and the deparser stream mend (commit edd4995) change the
+slice's RTL, so the slice was laid out again from its sources on an empty build folder, with the
+same flow and ECO rounds as S15: ``make slice-final SLICE_THREADS=8`` and
+``make slice-eco ECO_THREADS=8``. Synthesis gives 62,575 cells and 15,483 flops (S15: 61,378
+cells), and the base route ends with 0 violations after 1 h 9 min, on a machine that also ran
+the benches and gate-level runs.
+
+The first three rounds lost most of what their repairs had met in the reroute that follows:
+
+.. list-table:: S16's ECO rounds, our own extraction (ps)
+   :header-rows: 1
+
+   * - round
+     - setup at SS, repaired
+     - setup at SS, rerouted
+     - hold at FF, rerouted
+     - cells added
+   * - start (base route)
+     - 
+     - -9.9
+     - -6.1
+     - 
+   * - eco
+     - +10.3
+     - -36.1
+     - -3.1
+     - 881
+   * - eco2
+     - +6.5
+     - -3.4
+     - -3.1
+     - 12
+   * - eco3
+     - +8.1
+     - +0.1
+     - -3.1
+     - 8
+   * - eco4 (setup margin 25 ps)
+     - +8.7
+     - -11.6
+     - +1.6
+     - 81
+   * - eco5 (setup margin 25 ps)
+     - +2.2
+     - -6.9
+     - +1.4
+     - 350
+
+Sign-off reads about 7 ps below our extraction (S15 eco5: +13.2 and +6.2 ps), so after the
+third round the last two rounds were given a setup margin of 25 ps instead of 10
+(``flow/pdp_slice/eco_port_hold.mk``; the first start of eco4 was stopped for it, and a clean
+build runs the same rounds). The repair could not reach it. Its worst endpoints are all
+``vec_tx_data`` register inputs, on the path from ``vec_tx_ready`` through the load select
+to the 512 output registers:
+
+::
+
+    Startpoint: vec_tx_ready (input port clocked by core_clk)
+    Endpoint: vector_builder/vec_tx_data[458]$_DFFE_PP_
+       600.00 1003.27 ^ input external delay
+       ...  22.34 1112.53 v vector_builder/place7587/Y (BUFx12f_ASAP7_75t_SL)
+       ...  67.12 1179.64 v vector_builder/place7586/Y (BUFx12f_ASAP7_75t_SL)
+       ...  62.74 1296.91 v vector_builder/_14379_/Y (OR5x1_ASAP7_75t_SL)
+                 -11.59   slack (VIOLATED)
+
+The port's budget is 600 ps, because the grant flops that drive it stand beside the round
+robin in the middle of the strip since the entry registers came in, so about 300 ps remain to
+fan the select out to 512 flops across the vector builder. S15 passed it with 6 ps to spare,
+and the mended RTL's placement leaves about 10 ps too few. Hold is met after eco5's reroute (+5.6 ps at SS, +1.4
+ps at FF on our extraction), with no pin over the slew or capacitance limit. The next step
+is structural: the take must reach the output registers through fewer loads (for example through the output
+register's clock gate, or with the select registered in copies per group of bits), which is
+an RTL change with its own failing case, or a placement of the output registers closer to the
+port. Neither was tried in this pass.
+
+``signoff run signoff/pdp_slice.toml -j 8 --record`` on eco5 (17 minutes) passes every check
+but slack, among them bench, coverage, mutants, gate-level runs, equivalence, electrical,
+routing, DRC, LVS, static IR and clocks:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 161 s
+            fail setup/func/SS: -0.009837 ns (at least 0), vec_tx_ready to vector_builder/vec_tx_data[467]$_DFFE_PP_/D; 16 of 31763 endpoints miss, by 0.05215 ns in all
+    figures: ... synth_cells=62575 ... cell_area_um2=11943 wire_length_um=6.1653e+05 power_mw=101.2 period_ns=1 setup_slack_ns=-0.009837 hold_slack_ns=0.001415 ...
+    SIGNOFF FAIL pdp_slice (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run started before the miss was listed in ``signoff/pending``, so it reads FAIL rather
+than OPEN. The slice of the present RTL is not signed off. Its views were written from eco5
+(``make slice-views``), and the top has not been built on them.

@@ -12,61 +12,64 @@ SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl
 
 ## Status
 
-The RTL is frozen (commit 9f1ce39, see the implementation plan, section "RTL freeze"). Two
-changes came after the freeze, both in the top: `tm<k>_sop[1]` comes from the slice pin instead
-of a tie of its own, which changes no value at any port, and each slice's vector is registered
-above the slice as it is taken (the entry registers, commit 55d7e76), which delays every vector
-on `pipe_tx` by one cycle and makes the round trip 120 + Q. The slice is signed off. The top is
-not, and the kit update is not signed off at either level. Figures are from the runs named, at
-the commits given in the run table (`runs/README.md`).
+The RTL was frozen at commit 9f1ce39 (implementation plan, section "RTL freeze"). Four changes
+came after the freeze, each for a failing case:
 
-- The slice reads SIGNOFF PASS on its fifth ECO round (run S15 eco5): 28 checks passed, setup
-  +6.2 ps and hold +5.0 ps at SS. The fifth round adds 225 delay cells on the MAC data inputs
-  (a -20 ps minimum input delay), one at each endpoint short of hold.
-- The slice's timing views had been written without wires (`extract_parasitics` alone never
-  reached the timer), which put the slice's clock about 110 ps early at SS. Flat timing found
-  it on the top's ECO round on T20 (setup -129.3 ps at SS, functional mode). The views now read
-  their extraction back (commit 4719f53), and the top was built again on them (run T23). T23
-  routes to the router's end with 0 violations (detailed route 81 minutes at 8 threads) and
-  reads setup +30.8 ps at SS and +170.7 ps at FF on our extraction, before its ECO round. Its
-  hold misses (-75.4 ps at SS, -56.7 ps at FF) are all inside the strip, and no slice pin
-  misses hold with the fixed views.
-- T23's ECO round repaired setup to +13.9 ps and hold to +20.4 ps at SS (-2.6 ps at FF on a
-  few endpoints) with 3,168 delay cells, and buffered `scan_en`. Its detailed route then
-  stopped three times on register pins left without an access point beside the new cells
-  (`DRT-1231`), and the round ended without a database. The round now also reroutes kept
-  wires within 0.3 um of a new cell, and a second start routed with 0 violations, at setup
-  -11.5 ps at SS and hold -8.1 ps at FF after the reroute, with 9 pins over the slew limit, and
-  wrote its database and GDS. Its second round (eco2) is ended by the close of the pass. So the
-  top on the fixed views has an ECO database that misses setup and hold, and no
-  sign-off and no flat timing after an ECO round yet. The sign-off figures below for the top
-  are T20's, on the views without wires.
-- The buffer-at-port item of sign-off still reads a slice's pin as logic with `signoff` 1.6d
-  (tried again on the T20 ECO round), so it stays a pending row with reason `tool:`.
-- The kit update's ECO on S15 eco5: the first round swaps all 15,402 SDFHx1 flops to SDFHx2
-  and routes clean at setup -22.1 ps. The second round now routes every net again inside its
-  guides, and ends with 0 router violations and setup -3.5 ps at SS on 7 endpoints (TNS
-  -15.2 ps), hold met. `signoff run signoff/pdp_slice_eco.toml` agrees (-3.46 ps) and passes
-  every other check (28 passed, SIGNOFF OPEN on the slack row, recorded with `--record`).
-  Rounds that kept wires stalled in the router, and a third round ended at -4.8 ps, so the
-  setup miss stays listed with this database as the best kit slice. The top's kit round,
-  the top kit configuration's sign-off, flat timing with the kit's RC and `make handoff` on the
-  kit databases have not run.
+- In the top, `tm<k>_sop[1]` comes from the slice pin instead of a tie of its own, which changes
+  no value at any port, and each slice's vector is registered above the slice as it is taken
+  (the entry registers, commit 55d7e76), which delays every vector on `pipe_tx` by one cycle
+  and makes the round trip 120 + Q.
+- In the slice, the vector pacing (commit e99251f). With every port at line rate and every
+  start in region 1, the hold buffer cut stored frames (top testbench run
+  `line_rate_region1`: 122 of 20,800 frames at 225 bytes, 94 of 18,000 at 227 and 231 bytes).
+  A shared first word is now paced once, a take up to 4 edges late keeps its credit, and
+  ingress refuses a frame while the untaken backlog is long (design review, F-1).
+- In the slice, the deparser stream's read-ahead count (commit edd4995). A frame found bad
+  while older frames were still being sent corrupted every later frame of the port (slice
+  testbench run `vector_faults`, phase `late_discard`; design review, F-2).
+
+The mended RTL is taken into the layout by new runs of both levels, not by ECO, and so far the
+slice has been built again (run S16). The slice's ECO rounds and the top's are the same scripts
+as before and are part of the new runs, so no script has been retired. Figures of runs before S16 are of the slice before the mends; the
+commits in the run table (`runs/README.md`) rebuild them.
+
+- The slice of the mended RTL (run S16) routes with 0 violations and goes through its five ECO
+  rounds to setup -6.9 ps at SS on our extraction, hold met. Its sign-off passes every check
+  but slack (27 passed): setup -9.8 ps at SS on 16 of 31,763 endpoints, all from `vec_tx_ready`
+  through the load select to the 512 `vec_tx_data` registers. The port's 600 ps budget leaves
+  about 300 ps for that fan-out, and the ECO reroutes cannot hold a margin on it, so the slice
+  is not signed off and needs a structural change on that path. The slice before the mends
+  (S15 eco5) read SIGNOFF PASS with setup +6.2 ps.
+- The top has not yet been built on S16's views, so there is no top database of the present
+  design, and the top is not signed off. The last top figures, on the slice before the mends:
+  run T23 routed with 0 violations at setup +30.8 ps and hold -75.4 ps at SS (own extraction),
+  and its ECO round routed clean at setup -11.5 ps at SS and hold -8.1 ps at FF. The last
+  sign-off of a top (T20's ECO round) read setup +14.3 ps and hold -2.7 ps at SS.
+- The top's gate-level runs pass with the entry registers and the mended slice, on placed
+  databases (runs T24 and S16): every chain shifts end to end and no control output is unknown
+  after reset.
+- The buffer-at-port item of sign-off reads a slice's pin as logic with `signoff` 1.6d (tried
+  again on the T20 ECO round), so it stays a pending row with reason `tool:` on that item
+  alone.
+- The kit update has not run on S16. On S15 eco5 its two slice rounds ended at setup -3.5 ps
+  at SS on 7 endpoints with hold met (`signoff run signoff/pdp_slice_eco.toml`: SIGNOFF OPEN on
+  the slack row alone), and the top's kit round, the top kit configuration's sign-off and
+  `make handoff` on kit databases have not run.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off: setup +6.2 ps at SS, +124.8 ps at FF; hold +7.8 ps at SS, +5.0 ps at FF; both modes | run S15 eco5 |
-| clock, top | 1.0 GHz | on the fixed views, routed before its ECO round (own extraction): setup +30.8 ps at SS and +170.7 ps at FF, hold -75.4 ps at SS and -56.7 ps at FF inside the strip; the ECO round repaired to setup +13.9 ps and hold +20.4 ps at SS (-2.6 ps at FF) and, started again, routed clean at setup -11.5 ps at SS and hold -8.1 ps at FF. Last sign-off (T20 ECO round, views without wires): setup +14.3 ps at SS, hold -2.7 ps at SS and -0.1 ps at FF | run T23 and its ECO round; sign-off of the T20 ECO round on S15 eco5 |
+| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | mended RTL, sign-off: setup -9.8 ps at SS on 16 endpoints (`vec_tx_ready` to `vec_tx_data`), hold +1.4 ps, both modes; before the mends: setup +6.2 ps at SS, hold +5.0 ps (SIGNOFF PASS) | run S16 eco5; run S15 eco5 |
+| clock, top | 1.0 GHz | not yet built on the mended slice. On the slice before the mends, routed before its ECO round (own extraction): setup +30.8 ps at SS and +170.7 ps at FF, hold -75.4 ps at SS and -56.7 ps at FF inside the strip; its ECO round routed clean at setup -11.5 ps at SS and hold -8.1 ps at FF. Last sign-off (T20 ECO round, views without wires): setup +14.3 ps at SS, hold -2.7 ps at SS and -0.1 ps at FF | run T23 and its ECO round; sign-off of the T20 ECO round on S15 eco5 |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost; `line_rate_region1` run with every start in region 1 on all eight ports: 2,600 frames of 225 bytes a port, then 2,250 frames a port at 200, 209, 218, 227, 231, 240, 251 and 263 bytes, no frame refused or cut (the RTL before the pacing mend cut 122 and 94) | top testbench, commit 3050cee (RTL of e99251f) |
-| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 61,378 at synthesis (since commit 3f137c6; 61,317 before), 73,444 standard cells routed | runs S12, S12 eco3 |
+| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 62,575 at synthesis with the mended RTL (61,378 before) | runs S16, S12 |
 | top cells | about 18,000 planned (limit file 36,000) | 31,612 at synthesis with the entry registers (own logic, slices as blocks; 23,084 before), 56,715 placed with the repair buffers | run T20 |
 | slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco4, `make checks-slice-targets` on S12 eco3 |
 | slice outline | twice as tall as wide; locked die area 20,700 to 20,800 um2 | 102.384 x 203.04 um die, 20,788 um2 (goals check passes) | runs S9 to S12 eco4 |
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T20: M2 37.6%, M4 39.0%, M6 30.8%, M7 2.9%) | runs T19, T21, T20 |
-| slice routing | clean | 0 router violations; DRC and LVS pass in sign-off | runs S12, S15 eco5 |
+| slice routing | clean | 0 router violations; routing, DRC and LVS pass in sign-off | run S16 eco5 |
 | top routing | clean | T23: 0 router violations after five iterations; its ECO round stopped on pin access (`DRT-1231`) three times, then with the wider wire clearance routed with 0 violations. T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T23, T20 ECO round |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
@@ -75,10 +78,10 @@ the commits given in the run table (`runs/README.md`).
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (control 90.0%; survivors 6, 100, 109); top: 16 bench items pass, coverage passes (lines 96.9%, branches 94.7%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit b853486 (the mended RTL), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,936 flops) and four-state reset passes (6 control outputs); top with the entry registers: 12 chains shift end to end (longest 15,488 flops) and four-state reset passes (28 control outputs); both on placed databases, not yet on routed ones | `make gate-sims` on the placed slice of run S16 and the placed top of run T24 (commit e99251f) |
 
-Open: the top's ECO round on T23 (run again with the wider wire clearance), its sign-off and
-flat timing in both modes; the kit update's setup miss on the slice (-3.5 ps), the top's kit
-round, the top kit configuration's sign-off and flat timing with the scaled RC, and the
-hand-off views built from them (`make handoff`, which has run only on the slice's base route).
+Open: the slice's setup on the `vec_tx_ready` path; the top on the mended slice, its ECO rounds,
+sign-off and flat timing in both modes; the kit update on both levels of the mended design and
+its sign-off; and the hand-off views built from them (`make handoff`, which has run only on an
+earlier slice's base route).
 
 ## Repository
 

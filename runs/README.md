@@ -68,3 +68,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S15 kit sign-off | 7060025 | pdp_slice | `signoff run signoff/pdp_slice_eco.toml --record` on S15 kit: SIGNOFF OPEN, 28 passed, slack open | -3.5 (sign-off, SS) | -15.2 | +1.8 | not run | 0 (routing, DRC and LVS pass) | 11,929 cells (um2) | [kit update](records/kit_update.rst) |
 | T23 ECO round, second start | 7060025 (kept M1 and M2 wires within 0.3 um of a new cell routed again) | pdp_top | ECO round, 8 threads: same repair, 22,445 nets routed, 0 router violations after seven iterations, final report and GDS written; not signed off; eco2 started and ended by the pass's close | +13.9 (repaired), -11.5 (rerouted, own extraction; +143.1 at FF) | -12.5 | +18.7 at SS, -8.1 at FF (rerouted) | not read | 0 router violations; 9 pins over the slew limit | not read | [top route](records/top_route.rst) |
 | T24 | e99251f (top RTL as in 55d7e76; views of the slice's placed database at 4472653) | pdp_top | placement in 16 min at 6 threads, for the gate-level runs: with run S16's placed slice, 12 chains shift end to end (longest 15,488 flops) and four-state reset passes (28 control outputs) | not read | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
+| S16 | e99251f (mended slice RTL; eco4 and eco5 with the 25 ps setup margin of 501bd55) | pdp_slice | GDS of the base route (1 h 9 min at 8 threads), five ECO rounds (eco4 stopped once and started again for the margin), views, full sign-off with `--record` (17 min at 8 threads): SIGNOFF FAIL on slack alone | -9.9 (routed, own extraction), -6.9 (eco5, own extraction), -9.8 (sign-off, SS; 16 endpoints from vec_tx_ready) | -17.7 (own), -52.2 (sign-off) | -6.1 at FF (routed); +5.6 at SS, +1.4 at FF (eco5, own); +1.4 (sign-off) | 0 | 0 router violations; routing, DRC and LVS pass in sign-off | 11,943 (sign-off's cell area) | [slice route](records/slice_route.rst) |
