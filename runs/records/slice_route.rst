@@ -810,3 +810,5 @@ routing, DRC, LVS, static IR and clocks:
 The run started before the miss was listed in ``signoff/pending``, so it reads FAIL rather
 than OPEN. The slice of the present RTL is not signed off. Its views were written from eco5
 (``make slice-views``), and the top has not been built on them.
+With the row written, ``signoff run signoff/pdp_slice.toml -j 8 --only slack`` on the same
+database reads ``OPEN  slack`` with the same figure.
