@@ -812,3 +812,8 @@ than OPEN. The slice of the present RTL is not signed off. Its views were writte
 (``make slice-views``), and the top has not been built on them.
 With the row written, ``signoff run signoff/pdp_slice.toml -j 8 --only slack`` on the same
 database reads ``OPEN  slack`` with the same figure.
+
+.. image:: ../pictures/pdp_slice_routed_s16.png
+   :alt: pdp_slice of run S16 after its fifth ECO round, routed, at 0.5 um a pixel (make
+         slice-picture's script with PICTURE_RESOLUTION=0.5)
+
