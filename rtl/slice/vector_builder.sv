@@ -81,7 +81,6 @@ module vector_builder
   logic                                 paced;
   logic                                 taken_short;
   logic                                 load;
-  logic                                 free;
   logic [SLOTS-1:0]                     pick;
 
   // The head vector is complete once its slot is ready or while its end fields arrive.
@@ -96,7 +95,6 @@ module vector_builder
   assign head_current = lap[head[SLOT_BITS-1:0]] == head[SLOT_BITS];
   assign complete = (ready[head[SLOT_BITS-1:0]] & head_current) | arriving[head[SLOT_BITS-1:0]];
   assign load = complete && (vec_tx_valid ? vec_tx_ready && taken_short : paced);
-  assign free = !vec_tx_valid || vec_tx_ready;
   assign vec_taken = vec_tx_valid & vec_tx_ready;
 
   // Two starts in one word have consecutive tags, so their Ethernet fields are
@@ -286,30 +284,60 @@ module vector_builder
                    eth_head[1:0],
                    eth_present};
 
-  // output register
-  logic       out_clk;
-  logic [8:0] out_start;
-  logic [15:0] out_checksum;
+  // output banks
+  // Two banks take turns on the output. The bank on show holds its vector, and the other one
+  // follows the head slot whenever a vector waits there, so a load only flips the bank on
+  // show. This keeps vec_tx_ready off the 537 load selects of a single register, where its
+  // 600 ps port budget left too little time for the fan-out (setup -9.8 ps after routing).
+  // The select has a copy for each group of 32 output bits and one for the gates and the
+  // descriptor fields. Every bank loads during reset, so the outputs are known after it.
+  localparam int SHOW_COPIES = 16;
+  localparam int GROUP_BITS = VEC_BITS / SHOW_COPIES;
 
-  // The gate opens whenever a vector waits at the head or the last stage holds a word, and
-  // the register then follows the head slot while the output is free, so its data can
-  // change while vec_tx_valid is low. Load, which waits for the end fields and the pacing,
-  // only sets vec_tx_valid. vec_tx_ready stays out of the gate's enable, where it missed the
-  // gate's setup by 52 ps after routing, because the gate is clocked well ahead of its flops.
-  clock_gate out_gate (
-    .clk        (clk),
-    .enable     ((ready[head[SLOT_BITS-1:0]] & head_current) | finishing | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (out_clk)
-  );
+  logic [SHOW_COPIES:0]     show;
+  logic                     head_waits;
+  logic [1:0][VEC_BITS-1:0] bank_data;
+  logic [1:0][8:0]          bank_start;
+  logic [1:0][15:0]         bank_checksum;
+  logic [8:0]               out_start;
+  logic [15:0]              out_checksum;
 
-  always_ff @(posedge out_clk) begin
-    if (free || !rst_n) begin
-      vec_tx_data <= vector;
-      out_start <= start_head;
-      out_checksum <= checksum_head;
+  assign head_waits = (ready[head[SLOT_BITS-1:0]] & head_current) | finishing;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_clk;
+
+    clock_gate gate (
+      .clk        (clk),
+      .enable     ((head_waits & (show[SHOW_COPIES] != b[0])) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_data[b] <= vector;
+      bank_start[b] <= start_head;
+      bank_checksum[b] <= checksum_head;
     end
   end
+
+  // The copies are equal, so the process carries keep to stop synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      show <= '0;
+    end else if (load) begin
+      show <= ~show;
+    end
+  end
+
+  for (genvar g = 0; g < SHOW_COPIES; g++) begin : g_show
+    assign vec_tx_data[g*GROUP_BITS +: GROUP_BITS] = show[g] ? bank_data[1][g*GROUP_BITS +: GROUP_BITS]
+                                                              : bank_data[0][g*GROUP_BITS +: GROUP_BITS];
+  end
+
+  assign out_start = show[SHOW_COPIES] ? bank_start[1] : bank_start[0];
+  assign out_checksum = show[SHOW_COPIES] ? bank_checksum[1] : bank_checksum[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,6 +435,10 @@ module vector_builder
   assign ahead_next = 10'(wait_next) - 10'(credit) - 10'(elapsed);
   assign taken_short = ahead_taken <= 10'sd0;
 
+  function automatic logic [3:0] lead_of(logic signed [9:0] ahead);
+    return ahead > 10'sd15 ? 4'd15 : ahead > 10'sd0 ? 4'(ahead) : 4'd0;
+  endfunction
+
   // flags for the coming edge: paced when a load there keeps to D, late for the credit that a
   // take there would keep, and pace_lead, the cycles to D up to 15, for the admission guard
   always_ff @(posedge clk) begin
@@ -425,13 +457,13 @@ module vector_builder
       elapsed <= 8'd1;
       paced <= ahead_taken <= 10'sd1;
       late <= ahead_taken < 10'sd0 ? 3'(-ahead_taken) : 3'd0;
-      pace_lead <= ahead_taken > 10'sd15 ? 4'd15 : ahead_taken > 10'sd0 ? 4'(ahead_taken) : 4'd0;
+      pace_lead <= lead_of(ahead_taken);
     end else begin
       paced_wait <= wait_next;
       elapsed <= elapsed + {7'd0, ~&elapsed};
       paced <= ahead_next <= 10'sd1;
       late <= ahead_next < MOST_LATE ? CREDIT : ahead_next < 10'sd0 ? 3'(-ahead_next) : 3'd0;
-      pace_lead <= ahead_next > 10'sd15 ? 4'd15 : ahead_next > 10'sd0 ? 4'(ahead_next) : 4'd0;
+      pace_lead <= lead_of(ahead_next);
     end
   end
 
