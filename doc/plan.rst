@@ -118,8 +118,14 @@ edge at which its vector is first sampled on ``vec_tx``, when neither the vector
 pacing holds it back. It is 1 (ingress) + 2N (stages) + 1 (vector builder) + W = 2 + 2N + W,
 where W is the number of cycles from the start word to the word holding the last parsed
 header's end, idle cycles included. When the queue is empty, the vector builder loads the
-``vec_tx`` register in the cycle in which the last stage delivers the end fields, so the
+``vec_tx`` output in the cycle in which the last stage delivers the end fields, so the
 vector does not pass through its slot first.
+
+The ``vec_tx`` output has two 537-bit banks (the vector, its start address and its checksum
+field) that take turns. The bank on show holds the vector offered, and the other follows the
+head slot, so a take that loads the next vector at once only flips a registered select. The
+select has a copy for each 32 bits of ``vec_tx_data``. ``vec_tx_ready`` arrives 600 ps into
+the cycle, which leaves too little time to reach the 537 load selects of a single register.
 
 The worst supported frame for N = 3 starts in region 1 and has two VLAN tags, IPv4 with IHL 15
 and TCP. Its TCP fixed part ends at frame byte 22 + 60 + 20 - 1 = 101, which is bus byte 133

@@ -287,8 +287,8 @@ module vector_builder
   // output banks
   // Two banks take turns on the output. The bank on show holds its vector, and the other one
   // follows the head slot whenever a vector waits there, so a load only flips the bank on
-  // show. This keeps vec_tx_ready off the 537 load selects of a single register, where its
-  // 600 ps port budget left too little time for the fan-out (setup -9.8 ps after routing).
+  // show. This keeps vec_tx_ready off the 537 load selects of a single register, for which
+  // its 600 ps port budget leaves too little time.
   // The select has a copy for each group of 32 output bits and one for the gates and the
   // descriptor fields. Every bank loads during reset, so the outputs are known after it.
   localparam int SHOW_COPIES = 16;
