@@ -140,7 +140,11 @@ TOP_HOLD_MEND = ECO_HOLD_MEND_PASSES=2 ECO_PORT_BUFFERS=1
 TOP_HOLD_MARGIN ?= 15
 # Its router stopped three times on pin access beside new delay cells (T23), so kept wires
 # within 0.3 um of a new cell are routed again.
-TOP_ECO_SETTINGS = $(call eco_settings,$(TOP_HOLD_MARGIN)) ECO_REPAIR_DESIGN=1 ECO_LOW_WIRE_CLEARANCE=0.3 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
+# T23's round repaired setup to +13.9 ps at SS and its reroute left -11.5 ps, so the top
+# repairs setup to 30 ps.
+TOP_SETUP_MARGIN ?= 30
+TOP_ECO_SETTINGS = $(call eco_settings,$(TOP_HOLD_MARGIN)) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_REPAIR_DESIGN=1 \
+  ECO_LOW_WIRE_CLEARANCE=0.3 $(TOP_HOLD_MEND) "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
 
 top-eco: $(TOP_ECO_FINAL)
 
