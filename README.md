@@ -75,7 +75,7 @@ commits in the run table (`runs/README.md`) rebuild them.
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode at SS on T23 before its ECO round: setup +8.2 ps, hold -81.6 ps (the strip's hold, not yet repaired; -25.7 ps across a slice boundary). At FF: setup +176.7 ps, hold -56.3 ps. On T20's ECO round with the views without wires it read setup -129.3 ps at SS. The shift sessions were not run | `make checks-flat-func-slow checks-flat-func-fast` on run T23 with S15 eco5 (T20 ECO round for the older figure) |
-| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (control 90.0%; survivors 6, 100, 109); top: 16 bench items pass, coverage passes (lines 96.9%, branches 94.7%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit b853486 (the mended RTL), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
+| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,936 flops) and four-state reset passes (6 control outputs); top with the entry registers: 12 chains shift end to end (longest 15,488 flops) and four-state reset passes (28 control outputs); both on placed databases, not yet on routed ones | `make gate-sims` on the placed slice of run S16 and the placed top of run T24 (commit e99251f) |
 
 Open: the slice's setup on the `vec_tx_ready` path; the top on the mended slice, its ECO rounds,
