@@ -1775,9 +1775,11 @@ module pdp_slice_tb;
       returns_pending--;
       last_activity = edge_count;
     end else begin
+      // The slice must ignore vec_rx_tag and vec_rx_data here, so they carry a new value at
+      // every edge, and the tag steps through all 64 values, outstanding ones included.
       staged_rx_valid = 1'b0;
-      staged_rx_tag = '0;
-      staged_rx_data = '0;
+      staged_rx_tag = 6'(at * 23);
+      staged_rx_data = {5{32'(at * 64'd2654435761)}};
     end
   endtask
 
