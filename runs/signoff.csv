@@ -1,17 +1,17 @@
 name,figure,value
 pdp_slice,bench_parse_latency_cycles,9
-pdp_slice,cell_area_um2,11942.6
+pdp_slice,cell_area_um2,12187.7
 pdp_slice,core_area_um2,20133
 pdp_slice,die_area_um2,20788
 pdp_slice,excepted_endpoints,0
 pdp_slice,exceptions,2
-pdp_slice,hold_slack_ns,0.001415
+pdp_slice,hold_slack_ns,0.004826
 pdp_slice,period_ns,1
-pdp_slice,power_mw,101.201
-pdp_slice,setup_slack_ns,-0.009837
-pdp_slice,synth_cells,62575
-pdp_slice,timed_endpoints,65692
-pdp_slice,wire_length_um,616533
+pdp_slice,power_mw,102.348
+pdp_slice,setup_slack_ns,0.014854
+pdp_slice,synth_cells,63599
+pdp_slice,timed_endpoints,67906
+pdp_slice,wire_length_um,610811
 pdp_slice_eco,bench_parse_latency_cycles,9
 pdp_slice_eco,cell_area_um2,11929.4
 pdp_slice_eco,core_area_um2,20133

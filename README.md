@@ -8,11 +8,11 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_top after its ECO round on run T20: the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t20_eco.png)
+![pdp_top after the first ECO round of run T25: the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t25_eco.png)
 
 ## Status
 
-The RTL was frozen at commit 9f1ce39 (implementation plan, section "RTL freeze"). Four changes
+The RTL was frozen at commit 9f1ce39 (implementation plan, section "RTL freeze"). Five changes
 came after the freeze, each for a failing case:
 
 - In the top, `tm<k>_sop[1]` comes from the slice pin instead of a tie of its own, which changes
@@ -27,50 +27,48 @@ came after the freeze, each for a failing case:
 - In the slice, the deparser stream's read-ahead count (commit edd4995). A frame found bad
   while older frames were still being sent corrupted every later frame of the port (slice
   testbench run `vector_faults`, phase `late_discard`; design review, F-2).
+- In the slice, two output banks on `vec_tx` (commit 6980326). With a single output register,
+  `vec_tx_ready` had to reach 537 load selects 600 ps into the cycle, and the slice of the two
+  mends above (run S16) missed setup there by 9.8 ps in sign-off.
 
-The mended RTL is taken into the layout by new runs of both levels, not by ECO, and so far the
-slice has been built again (run S16). The slice's ECO rounds and the top's are the same scripts
-as before and are part of the new runs, so no script has been retired. Figures of runs before S16 are of the slice before the mends; the
+The mended RTL is taken into the layout by new runs of both levels, not by ECO. The slice's
+ECO rounds and the top's are the same scripts as before and are part of the new runs, so no
+script has been retired. Figures of runs before S16 are of the slice before the mends; the
 commits in the run table (`runs/README.md`) rebuild them.
 
-- The slice of the mended RTL (run S16) routes with 0 violations and goes through its five ECO
-  rounds to setup -6.9 ps at SS on our extraction, hold met. Its sign-off passes every check
-  but slack (27 passed): setup -9.8 ps at SS on 16 of 31,763 endpoints, all from `vec_tx_ready`
-  through the load select to the 512 `vec_tx_data` registers. The port's 600 ps budget leaves
-  about 300 ps for that fan-out, and the ECO reroutes cannot hold a margin on it, so the slice
-  is not signed off and needs a structural change on that path. The slice before the mends
-  (S15 eco5) read SIGNOFF PASS with setup +6.2 ps.
-- The top has not yet been built on S16's views, so there is no top database of the present
-  design, and the top is not signed off. The last top figures, on the slice before the mends:
-  run T23 routed with 0 violations at setup +30.8 ps and hold -75.4 ps at SS (own extraction),
-  and its ECO round routed clean at setup -11.5 ps at SS and hold -8.1 ps at FF. The last
-  sign-off of a top (T20's ECO round) read setup +14.3 ps and hold -2.7 ps at SS.
+- The slice of the present RTL (run S17, with the output banks) routes with 0 violations and goes through its five ECO rounds to setup +13.8 ps at SS on our extraction, hold met. `signoff run signoff/pdp_slice.toml --record` on its last round reads SIGNOFF PASS (28 checks): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF. Its views are written (`make slice-views`), and its abstract is the same file as S16's.
+- The top was built on the views of S16, the slice with the two mends but before the output
+  banks (run T25, top RTL unchanged since 55d7e76). It routes with 0 violations at setup
+  +23.5 ps and hold -58.7 ps at SS (-45.3 ps at FF) on our extraction, with no global-route
+  overflow. Its first ECO round routes clean at setup +20.7 ps at SS and hold +26.0 ps at SS and -5.9 ps at FF, with 4 pins over the slew limit; the second round has not run. The top has not been signed off on the present design, its flat timing has
+  not been run on T25, and it has not been timed with S17's views. The last sign-off of a top
+  (T20's ECO round, on the slice before the mends) read setup +14.3 ps and hold -2.7 ps at SS.
 - The top's gate-level runs pass with the entry registers and the mended slice, on placed
   databases (runs T24 and S16): every chain shifts end to end and no control output is unknown
-  after reset.
+  after reset. They have not been run on S17, whose output banks add 553 flops to each slice.
 - The buffer-at-port item of sign-off reads a slice's pin as logic with `signoff` 1.6d (tried
   again on the T20 ECO round), so it stays a pending row with reason `tool:` on that item
   alone.
-- The kit update has not run on S16. On S15 eco5 its two slice rounds ended at setup -3.5 ps
-  at SS on 7 endpoints with hold met (`signoff run signoff/pdp_slice_eco.toml`: SIGNOFF OPEN on
-  the slack row alone), and the top's kit round, the top kit configuration's sign-off and
-  `make handoff` on kit databases have not run.
+- The kit update has not run on the present slice. On S15 eco5 its two slice rounds ended at
+  setup -3.5 ps at SS on 7 endpoints with hold met (`signoff run signoff/pdp_slice_eco.toml`:
+  SIGNOFF OPEN on the slack row alone), and the top's kit round, the top kit configuration's
+  sign-off and `make handoff` on kit databases have not run.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | mended RTL, sign-off: setup -9.8 ps at SS on 16 endpoints (`vec_tx_ready` to `vec_tx_data`), hold +1.4 ps, both modes; before the mends: setup +6.2 ps at SS, hold +5.0 ps (SIGNOFF PASS) | run S16 eco5; run S15 eco5 |
-| clock, top | 1.0 GHz | not yet built on the mended slice. On the slice before the mends, routed before its ECO round (own extraction): setup +30.8 ps at SS and +170.7 ps at FF, hold -75.4 ps at SS and -56.7 ps at FF inside the strip; its ECO round routed clean at setup -11.5 ps at SS and hold -8.1 ps at FF. Last sign-off (T20 ECO round, views without wires): setup +14.3 ps at SS, hold -2.7 ps at SS and -0.1 ps at FF | run T23 and its ECO round; sign-off of the T20 ECO round on S15 eco5 |
+| clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off (SIGNOFF PASS): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF, both modes | run S17 eco5 (commit 20d0640) |
+| clock, top | 1.0 GHz | on the views of S16 (the mended slice before the output banks), routed before its ECO round (own extraction): setup +23.5 ps at SS and +160.1 ps at FF, hold -58.7 ps at SS and -45.3 ps at FF; after its first ECO round, routed clean: setup +20.7 ps at SS and +167.2 ps at FF, hold +26.0 ps at SS and -5.9 ps at FF. Not signed off, and not timed with S17's views. Last sign-off of a top (T20 ECO round, slice before the mends): setup +14.3 ps, hold -2.7 ps at SS | run T25 and its first ECO round (commit 3f8490f); sign-off of the T20 ECO round |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost; `line_rate_region1` run with every start in region 1 on all eight ports: 2,600 frames of 225 bytes a port, then 2,250 frames a port at 200, 209, 218, 227, 231, 240, 251 and 263 bytes, no frame refused or cut (the RTL before the pacing mend cut 122 and 94) | top testbench, commit 3050cee (RTL of e99251f) |
-| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 62,575 at synthesis with the mended RTL (61,378 before) | runs S16, S12 |
+| slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 63,599 at synthesis (16,036 flops) with the output banks; 57,000 logic cells in sign-off's count | run S17 |
 | top cells | about 18,000 planned (limit file 36,000) | 31,612 at synthesis with the entry registers (own logic, slices as blocks; 23,084 before), 56,715 placed with the repair buffers | run T20 |
 | slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco4, `make checks-slice-targets` on S12 eco3 |
 | slice outline | twice as tall as wide; locked die area 20,700 to 20,800 um2 | 102.384 x 203.04 um die, 20,788 um2 (goals check passes) | runs S9 to S12 eco4 |
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
-| top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T20: M2 37.6%, M4 39.0%, M6 30.8%, M7 2.9%) | runs T19, T21, T20 |
-| slice routing | clean | 0 router violations; routing, DRC and LVS pass in sign-off | run S16 eco5 |
-| top routing | clean | T23: 0 router violations after five iterations; its ECO round stopped on pin access (`DRT-1231`) three times, then with the wider wire clearance routed with 0 violations. T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T23, T20 ECO round |
+| top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T25: M2 37.7%, M4 39.4%, M6 30.8%, M7 2.9%) | runs T19, T21, T20, T25 |
+| slice routing | clean | 0 router violations; routing, DRC and LVS pass in sign-off | run S17 eco5 |
+| top routing | clean | T25: 0 router violations after six iterations, and its first ECO round 0 after four (4 pins over the slew limit, own check). T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T25, T20 ECO round |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
@@ -78,10 +76,7 @@ commits in the run table (`runs/README.md`) rebuild them.
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,936 flops) and four-state reset passes (6 control outputs); top with the entry registers: 12 chains shift end to end (longest 15,488 flops) and four-state reset passes (28 control outputs); both on placed databases, not yet on routed ones | `make gate-sims` on the placed slice of run S16 and the placed top of run T24 (commit e99251f) |
 
-Open: the slice's setup on the `vec_tx_ready` path; the top on the mended slice, its ECO rounds,
-sign-off and flat timing in both modes; the kit update on both levels of the mended design and
-its sign-off; and the hand-off views built from them (`make handoff`, which has run only on an
-earlier slice's base route).
+Open: the top on the present slice (its second ECO round, sign-off and flat timing in both modes, with S17's views); the gate-level runs on S17; the kit update on both levels of the present design and its sign-off; and the hand-off views built from them (`make handoff`, which has run only on an earlier slice's base route).
 
 ## Repository
 

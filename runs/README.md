@@ -69,3 +69,6 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T23 ECO round, second start | 7060025 (kept M1 and M2 wires within 0.3 um of a new cell routed again) | pdp_top | ECO round, 8 threads: same repair, 22,445 nets routed, 0 router violations after seven iterations, final report and GDS written; not signed off; eco2 started and ended by the pass's close | +13.9 (repaired), -11.5 (rerouted, own extraction; +143.1 at FF) | -12.5 | +18.7 at SS, -8.1 at FF (rerouted) | not read | 0 router violations; 9 pins over the slew limit | not read | [top route](records/top_route.rst) |
 | T24 | e99251f (top RTL as in 55d7e76; views of the slice's placed database at 4472653) | pdp_top | placement in 16 min at 6 threads, for the gate-level runs: with run S16's placed slice, 12 chains shift end to end (longest 15,488 flops) and four-state reset passes (28 control outputs) | not read | not read | not read | not run | not run | not read | [top route](records/top_route.rst) |
 | S16 | e99251f (mended slice RTL; eco4 and eco5 with the 25 ps setup margin of 501bd55) | pdp_slice | GDS of the base route (1 h 9 min at 8 threads), five ECO rounds (eco4 stopped once and started again for the margin), views, full sign-off with `--record` (17 min at 8 threads): SIGNOFF FAIL on slack alone | -9.9 (routed, own extraction), -6.9 (eco5, own extraction), -9.8 (sign-off, SS; 16 endpoints from vec_tx_ready) | -17.7 (own), -52.2 (sign-off) | -6.1 at FF (routed); +5.6 at SS, +1.4 at FF (eco5, own); +1.4 (sign-off) | 0 | 0 router violations; routing, DRC and LVS pass in sign-off | 11,943 (sign-off's cell area) | [slice route](records/slice_route.rst) |
+| T25 | 736f2b3 (top RTL as in 55d7e76; views and GDS of S16 eco5) | pdp_top | GDS by `make top-final` (8 threads): placement 9 min, tree and repair 14 min, global route 16 min (0 overflow), detailed route 1 h 29 min (0 violations after six iterations); 2 h 25 min in all | -46.6 (tree, after repair), +34.4 (flow's global route), +23.5 (routed, own extraction; +160.1 at FF) | -6,717.9 (tree), 0 (global route, routed) | +5.0 (tree), -54.9 (global route), -58.7 at SS and -45.3 at FF (routed) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
+| T25 ECO round | 3f8490f (setup margin 30 ps; views of S16 eco5) | pdp_top | ECO round, 8 threads, 2 h 10 min: 3,301 cells added, 23,526 nets routed, 0 router violations after four iterations, final report and GDS; eco2 started and stopped; not signed off | +28.5 (repaired), +20.7 (rerouted, own extraction; +167.2 at FF) | 0 | +26.0 at SS, -5.9 at FF (rerouted) | not read | 0 router violations; 4 pins over the slew limit | not read | [top route](records/top_route.rst) |
+| S17 | 6980326 (two output banks), 20d0640 (global route ends with its overflow) | pdp_slice | first global route failed (46 gcells over after repair); from the global route again: detailed route 33 min at 7 threads, five ECO rounds, views, full sign-off with `--record` | -3.1 (global route), -3.2 (routed, own extraction), +13.8 (eco5, own extraction), +14.9 (sign-off, SS) | -6.5 (routed, own), 0 (eco5, sign-off) | -8.9 at FF (routed); +7.3 at SS, +2.9 at FF (eco5, own); +4.8 (sign-off, FF) | 46, then 46 left to the router | 0 router violations; routing, DRC and LVS pass in sign-off: SIGNOFF PASS | 12,188 (sign-off's cell area) | [slice route](records/slice_route.rst) |
