@@ -946,6 +946,24 @@ so the row was removed and the run started again:
      - 101.2 mW
      - 102.4 mW
 
+The worst setup path is now a select copy driving its 32 output multiplexers, and the worst
+hold endpoint is a select copy's own input (+4.8 ps at FF, ``vector_builder/show[1]``). The
+setup path from the sign-off's report at SS:
+
+::
+
+    Startpoint: vector_builder/show[7]$_SDFFE_PN0P_
+    Endpoint: vec_tx_data[243] (output port clocked by core_clk)
+       2    2.2193    0.0390    0.0729    0.4696 v vector_builder/show[7]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+      32   40.2940    0.0420    0.0322    0.5018 v vector_builder/place8936/Y (BUFx10_ASAP7_75t_SL)
+       1    0.6251    0.0425    0.0706    0.5724 ^ vector_builder/_15176_/Y (NAND2x1_ASAP7_75t_SL)
+       2    1.4463    0.0201    0.0249    0.5973 ^ vector_builder/_15177_/Y (OA21x2_ASAP7_75t_SL)
+                                            0.6351   data arrival time
+                                            0.0149   slack (MET)
+
+This is the cost of the banks on the output side, which the kit update's wire capacitance will
+take from first on the slice's north edge, so it is the path to watch in the slice's kit rounds.
+
 The slice of the present RTL is signed off. Its views were written from eco5
 (``make slice-views``), and its LEF is the same file as S16's, so the top built on S16's views
 (run T25) has the present slice's abstract. The top has not yet been timed with S17's views,

@@ -36,13 +36,19 @@ ECO rounds and the top's are the same scripts as before and are part of the new 
 script has been retired. Figures of runs before S16 are of the slice before the mends; the
 commits in the run table (`runs/README.md`) rebuild them.
 
-- The slice of the present RTL (run S17, with the output banks) routes with 0 violations and goes through its five ECO rounds to setup +13.8 ps at SS on our extraction, hold met. `signoff run signoff/pdp_slice.toml --record` on its last round reads SIGNOFF PASS (28 checks): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF. Its views are written (`make slice-views`), and its abstract is the same file as S16's.
+- The slice of the present RTL (run S17, with the output banks) routes with 0 violations and
+  goes through its five ECO rounds to setup +13.8 ps at SS on our extraction, hold met.
+  `signoff run signoff/pdp_slice.toml --record` on its last round reads SIGNOFF PASS (28
+  checks): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF. Its
+  views are written (`make slice-views`), and its abstract is the same file as S16's.
 - The top was built on the views of S16, the slice with the two mends but before the output
-  banks (run T25, top RTL unchanged since 55d7e76). It routes with 0 violations at setup
-  +23.5 ps and hold -58.7 ps at SS (-45.3 ps at FF) on our extraction, with no global-route
-  overflow. Its first ECO round routes clean at setup +20.7 ps at SS and hold +26.0 ps at SS and -5.9 ps at FF, with 4 pins over the slew limit; the second round has not run. The top has not been signed off on the present design, its flat timing has
-  not been run on T25, and it has not been timed with S17's views. The last sign-off of a top
-  (T20's ECO round, on the slice before the mends) read setup +14.3 ps and hold -2.7 ps at SS.
+  banks (run T25, top RTL unchanged since 55d7e76). It routes with 0 violations at setup +23.5
+  ps and hold -58.7 ps at SS (-45.3 ps at FF) on our extraction, with no global-route overflow.
+  Its first ECO round routes clean at setup +20.7 ps at SS and hold +26.0 ps at SS and -5.9 ps
+  at FF, with 4 pins over the slew limit; the second round has not run. The top has not been
+  signed off on the present design, its flat timing has not been run on T25, and it has not
+  been timed with S17's views. The last sign-off of a top (T20's ECO round, on the slice before
+  the mends) read setup +14.3 ps and hold -2.7 ps at SS.
 - The top's gate-level runs pass with the entry registers and the mended slice, on placed
   databases (runs T24 and S16): every chain shifts end to end and no control output is unknown
   after reset. They have not been run on S17, whose output banks add 553 flops to each slice.
