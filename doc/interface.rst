@@ -190,7 +190,8 @@ Ports
      - 8, 8
      - scan chains; ``scan_out`` is held at 0 until the chains are stitched
 
-Every output is driven by a flop, except ``scan_out`` after stitching. ``vec_rx_tag`` and
+Every output is driven by a flop, except ``vec_tx_data``, which a registered select takes
+from one of two flop banks, and ``scan_out`` after stitching. ``vec_rx_tag`` and
 ``vec_rx_data`` are ignored while ``vec_rx_valid`` is low.
 
 Parsing
