@@ -94,7 +94,24 @@ include flow/pdp_slice/eco_port_hold.mk
 # after the reroute, so a second round repairs on the rerouted wires.
 SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT)
 SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
-KIT_CHANGES = ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt ECO_REPAIR_DESIGN=1
+# Cells of the start that find no room in their row go to the detailed placer with the cells
+# around them unlocked, within a bound on each axis. On S17's first kit round, with a bound of
+# 2 um, the placer found no site for two output flops of the south band (tm_data[13] and [15])
+# with 8 sites and 1 row unlocked around them. With the bound's full reach unlocked it placed
+# them and found none for two ingress flops nearby, and with a bound of 6 um it found none
+# for tm_data[469]. Near the east end of the band the wider flops fill what room there is
+# within 6 um. Around tm_data[469] on S17 eco5:
+#
+#   radius   free row length   added by the swaps
+#   2 um     1.3 um            1.1 um
+#   4 um     3.8 um            3.7 um
+#   6 um     8.0 um            7.6 um
+#   10 um    45.3 um           16.7 um
+#
+# So kit rounds move cells up to 10 um, which adds at most about 2 fF of M2 wire to a net at
+# the kit's capacitance, and the detailed placer gets every cell within that reach.
+KIT_PLACEMENT = ECO_KIT_MAX_MOVE=10 ECO_KIT_WINDOW_SITES=185 ECO_KIT_WINDOW_ROWS=37
+KIT_CHANGES = ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt ECO_REPAIR_DESIGN=1 $(KIT_PLACEMENT)
 KIT_SETTINGS = $(ECO_SETTINGS) $(KIT_CHANGES)
 
 kit_inputs = inputs=$(ECO_STAGE_INPUTS),eco/kit_update.py; [ $$round != kit1 ] || inputs=$$inputs,@$(SLICE_ECO_FINAL)

@@ -8,7 +8,7 @@ odb = "build/pdp_slice/results/asap7/pdp_slice/kit/6_final.odb"
 gds = "build/pdp_slice/results/asap7/pdp_slice/kit/6_final.gds"
 
 # Against the closed slice, the ECO only resizes cells, adds buffers and moves cells by at
-# most 2 um, so placement and the clock tree's places are not kept.
+# most 10 um on each axis, so placement and the clock tree's places are not kept.
 [frozen]
 start = "build/pdp_slice/results/asap7/pdp_slice/eco5/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
