@@ -20,7 +20,8 @@ SLICE_ECO_SPEF ?=
 TOP_ECO_WORK ?= build/pdp_top
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/pdp_top
 TOP_ECO_INPUT ?= $(TOP_ECO_RESULTS)/base/6_final.odb
-TOP_ECO_FINAL = $(TOP_ECO_RESULTS)/eco2/6_final.odb
+TOP_ECO2 = $(TOP_ECO_RESULTS)/eco2/6_final.odb
+TOP_ECO_FINAL = $(TOP_ECO_RESULTS)/eco3/6_final.odb
 TOP_KIT_INPUT ?= $(TOP_ECO_FINAL)
 TOP_ECO_SPEF ?=
 
@@ -172,8 +173,15 @@ $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb: $(TOP_ECO_INPUT) $(SLICE_SLOW_LIB
 # The first round on T20 left hold at -2.7 ps at SS and -1.3 ps at FF on two scan links after
 # its reroute, where its repair had met 5 ps on estimated wires, so a second round repairs on
 # the rerouted wires.
-$(TOP_ECO_FINAL): $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
+$(TOP_ECO2): $(TOP_ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=eco2,$(TOP_ECO_RESULTS)/eco2,$<,,$(TOP_ECO_SETTINGS))
+
+# T25's second round stopped on pin access (DRT-1231), and its second route attempt ended with
+# 1,003 violations in the strip's lowest rows and setup at -15.7 ps, so a third round repairs on
+# its wires and routes again every signal net that those violations name.
+TOP_ECO_REPORTS = $(TOP_ECO_WORK)/reports/asap7/pdp_top
+$(TOP_ECO_FINAL): $(TOP_ECO2)
+	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=eco3,$(TOP_ECO_RESULTS)/eco3,$<,,$(TOP_ECO_SETTINGS) ECO_INPUT_DRC=$(TOP_ECO_REPORTS)/eco2/eco_route_drc.rpt)
 
 # The top's kit round takes the slice's kit views and GDS.
 top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb

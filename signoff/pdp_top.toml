@@ -1,9 +1,9 @@
 include = "signoff/pdp_top.limits.toml"
 design = "designs/pdp_top.json"
 
-# the top's ECO round that is signed off (make top-eco ends on eco2)
+# the top's ECO round that is signed off (make top-eco ends on eco3)
 [vars]
-round = "eco2"
+round = "eco3"
 
 [files]
 synth = "build/pdp_top/results/asap7/pdp_top/base/1_2_yosys.v"

@@ -12,7 +12,7 @@ gds = "build/pdp_top/results/asap7/pdp_top/kit/6_final.gds"
 # 2 um, so placement and the clock tree's places are not kept. The slice instances are
 # checked in place by flow/scripts/check_eco.tcl.
 [frozen]
-start = "build/pdp_top/results/asap7/pdp_top/eco2/6_final.odb"
+start = "build/pdp_top/results/asap7/pdp_top/eco3/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
 
 # The kit's extraction rules with the update's wire capacitance, from eco/kit_update.py

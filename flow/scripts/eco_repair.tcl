@@ -801,6 +801,22 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.
 # 489 violations between kept and new wires in the analyzers, where the first round, which
 # routed 49,626 of the nets again, ended clean.
 set reroute_all [env_or ECO_REROUTE_ALL 0]
+
+# nets in the input's route violations
+# The top's second round on T25 stopped on pin access, and its second route attempt kept 1,003
+# violations to the router's last iteration. The wires of every signal net that the input's
+# violation report names are routed again inside their guides.
+set violation_nets 0
+if { [env_var_exists_and_non_empty ECO_INPUT_DRC] } {
+  foreach { line name } [regexp -all -inline {net:(\S+)} [file_text $::env(ECO_INPUT_DRC)]] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && ![info exists reroute_net($name)] } {
+      set reroute_net($name) 1
+      incr violation_nets
+    }
+  }
+  puts "eco: $violation_nets signal nets in the input's route violations are routed again"
+}
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -825,7 +841,7 @@ foreach net [$block getNets] {
   if { $touched || ![info exists start_pins($name)] || $start_pins($name) ne [lsort $pins] } {
     incr changed
   } elseif { [info exists start_wire($name)] } {
-    if { !$reroute_all } {
+    if { !$reroute_all && ![info exists reroute_net($name)] } {
       $start_wire($name) attach $net
       unset start_wire($name)
     }

@@ -120,7 +120,7 @@ installed ORFS is used as it is.
 | `make slice-final` | the slice through clock tree, routing, fill and GDS |
 | `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the slice's last ECO round (or the stage named by `SLICE_VIEW_STAGE`) |
 | `make checks-slice-targets`, `make checks-top-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels; `make checks-bad` runs each once on a broken input |
-| `make slice-eco`, `make top-eco` | ECO rounds on the routed database (slew and timing repair with extracted parasitics, reroute of the changed nets, fill), each written as its own flow variant with the flow's report and GDS; the slice's five rounds and the top's two are part of `make signoff` |
+| `make slice-eco`, `make top-eco` | ECO rounds on the routed database (slew and timing repair with extracted parasitics, reroute of the changed nets, fill), each written as its own flow variant with the flow's report and GDS; the slice's five rounds and the top's three are part of `make signoff` |
 | `make kit-update`, `make slice-kit-eco`, `make slice-kit-views`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, the slice's two kit rounds on its last ECO round, the slice's views from them, and the top's kit round on its ECO round with those views |
 | `make checks-eco`, `make checks-eco-bad` | our own checks of the kit databases against their starts (no banned cell, every macro and slice in its place and orientation), and each once on a broken copy |
 | `make checks-flat-kit` | flat timing of both kit databases with the scaled extraction rules, both modes, SS and FF |
