@@ -222,8 +222,8 @@ of each chain into their chain file (``make gate-sims``).
      - ``core_clk``
      - ``scan_in[i]``, then chain i of ``u_slice0`` to ``u_slice7`` west to east, then
        ``scan_out[i]``
-     - eight times the slice's chain i; a slice chain has 1,935 or 1,936 flops (15,483 in all),
-       so these chains have 15,480 or 15,488 flops (run S16's placed slice)
+     - eight times the slice's chain i; a slice chain has 2,004 or 2,005 flops (16,036 in all),
+       so these chains have 16,032 or 16,040 flops (run S17)
    * - 8 to 10
      - ``core_clk``
      - the top's own ``core_clk`` flops in three groups west to east, each in a snake through
@@ -235,10 +235,9 @@ of each chain into their chain file (``make gate-sims``).
      - 83 flops (runs T20 and T24)
 
 All twelve chains shift end to end, and no control output is unknown after reset, in the
-gate-level runs (``make gate-sims``) on the placed top of run T24 with the placed slice of run
-S16, which carry the entry registers and the present RTL of both levels. The slice's own runs
-pass on the same placed slice. No run has checked capture, and no gate-level run has used a
-routed top or a routed slice of the present RTL.
+gate-level runs (``make gate-sims``) on the routed top of run T25's third ECO round with the
+routed slice of run S17 (its fifth ECO round), which carry the present RTL of both levels. The
+slice's own runs pass on the same slice. No run has checked capture.
 
 Supplies
 --------

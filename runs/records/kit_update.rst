@@ -280,3 +280,92 @@ A first run without ``--record`` had also failed routing, on the pending row for
 second round's router violations, which nothing fails under now; that row was removed. The
 slice's kit views were written from this database (``build/views_kit``, three one-corner
 sessions with the kit's extraction rules), for the top's kit round, which has not run.
+
+Rounds on the present slice (run S17)
+-------------------------------------
+
+``make slice-kit-eco ECO_THREADS=6`` on S17 eco5. The swap is the same as on S15, with the
+output banks' flops added: 16,036 scan flops go from ``SDFHx1`` to ``SDFHx2``. The first round
+stopped three times in legalization, each time at the detailed placer (``DPL-0036``), in the
+south band where the output and ingress registers sit:
+
+.. list-table:: First kit round on S17 eco5, legalization
+   :header-rows: 1
+
+   * - bound on each axis
+     - cells unlocked around the cells without room
+     - cells that found no site
+   * - 2 um
+     - 20 (8 sites, 1 row)
+     - ``deparser/pack/tm_data[13]``, ``[15]`` and one neighbour
+   * - 2 um
+     - 211 (37 sites, 7 rows)
+     - ``ingress/hold_wr_data[432]``, ``ingress/word_data[29]``
+   * - 6 um
+     - 1,274 (111 sites, 22 rows)
+     - ``deparser/pack/tm_data[469]``
+   * - 10 um
+     - 2,446 (185 sites, 37 rows)
+     - none
+
+After the second stop we counted, on S17 eco5, the free row length around the cells that had
+found no site and the width that the swaps add there. Around ``tm_data[469]``, near the east
+end of the band, the swaps take 1.1 um of 1.3 um free within 2 um, 7.6 of 8.0 um within 6 um,
+and 16.7 of 45.3 um within 10 um. The band has no room for its wider flops within 6 um, so
+the kit rounds now move cells up to 10 um on each axis, with every cell within that reach
+unlocked for the placer (``KIT_PLACEMENT`` in ``flow/eco.mk``). The rows as a whole have room:
+352,154 free sites before the swap, against 16,036 added.
+
+With that bound the first round (``kit1``) ran through in 62 minutes at 6 threads. It moved
+16,207 cells of the start (12,758 of them unchanged neighbours), by 0.081 um on average and
+at most 18.5 um over both axes (``ingress/_3293_``), added 47 cells, and routed 51,230 nets
+with 0 violations after six iterations (34,980, 2,662, 1,596, 23, 1, 1, 0):
+
+::
+
+    | routed         | slow   |      -2.2 |        -2.4 |       7.9 |         0.0 |
+    | repaired       | slow   |       0.5 |         0.0 |       7.0 |         0.0 |
+    | rerouted       | slow   |     -13.2 |      -411.2 |       4.9 |         0.0 |
+    | rerouted       | fast   |      97.7 |         0.0 |      -3.5 |        -9.4 |
+
+The kit's RC takes S17 eco5 from +13.8 ps to -2.2 ps at SS before any change, and the repair
+met only +0.5 ps of its 10 ps margin.
+
+The second round (``kit``, 35 ps margin, every net routed again inside its guides) was killed
+once by the kernel's out-of-memory handler at its first route iteration, while the top's third
+ECO round and a top sign-off ran beside it. It was started again with only the top's round beside
+it and ran through in about an hour at 6 threads. It added 159 cells, resized 372 and moved 789
+(at most 2.4 um), and routed with 0 violations after six iterations (23,873, 3,317, 2,551, 57,
+3, 3, 0):
+
+::
+
+    | extracted      | slow   |     -13.2 |      -411.2 |       4.9 |         0.0 |
+    | repaired       | slow   |       0.2 |         0.0 |      12.5 |         0.0 |
+    | repaired       | fast   |     127.3 |         0.0 |       5.0 |         0.0 |
+    | rerouted       | slow   |      -5.1 |       -10.0 |      10.9 |         0.0 |
+    | rerouted       | fast   |     118.3 |         0.0 |       0.1 |         0.0 |
+
+The repair met only +0.2 ps of its 35 ps margin, and the reroute took 5.3 ps back, so the
+kit slice misses setup by 5.1 ps on our extraction (S15's ended at -3.5 ps). No pin is over
+the slew or capacitance limit. The slice's kit views were written from this round
+(``build/views_kit``). Their LEF differs from S17's only in the extent of the obstructions on
+the lowest layers (``RECT 0.133 0 102.083 203.04`` against ``0.037 0 102.131 203.04``), and
+the pins and the outline are the same.
+
+``signoff run signoff/pdp_slice_eco.toml -j 6 --record`` on the second round (about 25
+minutes) reads SIGNOFF FAIL: 27 checks pass, among them frozen, routing, DRC, LVS, electrical,
+IR and the functional checks, the slack row is open and the clocks check fails:
+
+::
+
+    fail setup/func/SS: -0.000443 ns (at least 0), vec_tx_ready to
+      deparser/sched/outstanding[4]$_SDFF_PN0_/D; 3 of 32870 endpoints miss, by 0.000706 ns in all
+    fail slew/func/TT: 72.39 ps (at most 60), ingress/hold_wr_data[286]$_DFF_P_/CLK; 1 of 16036 pins over
+    SIGNOFF FAIL pdp_slice_eco (not signed off): 27 passed; failed: clocks; open: slack
+
+Setup misses by 0.4 ps on three endpoints, against -3.5 ps on S15's kit round. The clock slew
+miss is new. ``hold_wr_data[286]`` is an ingress flop of the south band, where the kit
+rounds moved cells under the 10 um bound. We have not read whether this flop moved or its clock
+net grew, and no kit round repairs clock slew yet. The figures are in
+``runs/signoff.csv``. The top's kit round has not run on these views.

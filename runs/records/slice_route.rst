@@ -966,8 +966,15 @@ take from first on the slice's north edge, so it is the path to watch in the sli
 
 The slice of the present RTL is signed off. Its views were written from eco5
 (``make slice-views``), and its LEF is the same file as S16's, so the top built on S16's views
-(run T25) has the present slice's abstract. The top has not yet been timed with S17's views,
-and the kit rounds have not run on S17.
+(run T25) has the present slice's abstract. Its kit rounds are in the kit update's record.
+
+The gate-level runs were made on S17's routed eco5 (``make slice-scan-sim slice-four-state
+GATE_SLICE_DB=.../eco5/6_final.odb GATE_WORK=build/gate_s17``). Both pass:
+
+::
+
+    SCAN PASS: 8 chains, longest 2005 flops
+    FOUR-STATE PASS: 6 control outputs known after 16 reset cycles and for 32 cycles after
 
 .. image:: ../pictures/pdp_slice_routed_s17.png
    :alt: pdp_slice of run S17 after its fifth ECO round, routed, at 0.5 um a pixel (make

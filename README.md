@@ -8,7 +8,7 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_top after the first ECO round of run T25: the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t25_eco.png)
+![pdp_top after the third ECO round of run T25: the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t25_eco3.png)
 
 ## Status
 
@@ -41,30 +41,35 @@ commits in the run table (`runs/README.md`) rebuild them.
   `signoff run signoff/pdp_slice.toml --record` on its last round reads SIGNOFF PASS (28
   checks): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF. Its
   views are written (`make slice-views`), and its abstract is the same file as S16's.
-- The top was built on the views of S16, the slice with the two mends but before the output
-  banks (run T25, top RTL unchanged since 55d7e76). It routes with 0 violations at setup +23.5
-  ps and hold -58.7 ps at SS (-45.3 ps at FF) on our extraction, with no global-route overflow.
-  Its first ECO round routes clean at setup +20.7 ps at SS and hold +26.0 ps at SS and -5.9 ps
-  at FF, with 4 pins over the slew limit; the second round has not run. The top has not been
-  signed off on the present design, its flat timing has not been run on T25, and it has not
-  been timed with S17's views. The last sign-off of a top (T20's ECO round, on the slice before
-  the mends) read setup +14.3 ps and hold -2.7 ps at SS.
-- The top's gate-level runs pass with the entry registers and the mended slice, on placed
-  databases (runs T24 and S16): every chain shifts end to end and no control output is unknown
-  after reset. They have not been run on S17, whose output banks add 553 flops to each slice.
+- The top (run T25, top RTL unchanged since 55d7e76) was placed and routed on the views of S16,
+  which has the same abstract as S17, and its first ECO round ran on them. Its second and third
+  rounds ran on S17's views and GDS. The second round's router stopped on pin access and kept
+  1,003 violations, so a third round routes the nets of those violations again. It routes with 0
+  violations, and `make top-eco` now ends on it. Sign-off's timing and electrical checks on it
+  (`--only slack,electrical`) read setup -7.7 ps at SS on one input-port path, hold +8.9 ps at
+  FF, and 6 pins over the slew limit. The rest of the sign-off has not run on it, so the top is
+  not signed off.
+- Our flat timing on that round with S17 reads setup -12.4 ps and hold -51.3 ps at SS (hold
+  -24.8 ps at FF). The hold misses run from the slices' output bank flops into the arbiter's
+  entry registers, where the sign-off through the slice's view reads hold met. The shift
+  sessions were not run.
+- The gate-level runs pass on the routed databases of both levels (T25's third round and S17
+  eco5): every chain shifts end to end (longest 16,040 flops) and no control output is unknown
+  after reset.
 - The buffer-at-port item of sign-off reads a slice's pin as logic with `signoff` 1.6d (tried
-  again on the T20 ECO round), so it stays a pending row with reason `tool:` on that item
-  alone.
-- The kit update has not run on the present slice. On S15 eco5 its two slice rounds ended at
-  setup -3.5 ps at SS on 7 endpoints with hold met (`signoff run signoff/pdp_slice_eco.toml`:
-  SIGNOFF OPEN on the slack row alone), and the top's kit round, the top kit configuration's
-  sign-off and `make handoff` on kit databases have not run.
+  again on the T20 ECO round and on T25), so it stays a pending row with reason `tool:` on that
+  item alone.
+- The kit update ran on the present slice: two rounds on S17 eco5, with cells moved up to 10
+  um. `signoff run signoff/pdp_slice_eco.toml` reads SIGNOFF FAIL: setup -0.4 ps at SS on 3
+  endpoints (open) and one clock pin at 72.4 ps of slew at TT against 60 ps. The slice's kit
+  views are written. The top's kit round, the top kit configuration's sign-off and `make
+  handoff` on kit databases have not run.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off (SIGNOFF PASS): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF, both modes | run S17 eco5 (commit 20d0640) |
-| clock, top | 1.0 GHz | on the views of S16 (the mended slice before the output banks), routed before its ECO round (own extraction): setup +23.5 ps at SS and +160.1 ps at FF, hold -58.7 ps at SS and -45.3 ps at FF; after its first ECO round, routed clean: setup +20.7 ps at SS and +167.2 ps at FF, hold +26.0 ps at SS and -5.9 ps at FF. Not signed off, and not timed with S17's views. Last sign-off of a top (T20 ECO round, slice before the mends): setup +14.3 ps, hold -2.7 ps at SS | run T25 and its first ECO round (commit 3f8490f); sign-off of the T20 ECO round |
+| clock, top | 1.0 GHz | third ECO round with S17's views: sign-off timing checks (`--only slack,electrical`) setup -7.7 ps at SS (one input-port path) and +160.5 ps at FF, hold +29.4 ps at SS and +8.9 ps at FF; own extraction setup +3.6 ps at SS. Not signed off | run T25 eco3 (commit e474833) |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost; `line_rate_region1` run with every start in region 1 on all eight ports: 2,600 frames of 225 bytes a port, then 2,250 frames a port at 200, 209, 218, 227, 231, 240, 251 and 263 bytes, no frame refused or cut (the RTL before the pacing mend cut 122 and 94) | top testbench, commit 3050cee (RTL of e99251f) |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 63,599 at synthesis (16,036 flops) with the output banks; 57,000 logic cells in sign-off's count | run S17 |
@@ -74,15 +79,15 @@ commits in the run table (`runs/README.md`) rebuild them.
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T25: M2 37.7%, M4 39.4%, M6 30.8%, M7 2.9%) | runs T19, T21, T20, T25 |
 | slice routing | clean | 0 router violations; routing, DRC and LVS pass in sign-off | run S17 eco5 |
-| top routing | clean | T25: 0 router violations after six iterations, and its first ECO round 0 after four (4 pins over the slew limit, own check). T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T25, T20 ECO round |
+| top routing | clean | T25 eco3: 0 router violations after six iterations (eco2 had kept 1,003). T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T25 eco2 and eco3, T20 ECO round |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode at SS on T23 before its ECO round: setup +8.2 ps, hold -81.6 ps (the strip's hold, not yet repaired; -25.7 ps across a slice boundary). At FF: setup +176.7 ps, hold -56.3 ps. On T20's ECO round with the views without wires it read setup -129.3 ps at SS. The shift sessions were not run | `make checks-flat-func-slow checks-flat-func-fast` on run T23 with S15 eco5 (T20 ECO round for the older figure) |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -12.4 ps and hold -51.3 ps at SS (from the slices' output bank flops into the arbiter's entry registers), setup +187.1 ps and hold -24.8 ps at FF. The shift sessions were not run | `make checks-flat` on run T25 eco3 with S17 eco5 |
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
-| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 1,936 flops) and four-state reset passes (6 control outputs); top with the entry registers: 12 chains shift end to end (longest 15,488 flops) and four-state reset passes (28 control outputs); both on placed databases, not yet on routed ones | `make gate-sims` on the placed slice of run S16 and the placed top of run T24 (commit e99251f) |
+| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); both on routed databases | `make gate-sims` on run S17 eco5 and run T25 eco3 (commit e474833) |
 
-Open: the top on the present slice (its second ECO round, sign-off and flat timing in both modes, with S17's views); the gate-level runs on S17; the kit update on both levels of the present design and its sign-off; and the hand-off views built from them (`make handoff`, which has run only on an earlier slice's base route).
+Open: the top's third ECO round misses setup by 7.7 ps on one port path and has 6 slew pins, and the rest of its sign-off has not run; flat timing misses hold across the slice boundary; the slice's kit round misses setup by 0.4 ps and one clock pin's slew; the top's kit round, its sign-off and the hand-off views from the kit databases (`make handoff`, which has run only on an earlier slice's base route) have not run.
 
 ## Repository
 

@@ -72,3 +72,9 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T25 | 736f2b3 (top RTL as in 55d7e76; views and GDS of S16 eco5) | pdp_top | GDS by `make top-final` (8 threads): placement 9 min, tree and repair 14 min, global route 16 min (0 overflow), detailed route 1 h 29 min (0 violations after six iterations); 2 h 25 min in all | -46.6 (tree, after repair), +34.4 (flow's global route), +23.5 (routed, own extraction; +160.1 at FF) | -6,717.9 (tree), 0 (global route, routed) | +5.0 (tree), -54.9 (global route), -58.7 at SS and -45.3 at FF (routed) | 0 | 0 router violations | not read | [top route](records/top_route.rst) |
 | T25 ECO round | 3f8490f (setup margin 30 ps; views of S16 eco5) | pdp_top | ECO round, 8 threads, 2 h 10 min: 3,301 cells added, 23,526 nets routed, 0 router violations after four iterations, final report and GDS; eco2 started and stopped; not signed off | +28.5 (repaired), +20.7 (rerouted, own extraction; +167.2 at FF) | 0 | +26.0 at SS, -5.9 at FF (rerouted) | not read | 0 router violations; 4 pins over the slew limit | not read | [top route](records/top_route.rst) |
 | S17 | 6980326 (two output banks), 20d0640 (global route ends with its overflow) | pdp_slice | first global route failed (46 gcells over after repair); from the global route again: detailed route 33 min at 7 threads, five ECO rounds, views, full sign-off with `--record` | -3.1 (global route), -3.2 (routed, own extraction), +13.8 (eco5, own extraction), +14.9 (sign-off, SS) | -6.5 (routed, own), 0 (eco5, sign-off) | -8.9 at FF (routed); +7.3 at SS, +2.9 at FF (eco5, own); +4.8 (sign-off, FF) | 46, then 46 left to the router | 0 router violations; routing, DRC and LVS pass in sign-off: SIGNOFF PASS | 12,188 (sign-off's cell area) | [slice route](records/slice_route.rst) |
+| T25 eco2 | 3f8490f (second ECO round on T25's first, with the views and GDS of S17 eco5) | pdp_top | ECO round, 8 threads, 2 h 39 min: 149 slew pins at start (into the slices' `vec_rx_data`), 233 cells added, 155 resized, route stopped once on pin access (DRT-1231), second attempt held 1,003 violations to its 64th iteration; GDS | +13.0 (start, S17 views), +16.7 (repaired), -15.7 (rerouted, own extraction) | -17.4 | +29.2 at SS, +10.0 at FF | not run | 1,003 router violations | not read | [top route](records/top_route.rst) |
+| T25 ECO round sign-off | 3f8490f (`signoff run signoff/pdp_top.toml -D round=eco`, S17's views and GDS) | pdp_top | stopped after about 18 minutes to free memory: slack passes, slew 149 pins at SS, LVS fails on the slice's GDS (S16's in the top's GDS) | +7.1 (sign-off, SS) | 0 | +2.8 at FF | not run | not read | not read | [top route](records/top_route.rst) |
+| T25 eco3 | e474833 (third ECO round on eco2, routes the nets of eco2's violations again) | pdp_top | ECO round, 6 threads, 1 h 28 min: 846 violation nets and 490 kept wires routed again, 31 cells added, 0 violations after six iterations; GDS; `signoff --only slack,electrical`, flat timing (functional), gate-level runs | +3.6 (rerouted, own extraction), -7.7 (sign-off, SS, one input-port path), -12.4 (flat, SS) | -20.4 (flat) | +8.9 at FF (sign-off); -51.3 at SS and -24.8 at FF (flat, bank flops into the entry registers) | not run | 0 router violations; 6 slew pins | not read | [top route](records/top_route.rst) |
+| S17 kit1 | fff1644 (kit rounds move cells up to 10 um; on S17 eco5) | pdp_slice | three starts stopped at the detailed placer (DPL-0036) at bounds of 2, 2 and 6 um; with 10 um: 16,036 swaps, 16,207 cells moved (mean 0.081 um), 51,230 nets routed, 0 violations after six iterations, 62 min at 6 threads | -2.2 (start, kit rules), +0.5 (repaired), -13.2 (rerouted, own extraction) | -411.2 | +4.9 at SS, -3.5 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S17 kit | fff1644 (second kit round, every net routed again) | pdp_slice | killed once by the out-of-memory handler; then about an hour at 6 threads: 159 cells added, 372 resized, 789 moved, 0 violations after six iterations; kit views | +0.2 (repaired), -5.1 (rerouted, own extraction) | -10.0 | +10.9 at SS, +0.1 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S17 kit sign-off | fff1644 | pdp_slice | `signoff run signoff/pdp_slice_eco.toml --record`: SIGNOFF FAIL, 27 passed, slack open, clocks failed (one clock pin at 72.4 ps at TT) | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | 12,449 cells (um2) | [kit update](records/kit_update.rst) |
