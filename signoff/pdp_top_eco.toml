@@ -9,7 +9,7 @@ odb = "build/pdp_top/results/asap7/pdp_top/kit/6_final.odb"
 gds = "build/pdp_top/results/asap7/pdp_top/kit/6_final.gds"
 
 # Against the start, the ECO only resizes cells, adds buffers and moves cells by at most
-# 2 um, so placement and the clock tree's places are not kept. The slice instances are
+# 10 um on each axis, so placement and the clock tree's places are not kept. The slice instances are
 # checked in place by flow/scripts/check_eco.tcl.
 [frozen]
 start = "build/pdp_top/results/asap7/pdp_top/eco3/6_final.odb"
