@@ -45,7 +45,7 @@ commits in the run table (`runs/README.md`) rebuild them.
   which has the same abstract as S17, and its first ECO round ran on them. Its second and third
   rounds ran on S17's views and GDS. The second round's router stopped on pin access and kept
   1,003 violations, so a third round routes the nets of those violations again. It routes with 0
-  violations, and `make top-eco` now ends on it. Sign-off's timing and electrical checks on it
+  violations (run T25 eco3, commit e474833), and `make top-eco` now ends on it. Sign-off's timing and electrical checks on it
   (`--only slack,electrical`) read setup -7.7 ps at SS on one input-port path, hold +8.9 ps at
   FF, and 6 pins over the slew limit. The rest of the sign-off has not run on it, so the top is
   not signed off.
@@ -60,7 +60,7 @@ commits in the run table (`runs/README.md`) rebuild them.
   again on the T20 ECO round and on T25), so it stays a pending row with reason `tool:` on that
   item alone.
 - The kit update ran on the present slice: two rounds on S17 eco5, with cells moved up to 10
-  um. `signoff run signoff/pdp_slice_eco.toml` reads SIGNOFF FAIL: setup -0.4 ps at SS on 3
+  um (runs S17 kit1 and kit, commit fff1644). `signoff run signoff/pdp_slice_eco.toml` reads SIGNOFF FAIL: setup -0.4 ps at SS on 3
   endpoints (open) and one clock pin at 72.4 ps of slew at TT against 60 ps. The slice's kit
   views are written. The top's kit round, the top kit configuration's sign-off and `make
   handoff` on kit databases have not run.
