@@ -113,6 +113,28 @@ checks-flat-kit-inputs:
 $(CHECKS_FLAT_KIT) checks-flat-kit-bad: checks-flat-kit-%: checks-flat-kit-inputs
 	$(MAKE) --no-print-directory checks-flat-$* $(CHECKS_KIT_SETTINGS)
 
+# Flat hold of the top's kit round input: the top's last ECO round with the slice's kit round,
+# both extracted with the kit's rules. The session fails while hold is short, so the rule keeps
+# the list of endpoints short of the top's hold margin and fails only without it.
+TOP_KIT_FLAT = $(CHECKS)/kit_input
+TOP_KIT_FLAT_SETTINGS = CHECKS_FLAT_DIR=$(TOP_KIT_FLAT) CHECKS_SLICE_ROUTED=$(SLICE_KIT_FINAL) \
+  CHECKS_TOP_ROUTED=$(TOP_KIT_INPUT) CHECKS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
+TOP_KIT_FLAT_HOLD = $(foreach corner,slow fast,$(TOP_KIT_FLAT)/hold_$(corner).txt)
+
+.PHONY: top-kit-flat-inputs
+top-kit-flat-inputs: kit-update
+	$(MAKE) --no-print-directory $(addprefix $(TOP_KIT_FLAT)/,pdp_top.spef pdp_top.v pdp_slice.spef pdp_slice.v) \
+	  $(TOP_KIT_FLAT_SETTINGS)
+
+$(TOP_KIT_FLAT_HOLD): $(TOP_KIT_FLAT)/hold_%.txt: $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) flow/scripts/flat_timing.tcl
+	$(MAKE) --no-print-directory top-kit-flat-inputs
+	rm -f $@
+	-$(MAKE) --no-print-directory checks-flat-func-$* $(TOP_KIT_FLAT_SETTINGS) FLAT_HOLD_ENDS=$@ \
+	  FLAT_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+	test -f $@
+
+$(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb: $(TOP_KIT_FLAT_HOLD)
+
 # Each check once on a bad input: it must fail, and for the planted reason.
 # name, expected line, command
 define checks_expect_fail

@@ -136,6 +136,16 @@ KIT_REROUTE_MARGIN ?= 35
 $(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS) ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN) ECO_REROUTE_ALL=1)
 
+# A third kit round on the second, for the second's sign-off on S17: one flop 50 um from its
+# leaf buffer had 72.4 ps of clock slew at TT against 60 ps, and 3 endpoints missed setup by
+# 0.4 ps. Its clock pin moves to a nearer leaf of the same gate (70 ps at SS is about 50 ps at
+# TT). Keeping the wires of the nets that it left alone, its router stalled at 1,511
+# violations (S17 kit3, first try), so it routes every net again as the second round does.
+SLICE_KIT3 = $(SLICE_ECO_RESULTS)/kit3/6_final.odb
+$(SLICE_KIT3): $(SLICE_KIT_FINAL)
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit3 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit3,$<,,$(KIT_SETTINGS) \
+	  ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN) ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=70)
+
 # The slice's views after the kit update, for the top's kit round and its sign-off
 KIT_VIEWS = build/views_kit
 .PHONY: slice-kit-views
@@ -183,10 +193,20 @@ TOP_ECO_REPORTS = $(TOP_ECO_WORK)/reports/asap7/pdp_top
 $(TOP_ECO_FINAL): $(TOP_ECO2)
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=eco3,$(TOP_ECO_RESULTS)/eco3,$<,,$(TOP_ECO_SETTINGS) ECO_INPUT_DRC=$(TOP_ECO_REPORTS)/eco2/eco_route_drc.rpt)
 
-# The top's kit round takes the slice's kit views and GDS.
+# The top's kit round takes the slice's kit views and GDS. It also repairs what the third
+# round left: hold that only flat timing sees (TOP_KIT_FLAT_HOLD, from checks.mk), the delay
+# cells on pipe_rx0_data[104]'s path and the 6 drivers over the slew limit. Its reroute lost
+# setup on T23 and T25 as the other rounds did, so it repairs setup to the same margin. A delay
+# cell on an input-port path short of setup goes where its paths keep 10 ps of hold without it.
+# T25's third round lost 6.1 ps of hold at FF in its reroute (+15.0 repaired, +8.9 routed).
+TOP_PORT_HOLD_FLOOR ?= 10
+TOP_KIT_REPAIRS = ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_PORT_HOLD_TRIM=$(TOP_PORT_HOLD_FLOOR) ECO_SLEW_UPSIZE=1 \
+  "ECO_FLAT_HOLD=$(foreach corner,slow fast,$(corner)=$(TOP_KIT_FLAT)/hold_$(corner).txt)" \
+  ECO_LOW_WIRE_CLEARANCE=0.3 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
+
 top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
 
 $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb: $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT_VIEWS)/pdp_slice_slow.lib
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)) \
 	  SLICE_LEF=$(KIT_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT_VIEWS)/pdp_slice_slow.lib \
-	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) $(TOP_HOLD_MEND))
+	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) $(TOP_HOLD_MEND) $(TOP_KIT_REPAIRS))

@@ -74,6 +74,94 @@ proc electrical_row { stage } {
     [sta::max_capacitance_violation_count]]
 }
 
+# Pins over the slew limit, from the timer's own report
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] && $name ni $pins } {
+      lappend pins $name
+    }
+  }
+  if { [llength $pins] == 0 && [sta::max_slew_violation_count] > 0 } {
+    error "[sta::max_slew_violation_count] slew violations, but none read from the report: $text"
+  }
+  return $pins
+}
+
+# Hold slack of one pin at one corner, empty without a path
+proc hold_slack { pin corner } {
+  set path [lindex [find_timing_paths -path_delay min -to $pin -corner $corner] 0]
+  if { $path eq "" } {
+    return ""
+  }
+  return [get_property $path slack]
+}
+
+# The next inverter or buffer of the same threshold voltage with at least 1.5 times the drive
+proc stronger_cell { master } {
+  if { ![regexp {^(INV|BUF)x(p?)(\d+)f?_(ASAP7_75t_\w+)$} $master -> family fraction drive vt] } {
+    return ""
+  }
+  set current [expr { $fraction eq "p" ? double("0.$drive") : double($drive) }]
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells */${family}x*_$vt] {
+    set name [get_name $cell]
+    if { ![regexp {^(INV|BUF)x(p?)(\d+)f?_} $name -> - cell_fraction cell_drive] } {
+      continue
+    }
+    set value [expr { $cell_fraction eq "p" ? double("0.$cell_drive") : double($cell_drive) }]
+    set banned 0
+    foreach pattern [env_or DONT_USE_CELLS ""] {
+      if { [string match $pattern $name] } {
+        set banned 1
+      }
+    }
+    if { !$banned && $value >= 1.5 * $current && ($best eq "" || $value < $best_drive) } {
+      set best $name
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+# Drivers of the pins over the slew limit to a stronger inverter or buffer, a few passes
+proc upsize_slew_drivers { } {
+  set upsized {}
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set changed 0
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        continue
+      }
+      if { [get_property $pin direction] ne "output" } {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if { [llength $pin] != 1 } {
+          continue
+        }
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set stronger [stronger_cell $master]
+      if { $stronger eq "" } {
+        lappend upsized "[get_full_name $cell] ($master, no stronger cell)"
+        continue
+      }
+      replace_cell [get_full_name $cell] $stronger
+      lappend upsized "[get_full_name $cell] ($master to $stronger)"
+      incr changed
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $upsized
+}
+
 # design, constraints and wire RC
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -98,6 +186,42 @@ if { ![env_var_exists_and_non_empty ECO_SPEF_FILES] } {
 read_parasitics $::env(ECO_SPEF_FILES)
 set slack_table [list [slack_row "routed"]]
 puts [lindex $slack_table end]
+
+# flat hold slack against the timer's own, at the start
+# ECO_FLAT_HOLD lists corner=file, each file from flat_timing.tcl (FLAT_HOLD_ENDS) on this
+# round's input, with every endpoint short of the hold margin and its slack. What the timer
+# reads here above the flat slack is the views' optimism on that endpoint, which is kept for
+# the mend below.
+set flat_optimism [dict create]
+set flat_in_slices 0
+if { [env_var_exists_and_non_empty ECO_FLAT_HOLD] } {
+  foreach entry $::env(ECO_FLAT_HOLD) {
+    if { ![regexp {^([^=]+)=(.+)$} $entry -> corner ends_file] } {
+      error "ECO_FLAT_HOLD entry $entry is not corner=file"
+    }
+    foreach line [split [file_text $ends_file] "\n"] {
+      if { [string trim $line] eq "" } {
+        continue
+      }
+      if { ![regexp {^(\S+) (-?[\d.]+)$} $line -> name slack] } {
+        error "$ends_file: line not understood: $line"
+      }
+      # an exact lookup, not a pattern match
+      set pin [sta::find_pin $name]
+      if { $pin eq "NULL" } {
+        incr flat_in_slices
+        continue
+      }
+      set own [hold_slack $pin $corner]
+      if { $own eq "" } {
+        error "$ends_file: $name has no hold path here"
+      }
+      dict set flat_optimism $name $corner [expr { $own - $slack }]
+    }
+  }
+  puts "eco: flat hold lists [dict size $flat_optimism] endpoints of this level short of\
+    [env_or ECO_HOLD_MARGIN 0] ps, and $flat_in_slices lines name pins inside a slice"
+}
 
 # kit cells
 # Each line of ECO_BANNED_CELLS names a banned cell and, where the kit has one, its next size.
@@ -246,6 +370,62 @@ puts "eco: $swapped banned cells swapped to the next size"
 # moved or new cell are routed again below.
 set row_shift $kit_mode
 
+# register clock pins over the slew limit
+# S17's second kit round left one flop (ingress/hold_wr_data[286]) 50 um from the leaf buffer
+# that drives it, and its clock pin at 72.4 ps of slew at TT against 60 ps. With ECO_CLOCK_SLEW
+# set (ps, the worst corner loaded), each register clock pin over it moves to the nearest leaf
+# buffer below the same clock root or gate, where it is nearer than its own. This comes before
+# the wires are detached, because a pin moved under the global route's parasitics left them
+# inconsistent (EST-0104).
+set rehomed {}
+if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root] } {
+      dict lappend leaves $root $inst
+    }
+  }
+  set far_sinks 0
+  dict for {root root_leaves} $leaves {
+    foreach leaf $root_leaves {
+      set leaf_net [[$leaf findITerm Y] getNet]
+      foreach iterm [$leaf_net getITerms] {
+        set sink [$iterm getInst]
+        if { $sink eq $leaf || ![$iterm isInputSignal] || [string match clkload* [$sink getName]] } {
+          continue
+        }
+        set name [$sink getName]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $name] slew_max]
+        if { $slew <= $::env(ECO_CLOCK_SLEW) } {
+          continue
+        }
+        incr far_sinks
+        lassign [$sink getLocation] x y
+        set nearest $leaf
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set nearest_distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+        foreach other $root_leaves {
+          lassign [$other getLocation] other_x other_y
+          set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+          if { $distance < $nearest_distance } {
+            set nearest $other
+            set nearest_distance $distance
+          }
+        }
+        if { $nearest eq $leaf } {
+          lappend rehomed "$name ([format %.1f $slew] ps, no nearer leaf)"
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        lappend rehomed "$name ([format %.1f $slew] ps, [$leaf getName] to [$nearest getName],\
+          [format %.1f [expr { $nearest_distance / double($dbu) }]] um)"
+      }
+    }
+  }
+  puts "eco: $far_sinks register clock pins over $::env(ECO_CLOCK_SLEW) ps: $rehomed"
+}
+
 # Wires are detached during the repair, because the resizer needs a global route of every
 # net and the global router skips nets with wires (RSZ-0074). Nets that the repair leaves
 # alone get their wires back later, with the guides that they were routed in.
@@ -294,14 +474,75 @@ foreach inst [$block getInsts] {
 # Only with ECO_REPAIR_DESIGN set. With the extracted parasitics it visits the slice's 75,000
 # nets in under a minute.
 set electrical_rows [list [electrical_row "routed"]]
+
 if { [env_or ECO_REPAIR_DESIGN 0] } {
   log_cmd repair_design
   lappend electrical_rows [electrical_row "design repaired"]
 }
 
-# timing repair
+# The resizer left 6 drivers of slice pins over the slew limit on T25's third round, with no
+# cell resized or added, so with ECO_SLEW_UPSIZE set each driver still over goes to a stronger
+# inverter or buffer.
+set upsized {}
+if { [env_or ECO_SLEW_UPSIZE 0] } {
+  set upsized [upsize_slew_drivers]
+  puts "eco: drivers upsized for slew: $upsized"
+  lappend electrical_rows [electrical_row "drivers upsized"]
+}
+
 set setup_margin [env_or ECO_SETUP_MARGIN 0]
 set hold_margin [env_or ECO_HOLD_MARGIN 0]
+
+# delay cells on input-port paths short of setup
+# T25's third round left pipe_rx0_data[104] at setup -7.7 ps in sign-off, through two delay
+# cells (hold38051, hold38052) that the clock tree stage's hold repair had put there and that
+# the repair does not remove (-skip_buffer_removal). With ECO_PORT_HOLD_TRIM set (ps), such a
+# cell goes where every path through it keeps that much hold slack at every corner without its
+# delay. On that path the first cell leaves 11.7 ps at FF and the second 9.1 ps, so the floor
+# is below the round's hold margin.
+set trimmed {}
+set trim_floor [env_or ECO_PORT_HOLD_TRIM ""]
+if { $trim_floor ne "" } {
+  set candidates {}
+  foreach args [corner_args] {
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max {*}$args \
+                    -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+          continue
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if { [regexp {^hold\d+$} $cell] && $cell ni $candidates } {
+          lappend candidates $cell
+        }
+      }
+    }
+  }
+  foreach cell $candidates {
+    set keep ""
+    foreach args [corner_args] {
+      set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y] {*}$args] 0]
+      foreach point [get_property $path points] {
+        set arrival([get_full_name [get_property $point pin]]) [get_property $point arrival]
+      }
+      set delay [expr { $arrival($cell/Y) - $arrival($cell/A) }]
+      set left [expr { [get_property $path slack] - $delay }]
+      if { $left < $trim_floor } {
+        set keep [format "%.1f ps of hold left" $left]
+      }
+    }
+    if { $keep ne "" } {
+      lappend trimmed "$cell kept ($keep)"
+      continue
+    }
+    remove_buffers [get_cells $cell]
+    lappend trimmed "$cell removed"
+  }
+  puts "eco: delay cells on input-port paths short of setup: $trimmed"
+}
+
+# timing repair
 set repair_args [env_or ECO_REPAIR_ARGS -skip_buffer_removal]
 log_cmd repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 if { [env_var_exists_and_non_empty ECO_HOLD_CELLS] } {
@@ -385,6 +626,66 @@ for { set pass 1 } { $pass <= [env_or ECO_HOLD_MEND_PASSES 0] } { incr pass } {
   }
 }
 
+# hold misses that only flat timing sees
+# The slice's timing view has one arc to each output, with its latest delay, so the top's own
+# timer reads hold at the arbiter's entry registers 60 ps better than flat timing does (T25's
+# third round: +8.9 ps at FF through the views, -51.3 ps at SS and -24.8 ps at FF flat, from
+# the slices' output bank flops). Each endpoint in ECO_FLAT_HOLD gets delay cells in front of
+# its pin until its slack here, less the optimism read at the start, keeps the hold margin at
+# every corner, while its setup slack keeps the setup margin.
+set flat_mended {}
+set flat_left {}
+if { [env_var_exists_and_non_empty ECO_FLAT_HOLD] } {
+  set flat_cells [lmap cell $mend_cells { lindex [get_lib_cells */$cell] 0 }]
+  set count 0
+  dict for {name optimism} $flat_optimism {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      lappend flat_left "$name (no longer in the database)"
+      continue
+    }
+    set needs [dict create]
+    dict for {corner extra} $optimism {
+      set own [hold_slack $pin $corner]
+      dict set needs $corner [expr { $hold_margin - ($own - $extra) }]
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    for { set step 0 } { $step < 6 } { incr step } {
+      set short 0
+      dict for {corner need} $needs {
+        if { $need > 0 } {
+          set short [expr { max($short, $need) }]
+        }
+      }
+      if { $short == 0 } {
+        break
+      }
+      if { [get_property $pin slack_max] < $setup_margin + 60 } {
+        lappend flat_left [format "%s (%.1f ps short, setup slack %.1f ps)" $name $short [get_property $pin slack_max]]
+        break
+      }
+      foreach corner [dict keys $needs] {
+        set before($corner) [hold_slack $pin $corner]
+      }
+      set cell [lindex $flat_cells [expr { min(int($short / 15.0), [llength $flat_cells] - 1) }]]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name flat_hold_$count \
+        -net_name flat_hold_net_$count -location $location
+      incr count
+      foreach corner [dict keys $needs] {
+        set after [hold_slack $pin $corner]
+        dict set needs $corner [expr { [dict get $needs $corner] - ($after - $before($corner)) }]
+      }
+    }
+    if { $step > 0 } {
+      lappend flat_mended $name
+    }
+  }
+  puts "eco: flat hold, [dict size $flat_optimism] endpoints listed, $count delay cells at\
+    [llength $flat_mended] of them, [llength $flat_left] left: [lrange $flat_left 0 9]"
+}
+
 # input port buffers
 # Under the functional case analysis the resizer leaves scan_en's net alone, and on T20 13
 # scan-enable pins stayed on the port's own net. With ECO_PORT_BUFFERS set, every input whose
@@ -423,6 +724,12 @@ if { [env_or ECO_PORT_BUFFERS 0] } {
     lappend port_buffers "$name ([llength $loads] loads)"
   }
   puts "eco: [llength $port_buffers] input ports buffered: $port_buffers"
+}
+
+if { [env_or ECO_SLEW_UPSIZE 0] } {
+  set upsized [concat $upsized [upsize_slew_drivers]]
+  puts "eco: drivers upsized for slew: $upsized"
+  lappend electrical_rows [electrical_row "drivers upsized again"]
 }
 
 lappend slack_table [slack_row "repaired"]

@@ -7,6 +7,12 @@ proc both {text} {
   puts $report $text
 }
 set failures 0
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
 proc fail {message} {
   global failures
   incr failures
@@ -142,6 +148,24 @@ foreach {side check} {max setup min hold} {
   if {$wns < 0} {
     fail [format "%s slack %.1f %s" $check $wns $unit]
   }
+}
+
+# hold endpoints for the top's ECO round
+# With FLAT_HOLD_ENDS set, every endpoint short of FLAT_HOLD_MARGIN (in the libraries' time
+# unit) is written with its slack. The slice's timing view has only late arcs, so the top's own
+# repair cannot see these.
+if {[info exists ::env(FLAT_HOLD_ENDS)]} {
+  set margin [env_or FLAT_HOLD_MARGIN 0]
+  set ends_file [open $::env(FLAT_HOLD_ENDS).part w]
+  set short 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    puts $ends_file [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr short
+  }
+  close $ends_file
+  file rename -force $::env(FLAT_HOLD_ENDS).part $::env(FLAT_HOLD_ENDS)
+  both "hold endpoints short of [env_or FLAT_HOLD_MARGIN 0] ps: $short, listed in $::env(FLAT_HOLD_ENDS)"
 }
 
 # paths across the slice boundary
