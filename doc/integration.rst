@@ -303,20 +303,23 @@ needs room in the rows beside most flops.
      - path budget report on run T14
    * - slice kit ECO round (``make slice-kit-eco``)
      - SS and FF
-     - not yet run
-     -
+     - second round: setup -5.1 ps at SS, hold +0.1 ps at FF on our extraction, 0 router
+       violations
+     - run S17 kit
    * - top kit ECO round (``make top-kit-eco``)
      - SS and FF
-     - not yet run
-     -
+     - setup -27.4 ps at SS, hold -113.2 ps at FF on our extraction after its reroute changed
+       the clock nets; not used
+     - run T25 kit
    * - flat timing on both kit databases with the scaled RC (``make checks-flat-kit``)
      - SS and FF, both modes
      - not yet run
      -
    * - sign-off of either kit database
      - SS, TT, FF
-     - not yet run
-     -
+     - slice (second round): SIGNOFF FAIL, setup -0.4 ps at SS on 3 endpoints and one clock pin
+       at 72.4 ps of slew at TT; the top's has not run
+     - run S17 kit sign-off
    * - hand-off views from the kit databases (``make handoff``)
      - SS, TT, FF
      - not yet run
@@ -387,6 +390,16 @@ analysis reads it first and then the slice's SPEF once for each of the eight ins
 slice's file read before the top's leaves the nets that cross into that slice with only their
 inner part.
 
+A timing view has one arc from the clock to each output, and ``write_timing_model`` gives it
+that output's latest delay. Through a view, the top therefore reads hold with the slowest path
+inside the slice, which can be much slower than the fastest. At ``vec_tx_data`` the arc follows
+the bank select register (about 530 ps at SS), while a bank flop reaches the same pin about
+140 ps sooner. On run T25's third ECO round the top's timer read hold +8.9 ps at FF at the
+arbiter's entry registers, and flat timing read -24.8 ps at FF and -51.3 ps at SS on the same
+registers. Hold on paths from a slice's outputs is therefore judged by flat timing (``make
+checks-flat``), and the top's kit round repairs it from flat timing's list of endpoints short of
+the margin. Anyone who times the top through these views should do the same.
+
 The constraints in ``constraints/`` count every port budget from the mean clock arrival of the
 tree as built. The procedure ``at_mean_arrival``, which the installed sign-off command provides,
 finds it when the file is read and names the register clock pin whose arrival is nearest the
@@ -396,7 +409,8 @@ as ``-reference_pin``. The file then reads in any tool, which times the pin's ar
 corner. The pin is chosen at SS, where the budgets are set.
 
 The top's timing views read the slice's hand-off views of the same corner, so the top's views
-follow the slice's kit round. No view has been written from a kit database yet.
+follow the slice's kit round. The slice's kit views are written (``make slice-kit-views``), and no
+hand-off view has been written from a kit database yet.
 
 Open items
 ----------
@@ -407,44 +421,32 @@ Open items
    * - item
      - state
    * - top setup and hold
-     - T20's ECO round: sign-off through the slice views passes setup (+14.3 ps at SS) and
-       misses hold by 2.7 ps at SS and 0.1 ps at FF on two scan links; flat timing reads setup
-       -129.3 ps and hold -14.6 ps at SS, because those views timed no wires. The top is being
-       built again on fixed views (run T23)
+     - T25's third ECO round (``make top-eco``): sign-off's timing checks through the slice
+       views read setup -7.7 ps at SS on one input-port path (``pipe_rx0_data[104]``) and hold
+       +8.9 ps at FF; the rest of its sign-off has not run
    * - top slew, capacitance and port buffers
-     - slew and capacitance pass in sign-off (T20's ECO round). The MAC and traffic-manager
-       ports reach the slices' pins on wire alone, and sign-off's port-buffer item reads a slice
-       pin as logic; the slice holds a buffer at each of its own ports. ``scan_en`` reaches one
-       register without a buffer (``make checks-top-targets``)
-   * - top routing, DRC and LVS
-     - routing, LVS and DRC pass in sign-off (T20's ECO round; DRC on 528 of 2,639 windows,
-       no judged marker)
-   * - top IR drop
-     - 1.07% on VDD and 1.28% on VSS in sign-off (T20's ECO round), within the top's 2.0%
-   * - top clocks
-     - the clock checks pass in sign-off on T20's ECO round (T14 read 61.6 ps of slew against
-       60 ps at TT on 3 pins)
-   * - top global route and detailed route
-     - with ``tm<k>_sop`` from the slice pins the global route has no overflow (runs T19 and
-       T20), and T20's ECO round routes with 0 violations; its sign-off passes setup, LVS,
-       routing and static IR and fails hold on two scan links by up to 2.7 ps. Every top run so
-       far timed the slices through views that had no wires (the slice's clock about 110 ps
-       early at SS), and the top is being built again on fixed views (run T23)
+     - 6 drivers of slice ``vec_rx_data`` pins over the slew limit at SS on T25's third round.
+       The MAC and traffic-manager ports reach the slices' pins on wire alone, and sign-off's
+       port-buffer item reads a slice pin as logic; the slice holds a buffer at each of its own
+       ports. ``make checks-top-targets`` has not run on T25
+   * - top routing, DRC, LVS, IR drop and clocks
+     - T25's third round routes with 0 violations. Sign-off's routing, DRC, LVS, IR and clock
+       checks last ran on T20's ECO round, where they passed (IR 1.07% on VDD and 1.28% on VSS,
+       within the top's 2.0%)
    * - lane latency
      - the entry registers add one cycle on the lanes: a vector granted in cycle t leaves on
        ``pipe_tx`` in cycle t + 3, and the round trip is 120 + Q (interface specification)
    * - flat timing
-     - on T20's ECO round with S15 eco5: functional setup -129.3 ps and hold -14.6 ps at SS,
-       from a slice's ``vec_tx_valid`` into the arbiter (``make checks-flat``); the other
-       sessions were not run on that database
-   * - slice rebuild
-     - run S15 rebuilt the slice from the committed files and reads SIGNOFF PASS with the
-       figures of run S12 eco4; its fifth ECO round (S15 eco5) reads SIGNOFF PASS with hold
-       +5.0 ps
+     - on T25's third round with S17 eco5, functional mode: setup -12.4 ps and hold -51.3 ps at
+       SS, hold -24.8 ps at FF, from the slices' output bank flops into the arbiter's entry
+       registers, which the views cannot show (see "Hand-off views"). 943 ingress flops behind
+       ``mac_data`` miss hold at FF by up to 8.2 ps, because flat timing counts the MAC budget
+       from the mean arrival over both levels' registers, about 50 ps earlier than the slice's
+       own run does. The shift sessions were not run
    * - kit update
-     - the slice's first kit round routes clean at setup -22.1 ps (own extraction, kit rules)
-       and its second stops with route violations; the top's kit round, both kit sign-offs,
-       flat timing with the scaled RC and the hand-off views from the kit databases have not
-       run
+     - the slice's second kit round misses setup by 0.4 ps and one clock pin's slew in
+       sign-off. The top's kit round (run T25 kit) rerouted most of the top's clock nets and
+       ends at hold -113.2 ps at FF, so it is not used; the top's kit sign-off, flat timing
+       on kit databases and the hand-off views from them have not run
    * - SRAM views
      - typical only; every figure through the macros is an estimate

@@ -137,14 +137,16 @@ $(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS) ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN) ECO_REROUTE_ALL=1)
 
 # A third kit round on the second, for the second's sign-off on S17: one flop 50 um from its
-# leaf buffer had 72.4 ps of clock slew at TT against 60 ps, and 3 endpoints missed setup by
-# 0.4 ps. Its clock pin moves to a nearer leaf of the same gate (70 ps at SS is about 50 ps at
-# TT). Keeping the wires of the nets that it left alone, its router stalled at 1,511
-# violations (S17 kit3, first try), so it routes every net again as the second round does.
+# leaf buffer had 72.4 ps of clock slew at TT against 60 ps. Its clock pin moves to a nearer
+# leaf of the same gate (70 ps at SS is about 50 ps at TT), and nothing else is repaired, so
+# only the two clock nets are routed again. Two tries that also repaired setup did not end
+# above the second round: keeping the other wires, the router stalled at 1,511 violations, and
+# routing every net again left setup 5.9 ps lower (S17 kit3, first and third tries). Hold is
+# still repaired, to 0 ps, in case the moved pin's new clock arrival needs it.
 SLICE_KIT3 = $(SLICE_ECO_RESULTS)/kit3/6_final.odb
 $(SLICE_KIT3): $(SLICE_KIT_FINAL)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit3 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit3,$<,,$(KIT_SETTINGS) \
-	  ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN) ECO_REROUTE_ALL=1 ECO_CLOCK_SLEW=70)
+	  ECO_REPAIR_DESIGN=0 ECO_SETUP_REPAIR=0 ECO_HOLD_MARGIN=0 ECO_CLOCK_SLEW=70)
 
 # The slice's views after the kit update, for the top's kit round and its sign-off
 KIT_VIEWS = build/views_kit

@@ -498,8 +498,8 @@ set hold_margin [env_or ECO_HOLD_MARGIN 0]
 # cells (hold38051, hold38052) that the clock tree stage's hold repair had put there and that
 # the repair does not remove (-skip_buffer_removal). With ECO_PORT_HOLD_TRIM set (ps), such a
 # cell goes where every path through it keeps that much hold slack at every corner without its
-# delay. On that path the first cell leaves 11.7 ps at FF and the second 9.1 ps, so the floor
-# is below the round's hold margin.
+# delay. On that path, read on the third round, the first cell leaves 11.7 ps at FF and the
+# second 9.1 ps, so the floor is below the round's hold margin.
 set trimmed {}
 set trim_floor [env_or ECO_PORT_HOLD_TRIM ""]
 if { $trim_floor ne "" } {
@@ -537,14 +537,43 @@ if { $trim_floor ne "" } {
       continue
     }
     remove_buffers [get_cells $cell]
-    lappend trimmed "$cell removed"
+    if { [$block findInst $cell] eq "NULL" } {
+      lappend trimmed "$cell removed"
+      continue
+    }
+
+    # The resizer keeps a buffer next to a constrained port net (RSZ-0097), as it kept every
+    # such cell on the top's first kit round, so the cell takes its fastest threshold voltage
+    # instead, where the floor allows.
+    set master [get_property [get_cells $cell] ref_name]
+    regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL faster
+    if { $faster eq $master || [llength [get_lib_cells -quiet */$faster]] == 0 } {
+      lappend trimmed "$cell kept (removal refused)"
+      continue
+    }
+    replace_cell $cell $faster
+    set left ""
+    foreach args [corner_args] {
+      set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y] {*}$args] 0]
+      if { $left eq "" || [get_property $path slack] < $left } {
+        set left [get_property $path slack]
+      }
+    }
+    if { $left < $trim_floor } {
+      replace_cell $cell $master
+      lappend trimmed [format "%s kept (removal refused, %s leaves %.1f ps of hold)" $cell $faster $left]
+    } else {
+      lappend trimmed "$cell to $faster (removal refused)"
+    }
   }
   puts "eco: delay cells on input-port paths short of setup: $trimmed"
 }
 
 # timing repair
 set repair_args [env_or ECO_REPAIR_ARGS -skip_buffer_removal]
-log_cmd repair_timing -setup -setup_margin $setup_margin {*}$repair_args
+if { [env_or ECO_SETUP_REPAIR 1] } {
+  log_cmd repair_timing -setup -setup_margin $setup_margin {*}$repair_args
+}
 if { [env_var_exists_and_non_empty ECO_HOLD_CELLS] } {
   unset_dont_use [get_lib_cells [lmap cell $::env(ECO_HOLD_CELLS) { string cat */ $cell }]]
 }

@@ -369,3 +369,120 @@ miss is new. ``hold_wr_data[286]`` is an ingress flop of the south band, where t
 rounds moved cells under the 10 um bound. We have not read whether this flop moved or its clock
 net grew, and no kit round repairs clock slew yet. The figures are in
 ``runs/signoff.csv``. The top's kit round has not run on these views.
+
+A third kit round for the clock pin and the last picosecond
+------------------------------------------------------------
+
+``ingress/hold_wr_data[286]`` sits at (77.1, 42.7) um and its leaf buffer
+(``clkbuf_leaf_27_ingress/data_clk``) at (96.8, 12.4) um, about 50 um away, while the leaf's
+other flops lie within 4 um of it. Its clock pin reads 72.4 ps of slew at TT and 78.3 ps at SS.
+A third kit round (``kit3`` in ``flow/eco.mk``) moves every register clock pin over 70 ps at
+SS to the nearest leaf buffer below the same gate (``ECO_CLOCK_SLEW`` in
+``flow/scripts/eco_repair.tcl``). Here that is ``clkbuf_leaf_24_ingress/data_clk``, 24.2 um
+away. The move comes before the wires are detached: made after the global route, it left the
+resizer's parasitics inconsistent and the round stopped in ``repair_design``
+(``EST-0104``).
+
+The first try kept the wires of the nets that it left alone. It repaired setup from -5.1 ps to
+-2.8 ps on our extraction (10 ps margin) and hold at FF from -0.8 ps to +5.0 ps, added 60
+cells, moved 204 (at most 0.756 um), and had 874 nets to route. Its router stopped once on pin
+access (``DRT-1231`` on ``parser/g_stage[3].word[105]``'s scan enable) and then stayed at 1,511
+violations from its sixth iteration on (5,997, 1,724, 1,666, 1,514, 1,514, 1,511, ...), as the
+kept-wire third round on S15 did. We stopped it. The second try routes every net again, as the
+second kit round does, with the same 35 ps margin.
+
+The second try (``ECO_REROUTE_ALL``, 35 ps margin) stopped after its router had reached 0
+violations, in the post-processing, with ``STA-0341`` (incomplete command at end of file).
+OpenROAD reads its script as it runs it, and ``flow/scripts/eco_repair.tcl`` had been edited
+during the run, so the rest of the file no longer lined up. The script was put back and the
+round started again, and the third try ran through in about 70 minutes at 6 threads:
+
+::
+
+    | extracted      | slow   |      -5.1 |       -10.0 |      10.9 |         0.0 |
+    | extracted      | fast   |     118.3 |         0.0 |      -0.8 |        -0.8 |
+    | repaired       | slow   |       0.6 |         0.0 |      10.9 |         0.0 |
+    | repaired       | fast   |     129.7 |         0.0 |       5.0 |         0.0 |
+    | rerouted       | slow   |     -11.0 |       -72.1 |      10.8 |         0.0 |
+    | rerouted       | fast   |     122.7 |         0.0 |       4.3 |         0.0 |
+
+It added 71 cells, resized 141 and moved 403 (at most 1.0 um), and routed with 0 violations
+after seven iterations (23,914, 3,450, 2,522, 64, 3, 3, 0). The reroute took 11.6 ps of setup
+back, so the round ends 5.9 ps below the second round on our extraction, and it leaves 2 pins
+over the slew limit where the second had none. The repair met +0.6 ps of its 35 ps margin.
+Three rounds after the second have now tried setup on the slice's kit database (S15's kept-wire
+and rerouting third rounds, and this one), and none ended better than the second, so the
+second round stays the slice's kit database. Its setup miss (-0.4 ps in sign-off) stays
+listed as a miss.
+
+The top's kit round on T25's third round
+----------------------------------------
+
+The top's kit round (``make top-kit-eco``, run T25 kit) ran on the third ECO round with the
+views and GDS of the slice's second kit round, at 8 threads. Besides the kit swap it repairs
+three things that the third round left (see the top route record, section "Why the slice's
+view and flat timing disagree on hold"): hold that only flat timing sees, from the lists of
+``build/checks/kit_input``; the delay cells on input-port paths short of setup; and drivers
+still over the slew limit after ``repair_design``.
+
+The first start was stopped after 26 minutes in the reading of the flat lists. ``get_pins``
+took 54 ms for each of the 28,754 names of pins inside a slice (a pattern search over the
+top's instances), so the script now looks each name up exactly (``sta::find_pin``, 0 ms).
+The second start read the lists in a few minutes:
+
+::
+
+    eco: flat hold lists 2088 endpoints of this level short of 15 ps, and 28754 lines name pins inside a slice
+    eco: 7501 banned cells swapped to the next size
+    | routed         | slow   |     -14.3 |       -16.6 |      33.0 |         0.0 |
+    | extracted      | slow   |     -14.4 |       -14.4 |      19.3 |         0.0 |
+    | extracted      | fast   |     153.9 |         0.0 |       2.0 |         0.0 |
+    eco: flat hold, 2088 endpoints listed, 2282 delay cells at 2038 of them, 2 left
+    | repaired       | slow   |       9.3 |         0.0 |      20.2 |         0.0 |
+    | repaired       | fast   |     146.1 |         0.0 |      15.0 |         0.0 |
+
+``repair_design`` found 24 slew violations with the kit's RC and resized 6 cells and added 6
+buffers, and 14 drivers were then put on a stronger inverter (``INVx2`` to ``INVx3``). The
+trim of delay cells on input-port paths did not work: the resizer refused to remove every one of
+them (``RSZ-0097``: "cannot be removed because it is not a buffer, functions as a feedthrough
+port buffer, or is constrained"), and the script reported them as removed. The script now
+checks the result, and a refused cell takes its fastest threshold voltage where the floor
+allows; that branch has not run yet. The setup repair itself then took the worst
+endpoint, ``u_distributor.g_half[0].fields_q[64]`` on the ``pipe_rx0_data[104]`` path, from
+-14.4 ps to +9.3 ps or better, with 72 cells resized (34 of them to a faster threshold voltage), and
+stopped on ``u_slice7/mac_bytes[2]``, a port net that reaches the slice pin on wire alone. The
+flat hold mend left two distributor endpoints 0.2 and 1.7 ps short, for want of setup slack
+(86.9 and 87.2 ps against the 90 ps that it asks). The round added 2,429 cells and moved 6,934
+(at most 4.2 um), and 52,974 nets were to be routed, 24,399 of them because a kept wire crossed
+a moved or new cell.
+
+The router ended with 0 violations after eight iterations (74,586, 4,860, 2,701, 150, 3, 1, 1,
+0), about 55 minutes of routing. Timing on our extraction after the reroute is far from the
+repair's:
+
+::
+
+    | repaired       | slow   |       9.3 |         0.0 |      20.2 |         0.0 |
+    | repaired       | fast   |     146.1 |         0.0 |      15.0 |         0.0 |
+    | rerouted       | slow   |     -27.4 |      -140.3 |     -76.0 |     -1068.1 |
+    | rerouted       | fast   |     138.0 |         0.0 |    -113.2 |    -22990.3 |
+
+    | stage           | slew violations | capacitance violations |
+    | routed          |              27 |                      0 |
+    | design repaired |              14 |                      0 |
+    | drivers upsized |               0 |                      0 |
+    | rerouted        |              21 |                      0 |
+
+The worst hold path at FF is a scan link from ``u_arbiter.g_lane[0].lane_q[104]`` into
+``u_arbiter.g_entry[3].data_n_q[114]`` (``SI``). Its capture clock passes
+``clkbuf_leaf_31_u_arbiter.g_entry[3].entry_clk`` with 128.6 ps at FF, where such a leaf takes
+about 45 ps, because the net that feeds it now carries 73.3 fF. So the clock tree changed. Of
+the top's 1,178 clock nets, 813 have other wires than on the third round, 42 of them are more
+than 20% longer, and the trunk net ``clktrunk_pair1_net`` went from 227 to 537 um. The round
+destroyed every kept wire on M1 and M2 that crossed a moved or new cell (24,399 nets), clock
+nets among them, and 116 clock nets had their driver moved by the row shifts; the router then
+took those clock nets around the new cells in the strip. The round's database is therefore not
+used: the top's kit database has to keep its clock nets, which means that the row shifts must
+leave clock buffers and the cells under clock wires in place, and the clock nets whose pins do
+move must be routed again before the signal nets. That change has not been made, and the top
+kit round has not been run again. Its sign-off did not run.

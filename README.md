@@ -50,9 +50,12 @@ commits in the run table (`runs/README.md`) rebuild them.
   FF, and 6 pins over the slew limit. The rest of the sign-off has not run on it, so the top is
   not signed off.
 - Our flat timing on that round with S17 reads setup -12.4 ps and hold -51.3 ps at SS (hold
-  -24.8 ps at FF). The hold misses run from the slices' output bank flops into the arbiter's
-  entry registers, where the sign-off through the slice's view reads hold met. The shift
-  sessions were not run.
+  -24.8 ps at FF). The slice's timing views carry only the latest arc to each output, so the
+  top's timer reads hold at the arbiter's entry registers about 60 ps better than flat timing,
+  and hold out of a slice is judged flat (integration notes, section "Hand-off views"). Inside
+  the slices, 943 ingress flops behind `mac_data` miss hold at FF by up to 8.2 ps in flat
+  timing, because flat timing counts the MAC budget from the mean arrival over both levels'
+  registers, about 50 ps earlier than the slice's own run. The shift sessions were not run.
 - The gate-level runs pass on the routed databases of both levels (T25's third round and S17
   eco5): every chain shifts end to end (longest 16,040 flops) and no control output is unknown
   after reset.
@@ -60,9 +63,16 @@ commits in the run table (`runs/README.md`) rebuild them.
   again on the T20 ECO round and on T25), so it stays a pending row with reason `tool:` on that
   item alone.
 - The kit update ran on the present slice: two rounds on S17 eco5, with cells moved up to 10
-  um (runs S17 kit1 and kit, commit fff1644). `signoff run signoff/pdp_slice_eco.toml` reads SIGNOFF FAIL: setup -0.4 ps at SS on 3
-  endpoints (open) and one clock pin at 72.4 ps of slew at TT against 60 ps. The slice's kit
-  views are written. The top's kit round, the top kit configuration's sign-off and `make
+  um (runs S17 kit1 and kit, commit fff1644). `signoff run signoff/pdp_slice_eco.toml` reads
+  SIGNOFF FAIL: setup -0.4 ps at SS on 3 endpoints (open) and one clock pin at 72.4 ps of slew
+  at TT against 60 ps. A third round that also repaired setup ended 5.9 ps lower on our
+  extraction (run S17 kit3, commit f54fb9a), so the second round stays the slice's kit
+  database. The slice's kit views are written from it.
+- The top's kit round on T25 eco3 (run T25 kit, commit f54fb9a) also repairs hold from flat
+  timing's list of short endpoints (2,282 delay cells at 2,038 endpoints) and routes with 0
+  violations, but it rerouted 813 of the top's 1,178 clock nets, and on our extraction it ends
+  at setup -27.4 ps at SS and hold -113.2 ps at FF. It is not used. The top's kit round must keep
+  its clock nets, and it has not run again, so the top kit configuration's sign-off and `make
   handoff` on kit databases have not run.
 - Every miss stands in `signoff/pending` with its figure.
 
@@ -83,11 +93,11 @@ commits in the run table (`runs/README.md`) rebuild them.
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -12.4 ps and hold -51.3 ps at SS (from the slices' output bank flops into the arbiter's entry registers), setup +187.1 ps and hold -24.8 ps at FF. The shift sessions were not run | `make checks-flat` on run T25 eco3 with S17 eco5 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -12.4 ps and hold -51.3 ps at SS (from the slices' output bank flops into the arbiter's entry registers), setup +187.1 ps and hold -24.8 ps at FF. With the kit's rules and S17 kit: setup -25.5 ps and hold -41.7 ps at SS, hold -21.1 ps at FF. The shift sessions were not run | `make checks-flat` on run T25 eco3 with S17 eco5; the kit round's input lists (commit f54fb9a) |
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); both on routed databases | `make gate-sims` on run S17 eco5 and run T25 eco3 (commit e474833) |
 
-Open: the top's third ECO round misses setup by 7.7 ps on one port path and has 6 slew pins, and the rest of its sign-off has not run; flat timing misses hold across the slice boundary; the slice's kit round misses setup by 0.4 ps and one clock pin's slew; the top's kit round, its sign-off and the hand-off views from the kit databases (`make handoff`, which has run only on an earlier slice's base route) have not run.
+Open: the top's third ECO round misses setup by 7.7 ps on one port path and has 6 slew pins, and the rest of its sign-off has not run; flat timing misses hold across the slice boundary and at the slices' MAC inputs; the slice's kit round misses setup by 0.4 ps and one clock pin's slew; the top's kit round ends with hold -113.2 ps at FF after rerouting its clock nets, so its sign-off and the hand-off views from the kit databases (`make handoff`, which has run only on an earlier slice's base route) have not run.
 
 ## Repository
 

@@ -78,3 +78,7 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S17 kit1 | fff1644 (kit rounds move cells up to 10 um; on S17 eco5) | pdp_slice | three starts stopped at the detailed placer (DPL-0036) at bounds of 2, 2 and 6 um; with 10 um: 16,036 swaps, 16,207 cells moved (mean 0.081 um), 51,230 nets routed, 0 violations after six iterations, 62 min at 6 threads | -2.2 (start, kit rules), +0.5 (repaired), -13.2 (rerouted, own extraction) | -411.2 | +4.9 at SS, -3.5 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | S17 kit | fff1644 (second kit round, every net routed again) | pdp_slice | killed once by the out-of-memory handler; then about an hour at 6 threads: 159 cells added, 372 resized, 789 moved, 0 violations after six iterations; kit views | +0.2 (repaired), -5.1 (rerouted, own extraction) | -10.0 | +10.9 at SS, +0.1 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | S17 kit sign-off | fff1644 | pdp_slice | `signoff run signoff/pdp_slice_eco.toml --record`: SIGNOFF FAIL, 27 passed, slack open, clocks failed (one clock pin at 72.4 ps at TT) | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | 12,449 cells (um2) | [kit update](records/kit_update.rst) |
+| flat, kit round input | f54fb9a (`checks-flat-func-slow` and `-fast` with `FLAT_HOLD_ENDS`; T25 eco3 with S17 kit, kit rules) | both | flat timing, functional mode, lists of endpoints short of 15 ps of hold: 1,144 at SS, 30,825 at FF (2,074 in the top) | -25.5 (flat, SS) | -91.4 | -41.7 at SS, -21.1 at FF | not run | not read | not read | [top route](records/top_route.rst) |
+| S17 kit3, first try | f54fb9a (third kit round on S17 kit, clock pin moved, setup repair, kept wires) | pdp_slice | one clock pin moved to a nearer leaf, 60 cells added, 874 nets routed, one restart on pin access (DRT-1231), route held 1,511 violations from its sixth iteration; stopped | -2.8 (repaired) | -4.2 | +5.0 at FF (repaired) | not run | 1,511 router violations | not read | [kit update](records/kit_update.rst) |
+| S17 kit3, routing every net | f54fb9a with `ECO_REROUTE_ALL` and 35 ps margin | pdp_slice | second try stopped after its route (STA-0341, the script edited during the run); third try about 70 min at 6 threads: 71 cells added, 141 resized, 403 moved, 0 violations after seven iterations; not used | +0.6 (repaired), -11.0 (rerouted, own extraction) | -72.1 | +10.8 at SS, +4.3 at FF | not run | 0 router violations, 2 slew pins | not read | [kit update](records/kit_update.rst) |
+| T25 kit | f54fb9a (top kit round on T25 eco3 with S17 kit's views and GDS, flat hold lists, 8 threads) | pdp_top | first start stopped in the reading of the flat lists; second start: 7,501 swaps, 2,282 flat-hold delay cells at 2,038 endpoints, 14 drivers upsized, 6,934 cells moved, 52,974 nets routed, 0 violations after eight iterations; 813 of 1,178 clock nets rerouted; not used | +9.3 (repaired), -27.4 (rerouted, own extraction) | -140.3 | -76.0 at SS, -113.2 at FF | not read | 0 router violations, 21 slew pins | not read | [kit update](records/kit_update.rst) |
