@@ -428,7 +428,8 @@ Open items
      - 6 drivers of slice ``vec_rx_data`` pins over the slew limit at SS on T25's third round.
        The MAC and traffic-manager ports reach the slices' pins on wire alone, and sign-off's
        port-buffer item reads a slice pin as logic; the slice holds a buffer at each of its own
-       ports. ``make checks-top-targets`` has not run on T25
+       ports. ``make checks-top-targets`` on T25's third round finds every one of the 10,671
+       ports at a buffer or a slice pin
    * - top routing, DRC, LVS, IR drop and clocks
      - T25's third round routes with 0 violations. Sign-off's routing, DRC, LVS, IR and clock
        checks last ran on T20's ECO round, where they passed (IR 1.07% on VDD and 1.28% on VSS,

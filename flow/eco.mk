@@ -148,6 +148,15 @@ $(SLICE_KIT3): $(SLICE_KIT_FINAL)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit3 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit3,$<,,$(KIT_SETTINGS) \
 	  ECO_REPAIR_DESIGN=0 ECO_SETUP_REPAIR=0 ECO_HOLD_MARGIN=0 ECO_CLOCK_SLEW=70)
 
+# The third round's router held 27 violations around the moved pin's old leaf net (S17 kit3,
+# clock-only try), so a fourth routes again every net that they name, as the top's third ECO
+# round does.
+SLICE_KIT4 = $(SLICE_ECO_RESULTS)/kit4/6_final.odb
+$(SLICE_KIT4): $(SLICE_KIT3)
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit4 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit4,$<,,$(KIT_SETTINGS) \
+	  ECO_REPAIR_DESIGN=0 ECO_SETUP_REPAIR=0 ECO_HOLD_MARGIN=0 \
+	  ECO_INPUT_DRC=$(SLICE_ECO_WORK)/reports/asap7/pdp_slice/kit3/eco_route_drc.rpt)
+
 # The slice's views after the kit update, for the top's kit round and its sign-off
 KIT_VIEWS = build/views_kit
 .PHONY: slice-kit-views

@@ -486,3 +486,17 @@ used: the top's kit database has to keep its clock nets, which means that the ro
 leave clock buffers and the cells under clock wires in place, and the clock nets whose pins do
 move must be routed again before the signal nets. That change has not been made, and the top
 kit round has not been run again. Its sign-off did not run.
+
+A clock-only third round and a fourth for its route
+---------------------------------------------------
+
+Since no round that repairs setup has ended above the second, ``kit3`` now moves the far clock
+pin and repairs nothing else (``ECO_SETUP_REPAIR=0``, no design repair, hold to 0 ps), so that
+only the two leaf nets of ``ingress/data_clk`` change. It ran in about 45 minutes at 6 threads.
+Timing on our extraction is the second round's (setup -5.1 ps at SS, hold +0.1 ps at FF, no
+slew pin), one cell was added, and 7 nets were routed, but after one restart on the same pin
+as the first try (``parser/g_stage[3].word[105]``'s scan enable) the router held 27 violations
+from its third iteration to its last (132, 29, 27, ...). Twenty of them are on one net of the
+deparser's output packer (``deparser/pack/net8802``) and six on the old leaf net, all around
+(80, 43) um, where the moved pin's old wire ran. A fourth round (``kit4``) routes again every
+net that those violations name (``ECO_INPUT_DRC``).

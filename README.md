@@ -86,13 +86,13 @@ commits in the run table (`runs/README.md`) rebuild them.
 | top cells | about 18,000 planned (limit file 36,000) | 31,612 at synthesis with the entry registers (own logic, slices as blocks; 23,084 before), 56,715 placed with the repair buffers | run T20 |
 | slice utilization | 56% at RTL freeze | 56.2% at synthesis on the frozen outline, 70.6% routed | run S12 eco4, `make checks-slice-targets` on S12 eco3 |
 | slice outline | twice as tall as wide; locked die area 20,700 to 20,800 um2 | 102.384 x 203.04 um die, 20,788 um2 (goals check passes) | runs S9 to S12 eco4 |
-| top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14, `make checks-top-targets` |
+| top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14; `make checks-top-targets` on run T25 eco3 (widest channel 9.936 um) |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T25: M2 37.7%, M4 39.4%, M6 30.8%, M7 2.9%) | runs T19, T21, T20, T25 |
 | slice routing | clean | 0 router violations; routing, DRC and LVS pass in sign-off | run S17 eco5 |
 | top routing | clean | T25 eco3: 0 router violations after six iterations (eco2 had kept 1,003). T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T25 eco2 and eco3, T20 ECO round |
-| SLVT share | 32% of cells or less | slice 12.0% routed, top 14.6% routed | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
+| SLVT share | 32% of cells or less | slice 12.0% routed, top 18.9% routed (12,339 of 65,251 cells) | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
-| routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets checks-top-targets` on runs S12 eco3 and T14 |
+| routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
 | flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -12.4 ps and hold -51.3 ps at SS (from the slices' output bank flops into the arbiter's entry registers), setup +187.1 ps and hold -24.8 ps at FF. With the kit's rules and S17 kit: setup -25.5 ps and hold -41.7 ps at SS, hold -21.1 ps at FF. The shift sessions were not run | `make checks-flat` on run T25 eco3 with S17 eco5; the kit round's input lists (commit f54fb9a) |
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); both on routed databases | `make gate-sims` on run S17 eco5 and run T25 eco3 (commit e474833) |
