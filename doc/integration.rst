@@ -317,9 +317,9 @@ needs room in the rows beside most flops.
      -
    * - sign-off of either kit database
      - SS, TT, FF
-     - slice (second round): SIGNOFF FAIL, setup -0.4 ps at SS on 3 endpoints and one clock pin
-       at 72.4 ps of slew at TT; the top's has not run
-     - run S17 kit sign-off
+     - slice (fourth round): setup -0.4 ps at SS on 3 endpoints, every other check passes,
+       clock slew among them; the top's has not run
+     - run S17 kit4 sign-off
    * - hand-off views from the kit databases (``make handoff``)
      - SS, TT, FF
      - not yet run
@@ -445,7 +445,7 @@ Open items
        from the mean arrival over both levels' registers, about 50 ps earlier than the slice's
        own run does. The shift sessions were not run
    * - kit update
-     - the slice's second kit round misses setup by 0.4 ps and one clock pin's slew in
+     - the slice's kit database (fourth round) misses setup by 0.4 ps on 3 endpoints in
        sign-off. The top's kit round (run T25 kit) rerouted most of the top's clock nets and
        ends at hold -113.2 ps at FF, so it is not used; the top's kit sign-off, flat timing
        on kit databases and the hand-off views from them have not run

@@ -97,7 +97,7 @@ $(CHECKS_FLAT): checks-flat-%: $(CHECKS_FLAT_INPUTS)
 # The same sessions on the kit ECO databases, with parasitics from the kit's scaled rules, under
 # build/checks/kit (make checks-flat-kit, checks-flat-kit-func-slow and so on, checks-flat-kit-bad).
 CHECKS_KIT_SETTINGS = CHECKS_FLAT_DIR=$(CHECKS)/kit CHECKS_BAD=$(CHECKS)/kit/bad \
-  CHECKS_SLICE_ROUTED=$(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb \
+  CHECKS_SLICE_ROUTED=$(SLICE_KIT_FINAL) \
   CHECKS_TOP_ROUTED=$(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb CHECKS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
 CHECKS_FLAT_KIT = $(CHECKS_FLAT:checks-flat-%=checks-flat-kit-%)
 

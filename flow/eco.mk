@@ -92,9 +92,11 @@ include flow/pdp_slice/eco_port_hold.mk
 # Kit rounds on the slice's last ECO round. The first swaps the banned cells and repairs with
 # the kit's RC. Its repair sees most nets through the global route's estimate, because every
 # swapped flop's nets are rerouted, and on the base route (trial) it left setup at -19.0 ps
-# after the reroute, so a second round repairs on the rerouted wires.
-SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT)
-SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
+# after the reroute, so a second round repairs on the rerouted wires. A third and a fourth
+# (below) mend one clock pin's slew on the second's result.
+SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT) kit3 kit4
+SLICE_KIT2 = $(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
+SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/kit4/6_final.odb
 # Cells of the start that find no room in their row go to the detailed placer with the cells
 # around them unlocked, within a bound on each axis. On S17's first kit round, with a bound of
 # 2 um, the placer found no site for two output flops of the south band (tm_data[13] and [15])
@@ -130,10 +132,10 @@ $(SLICE_ECO_RESULTS)/kit1/6_final.odb: $(SLICE_ECO_FINAL)
 # round repairs with a margin that covers this. It routes every net again inside its guides:
 # keeping the wires of the nets that it left alone, it stalled at 489 violations on S15 eco5.
 # A third round on its wires ended no better (-17.4 ps keeping wires, -4.8 ps routing all
-# again, against -3.5 ps), so the kit update ends here.
+# again, against -3.5 ps).
 KIT_REROUTE_MARGIN ?= 35
 
-$(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
+$(SLICE_KIT2): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/$(KIT_VARIANT),$<,,$(KIT_SETTINGS) ECO_SETUP_MARGIN=$(KIT_REROUTE_MARGIN) ECO_REROUTE_ALL=1)
 
 # A third kit round on the second, for the second's sign-off on S17: one flop 50 um from its
@@ -144,15 +146,14 @@ $(SLICE_KIT_FINAL): $(SLICE_ECO_RESULTS)/kit1/6_final.odb
 # routing every net again left setup 5.9 ps lower (S17 kit3, first and third tries). Hold is
 # still repaired, to 0 ps, in case the moved pin's new clock arrival needs it.
 SLICE_KIT3 = $(SLICE_ECO_RESULTS)/kit3/6_final.odb
-$(SLICE_KIT3): $(SLICE_KIT_FINAL)
+$(SLICE_KIT3): $(SLICE_KIT2)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit3 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit3,$<,,$(KIT_SETTINGS) \
 	  ECO_REPAIR_DESIGN=0 ECO_SETUP_REPAIR=0 ECO_HOLD_MARGIN=0 ECO_CLOCK_SLEW=70)
 
 # The third round's router held 27 violations around the moved pin's old leaf net (S17 kit3,
 # clock-only try), so a fourth routes again every net that they name, as the top's third ECO
 # round does.
-SLICE_KIT4 = $(SLICE_ECO_RESULTS)/kit4/6_final.odb
-$(SLICE_KIT4): $(SLICE_KIT3)
+$(SLICE_KIT_FINAL): $(SLICE_KIT3)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit4 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit4,$<,,$(KIT_SETTINGS) \
 	  ECO_REPAIR_DESIGN=0 ECO_SETUP_REPAIR=0 ECO_HOLD_MARGIN=0 \
 	  ECO_INPUT_DRC=$(SLICE_ECO_WORK)/reports/asap7/pdp_slice/kit3/eco_route_drc.rpt)

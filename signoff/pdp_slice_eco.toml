@@ -4,8 +4,8 @@ design = "designs/pdp_slice.json"
 # The kit update's ECO round on the closed slice, judged with the kit's wire capacitance.
 [files]
 synth = "build/pdp_slice/results/asap7/pdp_slice/base/1_2_yosys.v"
-odb = "build/pdp_slice/results/asap7/pdp_slice/kit/6_final.odb"
-gds = "build/pdp_slice/results/asap7/pdp_slice/kit/6_final.gds"
+odb = "build/pdp_slice/results/asap7/pdp_slice/kit4/6_final.odb"
+gds = "build/pdp_slice/results/asap7/pdp_slice/kit4/6_final.gds"
 
 # Against the closed slice, the ECO only resizes cells, adds buffers and moves cells by at
 # most 10 um on each axis, so placement and the clock tree's places are not kept.

@@ -61,7 +61,7 @@ sdc = ["constraints/pdp_top_shift.sdc"]
 [[macro]]
 name = "pdp_slice"
 lef = "build/views_kit/pdp_slice.lef"
-gds = "build/pdp_slice/results/asap7/pdp_slice/kit/6_final.gds"
+gds = "build/pdp_slice/results/asap7/pdp_slice/kit4/6_final.gds"
 lib = { slow = "build/views_kit/pdp_slice_slow.lib", typical = "build/views_kit/pdp_slice_typical.lib", fast = "build/views_kit/pdp_slice_fast.lib" }
 
 [[macro]]

@@ -500,3 +500,27 @@ from its third iteration to its last (132, 29, 27, ...). Twenty of them are on o
 deparser's output packer (``deparser/pack/net8802``) and six on the old leaf net, all around
 (80, 43) um, where the moved pin's old wire ran. A fourth round (``kit4``) routes again every
 net that those violations name (``ECO_INPUT_DRC``).
+
+The fourth round (``kit4``, 12 threads, about 30 minutes) routed those 15 nets again inside
+their guides and ended with 0 violations after two iterations (185, 0). It changes no cell,
+and our extraction reads the second round's figures (setup -5.1 ps at SS, hold +0.1 ps at FF,
+no pin over the slew or capacitance limit). The fourth round is now the slice's kit database
+(``SLICE_KIT_FINAL`` in ``flow/eco.mk``, and both kit sign-off configurations). The slice's kit
+views in ``build/views_kit`` are still those of the second round, which has the same cells and
+the same ports.
+
+``signoff run signoff/pdp_slice_eco.toml -j 14 --record`` on the fourth round (about 20
+minutes) reads SIGNOFF FAIL, but only because the pending row for the clock pin had nothing
+left under it:
+
+::
+
+    OPEN  slack        35 of 36 items passed
+    FAIL  clocks       10 of 11 items passed
+      pending/* nothing fails under the pending row pdp_slice_eco:clocks: remove the row
+    SIGNOFF FAIL pdp_slice_eco (not signed off): 27 passed; failed: clocks; open: slack
+
+Every clock item passes, the slew of ``hold_wr_data[286]``'s clock pin among them, and the row
+is removed. Setup stays at -0.4 ps at SS on the same 3 endpoints (``vec_tx_ready`` to
+``deparser/sched/outstanding[4]``), which stays open. Routing, DRC, LVS, IR, frozen and the
+gate-level checks pass. The run was not repeated without the row before the stop.

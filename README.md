@@ -63,11 +63,14 @@ commits in the run table (`runs/README.md`) rebuild them.
   again on the T20 ECO round and on T25), so it stays a pending row with reason `tool:` on that
   item alone.
 - The kit update ran on the present slice: two rounds on S17 eco5, with cells moved up to 10
-  um (runs S17 kit1 and kit, commit fff1644). `signoff run signoff/pdp_slice_eco.toml` reads
-  SIGNOFF FAIL: setup -0.4 ps at SS on 3 endpoints (open) and one clock pin at 72.4 ps of slew
-  at TT against 60 ps. A third round that also repaired setup ended 5.9 ps lower on our
-  extraction (run S17 kit3, commit f54fb9a), so the second round stays the slice's kit
-  database. The slice's kit views are written from it.
+  um (runs S17 kit1 and kit, commit fff1644). The second round's sign-off read setup -0.4 ps
+  at SS on 3 endpoints and one clock pin at 72.4 ps of slew at TT against 60 ps. Two third
+  rounds that also repaired setup ended no better, so a clock-only third round moves that pin to
+  a nearer leaf and a fourth routes the nets of the third's 27 violations again (runs S17 kit3
+  and kit4, commit 8f0bc02). The fourth is the slice's kit database: 0 violations, our
+  extraction setup -5.1 ps at SS and hold +0.1 ps at FF. `signoff run signoff/pdp_slice_eco.toml --record` on it reads SIGNOFF FAIL only because
+  the pending row for the clock pin had nothing left under it (every clock item passes, the row
+  is now removed); setup -0.4 ps at SS on 3 endpoints stays open, and the other 27 checks pass.
 - The top's kit round on T25 eco3 (run T25 kit, commit f54fb9a) also repairs hold from flat
   timing's list of short endpoints (2,282 delay cells at 2,038 endpoints) and routes with 0
   violations, but it rerouted 813 of the top's 1,178 clock nets, and on our extraction it ends
@@ -97,7 +100,7 @@ commits in the run table (`runs/README.md`) rebuild them.
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); both on routed databases | `make gate-sims` on run S17 eco5 and run T25 eco3 (commit e474833) |
 
-Open: the top's third ECO round misses setup by 7.7 ps on one port path and has 6 slew pins, and the rest of its sign-off has not run; flat timing misses hold across the slice boundary and at the slices' MAC inputs; the slice's kit round misses setup by 0.4 ps and one clock pin's slew; the top's kit round ends with hold -113.2 ps at FF after rerouting its clock nets, so its sign-off and the hand-off views from the kit databases (`make handoff`, which has run only on an earlier slice's base route) have not run.
+Open: the top's third ECO round misses setup by 7.7 ps on one port path and has 6 slew pins, and the rest of its sign-off has not run; flat timing misses hold across the slice boundary and at the slices' MAC inputs; the slice's kit database misses setup by 0.4 ps on 3 endpoints; the top's kit round ends with hold -113.2 ps at FF after rerouting its clock nets, so its sign-off and the hand-off views from the kit databases (`make handoff`, which has run only on an earlier slice's base route) have not run.
 
 ## Repository
 
@@ -136,7 +139,7 @@ installed ORFS is used as it is.
 | `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the slice's last ECO round (or the stage named by `SLICE_VIEW_STAGE`) |
 | `make checks-slice-targets`, `make checks-top-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels; `make checks-bad` runs each once on a broken input |
 | `make slice-eco`, `make top-eco` | ECO rounds on the routed database (slew and timing repair with extracted parasitics, reroute of the changed nets, fill), each written as its own flow variant with the flow's report and GDS; the slice's five rounds and the top's three are part of `make signoff` |
-| `make kit-update`, `make slice-kit-eco`, `make slice-kit-views`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, the slice's two kit rounds on its last ECO round, the slice's views from them, and the top's kit round on its ECO round with those views |
+| `make kit-update`, `make slice-kit-eco`, `make slice-kit-views`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, the slice's four kit rounds on its last ECO round, the slice's views from the last, and the top's kit round on its ECO round with those views |
 | `make checks-eco`, `make checks-eco-bad` | our own checks of the kit databases against their starts (no banned cell, every macro and slice in its place and orientation), and each once on a broken copy |
 | `make checks-flat-kit` | flat timing of both kit databases with the scaled extraction rules, both modes, SS and FF |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels from the kit databases under `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode), and the target once on a missing and on an unrouted database |

@@ -83,3 +83,6 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S17 kit3, routing every net | f54fb9a with `ECO_REROUTE_ALL` and 35 ps margin | pdp_slice | second try stopped after its route (STA-0341, the script edited during the run); third try about 70 min at 6 threads: 71 cells added, 141 resized, 403 moved, 0 violations after seven iterations; not used | +0.6 (repaired), -11.0 (rerouted, own extraction) | -72.1 | +10.8 at SS, +4.3 at FF | not run | 0 router violations, 2 slew pins | not read | [kit update](records/kit_update.rst) |
 | T25 kit | f54fb9a (top kit round on T25 eco3 with S17 kit's views and GDS, flat hold lists, 8 threads) | pdp_top | first start stopped in the reading of the flat lists; second start: 7,501 swaps, 2,282 flat-hold delay cells at 2,038 endpoints, 14 drivers upsized, 6,934 cells moved, 52,974 nets routed, 0 violations after eight iterations; 813 of 1,178 clock nets rerouted; not used | +9.3 (repaired), -27.4 (rerouted, own extraction) | -140.3 | -76.0 at SS, -113.2 at FF | not read | 0 router violations, 21 slew pins | not read | [kit update](records/kit_update.rst) |
 | T25 eco3 targets | d11533a (`make checks-top-targets` on T25 eco3) | pdp_top | our target checks pass: SLVT 18.9%, widest channel 9.936 um, every port at a buffer or a slice pin, signal wires on M1 to M7 | not run | not run | not run | not run | not read | 9,425 cells, 166,304 blocks (um2) | [top route](records/top_route.rst) |
+| S17 kit3, clock only | d11533a (third kit round on S17 kit: one clock pin moved, no setup or design repair) | pdp_slice | about 45 min at 6 threads: 1 cell added, 7 nets routed, one restart on pin access (DRT-1231), route held 27 violations to its last iteration; GDS | -5.1 (rerouted, own extraction) | -10.0 | +10.9 at SS, +0.1 at FF | not run | 27 router violations | not read | [kit update](records/kit_update.rst) |
+| S17 kit4 | 8f0bc02 (fourth kit round: the 15 nets of kit3's violations routed again) | pdp_slice | about 30 min at 12 threads: no cell changed, 0 violations after two iterations; GDS; the slice's kit database | -5.1 (rerouted, own extraction) | -10.0 | +10.9 at SS, +0.1 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S17 kit4 sign-off | 8f0bc02 with the configurations on kit4 | pdp_slice | `signoff run signoff/pdp_slice_eco.toml --record`: SIGNOFF FAIL from a pending row with nothing under it (clocks items all pass), slack open, 27 passed | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | not read | [kit update](records/kit_update.rst) |
