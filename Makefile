@@ -82,8 +82,8 @@ SIGNOFF_STEPS = \
   "checks_eco:$(MAKE) checks-eco" \
   "checks_eco_bad:$(MAKE) checks-eco-bad" \
   "checks_flat_kit:$(MAKE) checks-flat-kit" \
-  "gate_sims:$(MAKE) gate-sims GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_DB=$(TOP_ECO_FINAL)" \
-  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_DB=$(SLICE_ECO_FINAL) GATE_TOP_DB=$(TOP_ECO_FINAL)" \
+  "gate_sims:$(MAKE) gate-sims GATE_SLICE_DB=$(SLICE_KIT_FINAL) GATE_TOP_DB=$(TOP_KIT_FINAL)" \
+  "gate_sims_bad:$(MAKE) gate-sims-bad GATE_SLICE_DB=$(SLICE_KIT_FINAL) GATE_TOP_DB=$(TOP_KIT_FINAL)" \
   "handoff:$(MAKE) handoff" \
   "handoff_bad:$(MAKE) handoff-bad"
 
@@ -97,6 +97,7 @@ signoff:
 	$(MAKE) slice-kit-eco ECO_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) slice-kit-views
 	$(MAKE) top-kit-eco ECO_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) slice-fix-synth
 	@mkdir -p build/signoff
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

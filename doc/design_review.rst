@@ -302,8 +302,10 @@ more cases. Each row names the run or test that shows it and the one that answer
 Faults found after the layout
 -----------------------------
 
-Two faults of the slice's RTL were found after both levels had been laid out. Each has a
-failing test, and the RTL was changed after the freeze for them.
+Three faults of the slice's RTL were found after both levels had been laid out. Each has a
+failing test. The RTL was changed after the freeze for the first two, and the third is mended
+by a functional ECO (``eco/deparser_share.patch`` on a copy of the RTL, and its gate change on
+the slice's kit database).
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +341,15 @@ failing test, and the RTL was changed after the freeze for them.
        its own words out of the read-ahead count.
      - ``slice:vector_faults`` (phase ``late_discard``, twelve sequences after the failing
        case)
+   * - F-3
+     - A run of frames that the deparser skips without reading (drop bit, invalid edit or a
+       bus error), then a frame Q that starts in region 1, where the stored words after the
+       last word read, up to Q's first word, are a multiple of 256. The stream marks a region-1
+       start as sharing its first word when the start pointer equals the last word read, and
+       the 8-bit pointers come round after 256 words, so Q took an old word as its first and
+       left with bytes 12 to 31 from an earlier frame.
+     - serious
+     - The last word read counts for a shared start only while it belongs to the frame that
+       the reader left last: entering a ring entry clears it, and a read sets it again.
+     - ``slice:unread_wrap`` (255, 256 and 511 words; drop bit, invalid edit and a count of
+       0), in the ECO's configuration

@@ -23,6 +23,7 @@ TOP_ECO_INPUT ?= $(TOP_ECO_RESULTS)/base/6_final.odb
 TOP_ECO2 = $(TOP_ECO_RESULTS)/eco2/6_final.odb
 TOP_ECO_FINAL = $(TOP_ECO_RESULTS)/eco3/6_final.odb
 TOP_KIT_INPUT ?= $(TOP_ECO_FINAL)
+TOP_KIT_FINAL = $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
 TOP_ECO_SPEF ?=
 
 SLICE_ECO_FLOW = $(if $(FLOW_HOME),,$(error FLOW_HOME is not set))$(MAKE) --no-print-directory \
@@ -59,6 +60,27 @@ endef
 
 .PHONY: slice-eco slice-kit-eco top-eco top-kit-eco kit-update
 
+# The RTL as the ECO changes it: a copy of rtl/ with the patches in eco/ applied, for the
+# ECO's synthesis, sign-off configurations and gate-level runs. The frozen RTL stays as it is,
+# so that make rebuilds the closed databases.
+ECO_RTL = build/eco_rtl
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+$(ECO_RTL)/patched: $(wildcard rtl/*.sv rtl/*/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp -r rtl $(ECO_RTL)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_RTL) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-rtl slice-fix-synth
+eco-rtl: $(ECO_RTL)/patched
+
+# the patched slice's own synthesis, which sign-off proves the ECO's gate change against
+slice-fix-synth: eco-rtl
+	$(MAKE) --no-print-directory slice-synth SLICE_VARIANT=fix \
+	  SLICE_RTL="$(ECO_RTL)/rtl/pdp_pkg.sv $$(ls $(ECO_RTL)/rtl/lib/*.sv $(ECO_RTL)/rtl/slice/*.sv | sort | tr '\n' ' ')"
+
 kit-update:
 	python3 eco/kit_update.py $(KIT_DIR)
 
@@ -94,9 +116,10 @@ include flow/pdp_slice/eco_port_hold.mk
 # swapped flop's nets are rerouted, and on the base route (trial) it left setup at -19.0 ps
 # after the reroute, so a second round repairs on the rerouted wires. A third and a fourth
 # (below) mend one clock pin's slew on the second's result.
-SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT) kit3 kit4
+SLICE_KIT_ROUNDS = kit1 $(KIT_VARIANT) kit3 kit4 kit5
 SLICE_KIT2 = $(SLICE_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
-SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/kit4/6_final.odb
+SLICE_KIT4 = $(SLICE_ECO_RESULTS)/kit4/6_final.odb
+SLICE_KIT_FINAL = $(SLICE_ECO_RESULTS)/kit5/6_final.odb
 # Cells of the start that find no room in their row go to the detailed placer with the cells
 # around them unlocked, within a bound on each axis. On S17's first kit round, with a bound of
 # 2 um, the placer found no site for two output flops of the south band (tm_data[13] and [15])
@@ -117,7 +140,8 @@ KIT_PLACEMENT = ECO_KIT_MAX_MOVE=10 ECO_KIT_WINDOW_SITES=185 ECO_KIT_WINDOW_ROWS
 KIT_CHANGES = ECO_BANNED_CELLS=$(KIT_DIR)/banned_cells.txt ECO_REPAIR_DESIGN=1 $(KIT_PLACEMENT)
 KIT_SETTINGS = $(ECO_SETTINGS) $(KIT_CHANGES)
 
-kit_inputs = inputs=$(ECO_STAGE_INPUTS),eco/kit_update.py; [ $$round != kit1 ] || inputs=$$inputs,@$(SLICE_ECO_FINAL)
+kit_inputs = inputs=$(ECO_STAGE_INPUTS),eco/kit_update.py; [ $$round != kit1 ] || inputs=$$inputs,@$(SLICE_ECO_FINAL); \
+  [ $$round != kit5 ] || inputs=$$inputs,eco/deparser_share.tcl
 
 slice-kit-eco: kit-update
 	@for round in $(SLICE_KIT_ROUNDS); do $(kit_inputs); python3 flow/stage_inputs.py check $(SLICE_ECO_RESULTS)/$$round $$inputs; done
@@ -153,10 +177,17 @@ $(SLICE_KIT3): $(SLICE_KIT2)
 # The third round's router held 27 violations around the moved pin's old leaf net (S17 kit3,
 # clock-only try), so a fourth routes again every net that they name, as the top's third ECO
 # round does.
-$(SLICE_KIT_FINAL): $(SLICE_KIT3)
+$(SLICE_KIT4): $(SLICE_KIT3)
 	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit4 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit4,$<,,$(KIT_SETTINGS) \
 	  ECO_REPAIR_DESIGN=0 ECO_SETUP_REPAIR=0 ECO_HOLD_MARGIN=0 \
 	  ECO_INPUT_DRC=$(SLICE_ECO_WORK)/reports/asap7/pdp_slice/kit3/eco_route_drc.rpt)
+
+# The fifth round makes the gate change of eco/deparser_share.patch (eco/deparser_share.tcl:
+# three gates in front of the stream's last_read_valid), placed and routed like a repair's
+# cells, with hold repaired to 0 ps as in the rounds before.
+$(SLICE_KIT_FINAL): $(SLICE_KIT4) eco/deparser_share.tcl
+	$(call eco_round,$(SLICE_ECO_FLOW) FLOW_VARIANT=kit5 $(call kit_rc,$(KIT_DIR)),$(SLICE_ECO_RESULTS)/kit5,$<,,$(KIT_SETTINGS) \
+	  ECO_REPAIR_DESIGN=0 ECO_SETUP_REPAIR=0 ECO_HOLD_MARGIN=0 ECO_NETLIST_EDIT=eco/deparser_share.tcl)
 
 # The slice's views after the kit update, for the top's kit round and its sign-off
 KIT_VIEWS = build/views_kit

@@ -9,7 +9,7 @@ import random
 import sys
 
 from pdp_model import (
-    BACKLOG_LIMIT, BUS_ERROR, ETHERNET, FORWARDED, INVALID_EDIT, IPV4, IPV6, LONE_END,
+    BACKLOG_LIMIT, BUS_ERROR, DROPPED, ETHERNET, FORWARDED, INVALID_EDIT, IPV4, IPV6, LONE_END,
     MAX_FRAME_BYTES, MAY_DROP, NO_END, NO_FAULT, REGION_BYTES, STANDARD_TABLE, TCP, UDP,
     VECTOR_LOST, VECTOR_QUEUE, ZERO_COUNT_END, Record, Returned, Vector, expect, ipv4_checksum,
     next_due, number, parse, put_word, table_entry, vector_spacing, word,
@@ -609,7 +609,7 @@ def ipv4_frame_with_checksum(case, length, tags, target, l3_class, ttl):
 
 
 def checksum():
-    case = Case("checksum", seed=4, paced=True)
+    case = Case("checksum", seed=4, mac_prefix=0x0A, paced=True)
     rng = case.rng
 
     # random headers, class and TTL changed alone and together
@@ -781,7 +781,7 @@ def short_64():
 
 
 def drop_bit():
-    case = Case("drop_bit", seed=5, paced=True)
+    case = Case("drop_bit", seed=5, mac_prefix=0x0C, paced=True)
     rng = case.rng
 
     for index in range(80):
@@ -1344,6 +1344,81 @@ def late_discard():
 
 
 CASES.append(late_discard)
+
+
+# frames whose words the deparser never reads
+
+UNREAD_SPACING = 52
+UNREAD_WRAP_WORDS = 256
+UNREAD_FRAME_WORDS = 32
+
+
+def unread_wrap(name, seed, mac_prefix, sequences):
+    """Each sequence is (multiple, shared, loss): a frame A alone in its word, dropped frames
+    that fill multiple x 256 words up to and including the first word of a region-1 frame Q,
+    and a frame behind Q that leaves as received. With shared, the last dropped frame ends in
+    region 0 of Q's first word. loss is how the dropped frames go: "drop" for the drop bit,
+    "edit" for an invalid edit, "count" for an end with a count of 0."""
+    case = Case(name, seed=seed, mac_prefix=mac_prefix)
+    rng = case.rng
+
+    def edited(length, tag_limit):
+        tags = random_tags(rng, rng.randrange(tag_limit + 1))
+        l3 = rng.choice(("ipv4", "ipv6")) if length >= 100 else "ipv4"
+        frame = build_frame(rng, case.source(), length, tags, l3, rng.choice(("tcp", "udp")))
+        pop = rng.randrange(len(tags) + 1)
+        push = rng.randrange(3 - len(tags) + pop)
+        return frame, case.returned(frame, pop=pop, push=push)
+
+    for index, (multiple, shared, loss) in enumerate(sequences):
+        # A, 60 bytes across both regions of one word
+        frame, returned = edited(60, 1)
+        case.add(frame, returned, idle=200 if index else 0, region=0, outcome=FORWARDED)
+        read_word = case.starts[-1] // 2
+
+        # Dropped frames, with starts UNREAD_SPACING words apart from A on. Each vector is away
+        # for about 110 cycles, so no more than three (96 words) are held at once and every
+        # one is admitted.
+        words = multiple * UNREAD_WRAP_WORDS - (0 if shared else 1)
+        while words > 0:
+            frame_words = min(words, UNREAD_FRAME_WORDS)
+            words -= frame_words
+            length = 2 * REGION_BYTES * frame_words - (REGION_BYTES if shared and not words else 0)
+            frame = build_frame(rng, case.source(), length, (), *rng.choice(IP_STACKS))
+            if loss == "drop":
+                returned, fault, outcome = case.returned(frame, drop=1), NO_FAULT, DROPPED
+            elif loss == "edit":
+                returned, fault, outcome = case.returned(frame, pop=1), NO_FAULT, INVALID_EDIT
+            else:
+                returned, fault, outcome = case.returned(frame), ZERO_COUNT_END, BUS_ERROR
+            idle, region = case.place(case.starts[-1] + 2 * UNREAD_SPACING)
+            case.add(frame, returned, idle=idle, region=region, fault=fault, outcome=outcome)
+
+        # Q in region 1, right behind the last dropped frame
+        frame, returned = edited(100, 2)
+        case.add(frame, returned, idle=0, region=1, outcome=FORWARDED)
+        first_word = case.starts[-1] // 2
+        stored = case.vector_queue.stored_words
+        unread = bisect.bisect_right(stored, first_word) - bisect.bisect_right(stored, read_word)
+        if unread != multiple * UNREAD_WRAP_WORDS:
+            raise ValueError(f"{name}: Q of sequence {index} is {unread} words after A")
+
+        # a frame behind Q that leaves unchanged, so a stuck stream shows
+        frame = build_frame(rng, case.source(), rng.randrange(60, 200), (), "arp", None)
+        expected = case.add(frame, case.returned(frame, macs=False), idle=4, region=0,
+                            outcome=FORWARDED)
+        if expected.output != frame:
+            raise ValueError(f"{name}: the frame behind Q of sequence {index} is edited")
+    return case
+
+
+CASES += [
+    functools.partial(unread_wrap, "unread_wrap", 23, 0x4A,
+                      [(1, False, "drop"), (1, True, "drop")]),
+    functools.partial(unread_wrap, "unread_wrap_511", 24, 0x4C, [(2, False, "drop")]),
+    functools.partial(unread_wrap, "unread_wrap_errors", 25, 0x4E,
+                      [(1, False, "edit"), (1, False, "count")]),
+]
 
 
 def generate(only=None):

@@ -409,7 +409,8 @@ LINE_RATE_NAMES = {f"line_rate_{length or 'mix'}": (length, frame_times)
 CASE_NAMES += list(LINE_RATE_NAMES)
 REGION_1_NAMES = {f"region1_{length}": length for length in gen_cases.REGION_1_LENGTHS}
 CASE_NAMES += list(REGION_1_NAMES)
-CASE_NAMES += ["late_discard", "due_edges", "backlog_1017"]
+CASE_NAMES += ["late_discard", "due_edges", "backlog_1017", "unread_wrap", "unread_wrap_511",
+               "unread_wrap_errors"]
 
 # cases whose every frame must be admitted with vec_tx_ready high
 PACED_CASES = ["basic", "ipv4_options", "vlan_edits", "checksum", "bus_errors",

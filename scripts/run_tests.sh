@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The project's test command (make test): functional sign-off checks of both levels, the
-# reference model, the slice through global placement with its floorplan checks, and the
-# early constraint checks of both levels. Steps run side by side; each writes a log under
-# build/test/ and the summary line counts the steps that passed and failed.
+# slice's bench on the ECO's patched RTL, the reference model, the slice through global
+# placement with its floorplan checks, and the early constraint checks of both levels. Steps
+# run side by side; each writes a log under build/test/ and the summary line counts the steps
+# that passed and failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,6 +15,7 @@ step_command[model]="python3 model/test_model.py"
 step_command[cases]="python3 model/gen_cases.py --check"
 step_command[slice_function]="signoff run signoff/pdp_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function"
 step_command[top_function]="signoff run signoff/pdp_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function"
+step_command[slice_eco_function]="make eco-rtl && signoff run signoff/pdp_slice_eco.toml -j 4 --only lock,design,bench --out build/signoff/ci_slice_eco_function"
 step_command[slice_place]="make slice-place-checked SLICE_THREADS=6"
 step_command[slice_early]="signoff run signoff/pdp_slice.toml -j 4 --early build/pdp_slice/results/asap7/pdp_slice/base/3_place.odb --out build/signoff/pdp_slice.early"
 step_command[top_early]="make slice-views SLICE_VIEW_STAGE=3_place && make top-early SLICE_VIEW_STAGE=3_place"
@@ -34,6 +36,7 @@ run_step model &
 run_step cases &
 run_step slice_function &
 run_step top_function &
+run_step slice_eco_function &
 (
   run_step slice_place
   run_step slice_early &

@@ -1,17 +1,21 @@
 include = "signoff/pdp_slice.limits.toml"
-design = "designs/pdp_slice.json"
+design = "designs/pdp_slice_eco.json"
 
-# The kit update's ECO round on the closed slice, judged with the kit's wire capacitance.
+# The kit update's ECO rounds on the closed slice, judged with the kit's wire capacitance, and
+# the gate change of eco/deparser_share.patch. The design and the synthesized netlist are
+# those of the patched RTL (make eco-rtl slice-fix-synth).
 [files]
-synth = "build/pdp_slice/results/asap7/pdp_slice/base/1_2_yosys.v"
-odb = "build/pdp_slice/results/asap7/pdp_slice/kit4/6_final.odb"
-gds = "build/pdp_slice/results/asap7/pdp_slice/kit4/6_final.gds"
+synth = "build/pdp_slice/results/asap7/pdp_slice/fix/1_2_yosys.v"
+odb = "build/pdp_slice/results/asap7/pdp_slice/kit5/6_final.odb"
+gds = "build/pdp_slice/results/asap7/pdp_slice/kit5/6_final.gds"
 
-# Against the closed slice, the ECO only resizes cells, adds buffers and moves cells by at
-# most 10 um on each axis, so placement and the clock tree's places are not kept.
+# Against the closed slice, the kit rounds only resize cells, add buffers and move cells by
+# at most 10 um on each axis, so placement and the clock tree's places are not kept.
 [frozen]
 start = "build/pdp_slice/results/asap7/pdp_slice/eco5/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
+except = ["eco_share_*"]
+reason = "the three gates of the functional ECO in front of deparser/stream/last_read_valid (eco/deparser_share.tcl), which equivalence proves against the patched RTL"
 
 # The kit's extraction rules with the update's wire capacitance, from eco/kit_update.py
 [[corner]]

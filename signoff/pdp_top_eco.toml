@@ -1,5 +1,5 @@
 include = "signoff/pdp_top.limits.toml"
-design = "designs/pdp_top.json"
+design = "designs/pdp_top_eco.json"
 
 # The kit update's ECO round on the top's last ECO round, with the slices' own kit round,
 # judged with the kit's wire capacitance.
@@ -61,7 +61,7 @@ sdc = ["constraints/pdp_top_shift.sdc"]
 [[macro]]
 name = "pdp_slice"
 lef = "build/views_kit/pdp_slice.lef"
-gds = "build/pdp_slice/results/asap7/pdp_slice/kit4/6_final.gds"
+gds = "build/pdp_slice/results/asap7/pdp_slice/kit5/6_final.gds"
 lib = { slow = "build/views_kit/pdp_slice_slow.lib", typical = "build/views_kit/pdp_slice_typical.lib", fast = "build/views_kit/pdp_slice_fast.lib" }
 
 [[macro]]

@@ -2209,6 +2209,11 @@ module pdp_slice_tb;
     case (test_name)
       "vlan_edits", "checksum", "drop_bit":
         add_pass(test_name, 20, READY_ALWAYS);
+      "edits": begin
+        add_pass("vlan_edits", 20, READY_ALWAYS);
+        add_pass("checksum", 20, READY_ALWAYS);
+        add_pass("drop_bit", 20, READY_ALWAYS);
+      end
       "ipv4_options": begin
         add_pass("ipv4_options", 20, READY_ALWAYS);
         add_pass("idle_headers", 20, READY_ALWAYS);
@@ -2268,6 +2273,11 @@ module pdp_slice_tb;
       "reset": begin
         add_pass("basic", 20, READY_ALWAYS);
         reset_run = 1'b1;
+      end
+      "unread_wrap": begin
+        add_pass("unread_wrap", 100, READY_ALWAYS);
+        add_pass("unread_wrap_511", 100, READY_ALWAYS);
+        add_pass("unread_wrap_errors", 100, READY_ALWAYS);
       end
       default: abort({"unknown test ", test_name});
     endcase

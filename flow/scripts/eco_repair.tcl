@@ -426,6 +426,15 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] } {
   puts "eco: $far_sinks register clock pins over $::env(ECO_CLOCK_SLEW) ps: $rehomed"
 }
 
+# gate change of a functional ECO
+# ECO_NETLIST_EDIT names a script of odb edits for an RTL patch in eco/. Its new cells and
+# nets are placed and routed below like the repair's.
+if { [env_var_exists_and_non_empty ECO_NETLIST_EDIT] } {
+  log_cmd source $::env(ECO_NETLIST_EDIT)
+  lappend slack_table [slack_row "gates changed"]
+  puts [lindex $slack_table end]
+}
+
 # Wires are detached during the repair, because the resizer needs a global route of every
 # net and the global router skips nets with wires (RSZ-0074). Nets that the repair leaves
 # alone get their wires back later, with the guides that they were routed in.
