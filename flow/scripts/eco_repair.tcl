@@ -814,6 +814,22 @@ if { $row_shift } {
     }
   }
   set rows_y [lsort -integer [array names row_span]]
+
+  # Cells that drive a clock net keep their places, so the tree's nets above the registers
+  # keep their pins, wires and guides. The top's first kit round (T25 kit) shifted 116 of
+  # them, and a trunk net whose buffer moved 0.9 um was routed again from new guides at 2.4
+  # times its length (hold -113.2 ps at FF after the reroute).
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set clock_driver([[$iterm getInst] getName]) 1
+      }
+    }
+  }
+
   set left_over {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -837,7 +853,7 @@ if { $row_shift } {
       continue
     }
 
-    if { [$master isBlock] || ![info exists was_placed($name)]
+    if { [$master isBlock] || ![info exists was_placed($name)] || [info exists clock_driver($name)]
          || [regexp {^(CORE_WELLTAP|ENDCAP)} [$master getType]] } {
       if { [$inst getPlacementStatus] eq "PLACED" && ![$master isBlock] } {
         lappend [expr { [info exists start_location($name)] ? "left_over" : "spilled" }] $inst
