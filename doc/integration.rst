@@ -236,8 +236,9 @@ of each chain into their chain file (``make gate-sims``).
 
 All twelve chains shift end to end, and no control output is unknown after reset, in the
 gate-level runs (``make gate-sims``) on the routed top of run T25's third ECO round with the
-routed slice of run S17 (its fifth ECO round), which carry the present RTL of both levels. The
-slice's own runs pass on the same slice. No run has checked capture.
+slice's kit database (run S17 kit5, which carries the functional ECO of
+``eco/deparser_share.patch``). The slice's own runs pass on the same slice (8 chains, longest
+2,005 flops; 6 control outputs). No run has checked capture.
 
 Supplies
 --------
@@ -301,11 +302,11 @@ needs room in the rows beside most flops.
      - lane chain -437.9 ps, arbiter loop -236.5 ps, distributor -361.4 ps (-380.8, -190.1 and
        -287.1 ps with the unscaled rules)
      - path budget report on run T14
-   * - slice kit ECO round (``make slice-kit-eco``)
+   * - slice kit ECO rounds (``make slice-kit-eco``)
      - SS and FF
-     - second round: setup -5.1 ps at SS, hold +0.1 ps at FF on our extraction, 0 router
-       violations
-     - run S17 kit
+     - fifth round, with the functional ECO's three gates: setup -5.1 ps at SS, hold +0.1 ps
+       at FF on our extraction, 0 router violations
+     - run S17 kit5
    * - top kit ECO round (``make top-kit-eco``)
      - SS and FF
      - setup -27.4 ps at SS, hold -113.2 ps at FF on our extraction after its reroute changed
@@ -317,9 +318,9 @@ needs room in the rows beside most flops.
      -
    * - sign-off of either kit database
      - SS, TT, FF
-     - slice (fourth round): setup -0.4 ps at SS on 3 endpoints, every other check passes,
-       clock slew among them; the top's has not run
-     - run S17 kit4 sign-off
+     - slice (fifth round): SIGNOFF OPEN, setup -0.4 ps at SS on 3 endpoints, every other check
+       passes (equivalence with the patched RTL's synthesis among them); the top's has not run
+     - run S17 kit5 sign-off
    * - hand-off views from the kit databases (``make handoff``)
      - SS, TT, FF
      - not yet run
@@ -327,6 +328,12 @@ needs room in the rows beside most flops.
 
 The kit update takes 46 to 74 ps from the strip's paths, so each must close with at least that
 much left before the update (implementation plan, section "Timing across the strip").
+
+The slice's kit database also carries a functional ECO of the deparser stream
+(``eco/deparser_share.patch``, design review F-3): ``rtl/`` is the RTL that the closed
+databases were built from, and the RTL that matches the handed-off netlists is that copy with
+the patch applied (``make eco-rtl`` writes it under ``build/eco_rtl/``). Simulate the block
+from the patched copy.
 
 SRAM views
 ----------
@@ -445,7 +452,7 @@ Open items
        from the mean arrival over both levels' registers, about 50 ps earlier than the slice's
        own run does. The shift sessions were not run
    * - kit update
-     - the slice's kit database (fourth round) misses setup by 0.4 ps on 3 endpoints in
+     - the slice's kit database (fifth round) misses setup by 0.4 ps on 3 endpoints in
        sign-off. The top's kit round (run T25 kit) rerouted most of the top's clock nets and
        ends at hold -113.2 ps at FF, so it is not used; the top's kit sign-off, flat timing
        on kit databases and the hand-off views from them have not run

@@ -13,18 +13,18 @@ pdp_slice,synth_cells,63599
 pdp_slice,timed_endpoints,67906
 pdp_slice,wire_length_um,610811
 pdp_slice_eco,bench_parse_latency_cycles,9
-pdp_slice_eco,cell_area_um2,12449.5
+pdp_slice_eco,cell_area_um2,12449.8
 pdp_slice_eco,core_area_um2,20133
 pdp_slice_eco,die_area_um2,20788
 pdp_slice_eco,excepted_endpoints,0
 pdp_slice_eco,exceptions,2
-pdp_slice_eco,hold_slack_ns,0.00014
+pdp_slice_eco,hold_slack_ns,0.00013
 pdp_slice_eco,period_ns,1
-pdp_slice_eco,power_mw,103.348
-pdp_slice_eco,setup_slack_ns,-0.000415
-pdp_slice_eco,synth_cells,63599
+pdp_slice_eco,power_mw,103.349
+pdp_slice_eco,setup_slack_ns,-0.000417
+pdp_slice_eco,synth_cells,63651
 pdp_slice_eco,timed_endpoints,67906
-pdp_slice_eco,wire_length_um,613905
+pdp_slice_eco,wire_length_um,613925
 pdp_top,bench_line_rate_pct,100
 pdp_top,bench_line_rate_pct_1518,99.94
 pdp_top,bench_line_rate_pct_192,99.94

@@ -14,8 +14,8 @@ gds = "build/pdp_slice/results/asap7/pdp_slice/kit5/6_final.gds"
 [frozen]
 start = "build/pdp_slice/results/asap7/pdp_slice/eco5/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-except = ["eco_share_*"]
-reason = "the three gates of the functional ECO in front of deparser/stream/last_read_valid (eco/deparser_share.tcl), which equivalence proves against the patched RTL"
+except = ["deparser.stream.last_read_valid"]
+reason = "the functional ECO of eco/deparser_share.patch changes this register's next state through three new gates (eco/deparser_share.tcl); equivalence proves the result against the patched RTL's synthesis"
 
 # The kit's extraction rules with the update's wire capacitance, from eco/kit_update.py
 [[corner]]

@@ -524,3 +524,87 @@ Every clock item passes, the slew of ``hold_wr_data[286]``'s clock pin among the
 is removed. Setup stays at -0.4 ps at SS on the same 3 endpoints (``vec_tx_ready`` to
 ``deparser/sched/outstanding[4]``), which stays open. Routing, DRC, LVS, IR, frozen and the
 gate-level checks pass. The run was not repeated without the row before the stop.
+
+A fifth round for the deparser's functional ECO
+-----------------------------------------------
+
+The slice testbench run ``unread_wrap`` fails on the frozen RTL: after frames that the deparser
+skips unread, a region-1 start whose first word lies a multiple of 256 stored words after the
+last word read takes that old word as its first (design review, F-3). The RTL stays as the
+closed databases were built, and the mend is a functional ECO. ``eco/deparser_share.patch``
+clears the stream's ``last_read_valid`` whenever the reader enters a ring entry. With the patch
+on a copy of the RTL (``make eco-rtl``) the run passes, and so does every other run of the slice
+bench. ``unread_wrap`` on the frozen RTL, first failing byte of each sequence:
+
+::
+
+    ERROR edge 635: frame 9 (record 9): tm byte 12 is bb, expected 88      (255 words, drop bit)
+    ERROR edge 1292: frame 20 (record 20): tm byte 12 is bf, expected 81   (256 words, shared word)
+    ERROR edge 2465: frame 39 (record 39): tm byte 16 is fc, expected 88   (511 words, pushed tag)
+    ERROR edge 3221: frame 50 (record 50): tm byte 12 is cb, expected 88   (invalid edit)
+    ERROR edge 3877: frame 61 (record 61): tm byte 12 is 0a, expected 86   (count-0 end)
+
+and on the patched copy:
+
+::
+
+    run unread_wrap: case unread_wrap then unread_wrap_511 then unread_wrap_errors, 63 frames
+    driven, 63 vectors, 15 frames sent, 0 of 0 load frames forwarded, 32 drops, 16 errors, 4186 edges
+    BENCH PASS
+
+Runs of 128, 250 and 257 unread words pass on the frozen RTL, so the failure needs the multiple
+of 256.
+
+No tool computes the gate change, so ``eco/deparser_share.tcl`` writes it by hand. The reader
+enters an entry exactly when ``read_has`` is set next and either ``read_index[0]`` toggles or no
+entry was held, and the stream's flops are scan twins with QN only, so three cells (XNOR2,
+OAI21, AND2) from the D and QN pins of ``read_has`` and ``read_index[0]`` gate the old input of
+``last_read_valid``. A fifth kit round (``kit5``, 8 threads, about 35 minutes) sources it on the
+fourth round (``ECO_NETLIST_EDIT``), places the three cells beside their flops and routes the
+changed nets, with nothing else repaired:
+
+::
+
+    | rerouted       | slow   |      -5.1 |       -10.0 |      10.8 |         0.0 |
+    | rerouted       | fast   |     118.3 |         0.0 |       0.1 |         0.0 |
+    | cells added | cells resized | kit swaps | cells removed | cells moved | nets routed | ...| route violations |
+    |           3 |             0 |         0 |             0 |           7 |          35 | ...|                0 |
+
+Seven cells of the start shifted by at most 0.324 um to make room, and the router ended with 0
+violations after three iterations (105, 4, 0). Timing on our extraction is the fourth round's.
+On the fourth round with its extraction, ``last_read_valid/D`` read +310.0 ps of setup at SS and
++40.7 ps of hold at FF before the edit, and +239.2 ps and +22.0 ps after it (placement without
+wires).
+
+The kit sign-off configuration now reads the patched RTL (``designs/pdp_slice_eco.json``) and
+the patched slice's own synthesis (``make slice-fix-synth``) as ``files.synth``.
+Its first sign-off stopped on ``[frozen]``, which named the three new cells, while the check
+reports the changed register:
+
+::
+
+    FAIL  frozen       4 of 6 items passed, 227 s
+            fail logic: 1 changes: deparser.stream.last_read_valid (its logic differs from eco_share_leave.Y on)
+            fail listed: 1 frozen.except names that match no change: eco_share_*
+
+With the register listed instead, ``signoff run signoff/pdp_slice_eco.toml -j 6 --record``
+(about 22 minutes) reads:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 366 s
+    PASS  frozen       (logic: frozen.except allows 1 changes)
+    OPEN  slack        35 of 36 items passed, 279 s
+            fail setup/func/SS: -0.000417 ns (at least 0), vec_tx_ready to deparser/sched/outstanding[4]$_SDFF_PN0_/D; 3 of 32870 endpoints miss
+    PASS  bench        14 of 14 items passed, 291 s
+    PASS  gatesim      22 of 22 items passed, 941 s
+    PASS  mutants      2 of 2 items passed, 1052 s
+    SIGNOFF OPEN pdp_slice_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutant survivors are the slice's own (6 and 100). Our gate-level runs (``make gate-sims``
+on kit5, with T25 eco3 for the top) pass: 8 slice chains shift end to end (longest 2,005 flops)
+and 6 control outputs are known after reset; the top's 12 chains (longest 16,040 flops) and
+28 control outputs pass with the kit5 slice inside.
+
+The fifth round's views (``make slice-kit-views``) differ from the fourth's by at most 0.23 ps,
+on the setup and hold constraints of ``vec_rx_data[15]``, and have the same LEF.

@@ -13,7 +13,7 @@ SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl
 ## Status
 
 The RTL was frozen at commit 9f1ce39 (implementation plan, section "RTL freeze"). Five changes
-came after the freeze, each for a failing case:
+came after the freeze, each for a failing case, and a sixth is made by a functional ECO:
 
 - In the top, `tm<k>_sop[1]` comes from the slice pin instead of a tie of its own, which changes
   no value at any port, and each slice's vector is registered above the slice as it is taken
@@ -31,10 +31,23 @@ came after the freeze, each for a failing case:
   `vec_tx_ready` had to reach 537 load selects 600 ps into the cycle, and the slice of the two
   mends above (run S16) missed setup there by 9.8 ps in sign-off.
 
-The mended RTL is taken into the layout by new runs of both levels, not by ECO. The slice's
-ECO rounds and the top's are the same scripts as before and are part of the new runs, so no
-script has been retired. Figures of runs before S16 are of the slice before the mends; the
-commits in the run table (`runs/README.md`) rebuild them.
+- In the slice, the deparser stream's test for a first word shared with the frame before
+  (`eco/deparser_share.patch`). After a run of frames that the deparser skipped unread (drop
+  bit, invalid edit or bus error), a frame starting in region 1 whose first word lay a
+  multiple of 256 stored words after the last word read took that old word as its first, and
+  bytes 12 to 31 left wrong (slice testbench run `unread_wrap`, which fails on `rtl/` and
+  passes on the patched copy; design review, F-3). The last word read now counts only while
+  it belongs to the frame that the reader left last.
+
+The first five changes are in `rtl/` and were taken into the layout by new runs of both
+levels. The sixth is an ECO as the requirements describe one: `rtl/` stays as the closed
+databases were built, `make eco-rtl` applies the patch to a copy under `build/eco_rtl/`, and
+the slice's fifth kit round (`kit5`) makes the same change in gates on the fourth
+(`eco/deparser_share.tcl`, three cells in front of `last_read_valid`). The kit sign-off
+configurations read the patched RTL (`designs/pdp_slice_eco.json`, `designs/pdp_top_eco.json`)
+and prove the kit database against the patched RTL's own synthesis (`make slice-fix-synth`).
+No script has been retired. Figures of runs before S16 are of the slice before the first
+mends; the commits in the run table (`runs/README.md`) rebuild them.
 
 - The slice of the present RTL (run S17, with the output banks) routes with 0 violations and
   goes through its five ECO rounds to setup +13.8 ps at SS on our extraction, hold met.
@@ -63,14 +76,16 @@ commits in the run table (`runs/README.md`) rebuild them.
   again on the T20 ECO round and on T25), so it stays a pending row with reason `tool:` on that
   item alone.
 - The kit update ran on the present slice: two rounds on S17 eco5, with cells moved up to 10
-  um (runs S17 kit1 and kit, commit fff1644). The second round's sign-off read setup -0.4 ps
-  at SS on 3 endpoints and one clock pin at 72.4 ps of slew at TT against 60 ps. Two third
-  rounds that also repaired setup ended no better, so a clock-only third round moves that pin to
-  a nearer leaf and a fourth routes the nets of the third's 27 violations again (runs S17 kit3
-  and kit4, commit 8f0bc02). The fourth is the slice's kit database: 0 violations, our
-  extraction setup -5.1 ps at SS and hold +0.1 ps at FF. `signoff run signoff/pdp_slice_eco.toml --record` on it reads SIGNOFF FAIL only because
-  the pending row for the clock pin had nothing left under it (every clock item passes, the row
-  is now removed); setup -0.4 ps at SS on 3 endpoints stays open, and the other 27 checks pass.
+  um (runs S17 kit1 and kit, commit fff1644), a clock-only third round that moves one far
+  clock pin to a nearer leaf, and a fourth that routes the nets of the third's 27 violations
+  again (runs S17 kit3 and kit4, commit 8f0bc02). A fifth round makes the functional ECO's gate
+  change (run S17 kit5, commit f402819): 3 cells added, 7 shifted, 0 route violations, our
+  extraction setup -5.1 ps at SS and hold +0.1 ps at FF. It is the slice's kit database.
+  `signoff run signoff/pdp_slice_eco.toml -j 6 --record` on it reads SIGNOFF OPEN: 28 checks
+  pass, among them equivalence with the patched slice's synthesis, the RTL check and the bench
+  (`unread_wrap` included) on the patched RTL, frozen, clocks, DRC, LVS and the gate-level
+  checks; setup -0.4 ps at SS on 3 endpoints stays open, as in the second and fourth rounds.
+  Our gate-level runs pass on it (`make gate-sims`, with T25 eco3 for the top).
 - The top's kit round on T25 eco3 (run T25 kit, commit f54fb9a) also repairs hold from flat
   timing's list of short endpoints (2,282 delay cells at 2,038 endpoints) and routes with 0
   violations, but it rerouted 813 of the top's 1,178 clock nets, and on our extraction it ends
@@ -113,6 +128,7 @@ Open: the top's third ECO round misses setup by 7.7 ps on one port path and has 
 | `tb/` | the slice and top testbenches and our own SRAM models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks of both levels, shared scripts |
+| `eco/` | the kit update's generator, and the functional ECO's RTL patch and its gate change on the routed slice |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/*.limits.toml` are locked |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 
@@ -127,7 +143,7 @@ installed ORFS is used as it is.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, which CI runs: model checks, the functional sign-off checks of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels |
+| `make test` | the test command, which CI runs: model checks, the functional sign-off checks of both levels (lock, design, bench, coverage, mutants), the slice's bench on the ECO's patched RTL (`signoff/pdp_slice_eco.toml`), the slice through global placement with its placement and floorplan checks, the top's synthesis, and `signoff run --early` on both levels |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make slice-place`, `make top-place` | a level through global placement, under `build/` |
 | `make slice-check`, `make top-check` | placement and floorplan checks of a placed level |
@@ -139,7 +155,8 @@ installed ORFS is used as it is.
 | `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the slice's last ECO round (or the stage named by `SLICE_VIEW_STAGE`) |
 | `make checks-slice-targets`, `make checks-top-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels; `make checks-bad` runs each once on a broken input |
 | `make slice-eco`, `make top-eco` | ECO rounds on the routed database (slew and timing repair with extracted parasitics, reroute of the changed nets, fill), each written as its own flow variant with the flow's report and GDS; the slice's five rounds and the top's three are part of `make signoff` |
-| `make kit-update`, `make slice-kit-eco`, `make slice-kit-views`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, the slice's four kit rounds on its last ECO round, the slice's views from the last, and the top's kit round on its ECO round with those views |
+| `make kit-update`, `make slice-kit-eco`, `make slice-kit-views`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, the slice's five kit rounds on its last ECO round (the fifth makes the functional ECO's gate change), the slice's views from the last, and the top's kit round on its ECO round with those views |
+| `make eco-rtl`, `make slice-fix-synth` | the RTL with the patches in `eco/` applied, under `build/eco_rtl/`, and the patched slice's synthesis, which the kit sign-off configurations read |
 | `make checks-eco`, `make checks-eco-bad` | our own checks of the kit databases against their starts (no banned cell, every macro and slice in its place and orientation), and each once on a broken copy |
 | `make checks-flat-kit` | flat timing of both kit databases with the scaled extraction rules, both modes, SS and FF |
 | `make handoff`, `make handoff-bad` | the hand-off views of both levels from the kit databases under `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode), and the target once on a missing and on an unrouted database |

@@ -86,3 +86,5 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S17 kit3, clock only | d11533a (third kit round on S17 kit: one clock pin moved, no setup or design repair) | pdp_slice | about 45 min at 6 threads: 1 cell added, 7 nets routed, one restart on pin access (DRT-1231), route held 27 violations to its last iteration; GDS | -5.1 (rerouted, own extraction) | -10.0 | +10.9 at SS, +0.1 at FF | not run | 27 router violations | not read | [kit update](records/kit_update.rst) |
 | S17 kit4 | 8f0bc02 (fourth kit round: the 15 nets of kit3's violations routed again) | pdp_slice | about 30 min at 12 threads: no cell changed, 0 violations after two iterations; GDS; the slice's kit database | -5.1 (rerouted, own extraction) | -10.0 | +10.9 at SS, +0.1 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | S17 kit4 sign-off | 8f0bc02 with the configurations on kit4 | pdp_slice | `signoff run signoff/pdp_slice_eco.toml --record`: SIGNOFF FAIL from a pending row with nothing under it (clocks items all pass), slack open, 27 passed | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | not read | [kit update](records/kit_update.rst) |
+| S17 kit5 | f402819 (fifth kit round on kit4: the gate change of `eco/deparser_share.patch`) | pdp_slice | about 35 min at 8 threads: 3 cells added, 7 shifted by at most 0.324 um, 35 nets routed, 0 violations after three iterations; GDS; the slice's kit database | -5.1 (rerouted, own extraction) | -10.0 | +10.8 at SS, +0.1 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| S17 kit5 gate-level runs | f402819 (`make gate-sims` on S17 kit5 and T25 eco3) | both | slice: 8 chains shift end to end (longest 2,005 flops), four-state reset passes (6 control outputs); top: 12 chains (longest 16,040 flops), four-state reset passes (28 control outputs) | not run | not run | not run | not run | not run | not read | [kit update](records/kit_update.rst) |
