@@ -242,8 +242,12 @@ $(TOP_ECO_FINAL): $(TOP_ECO2)
 # setup on T23 and T25 as the other rounds did, so it repairs setup to the same margin. A delay
 # cell on an input-port path short of setup goes where its paths keep 10 ps of hold without it.
 # T25's third round lost 6.1 ps of hold at FF in its reroute (+15.0 repaired, +8.9 routed).
+# The clock tree's drivers stay in place (ECO_KIT_FIXED_CLOCK), since the first try moved 116
+# of them and rerouted the trunk. The slice's kit rounds run without it, as they were recorded,
+# and their clocks pass in sign-off (run S17 kit5).
 TOP_PORT_HOLD_FLOOR ?= 10
 TOP_KIT_REPAIRS = ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_PORT_HOLD_TRIM=$(TOP_PORT_HOLD_FLOOR) ECO_SLEW_UPSIZE=1 \
+  ECO_KIT_FIXED_CLOCK=1 \
   "ECO_FLAT_HOLD=$(foreach corner,slow fast,$(corner)=$(TOP_KIT_FLAT)/hold_$(corner).txt)" \
   ECO_LOW_WIRE_CLEARANCE=0.3 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
 

@@ -815,17 +815,19 @@ if { $row_shift } {
   }
   set rows_y [lsort -integer [array names row_span]]
 
-  # Cells that drive a clock net keep their places, so the tree's nets above the registers
-  # keep their pins, wires and guides. The top's first kit round (T25 kit) shifted 116 of
-  # them, and a trunk net whose buffer moved 0.9 um was routed again from new guides at 2.4
-  # times its length (hold -113.2 ps at FF after the reroute).
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set clock_driver([[$iterm getInst] getName]) 1
+  # With ECO_KIT_FIXED_CLOCK set, cells that drive a clock net keep their places, so the
+  # tree's nets above the registers keep their pins, wires and guides. The top's first kit
+  # round (T25 kit) shifted 116 of them, and a trunk net whose buffer moved 0.9 um was routed
+  # again from new guides at 2.4 times its length (hold -113.2 ps at FF after the reroute).
+  if { [env_or ECO_KIT_FIXED_CLOCK 0] } {
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set clock_driver([[$iterm getInst] getName]) 1
+        }
       }
     }
   }
