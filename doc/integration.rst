@@ -323,8 +323,8 @@ needs room in the rows beside most flops.
      - run S17 kit5 sign-off
    * - hand-off views from the kit databases (``make handoff``)
      - SS, TT, FF
-     - not yet run
-     -
+     - slice: all ten files written (``make handoff-slice``); the top's not yet
+     - run S17 kit5
 
 The kit update takes 46 to 74 ps from the strip's paths, so each must close with at least that
 much left before the update (implementation plan, section "Timing across the strip").
@@ -416,8 +416,8 @@ as ``-reference_pin``. The file then reads in any tool, which times the pin's ar
 corner. The pin is chosen at SS, where the budgets are set.
 
 The top's timing views read the slice's hand-off views of the same corner, so the top's views
-follow the slice's kit round. The slice's kit views are written (``make slice-kit-views``), and no
-hand-off view has been written from a kit database yet.
+follow the slice's kit round. The slice's kit views (``make slice-kit-views``) and its hand-off
+views (``make handoff-slice``) are written from its kit database, run S17 kit5.
 
 Open items
 ----------

@@ -608,3 +608,17 @@ and 6 control outputs are known after reset; the top's 12 chains (longest 16,040
 
 The fifth round's views (``make slice-kit-views``) differ from the fourth's by at most 0.23 ps,
 on the setup and hold constraints of ``vec_rx_data[15]``, and have the same LEF.
+
+Our check of the kit database against its start (``make checks-eco-slice``) passes on kit5, and
+fails as planted on the two broken copies (``make checks-eco-bad``):
+
+::
+
+    PASS: 142680 instances of .../kit5/6_final.odb hold none of 99 banned cells, and its 9 macros (1 fakeregfile_64x64, 8 fakeregfile_128x64) are where .../eco5/6_final.odb has them
+    banned_cell fails as planted: FAIL: 1 instances of banned cells, for example {deparser/edit/_2629_ (AOI221xp5_ASAP7_75t_L)}
+    moved_macro fails as planted: FAIL: 1 macros moved or turned, for example {descriptor_queue/ram/regfile at {1134 151968 MY}, was {1080 151968 MY}}
+
+``make handoff-slice`` wrote the slice's ten hand-off views from kit5 in about 8 minutes at 3
+threads. The routed slice of the fifth round (M1 to M6, supplies left out):
+
+.. image:: ../pictures/pdp_slice_routed_kit5.png

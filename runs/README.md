@@ -88,3 +88,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S17 kit4 sign-off | 8f0bc02 with the configurations on kit4 | pdp_slice | `signoff run signoff/pdp_slice_eco.toml --record`: SIGNOFF FAIL from a pending row with nothing under it (clocks items all pass), slack open, 27 passed | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | not read | [kit update](records/kit_update.rst) |
 | S17 kit5 | f402819 (fifth kit round on kit4: the gate change of `eco/deparser_share.patch`) | pdp_slice | about 35 min at 8 threads: 3 cells added, 7 shifted by at most 0.324 um, 35 nets routed, 0 violations after three iterations; GDS; the slice's kit database | -5.1 (rerouted, own extraction) | -10.0 | +10.8 at SS, +0.1 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | S17 kit5 gate-level runs | f402819 (`make gate-sims` on S17 kit5 and T25 eco3) | both | slice: 8 chains shift end to end (longest 2,005 flops), four-state reset passes (6 control outputs); top: 12 chains (longest 16,040 flops), four-state reset passes (28 control outputs) | not run | not run | not run | not run | not run | not read | [kit update](records/kit_update.rst) |
+| S17 kit5 sign-off | fc73e13 (kit configuration on kit5, patched RTL, frozen except on `last_read_valid`) | pdp_slice | `signoff run signoff/pdp_slice_eco.toml -j 6 --record` (about 22 min): SIGNOFF OPEN, 28 passed (equivalence with the patched RTL's synthesis, rtl, bench with `unread_wrap`, frozen, clocks, DRC, LVS, gate simulation), slack open; `make checks-eco-slice` passes; `make handoff-slice` writes the ten views | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | 12,449.8 cells (um2) | [kit update](records/kit_update.rst) |
