@@ -309,9 +309,10 @@ needs room in the rows beside most flops.
      - run S17 kit5
    * - top kit ECO round (``make top-kit-eco``)
      - SS and FF
-     - setup -27.4 ps at SS, hold -113.2 ps at FF on our extraction after its reroute changed
-       the clock nets; not used
-     - run T25 kit
+     - with every clock driver in place: setup -17.2 ps at SS, hold -22.2 ps at FF on one
+       endpoint, 24 pins over the slew limit on our extraction, 0 router violations (the first
+       try, which moved clock drivers, ended at hold -113.2 ps and is not used)
+     - run T25 kit, second try
    * - flat timing on both kit databases with the scaled RC (``make checks-flat-kit``)
      - SS and FF, both modes
      - not yet run
@@ -319,12 +320,16 @@ needs room in the rows beside most flops.
    * - sign-off of either kit database
      - SS, TT, FF
      - slice (fifth round): SIGNOFF OPEN, setup -0.4 ps at SS on 3 endpoints, every other check
-       passes (equivalence with the patched RTL's synthesis among them); the top's has not run
-     - run S17 kit5 sign-off
+       passes (equivalence with the patched RTL's synthesis among them). Top: setup -27.2 ps at
+       SS on 8 input-port paths, hold -22.2 ps at FF on one scan link, 24 pins over the slew
+       limit and 1 over the capacitance limit, 2 clock pins at 160.4 ps of slew at TT, and the
+       slice abstract in its database is the pre-kit one; equivalence, bench, frozen, routing,
+       DRC, LVS and IR (1.10% on VDD, 1.31% on VSS) pass
+     - runs S17 kit5 and T25 kit sign-offs
    * - hand-off views from the kit databases (``make handoff``)
      - SS, TT, FF
-     - slice: all ten files written (``make handoff-slice``); the top's not yet
-     - run S17 kit5
+     - all ten files of each level written
+     - runs S17 kit5 and T25 kit, second try
 
 The kit update takes 46 to 74 ps from the strip's paths, so each must close with at least that
 much left before the update (implementation plan, section "Timing across the strip").
@@ -416,8 +421,9 @@ as ``-reference_pin``. The file then reads in any tool, which times the pin's ar
 corner. The pin is chosen at SS, where the budgets are set.
 
 The top's timing views read the slice's hand-off views of the same corner, so the top's views
-follow the slice's kit round. The slice's kit views (``make slice-kit-views``) and its hand-off
-views (``make handoff-slice``) are written from its kit database, run S17 kit5.
+follow the slice's kit round. The slice's kit views (``make slice-kit-views``) and the hand-off
+views of both levels (``make handoff``) are written from the kit databases, runs S17 kit5 and
+T25 kit (second try).
 
 Open items
 ----------
@@ -428,19 +434,22 @@ Open items
    * - item
      - state
    * - top setup and hold
-     - T25's third ECO round (``make top-eco``): sign-off's timing checks through the slice
-       views read setup -7.7 ps at SS on one input-port path (``pipe_rx0_data[104]``) and hold
-       +8.9 ps at FF; the rest of its sign-off has not run
+     - the top's kit database (run T25 kit, second try): setup -27.2 ps at SS on 8 input-port
+       paths into the distributor (``pipe_rx0_data[72]``) and hold -22.2 ps at FF on one scan
+       link in the distributor, in sign-off through the slice views. T25's third ECO round
+       before it: setup -7.7 ps at SS, hold +8.9 ps at FF
    * - top slew, capacitance and port buffers
-     - 6 drivers of slice ``vec_rx_data`` pins over the slew limit at SS on T25's third round.
-       The MAC and traffic-manager ports reach the slices' pins on wire alone, and sign-off's
+     - 24 pins over the slew limit at SS and 1 over the capacitance limit on the top's kit
+       database (6 slew pins on T25's third round). The MAC and traffic-manager ports reach the slices' pins on wire alone, and sign-off's
        port-buffer item reads a slice pin as logic; the slice holds a buffer at each of its own
        ports. ``make checks-top-targets`` on T25's third round finds every one of the 10,671
        ports at a buffer or a slice pin
    * - top routing, DRC, LVS, IR drop and clocks
-     - T25's third round routes with 0 violations. Sign-off's routing, DRC, LVS, IR and clock
-       checks last ran on T20's ECO round, where they passed (IR 1.07% on VDD and 1.28% on VSS,
-       within the top's 2.0%)
+     - the top's kit database routes with 0 violations, and sign-off's routing, DRC, LVS and IR
+       checks pass on it (IR 1.10% on VDD and 1.31% on VSS, within the top's 2.0%). Two clock
+       pins of ``u_bridge`` have 160.4 ps of slew at TT against 60 ps, and the slice abstract in
+       the database is the one from before the kit update, whose obstructions enclose the kit
+       abstract's
    * - lane latency
      - the entry registers add one cycle on the lanes: a vector granted in cycle t leaves on
        ``pipe_tx`` in cycle t + 3, and the round trip is 120 + Q (interface specification)
@@ -453,8 +462,8 @@ Open items
        own run does. The shift sessions were not run
    * - kit update
      - the slice's kit database (fifth round) misses setup by 0.4 ps on 3 endpoints in
-       sign-off. The top's kit round (run T25 kit) rerouted most of the top's clock nets and
-       ends at hold -113.2 ps at FF, so it is not used; the top's kit sign-off, flat timing
-       on kit databases and the hand-off views from them have not run
+       sign-off. The top's kit database (run T25 kit, second try) misses setup by 27.2 ps at
+       SS and hold by 22.2 ps at FF in sign-off, with 24 slew pins; flat timing on the kit
+       databases has not run
    * - SRAM views
      - typical only; every figure through the macros is an estimate

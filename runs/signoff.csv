@@ -53,3 +53,32 @@ pdp_top,setup_slack_ns,0.01434
 pdp_top,synth_cells,31604
 pdp_top,timed_endpoints,53672
 pdp_top,wire_length_um,1.81883e+06
+pdp_top_eco,bench_line_rate_pct,100
+pdp_top_eco,bench_line_rate_pct_1518,99.94
+pdp_top_eco,bench_line_rate_pct_192,99.94
+pdp_top_eco,bench_line_rate_pct_193,100
+pdp_top_eco,bench_line_rate_pct_225,100
+pdp_top_eco,bench_line_rate_pct_229,99.93
+pdp_top_eco,bench_line_rate_pct_256,99.94
+pdp_top_eco,bench_line_rate_pct_257,99.94
+pdp_top_eco,bench_line_rate_pct_512,100
+pdp_top_eco,bench_line_rate_pct_9216,99.96
+pdp_top_eco,bench_line_rate_pct_mix,99.98
+pdp_top_eco,bench_max_lane_wait_cycles,2
+pdp_top_eco,bench_offered_gbps,400.09
+pdp_top_eco,bench_region1_frames_lost,0
+pdp_top_eco,bench_traffic_end_ns,3829.5
+pdp_top_eco,bench_traffic_start_ns,1230.5
+pdp_top_eco,cell_area_um2,9691.03
+pdp_top_eco,core_area_um2,255768
+pdp_top_eco,die_area_um2,258341
+pdp_top_eco,excepted_endpoints,276
+pdp_top_eco,exceptions,10
+pdp_top_eco,hold_slack_ns,-0.022205
+pdp_top_eco,max_delays_ns,11
+pdp_top_eco,period_ns,1
+pdp_top_eco,power_mw,852.613
+pdp_top_eco,setup_slack_ns,-0.027178
+pdp_top_eco,synth_cells,31604
+pdp_top_eco,timed_endpoints,53672
+pdp_top_eco,wire_length_um,1.86777e+06

@@ -622,3 +622,92 @@ fails as planted on the two broken copies (``make checks-eco-bad``):
 threads. The routed slice of the fifth round (M1 to M6, supplies left out):
 
 .. image:: ../pictures/pdp_slice_routed_kit5.png
+
+The top's kit round with its clock drivers in place
+---------------------------------------------------
+
+The first try moved 116 clock drivers in its row shifts. One of them, ``clktrunk_leaf2``, moved
+0.918 um, so ``clktrunk_pair1_net`` counted as changed, got new guides (39 against 28) and came
+out at 537 against 227 wire units. With ``ECO_KIT_FIXED_CLOCK`` every cell that drives a net
+of signal type CLOCK (1,178 nets, driven by buffers and 18 clock gates) is fixed in the row
+stretches, like a tap. The second try (run T25 kit, second try, 8 threads, about 2 h 55 min)
+ran on the third round with the flat lists and views of the slice's fourth kit round, and the
+fifth round's GDS. Its repairs are the first try's: 7,501 swaps, 2,270 delay cells at 2,034 of
+the 2,082 endpoints in the flat lists (one left 1.4 ps short for want of setup slack), 14
+drivers upsized for slew, and on input-port paths 18 delay cells to their SLVT twin (the
+resizer refused each removal) and 48 kept for the 10 ps hold floor. 6,668 cells of the start
+moved (at most 4.158 um), 24,611 kept wires that crossed a moved or new cell on M1 or M2 were
+destroyed, and 52,827 nets were routed again. The router ended with 0 violations after eight
+iterations (74,628, 4,642, 2,591, 118, 5, 3, 3, 0).
+
+::
+
+    | repaired       | slow   |       9.3 |         0.0 |      20.2 |         0.0 |
+    | repaired       | fast   |     146.1 |         0.0 |      15.0 |         0.0 |
+    | rerouted       | slow   |     -17.2 |       -29.4 |      18.3 |         0.0 |
+    | rerouted       | fast   |     123.2 |         0.0 |     -22.2 |       -22.2 |
+
+against -27.4 ps and -113.2 ps (TNS -22,990.3 ps) on the first try. No clock driver moved. Of
+the 1,178 clock nets, 782 have other wires than on the third round (813 on the first try) and 40
+are more than 20% longer (42); the trunk net went from 227 to 273 wire units (537), and the
+clock wire in all from 458,715 to 435,675. The leaf nets change because their flops are
+swapped and shifted. Our extraction still counts 24 pins over the slew limit after the reroute.
+
+The flat lists and views that the round read were those of the fourth kit round, since the
+fifth was being made. The fifth round's views differ from them by at most 0.23 ps, and its flat
+lists by 12 endpoints of the top at SS (1,144 against 1,132, slack up to 3.0 ps apart; setup
+-25.5 ps against -28.4 ps) and 9 at FF (up to 0.6 ps apart). The cause of the difference at SS
+was not found. ``make top-kit-eco`` reads the fifth round's, so it would run this round again.
+
+The routed top of the second try (M7 and below, supplies left out; the slices are shown as
+their abstracts):
+
+.. image:: ../pictures/pdp_top_routed_t25_kit.png
+
+Sign-off of the top's kit database
+----------------------------------
+
+``signoff run signoff/pdp_top_eco.toml -j 14 --record`` on the second try, with the fifth kit
+round's views and GDS of the slice (46 minutes):
+
+::
+
+    PASS  equiv        6 of 6 items passed, 106 s
+    PASS  rtl          6 of 6 items passed, 135 s
+    PASS  bench        16 of 16 items passed, 136 s
+    FAIL  macros       6 of 7 items passed, 195 s
+            fail lef/pdp_slice: 10 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, ...
+    PASS  frozen       5 of 5 items passed, 243 s
+    PASS  gatesim      24 of 24 items passed, 263 s
+    FAIL  electrical   0 of 13 items passed, 286 s
+            fail slew/func/SS: 24 pins over; worst wire25583/A 0.4099 ns (at most 0.32), u_distributor.g_slice[3].fields_q[127]$_DFF_P_/D 0.3877 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst _20851_/Y 23.72 fF (at most 23.04)
+    FAIL  slack        25 of 30 items passed, 291 s
+            fail setup/func/SS: -0.027178 ns (at least 0), pipe_rx0_data[72] to u_distributor.g_half[0].fields_q[32]$_DFF_P_/D; 8 of 21522 endpoints miss, by 0.07787 ns in all
+            fail hold/func/FF: -0.022205 ns (at least 0), u_distributor.g_slice[6].fields_q[19]$_DFF_P_/QN to u_distributor.vec_rx_valid[6]$_DFF_P_/SI; 1 of 21519 endpoints miss, by 0.0222 ns in all
+    PASS  ir           2 of 2 items passed, 944 s
+    PASS  lvs          7 of 7 items passed, 1033 s
+    PASS  routing      6 of 6 items passed, 1939 s
+    FAIL  clocks       14 of 16 items passed, 2552 s
+            fail slew/func/TT: 160.42 ps (at most 60), u_bridge.tbl_wr[7]$_SDFF_PN0_/CLK; 2 of 7848 pins over
+    PASS  drc          3 of 3 items passed, 2692 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pdp_top_eco (not signed off): 25 passed; failed: macros, slack, clocks, electrical; open: levels; not applicable: antenna, rebuilt, faults, record
+
+IR reads 1.10% on VDD and 1.31% on VSS, within the top's 2.0%, and the port skew items pass. The
+misses were not yet listed as pending, so the verdict is FAIL; each now has a row with its
+figure. Setup misses by 27.2 ps at SS on 8 input-port paths into the distributor's held fields,
+against the round's own -17.2 ps. Hold misses by 22.2 ps at FF on one scan link in the
+distributor, where the repair had left every endpoint at +15.0 ps or more before the reroute.
+The worst slew pins are a repair buffer's input (``wire25583/A``) and distributor registers'
+``D`` pins; the round upsized 14 drivers before its reroute, and the reroute left these. Two clock pins of ``u_bridge`` (``tbl_wr[7]``
+among them) have 160.4 ps of slew at TT against 60 ps. The slice abstract in the top database
+is the one that the top was laid out with: the kit round reads the database, not the kit LEF,
+whose obstructions on 10 layers lie inside the old ones (x 0.133 to 102.083 um against 0.037
+to 102.131 um) with the same 1,816 pins and size. A further round on this database, with the
+design repair after the reroute, has not run.
+
+``make top-scan-sim top-four-state`` with this database and the slice's kit database passes (12
+chains, longest 16,040 flops; 28 control outputs known after reset), ``make checks-eco-top``
+passes (312,050 instances, no banned cell, the 8 slices where T25 eco3 has them), and ``make
+handoff-top`` writes the top's ten hand-off views from it.

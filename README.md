@@ -8,7 +8,7 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_top after the third ECO round of run T25: the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t25_eco3.png)
+![pdp_top after the kit round of run T25 (second try): the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t25_kit.png)
 
 ## Status
 
@@ -69,9 +69,9 @@ mends; the commits in the run table (`runs/README.md`) rebuild them.
   the slices, 943 ingress flops behind `mac_data` miss hold at FF by up to 8.2 ps in flat
   timing, because flat timing counts the MAC budget from the mean arrival over both levels'
   registers, about 50 ps earlier than the slice's own run. The shift sessions were not run.
-- The gate-level runs pass on the routed databases of both levels (T25's third round and S17
-  eco5): every chain shifts end to end (longest 16,040 flops) and no control output is unknown
-  after reset.
+- The gate-level runs pass on the kit databases of both levels (S17 kit5 and T25 kit, second
+  try), as they did on T25's third round with S17 eco5: every chain shifts end to end (longest
+  16,040 flops) and no control output is unknown after reset.
 - The buffer-at-port item of sign-off reads a slice's pin as logic with `signoff` 1.6d (tried
   again on the T20 ECO round and on T25), so it stays a pending row with reason `tool:` on that
   item alone.
@@ -86,18 +86,26 @@ mends; the commits in the run table (`runs/README.md`) rebuild them.
   (`unread_wrap` included) on the patched RTL, frozen, clocks, DRC, LVS and the gate-level
   checks; setup -0.4 ps at SS on 3 endpoints stays open, as in the second and fourth rounds.
   Our gate-level runs pass on it (`make gate-sims`, with T25 eco3 for the top).
-- The top's kit round on T25 eco3 (run T25 kit, commit f54fb9a) also repairs hold from flat
-  timing's list of short endpoints (2,282 delay cells at 2,038 endpoints) and routes with 0
-  violations, but it rerouted 813 of the top's 1,178 clock nets, and on our extraction it ends
-  at setup -27.4 ps at SS and hold -113.2 ps at FF. It is not used. The top's kit round must keep
-  its clock nets, and it has not run again, so the top kit configuration's sign-off and `make
-  handoff` on kit databases have not run.
+- The top's kit round on T25 eco3 also repairs hold from flat timing's list of short endpoints,
+  the delay cells on input-port paths short of setup and drivers over the slew limit. Its first
+  try (run T25 kit, commit f54fb9a) moved 116 clock drivers in its row shifts and rerouted the
+  clock trunk, and ended at hold -113.2 ps at FF; it was not used. The second try keeps every
+  clock driver in place (`ECO_KIT_FIXED_CLOCK`, commit e65a9eb): 2,270 flat-hold delay cells,
+  0 route violations, and on our extraction setup -17.2 ps at SS and hold -22.2 ps at FF on one
+  endpoint, with 24 pins over the slew limit. It read the flat lists and views of the slice's
+  fourth kit round, which differ a little from the fifth's (run record), so `make top-kit-eco`
+  would run it again. It is the top's kit database. Its sign-off (`signoff run
+  signoff/pdp_top_eco.toml -j 14 --record`, 46 minutes) reads SIGNOFF FAIL, because its misses
+  were not yet listed: setup -27.2 ps at SS on 8 input-port paths, hold -22.2 ps at FF on one
+  scan link, 24 slew pins and 1 capacitance pin, 2 clock pins at 160.4 ps of slew at TT, and
+  the pre-kit slice abstract in its database (macros). Equivalence, rtl, bench, frozen,
+  routing, DRC, LVS, IR and the gate-level checks pass. Each miss now has a pending row.
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off (SIGNOFF PASS): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF, both modes | run S17 eco5 (commit 20d0640) |
-| clock, top | 1.0 GHz | third ECO round with S17's views: sign-off timing checks (`--only slack,electrical`) setup -7.7 ps at SS (one input-port path) and +160.5 ps at FF, hold +29.4 ps at SS and +8.9 ps at FF; own extraction setup +3.6 ps at SS. Not signed off | run T25 eco3 (commit e474833) |
+| clock, top | 1.0 GHz | kit database in sign-off: setup -27.2 ps at SS on 8 input-port paths, hold -22.2 ps at FF on one scan link; own extraction setup -17.2 ps at SS. Third ECO round before the kit update: setup -7.7 ps at SS, hold +8.9 ps at FF (`--only slack,electrical`). Not signed off | run T25 kit, second try (commit e65a9eb); run T25 eco3 (commit e474833) |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost; `line_rate_region1` run with every start in region 1 on all eight ports: 2,600 frames of 225 bytes a port, then 2,250 frames a port at 200, 209, 218, 227, 231, 240, 251 and 263 bytes, no frame refused or cut (the RTL before the pacing mend cut 122 and 94) | top testbench, commit 3050cee (RTL of e99251f) |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 63,599 at synthesis (16,036 flops) with the output banks; 57,000 logic cells in sign-off's count | run S17 |
@@ -107,15 +115,15 @@ mends; the commits in the run table (`runs/README.md`) rebuild them.
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14; `make checks-top-targets` on run T25 eco3 (widest channel 9.936 um) |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T25: M2 37.7%, M4 39.4%, M6 30.8%, M7 2.9%) | runs T19, T21, T20, T25 |
 | slice routing | clean | 0 router violations; routing, DRC and LVS pass in sign-off | run S17 eco5 |
-| top routing | clean | T25 eco3: 0 router violations after six iterations (eco2 had kept 1,003). T20's ECO round: 0 violations, routing and LVS pass in sign-off | runs T25 eco2 and eco3, T20 ECO round |
+| top routing | clean | kit database: 0 router violations after eight iterations; routing and LVS pass in sign-off, DRC passes (its deck ran on 528 of the die's 2,639 windows). T25 eco3: 0 violations | run T25 kit, second try; runs T25 eco2 and eco3 |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 18.9% routed (12,339 of 65,251 cells) | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.07% on VDD, 1.28% on VSS (both in sign-off) | sign-off runs S15 eco5 and the T20 ECO round |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.10% on VDD, 1.31% on VSS on its kit database (both in sign-off) | sign-off runs S15 eco5 and T25 kit, second try |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -12.4 ps and hold -51.3 ps at SS (from the slices' output bank flops into the arbiter's entry registers), setup +187.1 ps and hold -24.8 ps at FF. With the kit's rules and S17 kit: setup -25.5 ps and hold -41.7 ps at SS, hold -21.1 ps at FF. The shift sessions were not run | `make checks-flat` on run T25 eco3 with S17 eco5; the kit round's input lists (commit f54fb9a) |
-| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels |
-| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); both on routed databases | `make gate-sims` on run S17 eco5 and run T25 eco3 (commit e474833) |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -12.4 ps and hold -51.3 ps at SS (from the slices' output bank flops into the arbiter's entry registers), setup +187.1 ps and hold -24.8 ps at FF. With the kit's rules and S17 kit5: setup -25.5 ps and hold -41.7 ps at SS, hold -21.1 ps at FF. Flat timing of the kit databases and the shift sessions were not run | `make checks-flat` on run T25 eco3 with S17 eco5; the top kit round's input lists on T25 eco3 with S17 kit5 |
+| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels. On the ECO's patched RTL the slice's 14 bench items pass, `unread_wrap` among them, with the same coverage result and survivors (kit sign-off, run S17 kit5) |
+| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); on the kit databases that are handed off | `make gate-sims` on runs S17 kit5 and T25 kit, second try (commit e65a9eb) |
 
-Open: the top's third ECO round misses setup by 7.7 ps on one port path and has 6 slew pins, and the rest of its sign-off has not run; flat timing misses hold across the slice boundary and at the slices' MAC inputs; the slice's kit database misses setup by 0.4 ps on 3 endpoints; the top's kit round ends with hold -113.2 ps at FF after rerouting its clock nets, so its sign-off and the hand-off views from the kit databases (`make handoff`, which has run only on an earlier slice's base route) have not run.
+Open: the top's kit database misses setup by 27.2 ps at SS on 8 input-port paths and hold by 22.2 ps at FF on one scan link, has 24 pins over the slew limit and 1 over the capacitance limit, and keeps the slices' pre-kit abstract; it was made from the flat lists and views of the slice's fourth kit round, so `make top-kit-eco` would run it again; flat timing misses hold across the slice boundary and at the slices' MAC inputs, and has not run on the kit databases; the slice's kit database misses setup by 0.4 ps on 3 endpoints. The hand-off views of both levels are written from the kit databases (`make handoff`), and neither level is signed off.
 
 ## Repository
 

@@ -89,3 +89,5 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S17 kit5 | f402819 (fifth kit round on kit4: the gate change of `eco/deparser_share.patch`) | pdp_slice | about 35 min at 8 threads: 3 cells added, 7 shifted by at most 0.324 um, 35 nets routed, 0 violations after three iterations; GDS; the slice's kit database | -5.1 (rerouted, own extraction) | -10.0 | +10.8 at SS, +0.1 at FF | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | S17 kit5 gate-level runs | f402819 (`make gate-sims` on S17 kit5 and T25 eco3) | both | slice: 8 chains shift end to end (longest 2,005 flops), four-state reset passes (6 control outputs); top: 12 chains (longest 16,040 flops), four-state reset passes (28 control outputs) | not run | not run | not run | not run | not run | not read | [kit update](records/kit_update.rst) |
 | S17 kit5 sign-off | fc73e13 (kit configuration on kit5, patched RTL, frozen except on `last_read_valid`) | pdp_slice | `signoff run signoff/pdp_slice_eco.toml -j 6 --record` (about 22 min): SIGNOFF OPEN, 28 passed (equivalence with the patched RTL's synthesis, rtl, bench with `unread_wrap`, frozen, clocks, DRC, LVS, gate simulation), slack open; `make checks-eco-slice` passes; `make handoff-slice` writes the ten views | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | 12,449.8 cells (um2) | [kit update](records/kit_update.rst) |
+| T25 kit, second try | e65a9eb (top kit round on T25 eco3 with every clock driver fixed; kit4's views and flat lists, kit5's GDS) | pdp_top | about 2 h 55 min at 8 threads: 7,501 swaps, 2,270 flat-hold delay cells, 6,668 cells moved, 52,827 nets routed, 0 violations after eight iterations; GDS; the top's kit database | -17.2 (rerouted, own extraction) | -29.4 | +18.3 at SS, -22.2 at FF (one endpoint) | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
+| T25 kit sign-off | e65a9eb with the kit configuration on it | pdp_top | `signoff run signoff/pdp_top_eco.toml -j 14 --record` (46 min): SIGNOFF FAIL, 25 passed (equiv, rtl, bench, frozen, routing, DRC, LVS, IR 1.31%, gate simulation), failed macros (pre-kit slice abstract), slack, clocks (2 pins at TT), electrical (24 slew, 1 capacitance); gate-level runs, `make checks-eco-top` and `make handoff-top` pass | -27.2 (sign-off, SS, 8 endpoints) | -77.9 | -22.2 at FF | not run | 0 (routing, DRC and LVS pass) | not read | [kit update](records/kit_update.rst) |
