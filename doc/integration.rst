@@ -315,8 +315,9 @@ needs room in the rows beside most flops.
      - run T25 kit, second try
    * - flat timing on both kit databases with the scaled RC (``make checks-flat-kit``)
      - SS and FF, both modes
-     - not yet run
-     -
+     - functional: setup -17.1 ps and hold +8.9 ps at SS, hold -22.0 ps at FF (-8.8 ps on the
+       slices' MAC data inputs); shift: hold +14.8 ps at SS and -4.3 ps at FF on the same inputs
+     - runs T25 kit, second try, and S17 kit5
    * - sign-off of either kit database
      - SS, TT, FF
      - slice (fifth round): SIGNOFF OPEN, setup -0.4 ps at SS on 3 endpoints, every other check
@@ -454,16 +455,16 @@ Open items
      - the entry registers add one cycle on the lanes: a vector granted in cycle t leaves on
        ``pipe_tx`` in cycle t + 3, and the round trip is 120 + Q (interface specification)
    * - flat timing
-     - on T25's third round with S17 eco5, functional mode: setup -12.4 ps and hold -51.3 ps at
-       SS, hold -24.8 ps at FF, from the slices' output bank flops into the arbiter's entry
-       registers, which the views cannot show (see "Hand-off views"). 943 ingress flops behind
-       ``mac_data`` miss hold at FF by up to 8.2 ps, because flat timing counts the MAC budget
-       from the mean arrival over both levels' registers, about 50 ps earlier than the slice's
-       own run does. The shift sessions were not run
+     - on the kit databases (T25 kit, second try, with S17 kit5): setup -17.1 ps at SS and hold
+       -22.0 ps at FF in the functional mode, hold -4.3 ps at FF in the shift mode. Slice
+       ingress flops behind ``mac_data`` miss hold at FF by up to 8.8 ps, because flat timing
+       counts the MAC budget from the mean arrival over both levels' registers, earlier than
+       the slice's own run does. Hold from the slices' bank flops into the arbiter's entry
+       registers, which the views cannot show (see "Hand-off views"), is met flat after the
+       top's kit round (+12.4 ps at SS)
    * - kit update
      - the slice's kit database (fifth round) misses setup by 0.4 ps on 3 endpoints in
        sign-off. The top's kit database (run T25 kit, second try) misses setup by 27.2 ps at
-       SS and hold by 22.2 ps at FF in sign-off, with 24 slew pins; flat timing on the kit
-       databases has not run
+       SS and hold by 22.2 ps at FF in sign-off, with 24 slew pins
    * - SRAM views
      - typical only; every figure through the macros is an estimate

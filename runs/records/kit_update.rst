@@ -711,3 +711,46 @@ design repair after the reroute, has not run.
 chains, longest 16,040 flops; 28 control outputs known after reset), ``make checks-eco-top``
 passes (312,050 instances, no banned cell, the 8 slices where T25 eco3 has them), and ``make
 handoff-top`` writes the top's ten hand-off views from it.
+
+Flat timing of the kit databases
+--------------------------------
+
+The four flat sessions of ``make checks-flat-kit`` ran on the two kit databases (T25 kit, second
+try, with S17 kit5 in all eight places), each extracted with the scaled rules, two at a time at
+4 threads, in about 35 minutes. The commands were the rule's own, run from a script because the
+rule's prerequisites would have rebuilt the pre-kit views by date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - worst hold across a slice boundary (ps)
+   * - functional, SS
+     - -17.1 (TNS -47.1)
+     - +8.9
+     - +12.4 (a bank flop of ``u_slice0`` into the arbiter's entry register)
+   * - functional, FF
+     - +136.7
+     - -22.0 (TNS -2,436.7)
+     - -8.8 (``mac1_data[397]`` into ``u_slice1``'s ingress)
+   * - shift, SS
+     - +4,988.8
+     - +14.8
+     -
+   * - shift, FF
+     - +5,397.8
+     - -4.3 (TNS -229.4)
+     - -4.3 (the same MAC data path)
+
+The top's flat-hold mend holds across the boundary: on the round's input the worst hold from
+the slices' bank flops into the entry registers was -41.7 ps at SS and is now +12.4 ps. The
+worst setup path across a boundary is ``u_bridge.tbl_addr[3]`` into a table clock gate's enable
+in ``u_slice0`` (-4.4 ps at SS). The slice ingress flops behind ``mac_data`` are still short at
+FF (-8.8 ps functional, -4.3 ps in shift), since the slice's MAC hold margin has not been
+raised. The top's own worst setup and hold at SS and FF are the sign-off's misses above.
+
+With the pending rows in place, ``signoff run signoff/pdp_top_eco.toml -j 8 --only
+macros,slack,electrical,clocks`` reads each of the four checks as OPEN (SIGNOFF PARTIAL). The
+full run was not repeated.

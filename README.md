@@ -119,11 +119,11 @@ mends; the commits in the run table (`runs/README.md`) rebuild them.
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 18.9% routed (12,339 of 65,251 cells) | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.10% on VDD, 1.31% on VSS on its kit database (both in sign-off) | sign-off runs S15 eco5 and T25 kit, second try |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | functional mode: setup -12.4 ps and hold -51.3 ps at SS (from the slices' output bank flops into the arbiter's entry registers), setup +187.1 ps and hold -24.8 ps at FF. With the kit's rules and S17 kit5: setup -25.5 ps and hold -41.7 ps at SS, hold -21.1 ps at FF. Flat timing of the kit databases and the shift sessions were not run | `make checks-flat` on run T25 eco3 with S17 eco5; the top kit round's input lists on T25 eco3 with S17 kit5 |
-| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 8c0033a (the mended RTL with the two output banks), `signoff run --only lock,design,bench,coverage,mutants` for both levels. On the ECO's patched RTL the slice's 14 bench items pass, `unread_wrap` among them, with the same coverage result and survivors (kit sign-off, run S17 kit5) |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | kit databases (T25 kit, second try, with S17 kit5), functional mode: setup -17.1 ps and hold +8.9 ps at SS (across a slice boundary: setup -4.4 ps, hold +12.4 ps), hold -22.0 ps at FF (across a boundary -8.8 ps, MAC data into the slice ingress flops); shift mode: hold +14.8 ps at SS and -4.3 ps at FF, setup met | `make checks-flat-kit` sessions on runs T25 kit, second try, and S17 kit5 |
+| functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 6178286, `signoff run --only lock,design,bench,coverage,mutants` for both levels. On the ECO's patched RTL the slice's 14 bench items pass, `unread_wrap` among them, with the same coverage result and survivors (kit sign-off, run S17 kit5) |
 | scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); on the kit databases that are handed off | `make gate-sims` on runs S17 kit5 and T25 kit, second try (commit e65a9eb) |
 
-Open: the top's kit database misses setup by 27.2 ps at SS on 8 input-port paths and hold by 22.2 ps at FF on one scan link, has 24 pins over the slew limit and 1 over the capacitance limit, and keeps the slices' pre-kit abstract; it was made from the flat lists and views of the slice's fourth kit round, so `make top-kit-eco` would run it again; flat timing misses hold across the slice boundary and at the slices' MAC inputs, and has not run on the kit databases; the slice's kit database misses setup by 0.4 ps on 3 endpoints. The hand-off views of both levels are written from the kit databases (`make handoff`), and neither level is signed off.
+Open: the top's kit database misses setup by 27.2 ps at SS on 8 input-port paths and hold by 22.2 ps at FF on one scan link, has 24 pins over the slew limit and 1 over the capacitance limit, and keeps the slices' pre-kit abstract; it was made from the flat lists and views of the slice's fourth kit round, so `make top-kit-eco` would run it again; flat timing on the kit databases misses setup by 17.1 ps at SS and hold by 22.0 ps at FF (functional) and 4.3 ps at FF (shift), where the slices' MAC inputs miss by 8.8 and 4.3 ps; the slice's kit database misses setup by 0.4 ps on 3 endpoints. The hand-off views of both levels are written from the kit databases (`make handoff`), and neither level is signed off.
 
 ## Repository
 

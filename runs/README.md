@@ -91,3 +91,4 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | S17 kit5 sign-off | fc73e13 (kit configuration on kit5, patched RTL, frozen except on `last_read_valid`) | pdp_slice | `signoff run signoff/pdp_slice_eco.toml -j 6 --record` (about 22 min): SIGNOFF OPEN, 28 passed (equivalence with the patched RTL's synthesis, rtl, bench with `unread_wrap`, frozen, clocks, DRC, LVS, gate simulation), slack open; `make checks-eco-slice` passes; `make handoff-slice` writes the ten views | -0.4 (sign-off, SS, 3 endpoints) | -0.7 | +0.1 | not run | 0 (routing, DRC and LVS pass) | 12,449.8 cells (um2) | [kit update](records/kit_update.rst) |
 | T25 kit, second try | e65a9eb (top kit round on T25 eco3 with every clock driver fixed; kit4's views and flat lists, kit5's GDS) | pdp_top | about 2 h 55 min at 8 threads: 7,501 swaps, 2,270 flat-hold delay cells, 6,668 cells moved, 52,827 nets routed, 0 violations after eight iterations; GDS; the top's kit database | -17.2 (rerouted, own extraction) | -29.4 | +18.3 at SS, -22.2 at FF (one endpoint) | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | T25 kit sign-off | e65a9eb with the kit configuration on it | pdp_top | `signoff run signoff/pdp_top_eco.toml -j 14 --record` (46 min): SIGNOFF FAIL, 25 passed (equiv, rtl, bench, frozen, routing, DRC, LVS, IR 1.31%, gate simulation), failed macros (pre-kit slice abstract), slack, clocks (2 pins at TT), electrical (24 slew, 1 capacitance); gate-level runs, `make checks-eco-top` and `make handoff-top` pass | -27.2 (sign-off, SS, 8 endpoints) | -77.9 | -22.2 at FF | not run | 0 (routing, DRC and LVS pass) | not read | [kit update](records/kit_update.rst) |
+| flat, kit databases | 697c095 (`make checks-flat-kit` sessions on T25 kit, second try, with S17 kit5) | both | four sessions, about 35 min: functional setup -17.1 ps at SS, hold -22.0 ps at FF (-8.8 ps on the slices' MAC inputs), shift hold -4.3 ps at FF; hold into the entry registers met (+12.4 ps at SS) | -17.1 (flat, SS) | -47.1 | -22.0 at FF | not run | not run | not read | [kit update](records/kit_update.rst) |
