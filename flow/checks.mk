@@ -98,7 +98,7 @@ $(CHECKS_FLAT): checks-flat-%: $(CHECKS_FLAT_INPUTS)
 # build/checks/kit (make checks-flat-kit, checks-flat-kit-func-slow and so on, checks-flat-kit-bad).
 CHECKS_KIT_SETTINGS = CHECKS_FLAT_DIR=$(CHECKS)/kit CHECKS_BAD=$(CHECKS)/kit/bad \
   CHECKS_SLICE_ROUTED=$(SLICE_KIT_FINAL) \
-  CHECKS_TOP_ROUTED=$(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb CHECKS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
+  CHECKS_TOP_ROUTED=$(TOP_KIT_FINAL) CHECKS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
 CHECKS_FLAT_KIT = $(CHECKS_FLAT:checks-flat-%=checks-flat-kit-%)
 
 .PHONY: $(CHECKS_FLAT_KIT) checks-flat-kit-bad checks-flat-kit-inputs
@@ -113,27 +113,35 @@ checks-flat-kit-inputs:
 $(CHECKS_FLAT_KIT) checks-flat-kit-bad: checks-flat-kit-%: checks-flat-kit-inputs
 	$(MAKE) --no-print-directory checks-flat-$* $(CHECKS_KIT_SETTINGS)
 
-# Flat hold of the top's kit round input: the top's last ECO round with the slice's kit round,
-# both extracted with the kit's rules. The session fails while hold is short, so the rule keeps
-# the list of endpoints short of the top's hold margin and fails only without it.
-TOP_KIT_FLAT = $(CHECKS)/kit_input
-TOP_KIT_FLAT_SETTINGS = CHECKS_FLAT_DIR=$(TOP_KIT_FLAT) CHECKS_SLICE_ROUTED=$(SLICE_KIT_FINAL) \
-  CHECKS_TOP_ROUTED=$(TOP_KIT_INPUT) CHECKS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
-TOP_KIT_FLAT_HOLD = $(foreach corner,slow fast,$(TOP_KIT_FLAT)/hold_$(corner).txt)
+# Flat hold of a top kit round's input, extracted with the kit's rules. The session fails
+# while hold is short, so the rule keeps the list of endpoints short of the top's hold margin
+# and fails only without it. $(1) the list's folder, $(2) the top's database, $(3) the slice's,
+# $(4) the round that reads the list.
+define top_kit_flat
+$(1)_SETTINGS = CHECKS_FLAT_DIR=$(1) CHECKS_SLICE_ROUTED=$(3) CHECKS_TOP_ROUTED=$(2) \
+  CHECKS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
 
-.PHONY: top-kit-flat-inputs
-top-kit-flat-inputs: kit-update
-	$(MAKE) --no-print-directory $(addprefix $(TOP_KIT_FLAT)/,pdp_top.spef pdp_top.v pdp_slice.spef pdp_slice.v) \
-	  $(TOP_KIT_FLAT_SETTINGS)
+.PHONY: $(1)/inputs
+$(1)/inputs: kit-update
+	$(MAKE) --no-print-directory $(addprefix $(1)/,pdp_top.spef pdp_top.v pdp_slice.spef pdp_slice.v) \
+	  $$($(1)_SETTINGS)
 
-$(TOP_KIT_FLAT_HOLD): $(TOP_KIT_FLAT)/hold_%.txt: $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) flow/scripts/flat_timing.tcl
-	$(MAKE) --no-print-directory top-kit-flat-inputs
-	rm -f $@
-	-$(MAKE) --no-print-directory checks-flat-func-$* $(TOP_KIT_FLAT_SETTINGS) FLAT_HOLD_ENDS=$@ \
+$(1)/hold_slow.txt $(1)/hold_fast.txt: $(1)/hold_%.txt: $(2) $(3) flow/scripts/flat_timing.tcl
+	$(MAKE) --no-print-directory $(1)/inputs
+	rm -f $$@
+	-$(MAKE) --no-print-directory checks-flat-func-$$* $$($(1)_SETTINGS) FLAT_HOLD_ENDS=$$@ \
 	  FLAT_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
-	test -f $@
+	test -f $$@
 
-$(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb: $(TOP_KIT_FLAT_HOLD)
+$(4): $(1)/hold_slow.txt $(1)/hold_fast.txt
+endef
+
+# The first round reads the top's last ECO round with the slice's fourth kit round, and the
+# second reads the first with the slice's kit database.
+TOP_KIT_FLAT = $(CHECKS)/kit_input
+TOP_KIT2_FLAT = $(CHECKS)/kit2_input
+$(eval $(call top_kit_flat,$(TOP_KIT_FLAT),$(TOP_KIT_INPUT),$(SLICE_KIT4),$(TOP_KIT1)))
+$(eval $(call top_kit_flat,$(TOP_KIT2_FLAT),$(TOP_KIT1),$(SLICE_KIT_FINAL),$(TOP_KIT_FINAL)))
 
 # Each check once on a bad input: it must fail, and for the planted reason.
 # name, expected line, command

@@ -23,7 +23,8 @@ TOP_ECO_INPUT ?= $(TOP_ECO_RESULTS)/base/6_final.odb
 TOP_ECO2 = $(TOP_ECO_RESULTS)/eco2/6_final.odb
 TOP_ECO_FINAL = $(TOP_ECO_RESULTS)/eco3/6_final.odb
 TOP_KIT_INPUT ?= $(TOP_ECO_FINAL)
-TOP_KIT_FINAL = $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
+TOP_KIT1 = $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
+TOP_KIT_FINAL = $(TOP_ECO_RESULTS)/kit2/6_final.odb
 TOP_ECO_SPEF ?=
 
 SLICE_ECO_FLOW = $(if $(FLOW_HOME),,$(error FLOW_HOME is not set))$(MAKE) --no-print-directory \
@@ -191,11 +192,17 @@ $(SLICE_KIT_FINAL): $(SLICE_KIT4) eco/deparser_share.tcl
 
 # The slice's views after the kit update, for the top's kit round and its sign-off
 KIT_VIEWS = build/views_kit
+# The top's first kit round read the views of the fourth (run T25 kit, second try), written
+# while the fifth was made. They differ from the fifth's by at most 0.23 ps.
+KIT4_VIEWS = build/views_kit4
 .PHONY: slice-kit-views
 slice-kit-views: slice-kit-eco
 	$(MAKE) --no-print-directory $(KIT_VIEWS)/pdp_slice.lef $(KIT_VIEWS)/pdp_slice_slow.lib \
 	  $(KIT_VIEWS)/pdp_slice_typical.lib $(KIT_VIEWS)/pdp_slice_fast.lib VIEWS=$(KIT_VIEWS) SLICE_VIEW_STAGE=kit \
 	  SLICE_VIEW_DB=$(SLICE_KIT_FINAL) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
+	$(MAKE) --no-print-directory $(KIT4_VIEWS)/pdp_slice.lef $(KIT4_VIEWS)/pdp_slice_slow.lib \
+	  $(KIT4_VIEWS)/pdp_slice_typical.lib $(KIT4_VIEWS)/pdp_slice_fast.lib VIEWS=$(KIT4_VIEWS) SLICE_VIEW_STAGE=kit \
+	  SLICE_VIEW_DB=$(SLICE_KIT4) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
 
 # The round's two global routes only give the nets that the repair touches their guides, since
 # every other net keeps its extracted parasitics and gets its own wires and guides back. On the
@@ -236,9 +243,10 @@ TOP_ECO_REPORTS = $(TOP_ECO_WORK)/reports/asap7/pdp_top
 $(TOP_ECO_FINAL): $(TOP_ECO2)
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=eco3,$(TOP_ECO_RESULTS)/eco3,$<,,$(TOP_ECO_SETTINGS) ECO_INPUT_DRC=$(TOP_ECO_REPORTS)/eco2/eco_route_drc.rpt)
 
-# The top's kit round takes the slice's kit views and GDS. It also repairs what the third
-# round left: hold that only flat timing sees (TOP_KIT_FLAT_HOLD, from checks.mk), the delay
-# cells on pipe_rx0_data[104]'s path and the 6 drivers over the slew limit. Its reroute lost
+# The top's first kit round takes the fourth slice kit round's views and the fifth's GDS. It
+# also repairs what the third round left: hold that only flat timing sees (the list of TOP_KIT_FLAT,
+# from checks.mk), the delay cells on pipe_rx0_data[104]'s path and the 6 drivers over the slew
+# limit. Its reroute lost
 # setup on T23 and T25 as the other rounds did, so it repairs setup to the same margin. A delay
 # cell on an input-port path short of setup goes where its paths keep 10 ps of hold without it.
 # T25's third round lost 6.1 ps of hold at FF in its reroute (+15.0 repaired, +8.9 routed).
@@ -251,9 +259,42 @@ TOP_KIT_REPAIRS = ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_PORT_HOLD_TRIM=$(TOP_
   "ECO_FLAT_HOLD=$(foreach corner,slow fast,$(corner)=$(TOP_KIT_FLAT)/hold_$(corner).txt)" \
   ECO_LOW_WIRE_CLEARANCE=0.3 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
 
-top-kit-eco: kit-update $(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb
+top-kit-eco: kit-update $(TOP_KIT_FINAL)
 
-$(TOP_ECO_RESULTS)/$(KIT_VARIANT)/6_final.odb: $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT_VIEWS)/pdp_slice_slow.lib
+$(TOP_KIT1): $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT4_VIEWS)/pdp_slice_slow.lib
 	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)) \
-	  SLICE_LEF=$(KIT_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT_VIEWS)/pdp_slice_slow.lib \
-	  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) $(TOP_HOLD_MEND) $(TOP_KIT_REPAIRS))
+	  SLICE_LEF=$(KIT4_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT4_VIEWS)/pdp_slice_slow.lib \
+	  SLICE_FAST_LIB=$(KIT4_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) $(TOP_HOLD_MEND) $(TOP_KIT_REPAIRS))
+
+# A second kit round on the first. The first routed the clock nets of its swapped flops again
+# without the clock's layers, because the database keeps only the signal layers, and without
+# the resistance-aware route (T25 kit, second try: 513 clock nets with more than 10 um on M2 and
+# M3, two register clock pins at 160 ps of slew, a capture clock 53 ps late on one scan link).
+# Its long signal wires went down as well, and 24 pins ended over the slew limit, 8 of them
+# behind one wire on the setup paths from pipe_rx0. This round routes with the top's own
+# global-route settings and the resistance-aware route, routes every clock net with more than
+# 10 um on M2 and M3 again, and repairs slew with a margin for the reroute. Its flat hold list
+# comes from the first round with the slice's kit database.
+# It starts from a copy of the first round in which the slices take the abstract of the slice's
+# kit LEF (eco_abstract.tcl), since the kit round reads the database, not the LEF.
+TOP_KIT2_DIR = $(TOP_ECO_RESULTS)/kit2
+TOP_KIT2_START = $(TOP_KIT2_DIR)/abstract.odb
+TOP_KIT2_FLOW = $(TOP_ECO_FLOW) FLOW_VARIANT=kit2 $(call kit_rc,$(KIT_DIR)) \
+  SLICE_LEF=$(KIT_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT_VIEWS)/pdp_slice_slow.lib \
+  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds
+TOP_KIT2_REPAIRS = ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_PORT_HOLD_TRIM=$(TOP_PORT_HOLD_FLOOR) ECO_SLEW_UPSIZE=1 \
+  ECO_KIT_FIXED_CLOCK=1 ECO_LOW_WIRE_CLEARANCE=0.3 \
+  "ECO_FLAT_HOLD=$(foreach corner,slow fast,$(corner)=$(TOP_KIT2_FLAT)/hold_$(corner).txt)" \
+  ECO_GLOBAL_ROUTE_TCL=flow/pdp_top/fastroute.tcl ECO_CLOCK_LOW_WIRE=10 \
+  "ECO_REPAIR_DESIGN_ARGS=-slew_margin 15 -cap_margin 10" \
+  "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS) -resistance_aware"
+
+$(TOP_KIT2_START): $(TOP_KIT1) $(KIT_VIEWS)/pdp_slice.lef flow/scripts/eco_abstract.tcl
+	mkdir -p $(TOP_KIT2_DIR)
+	$(TOP_KIT2_FLOW) run RUN_SCRIPT=flow/scripts/eco_abstract.tcl RUN_LOG_NAME_STEM=6_eco_abstract \
+	  ECO_INPUT_DB=$< ECO_ABSTRACT_MASTER=pdp_slice ECO_ABSTRACT_LEF=$(KIT_VIEWS)/pdp_slice.lef ECO_OUTPUT_DB=$@
+	cp $(basename $<).sdc $(basename $@).sdc
+
+$(TOP_KIT_FINAL): $(TOP_KIT2_START)
+	$(call eco_round,$(TOP_KIT2_FLOW),$(TOP_KIT2_DIR),$<,,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) \
+	  $(TOP_HOLD_MEND) $(TOP_KIT2_REPAIRS))

@@ -1,12 +1,12 @@
 include = "signoff/pdp_top.limits.toml"
 design = "designs/pdp_top_eco.json"
 
-# The kit update's ECO round on the top's last ECO round, with the slices' own kit round,
+# The kit update's two ECO rounds on the top's last ECO round, with the slices' own kit round,
 # judged with the kit's wire capacitance.
 [files]
 synth = "build/pdp_top/results/asap7/pdp_top/base/1_2_yosys.v"
-odb = "build/pdp_top/results/asap7/pdp_top/kit/6_final.odb"
-gds = "build/pdp_top/results/asap7/pdp_top/kit/6_final.gds"
+odb = "build/pdp_top/results/asap7/pdp_top/kit2/6_final.odb"
+gds = "build/pdp_top/results/asap7/pdp_top/kit2/6_final.gds"
 
 # Against the start, the ECO only resizes cells, adds buffers and moves cells by at most
 # 10 um on each axis, so placement and the clock tree's places are not kept. The slice instances are

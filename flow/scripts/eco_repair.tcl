@@ -435,6 +435,41 @@ if { [env_var_exists_and_non_empty ECO_NETLIST_EDIT] } {
   puts [lindex $slack_table end]
 }
 
+# clock nets routed low
+# The top's first kit round (T25 kit) routed every clock net of a swapped flop again without
+# the clock's layers, and 513 leaf nets came back with more than 10 um on M2 and M3 (51 before),
+# up to 140 um, with 160 ps of slew at a register. With ECO_CLOCK_LOW_WIRE (um) set, a clock net
+# with more wire than that on M2 and M3 takes a new global route like a changed net.
+set low_clock_nets 0
+if { [env_var_exists_and_non_empty ECO_CLOCK_LOW_WIRE] } {
+  set low_limit [expr { $::env(ECO_CLOCK_LOW_WIRE) * $dbu }]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net getSigType] ne "CLOCK" || [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    set low 0
+    $path_itr begin $wire
+    while { [$path_itr getNextPath $path] } {
+      while { [$path_itr getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] || [[$shape getTechLayer] getName] ni {M2 M3} } {
+          continue
+        }
+        set low [expr { $low + max([$shape getDX], [$shape getDY]) }]
+      }
+    }
+    if { $low > $low_limit } {
+      set reroute_new([$net getName]) 1
+      incr low_clock_nets
+    }
+  }
+  puts "eco: $low_clock_nets clock nets have more than $::env(ECO_CLOCK_LOW_WIRE) um of wire on M2 and M3"
+}
+
 # Wires are detached during the repair, because the resizer needs a global route of every
 # net and the global router skips nets with wires (RSZ-0074). Nets that the repair leaves
 # alone get their wires back later, with the guides that they were routed in.
@@ -450,6 +485,12 @@ foreach net [$block getNets] {
   set start_guides([$net getName]) $guides
   set start_wire([$net getName]) [$net getWire]
   [$net getWire] detach
+}
+
+# The database keeps only the signal layers of the floorplan. ECO_GLOBAL_ROUTE_TCL gives the
+# level's own global-route settings (clock layers, capacity) to both routes of the round.
+if { [env_var_exists_and_non_empty ECO_GLOBAL_ROUTE_TCL] } {
+  log_cmd source $::env(ECO_GLOBAL_ROUTE_TCL)
 }
 log_cmd global_route {*}[env_or GLOBAL_ROUTE_ARGS ""]
 
@@ -484,8 +525,10 @@ foreach inst [$block getInsts] {
 # nets in under a minute.
 set electrical_rows [list [electrical_row "routed"]]
 
+# ECO_REPAIR_DESIGN_ARGS can give margins (-slew_margin, -cap_margin, in percent) for the
+# wires that the round routes again.
 if { [env_or ECO_REPAIR_DESIGN 0] } {
-  log_cmd repair_design
+  log_cmd repair_design {*}[env_or ECO_REPAIR_DESIGN_ARGS ""]
   lappend electrical_rows [electrical_row "design repaired"]
 }
 
@@ -1201,7 +1244,8 @@ foreach net [$block getNets] {
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
   }
-  if { $touched || ![info exists start_pins($name)] || $start_pins($name) ne [lsort $pins] } {
+  if { $touched || ![info exists start_pins($name)] || $start_pins($name) ne [lsort $pins]
+       || [info exists reroute_new($name)] } {
     incr changed
   } elseif { [info exists start_wire($name)] } {
     if { !$reroute_all && ![info exists reroute_net($name)] } {
