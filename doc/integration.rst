@@ -307,30 +307,29 @@ needs room in the rows beside most flops.
      - fifth round, with the functional ECO's three gates: setup -5.1 ps at SS, hold +0.1 ps
        at FF on our extraction, 0 router violations
      - run S17 kit5
-   * - top kit ECO round (``make top-kit-eco``)
+   * - top kit ECO rounds (``make top-kit-eco``)
      - SS and FF
-     - with every clock driver in place: setup -17.2 ps at SS, hold -22.2 ps at FF on one
-       endpoint, 24 pins over the slew limit on our extraction, 0 router violations (the first
-       try, which moved clock drivers, ended at hold -113.2 ps and is not used)
-     - run T25 kit, second try
+     - second round, routed with the top's own global-route settings: setup -10.3 ps at SS,
+       hold +12.0 ps at FF, 1 pin over the slew limit on our extraction, 0 router violations
+       (the first round read -17.2 ps, -22.2 ps and 24 pins)
+     - runs T25 kit, second try, and T25 kit2
    * - flat timing on both kit databases with the scaled RC (``make checks-flat-kit``)
      - SS and FF, both modes
-     - functional: setup -17.1 ps and hold +8.9 ps at SS, hold -22.0 ps at FF (-8.8 ps on the
-       slices' MAC data inputs); shift: hold +14.8 ps at SS and -4.3 ps at FF on the same inputs
-     - runs T25 kit, second try, and S17 kit5
+     - functional: setup -13.0 ps and hold +14.6 ps at SS, hold -8.7 ps at FF, on the slices'
+       MAC data inputs; shift: hold +21.4 ps at SS and -3.7 ps at FF on the same inputs
+     - runs T25 kit2 and S17 kit5
    * - sign-off of either kit database
      - SS, TT, FF
      - slice (fifth round): SIGNOFF OPEN, setup -0.4 ps at SS on 3 endpoints, every other check
-       passes (equivalence with the patched RTL's synthesis among them). Top: setup -27.2 ps at
-       SS on 8 input-port paths, hold -22.2 ps at FF on one scan link, 24 pins over the slew
-       limit and 1 over the capacitance limit, 2 clock pins at 160.4 ps of slew at TT, and the
-       slice abstract in its database is the pre-kit one; equivalence, bench, frozen, routing,
-       DRC, LVS and IR (1.10% on VDD, 1.31% on VSS) pass
-     - runs S17 kit5 and T25 kit sign-offs
+       passes (equivalence with the patched RTL's synthesis among them). Top (second round):
+       SIGNOFF OPEN, setup -22.0 ps at SS on 4 input-port paths, 1 pin over the slew limit, 4
+       clock pins over 60 ps of slew at TT (75.3 ps), hold met; equivalence, bench, frozen,
+       macros, routing, DRC, LVS and IR (1.10% on VDD, 1.31% on VSS) pass
+     - runs S17 kit5 and T25 kit2 sign-offs
    * - hand-off views from the kit databases (``make handoff``)
      - SS, TT, FF
      - all ten files of each level written
-     - runs S17 kit5 and T25 kit, second try
+     - runs S17 kit5 and T25 kit2
 
 The kit update takes 46 to 74 ps from the strip's paths, so each must close with at least that
 much left before the update (implementation plan, section "Timing across the strip").
@@ -424,7 +423,8 @@ corner. The pin is chosen at SS, where the budgets are set.
 The top's timing views read the slice's hand-off views of the same corner, so the top's views
 follow the slice's kit round. The slice's kit views (``make slice-kit-views``) and the hand-off
 views of both levels (``make handoff``) are written from the kit databases, runs S17 kit5 and
-T25 kit (second try).
+T25 kit2. The top's kit database carries the slices' kit abstract, which differs from the one
+that the top was laid out with only in its obstructions (``flow/scripts/eco_abstract.tcl``).
 
 Open items
 ----------
@@ -435,36 +435,37 @@ Open items
    * - item
      - state
    * - top setup and hold
-     - the top's kit database (run T25 kit, second try): setup -27.2 ps at SS on 8 input-port
-       paths into the distributor (``pipe_rx0_data[72]``) and hold -22.2 ps at FF on one scan
-       link in the distributor, in sign-off through the slice views. T25's third ECO round
-       before it: setup -7.7 ps at SS, hold +8.9 ps at FF
+     - the top's kit database (run T25 kit2): setup -22.0 ps at SS on 4 input-port paths into
+       the distributor (``pipe_rx0_data[180]``), whose two delay cells hold at FF keeps, and hold
+       met (+12.0 ps at FF), in sign-off through the slice views. T25's third ECO round before
+       the kit update: setup -7.7 ps at SS, hold +8.9 ps at FF
    * - top slew, capacitance and port buffers
-     - 24 pins over the slew limit at SS and 1 over the capacitance limit on the top's kit
-       database (6 slew pins on T25's third round). The MAC and traffic-manager ports reach the slices' pins on wire alone, and sign-off's
+     - 1 pin over the slew limit at SS and TT on the top's kit database (6 slew pins on T25's
+       third round), none over the capacitance limit. The MAC and traffic-manager ports reach the slices' pins on wire alone, and sign-off's
        port-buffer item reads a slice pin as logic; the slice holds a buffer at each of its own
        ports. ``make checks-top-targets`` on T25's third round finds every one of the 10,671
        ports at a buffer or a slice pin
    * - top routing, DRC, LVS, IR drop and clocks
-     - the top's kit database routes with 0 violations, and sign-off's routing, DRC, LVS and IR
-       checks pass on it (IR 1.10% on VDD and 1.31% on VSS, within the top's 2.0%). Two clock
-       pins of ``u_bridge`` have 160.4 ps of slew at TT against 60 ps, and the slice abstract in
-       the database is the one from before the kit update, whose obstructions enclose the kit
-       abstract's
+     - the top's kit database routes with 0 violations, and sign-off's routing, DRC, LVS, IR
+       and macro checks pass on it (IR 1.10% on VDD and 1.31% on VSS, within the top's 2.0%).
+       Four clock pins have up to 75.3 ps of slew at TT against 60 ps, two of them
+       (``u_bridge.tbl_wr[7]``, ``u_distributor.vec_rx_valid[6]``) at the far end of one 171 um
+       leaf net
    * - lane latency
      - the entry registers add one cycle on the lanes: a vector granted in cycle t leaves on
        ``pipe_tx`` in cycle t + 3, and the round trip is 120 + Q (interface specification)
    * - flat timing
-     - on the kit databases (T25 kit, second try, with S17 kit5): setup -17.1 ps at SS and hold
-       -22.0 ps at FF in the functional mode, hold -4.3 ps at FF in the shift mode. Slice
-       ingress flops behind ``mac_data`` miss hold at FF by up to 8.8 ps, because flat timing
+     - on the kit databases (T25 kit2 with S17 kit5): setup -13.0 ps at SS and hold -8.7 ps
+       at FF in the functional mode, hold -3.7 ps at FF in the shift mode. The setup miss runs
+       from ``u_bridge.tbl_wdata`` into a slice's table flops. Slice ingress flops behind
+       ``mac_data`` miss hold at FF by up to 8.7 ps, because flat timing
        counts the MAC budget from the mean arrival over both levels' registers, earlier than
        the slice's own run does. Hold from the slices' bank flops into the arbiter's entry
        registers, which the views cannot show (see "Hand-off views"), is met flat after the
-       top's kit round (+12.4 ps at SS)
+       top's kit rounds (+14.6 ps at SS)
    * - kit update
      - the slice's kit database (fifth round) misses setup by 0.4 ps on 3 endpoints in
-       sign-off. The top's kit database (run T25 kit, second try) misses setup by 27.2 ps at
-       SS and hold by 22.2 ps at FF in sign-off, with 24 slew pins
+       sign-off. The top's kit database (run T25 kit2) misses setup by 22.0 ps at SS in
+       sign-off, with 1 slew pin and 4 clock pins over the clock slew limit
    * - SRAM views
      - typical only; every figure through the macros is an estimate

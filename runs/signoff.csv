@@ -69,16 +69,16 @@ pdp_top_eco,bench_offered_gbps,400.09
 pdp_top_eco,bench_region1_frames_lost,0
 pdp_top_eco,bench_traffic_end_ns,3829.5
 pdp_top_eco,bench_traffic_start_ns,1230.5
-pdp_top_eco,cell_area_um2,9691.03
+pdp_top_eco,cell_area_um2,9721.01
 pdp_top_eco,core_area_um2,255768
 pdp_top_eco,die_area_um2,258341
 pdp_top_eco,excepted_endpoints,276
 pdp_top_eco,exceptions,10
-pdp_top_eco,hold_slack_ns,-0.022205
+pdp_top_eco,hold_slack_ns,0.012002
 pdp_top_eco,max_delays_ns,11
 pdp_top_eco,period_ns,1
-pdp_top_eco,power_mw,852.613
-pdp_top_eco,setup_slack_ns,-0.027178
+pdp_top_eco,power_mw,852.679
+pdp_top_eco,setup_slack_ns,-0.021987
 pdp_top_eco,synth_cells,31604
 pdp_top_eco,timed_endpoints,53672
-pdp_top_eco,wire_length_um,1.86777e+06
+pdp_top_eco,wire_length_um,1.87165e+06

@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The kit round on a block changes its obstructions only, so the new master must have the
 # same size and the same pins as the one that it replaces. The LEF is read through a copy of
 # another name, because odb names a library after its file and the old library keeps its name
-# until it is destroyed.
+# until it is destroyed. The copy stays out of the results folder, since the GDS merge reads
+# every LEF beside the DEF and stopped on the second pdp_slice.
 log_cmd read_db $::env(ECO_INPUT_DB)
 set db [ord::get_db]
 set name $::env(ECO_ABSTRACT_MASTER)
@@ -17,7 +18,7 @@ if { [llength [$old_lib getMasters]] != 1 } {
   error "library [$old_lib getName] holds more than $name"
 }
 
-set copy $::env(RESULTS_DIR)/${name}_abstract.lef
+set copy $::env(OBJECTS_DIR)/${name}_abstract.lef
 file copy -force $::env(ECO_ABSTRACT_LEF) $copy
 log_cmd read_lef -library $copy
 set new [[$db findLib ${name}_abstract] findMaster $name]

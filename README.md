@@ -8,7 +8,7 @@ back, and sends the frame to the traffic manager. The top level (`pdp_top`) join
 to two vector lanes and holds the AHB-Lite registers and the port counters. The RTL is
 SystemVerilog, and the layout is made with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![pdp_top after the kit round of run T25 (second try): the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t25_kit.png)
+![pdp_top after its second kit round (run T25 kit2): the eight slices in a row along the south edge and the routed strip above them, M7 and below](runs/pictures/pdp_top_routed_t25_kit2.png)
 
 ## Status
 
@@ -69,8 +69,8 @@ mends; the commits in the run table (`runs/README.md`) rebuild them.
   the slices, 943 ingress flops behind `mac_data` miss hold at FF by up to 8.2 ps in flat
   timing, because flat timing counts the MAC budget from the mean arrival over both levels'
   registers, about 50 ps earlier than the slice's own run. The shift sessions were not run.
-- The gate-level runs pass on the kit databases of both levels (S17 kit5 and T25 kit, second
-  try), as they did on T25's third round with S17 eco5: every chain shifts end to end (longest
+- The gate-level runs pass on the kit databases of both levels (S17 kit5 and T25 kit2), as
+  they did on T25's third round with S17 eco5: every chain shifts end to end (longest
   16,040 flops) and no control output is unknown after reset.
 - The buffer-at-port item of sign-off reads a slice's pin as logic with `signoff` 1.6d (tried
   again on the T20 ECO round and on T25), so it stays a pending row with reason `tool:` on that
@@ -86,26 +86,28 @@ mends; the commits in the run table (`runs/README.md`) rebuild them.
   (`unread_wrap` included) on the patched RTL, frozen, clocks, DRC, LVS and the gate-level
   checks; setup -0.4 ps at SS on 3 endpoints stays open, as in the second and fourth rounds.
   Our gate-level runs pass on it (`make gate-sims`, with T25 eco3 for the top).
-- The top's kit round on T25 eco3 also repairs hold from flat timing's list of short endpoints,
-  the delay cells on input-port paths short of setup and drivers over the slew limit. Its first
-  try (run T25 kit, commit f54fb9a) moved 116 clock drivers in its row shifts and rerouted the
-  clock trunk, and ended at hold -113.2 ps at FF; it was not used. The second try keeps every
-  clock driver in place (`ECO_KIT_FIXED_CLOCK`, commit e65a9eb): 2,270 flat-hold delay cells,
-  0 route violations, and on our extraction setup -17.2 ps at SS and hold -22.2 ps at FF on one
-  endpoint, with 24 pins over the slew limit. It read the flat lists and views of the slice's
-  fourth kit round, which differ a little from the fifth's (run record), so `make top-kit-eco`
-  would run it again. It is the top's kit database. Its sign-off (`signoff run
-  signoff/pdp_top_eco.toml -j 14 --record`, 46 minutes) reads SIGNOFF FAIL, because its misses
-  were not yet listed: setup -27.2 ps at SS on 8 input-port paths, hold -22.2 ps at FF on one
-  scan link, 24 slew pins and 1 capacitance pin, 2 clock pins at 160.4 ps of slew at TT, and
-  the pre-kit slice abstract in its database (macros). Equivalence, rtl, bench, frozen,
-  routing, DRC, LVS, IR and the gate-level checks pass. Each miss now has a pending row.
+- The top takes the kit update in two rounds on T25 eco3 (`make top-kit-eco`). The first (run
+  T25 kit, second try, commit e65a9eb) swaps the banned cells with every clock driver in place
+  (`ECO_KIT_FIXED_CLOCK`) and repairs hold from flat timing's list of short endpoints. It read
+  the views and flat lists of the slice's fourth kit round, and its rule now reads those. Its
+  reroute ran without the top's own global-route settings, so 513 clock nets came back with
+  more than 10 um of wire on M2 and M3 (51 before), and its sign-off missed setup by 27.2 ps and
+  hold by 22.2 ps, with 24 slew pins and 2 clock pins at 160.4 ps. The second round (run T25
+  kit2, commit adcea15) routes with those settings and the resistance-aware route, routes the
+  low clock nets again, repairs slew with a margin, and gives the slices the kit abstract
+  (`flow/scripts/eco_abstract.tcl`). It routes with 0 violations and is the top's kit database.
+  Its sign-off (`signoff run signoff/pdp_top_eco.toml -j 10 --record`) reads SIGNOFF OPEN:
+  setup -22.0 ps at SS on 4 input-port paths from `pipe_rx0`, 1 pin over the slew limit
+  (336.0 ps against 320 ps), 4 clock pins over 60 ps of slew at TT (75.3 ps), and the
+  port-buffer item (`tool:`); hold, macros, equivalence, rtl, bench, frozen, routing, DRC, LVS,
+  IR and the gate-level checks pass. Our extraction leaves out the cut layers' resistance that
+  sign-off sets, and reads setup about 10 ps better (-10.3 ps).
 - Every miss stands in `signoff/pending` with its figure.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | clock, slice | 1.0 GHz at SS, 0.63 V, 100 C | sign-off (SIGNOFF PASS): setup +14.9 ps at SS and +96.9 ps at FF, hold +7.8 ps at SS and +4.8 ps at FF, both modes | run S17 eco5 (commit 20d0640) |
-| clock, top | 1.0 GHz | kit database in sign-off: setup -27.2 ps at SS on 8 input-port paths, hold -22.2 ps at FF on one scan link; own extraction setup -17.2 ps at SS. Third ECO round before the kit update: setup -7.7 ps at SS, hold +8.9 ps at FF (`--only slack,electrical`). Not signed off | run T25 kit, second try (commit e65a9eb); run T25 eco3 (commit e474833) |
+| clock, top | 1.0 GHz | kit database in sign-off (SIGNOFF OPEN): setup -22.0 ps at SS on 4 input-port paths, hold +12.0 ps at FF; own extraction setup -10.3 ps at SS. Third ECO round before the kit update: setup -7.7 ps at SS, hold +8.9 ps at FF (`--only slack,electrical`). Not signed off | run T25 kit2 (commit adcea15); run T25 eco3 (commit e474833) |
 | parse latency | 11 cycles or fewer | 10 cycles, longest over the slice testbench's runs (bound 2 + 2N + W, idle cycles counted) | slice testbench, commit 9f1ce39; sign-off bench, run S12 |
 | throughput | 400 Gb/s offered on every port, 100% delivered, frames of 192 bytes and longer | workload 400.09 Gb/s, 100%, longest lane wait 2 cycles; `line_rate` run with starts placed by arrival: 99.93% to 100% of line time kept at 192, 193, 225, 229, 256, 257, 512, 1,518 and 9,216 bytes and a random mix, no frame lost; `line_rate_region1` run with every start in region 1 on all eight ports: 2,600 frames of 225 bytes a port, then 2,250 frames a port at 200, 209, 218, 227, 231, 240, 251 and 263 bytes, no frame refused or cut (the RTL before the pacing mend cut 122 and 94) | top testbench, commit 3050cee (RTL of e99251f) |
 | slice cells | about 30,000 planned (limit file 60,000 at synthesis, 1.5 times that allowed) | 63,599 at synthesis (16,036 flops) with the output banks; 57,000 logic cells in sign-off's count | run S17 |
@@ -115,15 +117,15 @@ mends; the commits in the run table (`runs/README.md`) rebuild them.
 | top outline, channels | 10 um or less | 908.66 x 284.31 um die with the frozen slice, channels 9.936 um, 75 um strip | run T14; `make checks-top-targets` on run T25 eco3 (widest channel 9.936 um) |
 | top strip routing (DR-8) | global route without overflow | 0 overflow, resistance-aware, with the merge cells in bands by bit and the `tm<k>_sop` nets from the slice pins (T25: M2 37.7%, M4 39.4%, M6 30.8%, M7 2.9%) | runs T19, T21, T20, T25 |
 | slice routing | clean | 0 router violations; routing, DRC and LVS pass in sign-off | run S17 eco5 |
-| top routing | clean | kit database: 0 router violations after eight iterations; routing and LVS pass in sign-off, DRC passes (its deck ran on 528 of the die's 2,639 windows). T25 eco3: 0 violations | run T25 kit, second try; runs T25 eco2 and eco3 |
+| top routing | clean | kit database: 0 router violations after nine iterations; routing, LVS and DRC pass in sign-off. T25 eco3: 0 violations | run T25 kit2; runs T25 eco2 and eco3 |
 | SLVT share | 32% of cells or less | slice 12.0% routed, top 18.9% routed (12,339 of 65,251 cells) | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.10% on VDD, 1.31% on VSS on its kit database (both in sign-off) | sign-off runs S15 eco5 and T25 kit, second try |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.76% on VDD, 0.68% on VSS; top 1.10% on VDD, 1.31% on VSS on its kit database (both in sign-off) | sign-off runs S15 eco5 and T25 kit2 |
 | routing layers | slice M1 to M6, top M1 to M7 | slice wires on M1 to M6; top signal wires on M1 to M7, supplies up to M9 | `make checks-slice-targets` on run S12 eco3, `make checks-top-targets` on run T25 eco3 |
-| flat timing across both levels | setup and hold met in both modes at SS and FF | kit databases (T25 kit, second try, with S17 kit5), functional mode: setup -17.1 ps and hold +8.9 ps at SS (across a slice boundary: setup -4.4 ps, hold +12.4 ps), hold -22.0 ps at FF (across a boundary -8.8 ps, MAC data into the slice ingress flops); shift mode: hold +14.8 ps at SS and -4.3 ps at FF, setup met | `make checks-flat-kit` sessions on runs T25 kit, second try, and S17 kit5 |
+| flat timing across both levels | setup and hold met in both modes at SS and FF | kit databases (T25 kit2 with S17 kit5), functional mode: setup -13.0 ps at SS (across a slice boundary, `u_bridge.tbl_wdata[20]` into a table flop of `u_slice7`), hold +14.6 ps at SS and -8.7 ps at FF (MAC data into the slice ingress flops); shift mode: hold +21.4 ps at SS and -3.7 ps at FF on the same inputs, setup met | `make checks-flat-kit` sessions on runs T25 kit2 and S17 kit5 |
 | functional checks | testbench, coverage, mutants | slice: 15 bench items pass, coverage 100% lines and 99.2% branches, mutants 96.7% (29 of 30; control 95%; survivors 6, 100); top: 16 bench items pass, coverage passes (lines 96.9%, branches 95.0%), mutants 93.3% (28 of 30; control 95%; survivors 7, 17, 108) | `make test` on a clean clone at commit 6178286, `signoff run --only lock,design,bench,coverage,mutants` for both levels. On the ECO's patched RTL the slice's 14 bench items pass, `unread_wrap` among them, with the same coverage result and survivors (kit sign-off, run S17 kit5) |
-| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); on the kit databases that are handed off | `make gate-sims` on runs S17 kit5 and T25 kit, second try (commit e65a9eb) |
+| scan and reset at gate level | every chain shifts, no control output unknown after reset | slice: 8 chains shift end to end (longest 2,005 flops) and four-state reset passes (6 control outputs); top: 12 chains shift end to end (longest 16,040 flops) and four-state reset passes (28 control outputs); on the kit databases that are handed off | `make gate-sims` on runs S17 kit5 and T25 kit2 (commit adcea15) |
 
-Open: the top's kit database misses setup by 27.2 ps at SS on 8 input-port paths and hold by 22.2 ps at FF on one scan link, has 24 pins over the slew limit and 1 over the capacitance limit, and keeps the slices' pre-kit abstract; it was made from the flat lists and views of the slice's fourth kit round, so `make top-kit-eco` would run it again; flat timing on the kit databases misses setup by 17.1 ps at SS and hold by 22.0 ps at FF (functional) and 4.3 ps at FF (shift), where the slices' MAC inputs miss by 8.8 and 4.3 ps; the slice's kit database misses setup by 0.4 ps on 3 endpoints. The hand-off views of both levels are written from the kit databases (`make handoff`), and neither level is signed off.
+Open: the top's kit database misses setup by 22.0 ps at SS on 4 input-port paths, has 1 pin over the slew limit and 4 clock pins over the clock slew limit at TT; flat timing on the kit databases misses setup by 13.0 ps at SS (functional), and hold at FF by 8.7 ps (functional) and 3.7 ps (shift) on the slices' MAC inputs, whose hold margin has not been raised; the slice's kit database misses setup by 0.4 ps on 3 endpoints. Our extraction leaves out the cut layers' resistance. The hand-off views of both levels are written from the kit databases (`make handoff`), and neither level is signed off.
 
 ## Repository
 
@@ -163,7 +165,7 @@ installed ORFS is used as it is.
 | `make slice-views` | the slice's LEF and its slow, typical and fast timing views for the top, from the slice's last ECO round (or the stage named by `SLICE_VIEW_STAGE`) |
 | `make checks-slice-targets`, `make checks-top-targets`, `make checks-flat` | our own target checks (utilization, SLVT share, routing layers, channels) and flat timing across both levels; `make checks-bad` runs each once on a broken input |
 | `make slice-eco`, `make top-eco` | ECO rounds on the routed database (slew and timing repair with extracted parasitics, reroute of the changed nets, fill), each written as its own flow variant with the flow's report and GDS; the slice's five rounds and the top's three are part of `make signoff` |
-| `make kit-update`, `make slice-kit-eco`, `make slice-kit-views`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, the slice's five kit rounds on its last ECO round (the fifth makes the functional ECO's gate change), the slice's views from the last, and the top's kit round on its ECO round with those views |
+| `make kit-update`, `make slice-kit-eco`, `make slice-kit-views`, `make top-kit-eco` | the kit update's banned cells and scaled RC under `build/`, the slice's five kit rounds on its last ECO round (the fifth makes the functional ECO's gate change), the slice's views from the last and the fourth, and the top's two kit rounds on its ECO round (the first with the fourth round's views, the second with the last's and the slice's kit abstract) |
 | `make eco-rtl`, `make slice-fix-synth` | the RTL with the patches in `eco/` applied, under `build/eco_rtl/`, and the patched slice's synthesis, which the kit sign-off configurations read |
 | `make checks-eco`, `make checks-eco-bad` | our own checks of the kit databases against their starts (no banned cell, every macro and slice in its place and orientation), and each once on a broken copy |
 | `make checks-flat-kit` | flat timing of both kit databases with the scaled extraction rules, both modes, SS and FF |

@@ -92,3 +92,7 @@ written by `signoff run signoff/NAME.toml --record` and not edited by hand.
 | T25 kit, second try | e65a9eb (top kit round on T25 eco3 with every clock driver fixed; kit4's views and flat lists, kit5's GDS) | pdp_top | about 2 h 55 min at 8 threads: 7,501 swaps, 2,270 flat-hold delay cells, 6,668 cells moved, 52,827 nets routed, 0 violations after eight iterations; GDS; the top's kit database | -17.2 (rerouted, own extraction) | -29.4 | +18.3 at SS, -22.2 at FF (one endpoint) | not run | 0 router violations | not read | [kit update](records/kit_update.rst) |
 | T25 kit sign-off | e65a9eb with the kit configuration on it | pdp_top | `signoff run signoff/pdp_top_eco.toml -j 14 --record` (46 min): SIGNOFF FAIL, 25 passed (equiv, rtl, bench, frozen, routing, DRC, LVS, IR 1.31%, gate simulation), failed macros (pre-kit slice abstract), slack, clocks (2 pins at TT), electrical (24 slew, 1 capacitance); gate-level runs, `make checks-eco-top` and `make handoff-top` pass | -27.2 (sign-off, SS, 8 endpoints) | -77.9 | -22.2 at FF | not run | 0 (routing, DRC and LVS pass) | not read | [kit update](records/kit_update.rst) |
 | flat, kit databases | 697c095 (`make checks-flat-kit` sessions on T25 kit, second try, with S17 kit5) | both | four sessions, about 35 min: functional setup -17.1 ps at SS, hold -22.0 ps at FF (-8.8 ps on the slices' MAC inputs), shift hold -4.3 ps at FF; hold into the entry registers met (+12.4 ps at SS) | -17.1 (flat, SS) | -47.1 | -22.0 at FF | not run | not run | not read | [kit update](records/kit_update.rst) |
+| T25 kit2, first start | adcea15 (second top kit round on T25 kit, second try, with the slice's kit abstract, kit5's views and flat lists) | pdp_top | stopped at the start of its detailed route: the repair's summary read setup -1,534.9 ps at SS after the flat-hold step, an estimate of the new cells' nets (+12.3 ps before that step and in a fresh session on the repaired database) | -1,534.9 (estimate) | -6,037.4 | +15.0 at FF (repaired) | 2 | not run | not read | [kit update](records/kit_update.rst) |
+| T25 kit2 | adcea15, GDS merge with the LEF copy of the next commit | pdp_top | about 1 h 45 min at 8 threads: 524 low clock nets and 8,976 nets routed again, 101 slew buffers, 158 hold buffers, 57 flat-hold delay cells, 0 violations after nine iterations; GDS; the top's kit database | -10.3 (rerouted, own extraction) | -10.3 | +27.4 at SS, +12.0 at FF | 4 | 0 router violations, 1 slew pin | not read | [kit update](records/kit_update.rst) |
+| T25 kit2 sign-off | adcea15 with the pending rows of the next commit, kit configuration on T25 kit2 | pdp_top | `signoff run signoff/pdp_top_eco.toml -j 10 --record` (60 min, beside the flat sessions): SIGNOFF OPEN, 26 passed; open slack (4 setup endpoints at SS), electrical (1 slew pin, port buffers `tool:`), clocks (4 pins at TT, worst 75.3 ps); macros, equiv, rtl, bench, frozen, routing, DRC, LVS, IR 1.31% and gate simulation pass; our gate-level runs and `make checks-eco-top` pass | -22.0 (sign-off, SS, 4 endpoints) | -27.6 | +12.0 at FF | not run | 0 (routing, DRC and LVS pass) | not read | [kit update](records/kit_update.rst) |
+| flat, kit databases, second round | `make checks-flat-kit` sessions on T25 kit2 with S17 kit5 | both | four sessions: functional setup -13.0 ps at SS (bridge table data into `u_slice7`), hold -8.7 ps at FF on the slices' MAC inputs, shift hold -3.7 ps at FF on the same inputs; hold into the entry registers +14.6 ps at SS | -13.0 (flat, SS) | -138.2 | -8.7 at FF | not run | not run | not read | [kit update](records/kit_update.rst) |
