@@ -254,17 +254,22 @@ $(TOP_ECO_FINAL): $(TOP_ECO2)
 # of them and rerouted the trunk. The slice's kit rounds run without it, as they were recorded,
 # and their clocks pass in sign-off (run S17 kit5).
 TOP_PORT_HOLD_FLOOR ?= 10
-TOP_KIT_REPAIRS = ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_PORT_HOLD_TRIM=$(TOP_PORT_HOLD_FLOOR) ECO_SLEW_UPSIZE=1 \
+# flat hold list folder, more global-route arguments
+top_kit_repairs = ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_PORT_HOLD_TRIM=$(TOP_PORT_HOLD_FLOOR) ECO_SLEW_UPSIZE=1 \
   ECO_KIT_FIXED_CLOCK=1 \
-  "ECO_FLAT_HOLD=$(foreach corner,slow fast,$(corner)=$(TOP_KIT_FLAT)/hold_$(corner).txt)" \
-  ECO_LOW_WIRE_CLEARANCE=0.3 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)"
+  "ECO_FLAT_HOLD=$(foreach corner,slow fast,$(corner)=$(1)/hold_$(corner).txt)" \
+  ECO_LOW_WIRE_CLEARANCE=0.3 "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS)$(2)"
+TOP_KIT_REPAIRS = $(call top_kit_repairs,$(TOP_KIT_FLAT))
 
 top-kit-eco: kit-update $(TOP_KIT_FINAL)
 
+# variant, slice views
+top_kit_flow = $(TOP_ECO_FLOW) FLOW_VARIANT=$(1) $(call kit_rc,$(KIT_DIR)) \
+  SLICE_LEF=$(2)/pdp_slice.lef SLICE_SLOW_LIB=$(2)/pdp_slice_slow.lib \
+  SLICE_FAST_LIB=$(2)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds
+
 $(TOP_KIT1): $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT4_VIEWS)/pdp_slice_slow.lib
-	$(call eco_round,$(TOP_ECO_FLOW) FLOW_VARIANT=$(KIT_VARIANT) $(call kit_rc,$(KIT_DIR)) \
-	  SLICE_LEF=$(KIT4_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT4_VIEWS)/pdp_slice_slow.lib \
-	  SLICE_FAST_LIB=$(KIT4_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds,$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) $(TOP_HOLD_MEND) $(TOP_KIT_REPAIRS))
+	$(call eco_round,$(call top_kit_flow,$(KIT_VARIANT),$(KIT4_VIEWS)),$(TOP_ECO_RESULTS)/$(KIT_VARIANT),$(TOP_KIT_INPUT),,$(call eco_settings,$(TOP_HOLD_MARGIN)) $(KIT_CHANGES) $(TOP_HOLD_MEND) $(TOP_KIT_REPAIRS))
 
 # A second kit round on the first. The first routed the clock nets of its swapped flops again
 # without the clock's layers, because the database keeps only the signal layers, and without
@@ -279,15 +284,10 @@ $(TOP_KIT1): $(TOP_KIT_INPUT) $(SLICE_KIT_FINAL) $(KIT4_VIEWS)/pdp_slice_slow.li
 # kit LEF (eco_abstract.tcl), since the kit round reads the database, not the LEF.
 TOP_KIT2_DIR = $(TOP_ECO_RESULTS)/kit2
 TOP_KIT2_START = $(TOP_KIT2_DIR)/abstract.odb
-TOP_KIT2_FLOW = $(TOP_ECO_FLOW) FLOW_VARIANT=kit2 $(call kit_rc,$(KIT_DIR)) \
-  SLICE_LEF=$(KIT_VIEWS)/pdp_slice.lef SLICE_SLOW_LIB=$(KIT_VIEWS)/pdp_slice_slow.lib \
-  SLICE_FAST_LIB=$(KIT_VIEWS)/pdp_slice_fast.lib ADDITIONAL_GDS=$(basename $(SLICE_KIT_FINAL)).gds
-TOP_KIT2_REPAIRS = ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_PORT_HOLD_TRIM=$(TOP_PORT_HOLD_FLOOR) ECO_SLEW_UPSIZE=1 \
-  ECO_KIT_FIXED_CLOCK=1 ECO_LOW_WIRE_CLEARANCE=0.3 \
-  "ECO_FLAT_HOLD=$(foreach corner,slow fast,$(corner)=$(TOP_KIT2_FLAT)/hold_$(corner).txt)" \
+TOP_KIT2_FLOW = $(call top_kit_flow,kit2,$(KIT_VIEWS))
+TOP_KIT2_REPAIRS = $(call top_kit_repairs,$(TOP_KIT2_FLAT), -resistance_aware) \
   ECO_GLOBAL_ROUTE_TCL=flow/pdp_top/fastroute.tcl ECO_CLOCK_LOW_WIRE=10 \
-  "ECO_REPAIR_DESIGN_ARGS=-slew_margin 15 -cap_margin 10" \
-  "GLOBAL_ROUTE_ARGS=$(TOP_ECO_ROUTE_ARGS) -resistance_aware"
+  "ECO_REPAIR_DESIGN_ARGS=-slew_margin 15 -cap_margin 10"
 
 $(TOP_KIT2_START): $(TOP_KIT1) $(KIT_VIEWS)/pdp_slice.lef flow/scripts/eco_abstract.tcl
 	mkdir -p $(TOP_KIT2_DIR)
